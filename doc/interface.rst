@@ -1,0 +1,302 @@
+=====================
+kokopo-pdcch interface
+=====================
+
+This is what the block shows at its ports and registers. A bench that follows
+it needs nothing else, apart from the arithmetic in the specification
+(doc/plan.rst), which the reference model implements.
+
+Ports
+=====
+
+Every output comes straight from a flop. Every input is registered before it
+fans out, except ``dec_req_ready`` and ``dec_llr_ready``, which enable their
+channel's output registers directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``axi_clk_en``
+     - in
+     - 1
+     - clk
+     - high in the ``clk`` cycle before each AXI clock edge
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, active low, synchronous
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - axi_clk
+     - AXI reset, active low, synchronous
+   * - ``fft_valid``, ``fft_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - RE stream handshake
+   * - ``fft_data``
+     - in
+     - 64
+     - clk
+     - antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q from bit 0, 16 bits each
+   * - ``fft_first``, ``fft_last``
+     - in
+     - 1, 1
+     - clk
+     - first and last RE of a CORESET
+   * - ``dec_req_valid``, ``dec_req_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - candidate header handshake
+   * - ``dec_req_data``
+     - out
+     - 64
+     - clk
+     - candidate header
+   * - ``dec_llr_valid``, ``dec_llr_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - LLR word handshake
+   * - ``dec_llr_data``, ``dec_llr_last``
+     - out
+     - 128, 1
+     - clk
+     - LLR word, last word of the candidate
+   * - ``dec_res_valid``, ``dec_res_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - decode result handshake
+   * - ``dec_res_pass``, ``dec_res_tag``
+     - in
+     - 1, 8
+     - clk
+     - CRC passed, tag of the candidate
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     -
+     -
+     - axi_clk
+     - AXI4-Lite slave: 12-bit addresses, 32-bit data, ``wstrb``, ``bresp`` and ``rresp``, no ``prot``
+   * - ``coreset_start``
+     - in
+     - 1
+     - axi_clk
+     - start request: each ``axi_clk`` edge that samples it high is one request
+   * - ``coreset_done``
+     - out
+     - 1
+     - axi_clk
+     - high for one ``axi_clk`` cycle when a CORESET's issue has ended
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - clk
+     - scan shift; ``scan_en`` is 0 in functional mode
+
+Streams
+=======
+
+Every stream uses valid/ready. A transfer happens at a ``clk`` edge where both
+are high. A sender that raises valid keeps it and its data until the transfer.
+
+FFT stream
+----------
+
+``fft_ready`` is low while no CORESET is accepted, during a core reset and while
+the channel estimator prepares its sequences. After a start the block takes and
+drops REs until one comes with ``fft_first``, and takes that one and the rest
+of the CORESET, 12 n_rb n_sym REs in all. ``fft_last`` on any other RE, or
+missing on the last, sets the ``stream_error`` flag. REs after the last are
+not taken until the next start.
+
+Candidate header
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``dec_req_data``
+     - field
+   * - 5:0
+     - candidate index in the table
+   * - 6
+     - LLR bank
+   * - 7
+     - generation (flips at each core reset)
+   * - 10:8
+     - aggregation level code, L = 1 << code
+   * - 15:11
+     - first CCE
+   * - 43:16
+     - score
+   * - 50:44
+     - LLR words minus one (6L - 1)
+   * - 58:51
+     - CORESET sequence number, counting accepted starts since the core reset
+   * - 63:59
+     - 0
+
+Bits 7:0 are the candidate's tag. The decoder returns it on ``dec_res_tag``.
+
+LLR words and result
+--------------------
+
+The LLR words of a candidate follow its header, and only after the header has
+been taken. ``dec_llr_last`` marks the 6L-th. Word order and format are in the
+specification. ``dec_res_ready`` is high exactly while a result is owed: from
+the cycle after the candidate's last word is taken until the result is taken.
+A result whose tag differs from the owed candidate's is taken as a failure and
+sets the ``tag_mismatch`` flag. After a result is taken, the next header leaves
+at most four cycles later when there is one to send.
+
+AXI4-Lite
+=========
+
+The slave takes one write and one read at a time. ``AWREADY`` and ``WREADY``
+rise independently when no write response is owed, so address and data may
+come in either order or together. The write takes effect at the edge where the
+second of them is taken, ``BVALID`` rises at the next edge, and the next write
+is taken only after ``BREADY``. ``WSTRB`` selects the bytes that are written. A
+read is taken with ``ARREADY`` and answered at the next edge. Every response is
+OKAY. An address that names no register reads 0 and ignores writes.
+
+When a write and a read of one register are taken at the same edge the read
+returns the old value. Writes to configuration or the candidate table never
+affect a CORESET that has been accepted, because the block works from its own
+copies, and take effect for the next start.
+
+Registers
+=========
+
+Addresses are byte addresses. Unlisted bits read 0. All reset values are 0
+except ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4B50_0001
+   * - 0x004
+     - STATUS
+     - RO
+     - 0 start pending, 1 input busy, 2 demodulation busy, 3 bank 0 busy, 4 bank 1 busy, 5 core in reset
+   * - 0x008
+     - FLAGS
+     - W1C
+     - 0 start_overrun, 1 start_ignored, 2 stream_error, 3 tag_mismatch
+   * - 0x00C
+     - COUNT
+     - RO
+     - 7:0 CORESETs accepted, 15:8 CORESETs done, both since the core reset
+   * - 0x010
+     - CORESET0
+     - RW
+     - 7:0 n_rb, 9:8 n_sym, 12 interleaved, 18:16 bundle size L, 22:20 interleaver size R
+   * - 0x014
+     - CORESET1
+     - RW
+     - 8:0 n_shift, 19:16 first symbol, 31:24 slot n_s
+   * - 0x018
+     - SERV
+     - RW
+     - 15:0 serving scrambling ID
+   * - 0x01C
+     - NBR0
+     - RW
+     - 15:0 neighbor 0 scrambling ID, 16 enable
+   * - 0x020
+     - NBR1
+     - RW
+     - 15:0 neighbor 1 scrambling ID, 16 enable
+   * - 0x024
+     - SOLVER
+     - RW
+     - 15:0 diagonal load, 23:16 neighbor threshold
+   * - 0x028
+     - DEMOD
+     - RW
+     - 5:0 llr_shift, 13:8 n_cand
+   * - 0x030
+     - NBR0_MASK
+     - RO
+     - neighbor 0 flag of each CCE of the last solved CORESET
+   * - 0x034
+     - NBR1_MASK
+     - RO
+     - neighbor 1 flags alike
+   * - 0x100 + 4i
+     - CAND i, i = 0 to 43
+     - RW
+     - 4:0 first CCE, 10:8 aggregation level code
+
+Start and done
+==============
+
+``coreset_start`` sampled high at an ``axi_clk`` edge is one request. Its
+outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state at that edge
+     - outcome
+   * - AXI reset active
+     - ignored, no flag
+   * - core in reset (``STATUS`` bit 5)
+     - ignored, ``start_ignored`` set
+   * - a start already pending
+     - ignored, ``start_overrun`` set
+   * - otherwise
+     - the start becomes pending
+
+A pending start is accepted under the rules of the specification. Each
+accepted CORESET ends with one ``coreset_done`` pulse when its bank's issue
+ends, in the order of acceptance, unless a core reset abandons it.
+
+Resets
+======
+
+Both resets are synchronous and active low. ``rst_n`` must stay low for at
+least 16 ``clk`` cycles and ``axi_aresetn`` for at least 8 ``axi_clk`` cycles.
+The resets may be applied alone or together, in any order. At power-up both
+must be applied together, and so must they whenever the decoder is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - empties every core pipeline and abandons the CORESETs in flight (no ``coreset_done`` for them); ``fft_ready`` low; a pending start is dropped; ``COUNT`` cleared; the decoder port finishes an open candidate (header, then zero LLR words up to the last) and takes and drops the one owed result; the generation bit flips; AXI registers unchanged; requests in reset are ignored as above
+   * - ``axi_aresetn`` alone
+     - registers and flags to reset values; ``AWREADY``, ``WREADY``, ``ARREADY`` low, ``BVALID`` and ``RVALID`` cleared; a start that is pending and not yet accepted is cancelled; a CORESET already accepted runs to its end with its own copy of configuration and table, and its ``coreset_done`` is still given after the reset
+   * - both
+     - everything above, and the decoder port's state is cleared, so no candidate or result is open afterwards
+
+Neither reset makes a start or a done event of its own: while either is active
+each side loads its copy of the other side's event toggles.
+
+After a reset ends, a port takes a transfer in the first cycle that its
+ready is high. ``fft_ready`` rises only after a start is accepted. The AXI ready
+signals rise in the first ``axi_clk`` cycle after the reset has passed the
+register stages.

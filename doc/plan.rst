@@ -1,0 +1,440 @@
+=========================
+kokopo-pdcch specification
+=========================
+
+kokopo-pdcch is the PDCCH blind-decoding front end of one NR downlink carrier.
+It takes the resource elements (REs) of one CORESET from the FFT, estimates the
+serving-cell channel and the interference of every CCE, whitens and demodulates
+every data RE into saturated 6-bit QPSK LLRs, ranks the configured candidates by
+post-whitening SINR and hands the best 16 to the shared polar decoder. The block
+is hardened flat on ASAP7 at 1.06 GHz with seven SRAM macros and about 52,000
+standard cells. The modem carries four of them, one per carrier.
+
+This document is the specification. Ports, registers and the rules at the
+boundary are in the interface specification (doc/interface.rst), and the
+clocking and power assumptions that chip integration must meet are in the
+integration notes (doc/integration.rst). The reference model (model/) follows
+this document bit for bit, and where the two disagree the document is right.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+     - clock
+   * - register file
+     - ``pdcch_axi_regs``
+     - AXI4-Lite slave, configuration, 44-entry candidate table, status
+     - ``axi_clk``
+   * - control
+     - ``pdcch_ctrl``
+     - start and done events, start acceptance, configuration copy, LLR bank allocation
+     - ``clk``
+   * - channel estimator
+     - ``pdcch_chest``
+     - input skid buffer, Gold sequences, pilot descrambling, REG average, REG-to-CCE map, raw-word writer
+     - ``clk``
+   * - interference estimator
+     - ``pdcch_intf``
+     - pilot residuals, covariance and neighbor correlation per CCE, CCE completion
+     - ``clk``
+   * - solver
+     - ``pdcch_solver``
+     - whitening matrix per CCE through the reciprocal-square-root table, neighbor flags, queue of solved CCEs
+     - ``clk``
+   * - demodulator lanes
+     - ``pdcch_lane`` (``LANES`` copies) and ``pdcch_lane_ctrl``
+     - x = W y and z = g^H x per RE, saturated LLRs, g = W h and \|g\|^2 per REG, CCE metrics
+     - ``clk``
+   * - ranker
+     - ``pdcch_ranker``
+     - CCE metrics to candidate scores, two sorted lists of 16, one-cycle select, header and LLR issue, decoder port
+     - ``clk``
+   * - wrappers
+     - ``pdcch_sram_*``, ``pdcch_clock_gate``, ``pdcch_reset_sync``, ``pdcch_raw_arb``, ``pdcch_wht_arb``
+     - SRAMs, clock gates, reset stages, macro arbiters
+     -
+
+``LANES`` in ``pdcch_pkg`` is 2. It may be set from 1 to 3, and demodulation
+time scales inversely with it.
+
+Operation
+=========
+
+Software writes the configuration and the candidate table and then raises
+``coreset_start``. The start stays pending, visible in ``STATUS``, until the
+control unit accepts it. A start is accepted only when all of these hold:
+
+* the channel estimator is idle (no CORESET is entering),
+* the lanes have demodulated every CCE of the previous CORESET,
+* the LLR bank that the new CORESET will use has been completely issued and is free.
+
+CORESETs use the two LLR banks in turn, bank 0 first after a core reset. On
+acceptance the control unit copies the configuration into its own registers,
+and the ranker copies the candidate table for the bank. The channel estimator
+then prepares its scrambling sequences and raises ``fft_ready``. After a start
+the block discards every RE until one arrives with ``fft_first`` set, so REs
+left over from an abandoned CORESET are never taken as the start of a new one.
+From that RE on it takes exactly 12 n_rb n_sym REs. It checks that
+``fft_last`` comes with the last of them, and otherwise sets the
+``stream_error`` flag. The count, not ``fft_last``, ends the CORESET.
+
+The REs arrive symbol by symbol, RB by RB, one per cycle at most. A full
+CORESET has 192 REGs (n_rb 64, n_sym 3), 2,304 REs, 576 pilots and 1,728 data
+REs. As each REG completes, the channel estimator writes its nine data REs and
+its channel estimate to a raw macro and passes its pilots to the interference
+estimator, which accumulates them into its CCE. When the sixth REG of a CCE has
+been accumulated the solver turns the sums into a whitening matrix, and the
+CCE joins the queue of solved CCEs. The lanes take CCEs from that queue in the
+order in which they were solved and write one LLR word per REG into the
+CORESET's LLR bank. Each demodulated CCE gives the ranker its metric, and a
+candidate is scored as soon as its last CCE has been demodulated. When every CCE
+has been demodulated the ranker's list for the bank is final and the bank
+becomes ready to issue.
+
+Issue serves one bank at a time, in CORESET order, and one candidate at a
+time. The ranker picks the best unissued entry of the bank's sorted list whose
+CCEs miss the bank's occupied mask, sends its header on ``dec_req`` and its LLR
+words on ``dec_llr``, and waits for its result on ``dec_res``. A passing result
+adds the candidate's CCEs to the occupied mask, so later candidates that
+overlap it are dropped. When no entry is left to pick, the bank is free and the
+CORESET's ``coreset_done`` is signalled.
+
+Fixed-point conventions
+=======================
+
+All arithmetic is on two's-complement integers of the stated width. Two
+operators are used everywhere a value loses bits:
+
+``rnd(v, n)``
+    round half up: ``(v + 2^(n-1)) >> n`` with an arithmetic shift, for n > 0;
+    ``v`` for n = 0; ``v << -n`` for n < 0.
+
+``sat(v, w)`` and ``usat(v, w)``
+    saturate to the signed range ``[-2^(w-1), 2^(w-1) - 1]`` or the unsigned
+    range ``[0, 2^w - 1]``.
+
+Where both appear, rounding comes first (``sat(rnd(v, n), w)``). A complex
+value is a pair (re, im) of the same width, and an operator on it acts on each
+part.
+
+Stream
+======
+
+RE number t counts from 0 at the RE that carried ``fft_first``. For a CORESET of
+n_rb RBs and n_sym symbols:
+
+* symbol ``sym = t / (12 n_rb)``, RB ``rb = (t / 12) mod n_rb``, subcarrier ``k = t mod 12``;
+* subcarriers 1, 5 and 9 carry DMRS, pilot ``p = (k - 1) / 4``;
+* the other nine carry data, numbered i = 0 to 8 in ascending k (k = 0, 2, 3, 4, 6, 7, 8, 10, 11).
+
+``fft_data`` holds 16-bit signed samples: antenna 0 I in bits 15:0, antenna 0 Q
+in 31:16, antenna 1 I in 47:32 and antenna 1 Q in 63:48. We write y_a for the
+complex sample of antenna a.
+
+REG to CCE map
+==============
+
+REGs are numbered time first (TS 38.211, section 7.3.2.2):
+``reg = rb * n_sym + sym``. With bundle size L and n_reg = n_rb n_sym, bundle
+``b = reg / L`` holds L consecutive REGs.
+
+Without interleaving L is 6 and CCE ``c = b``. With interleaving, for
+interleaver size R, N_B = n_reg / L bundles and C = N_B / R, the standard maps
+x = c' R + r to bundle f(x) = (r C + c' + n_shift) mod N_B. The block inverts
+this for each arriving REG:
+
+* ``b2 = (b - n_shift) mod N_B``, ``r = b2 / C``, ``c' = b2 mod C``, ``x = c' R + r``;
+* CCE ``c = x / (6 / L)``;
+* position in the CCE ``j = (x mod (6 / L)) * L + (reg mod L)``.
+
+Without interleaving ``j = reg mod 6``. The configuration must satisfy: n_rb a
+multiple of 6 from 6 to 192, n_rb n_sym at most 192, L = 6 without
+interleaving, and with interleaving L in {2, 6} for one symbol or {n_sym, 6}
+otherwise, R in {2, 3, 6}, and N_B a multiple of R. The block does not check
+these. Any other setting gives unspecified LLRs and scores, but the CORESET
+still completes.
+
+DMRS sequence
+=============
+
+The pilots follow TS 38.211, sections 5.2.1 and 7.4.1.3. The Gold sequence
+c(n) uses x1 and x2 with Nc = 1600, x1 starting at 1, 0, ..., 0 and x2 at the
+31 bits of
+
+``c_init = (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID) mod 2^31``
+
+with l = first_sym + sym. The block restarts the sequence at each symbol and
+counts the pilot index from the CORESET's first RB: pilot p of RB rb has
+m = 3 rb + p, and its bits are ``s0 = 1 - 2 c(2m)`` and ``s1 = 1 - 2 c(2m + 1)``.
+The reference symbol is (s0 + j s1) / sqrt(2). Software sets N_ID to the
+scrambling identity, and the CORESET's frequency offset is its own business:
+the block never looks at the common resource block grid. The same rule with
+their own N_ID gives the two neighbor sequences.
+
+Channel estimator
+=================
+
+Descrambling multiplies each pilot by sqrt(2) times the conjugate reference,
+which is only sign changes and a swap:
+
+``d_a,p = (y.re s0 + y.im s1, y.im s0 - y.re s1)`` (17 bits)
+
+The REG estimate averages the three pilots. The factor 43/128 stands in for 1/3:
+
+``h_a = sat(rnd(43 (d_a,0 + d_a,1 + d_a,2), 7), 16)``
+
+so h is sqrt(2) times the channel. The REG's raw words (below) carry h, and its
+record to the interference estimator carries d, h, c, j and the neighbor pilot
+bits.
+
+Interference estimator
+======================
+
+For each pilot the residual is scaled to 12 bits:
+
+``e_a,p = sat(d_a,p - h_a, 16)``, ``q_a,p = sat(rnd(e_a,p, 4), 12)``
+
+Each REG adds to its CCE's sums (all within 32 bits, never saturated):
+
+* ``R00 += sum_p |q_0,p|^2``, ``R11 += sum_p |q_1,p|^2``;
+* ``R10 += sum_p q_1,p conj(q_0,p)``, that is re ``q1.re q0.re + q1.im q0.im``
+  and im ``q1.im q0.re - q1.re q0.im``.
+
+For an enabled neighbor n with pilot bits s0n and s1n:
+
+* ``g_n,a = sum_p (q.re s0n + q.im s1n, q.im s0n - q.re s1n)`` over the REG's pilots;
+* ``N_n += rnd(sum_a |g_n,a|^2, 2)``.
+
+A disabled neighbor adds 0. A REG whose CCE differs from the previous REG's
+CCE starts from the sums stored in the whitening macro (zero for the CCE's
+first REG); consecutive REGs of one CCE are summed in registers, so a read never
+overtakes a pending write. The sixth REG of a CCE completes it: the sums go
+straight to the solver and are not written back.
+
+Solver
+======
+
+The reciprocal square root of an integer ``1 <= x < 2^32`` is a 16-bit
+mantissa m and an exponent e with 1/sqrt(x) about m 2^-e:
+
+* ``z`` = leading zeros of x as a 32-bit word, ``s = z`` rounded down to even;
+* ``xn = x << s``, ``idx = xn >> 26`` (16 to 63);
+* ``m = T[idx]``, ``e = 30 - s / 2`` (15 to 30).
+
+``T[idx] = floor(2^17 / sqrt(idx + 0.5) + 0.5)``:
+
+.. code-block:: text
+
+   idx 16-23: 32268 31332 30474 29682 28949 28268 27632 27038
+   idx 24-31: 26481 25956 25462 24994 24552 24132 23733 23354
+   idx 32-39: 22992 22646 22315 21999 21695 21404 21124 20855
+   idx 40-47: 20596 20346 20106 19873 19649 19431 19221 19018
+   idx 48-55: 18821 18630 18444 18264 18090 17920 17755 17594
+   idx 56-63: 17438 17285 17137 16992 16851 16714 16579 16448
+
+The whitening matrix is W = L^-1 for the Cholesky factor R = L L^H of the
+loaded covariance. For a CCE:
+
+#. ``r00 = max(R00 + load, 1)``, ``r11 = R11 + load``; ``(ma, ea) = rsqrt(r00)``.
+#. ``u = sat(rnd(R10 ma, ea), 17)`` (u is l10, about R10 / sqrt(r00)).
+#. ``t = max(r11 - |u|^2, 1)``; ``(mb, eb) = rsqrt(t)``.
+#. ``E = min(ea, eb)``; ``w00 = rnd(ma, ea - E)``; ``w11 = rnd(mb, eb - E)``.
+#. ``v = rnd(u ma, 15)``; ``w10 = sat(rnd(-v mb, max(ea, eb) - 15), 16)``.
+
+W is then ``[[w00, 0], [w10, w11]] 2^-E`` with real w00 and w11. A neighbor
+flag is set when ``16 N_n > nbr_thr (R00 + R11)``. Flags of the CORESET's CCEs
+form the ``NBR0_MASK`` and ``NBR1_MASK`` registers once its last CCE is solved.
+
+Demodulator lanes
+=================
+
+For each REG a lane first whitens its channel estimate and then every data RE:
+
+* ``g0 = sat(rnd(w00 h0, 15), 16)``;
+* ``g1 = sat(rnd(w10 h0 + w11 h1, 15), 16)`` with the complex product
+  ``w10 h0 = (w10.re h0.re - w10.im h0.im, w10.re h0.im + w10.im h0.re)``;
+* x0 and x1 alike from y0 and y1;
+* ``z = conj(g0) x0 + conj(g1) x1``, that is
+  ``z.re = g0.re x0.re + g0.im x0.im + g1.re x1.re + g1.im x1.im`` and
+  ``z.im = g0.re x0.im - g0.im x0.re + g1.re x1.im - g1.im x1.re``;
+* ``LLR_I = sat(rnd(z.re, 2E + llr_shift - 32), 6)`` and ``LLR_Q`` alike from z.im.
+
+A positive LLR favours bit 0, as QPSK maps bit b to 1 - 2b. The REG's metric is
+``G = |g0|^2 + |g1|^2``. The CCE metric is
+``usat(rnd(G_0 + ... + G_5, 2E - 34), 24)``, which is the post-whitening SINR
+of the CCE with 8 fractional bits.
+
+Each lane multiplies with 16 radix-4 modified-Booth multipliers of 16 x 16
+bits, as in "Prototipação e análise de circuitos multiplicadores array de baixo
+consumo", section 3.6, eight for x and eight for z. Two more are time-shared
+over the nine cycles of a REG for g and G.
+
+LLR word
+========
+
+One REG gives one 128-bit word. LLR j (0 to 17) is in bits 6j + 5 to 6j, with
+LLR 2i the I bit and LLR 2i + 1 the Q bit of data RE i. Bits 127 to 108 are 0.
+
+Ranker
+======
+
+Candidate i (0 to n_cand - 1) has aggregation level ``L = 1 << al_code`` and
+covers CCEs first_cce to first_cce + L - 1. An entry whose al_code is above 4,
+whose first_cce is not a multiple of L, or whose last CCE is at or beyond
+n_rb n_sym / 6 is skipped. The score of a candidate is the sum of its CCE
+metrics (28 bits, never saturated). The list of a bank holds the 16 best
+candidates, ordered by score, highest first, and for equal scores by candidate
+index, lowest first.
+
+Issue of a bank starts with an empty occupied mask. The select takes the first
+list entry that has not been issued and whose CCEs miss the mask. The header
+leaves, then the candidate's LLR words, in the order of TS 38.211, section
+7.3.2.5: symbol by symbol, and within a symbol by ascending RB, every REG whose
+CCE belongs to the candidate. The word count is 6L. When its result is accepted
+with ``dec_res_pass`` set, the candidate's CCEs join the occupied mask. When
+the select finds nothing the bank is done.
+
+Timing of the select: in the cycle after a result is accepted the occupied
+mask is updated, in the next the select picks the entry, and the header leaves
+from a flop in the fourth cycle, so ``turnaround_cycles`` is at most 4.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_raw[0..3]``
+     - ``fakeram_256x128``
+     - REG data and channel estimates, five words per REG
+   * - ``u_llr[0..1]``
+     - ``fakeram_256x128``
+     - LLR bank 0 and 1, one word per REG
+   * - ``u_wht``
+     - ``fakeram7_128x64``
+     - CCE sums, then the whitening matrix, four words per CCE
+
+Raw macros. A REG of CCE c at position j has ``q = j + 6 (c mod 2)``, lies in
+macro ``q mod 4`` and uses words ``addr = ((c >> 1) * 3 + (q >> 2)) * 5 + w``
+for w = 0 to 4. Every macro holds three REGs of each CCE pair (240 words). Word
+w < 4 holds data RE 2w in bits 63:0 and RE 2w + 1 in 127:64, each as
+``fft_data``; word 4 holds RE 8 in 63:0 and h in 127:64 (h0.re, h0.im, h1.re,
+h1.im from the low bits). Lanes that work side by side on positions j, j + 1
+and j + 2 of one CCE always use different macros.
+
+LLR macros. Bank b is macro b. The word of the REG at (rb, sym) is at
+``sym * n_rb + rb``. The lanes write only their CORESET's bank, each through a
+holding register in a fixed slot of its nine-cycle REG period, and the issue
+reads only the other bank.
+
+Whitening macro. CCE c uses words 4c to 4c + 3: R00 (bits 31:0) and R11
+(63:32); R10 re and im; N0 and N1; and after the solve, word 4c + 2 holds E
+(bits 4:0) and the two neighbor flags (bits 8 and 9), and word 4c + 3 holds
+w00, w11, w10 re and w10 im from the low bits, 16 bits each.
+
+Every SRAM input comes from a flop and every read output goes into a flop.
+The SRAM views are typical-only abstracts, so timing and power figures that
+rest on them are estimates.
+
+Internal interfaces
+===================
+
+The records are packed structs in ``pdcch_pkg``. A valid strobe is high for
+one cycle per record unless a ready is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - rule
+   * - ``pdcch_ctrl``
+     - every core unit
+     - ``cfg`` (``cfg_t``), ``go``, ``bank``
+     - ``go`` pulses once per accepted start; ``cfg`` holds the copy until the next ``go``
+   * - ``pdcch_chest``
+     - ``pdcch_ctrl``
+     - ``input_busy``
+     - high from ``go`` until the CORESET's last RE is taken
+   * - ``pdcch_chest``
+     - ``pdcch_raw_arb``
+     - ``raw_wr_valid``, ``raw_wr_macro[1:0]``, ``raw_wr_addr[7:0]``, ``raw_wr_data[127:0]``
+     - a write is always taken; at most one per cycle
+   * - ``pdcch_chest``
+     - ``pdcch_intf``
+     - ``reg_valid``, ``reg_est`` (``reg_est_t``)
+     - at most one per 12 cycles
+   * - ``pdcch_intf``
+     - ``pdcch_solver``
+     - ``cov_valid``, ``cov`` (``cov_t``)
+     - at most one per 12 cycles; the solver takes each at once
+   * - ``pdcch_intf``, ``pdcch_solver``, ``pdcch_lane_ctrl``
+     - ``pdcch_wht_arb``
+     - ``req``, ``we``, ``addr[6:0]``, ``wdata[63:0]``, ``gnt``; ``rvalid``, ``rdata[63:0]``
+     - a request is held until granted; priority intf, then solver, then lanes; read data three cycles after the grant
+   * - ``pdcch_solver``
+     - ``pdcch_lane_ctrl``
+     - ``solved_valid``, ``solved_cce[4:0]``, ``solved_ready``
+     - queue of solved CCEs, 32 deep
+   * - ``pdcch_solver``
+     - ``pdcch_ctrl``
+     - ``nbr_mask_valid``, ``nbr0_mask[31:0]``, ``nbr1_mask[31:0]``
+     - after the last CCE is solved
+   * - ``pdcch_lane_ctrl``
+     - ``pdcch_raw_arb``
+     - per lane ``rd_req``, ``rd_macro[1:0]``, ``rd_addr[7:0]``, ``rd_gnt``; ``rd_valid``, ``rd_data[127:0]``
+     - a request is held until granted; the writer goes first; data three cycles after the grant
+   * - ``pdcch_lane_ctrl``
+     - ``pdcch_llr_mem``
+     - ``wr_valid``, ``wr_bank``, ``wr_addr[7:0]``, ``wr_data[127:0]``
+     - at most one per cycle
+   * - ``pdcch_lane_ctrl``
+     - ``pdcch_ranker``, ``pdcch_ctrl``
+     - ``metric_valid``, ``metric`` (``cce_metric_t``); ``demod_done``
+     - ``demod_done`` pulses after the CORESET's last CCE metric
+   * - ``pdcch_ranker``
+     - ``pdcch_llr_mem``
+     - ``rd_valid``, ``rd_bank``, ``rd_addr[7:0]``; ``rd_data_valid``, ``rd_data[127:0]``
+     - data three cycles after the request
+   * - ``pdcch_ranker``
+     - ``pdcch_ctrl``
+     - ``bank_free[1:0]``, ``coreset_issued``
+     - ``coreset_issued`` pulses when a bank's issue ends
+
+Reset
+=====
+
+Each reset is registered once at its pin and then passes through two register
+stages in each unit, so it acts three cycles of its own clock after the pin.
+What each reset alone does, and its minimum length, is in the interface
+specification. The decoder-port state (open candidate, word count, owed result,
+generation bit) is cleared only while both resets are active, so a core reset
+alone can finish the decoder's transaction cleanly.
+
+Clocking
+========
+
+``clk`` is the only clock port. ``axi_clk`` is made inside by a clock gate on
+the ``clk`` tree, enabled by the registered ``axi_clk_en``. Integration drives
+``axi_clk_en`` high in the ``clk`` cycle before each edge of the outside AXI
+clock, so the gate passes exactly those edges, and the block's ``axi_clk`` is
+in phase with the AXI master's clock. Paths between the domains are
+synchronous, share the tree up to the gate, and need no synchronizer. Events
+between them are toggles or held levels, never one-cycle ``clk`` pulses.
+
+Scan
+====
+
+Mode ``shift`` runs at 200 MHz on ``clk``. ``scan_en`` drives the test enable
+of every clock gate, so in shift every register sees every edge. There are 16
+chains, stitched by location after placement. The scan ports stand in the RTL
+with outputs tied low.
