@@ -329,11 +329,12 @@ def random_neighbors(source, cfg, count, power, share=0.4, enabled=(1, 1)):
 
 
 def coreset(source, n_rb, n_sym, interleaved=0, bundle_size=6, inter_size=2, shift=0,
-            transmitted=3, decoys=3, invalid=1, nested=1, al_codes=(0, 1, 2, 3, 4),
+            transmitted=3, decoys=3, invalid=1, nested=1, al_codes=(0, 1, 2, 3, 4), sent_al_codes=None,
             neighbors=1, nbr_power=0.3, noise=0.05, table=None, **settings):
     cfg = new_config(source, n_rb, n_sym, interleaved, bundle_size, inter_size, shift)
+    assert model.config_legal(cfg)
     if table is None:
-        sent = place_transmitted(source, cfg.n_cce, transmitted, al_codes)
+        sent = place_transmitted(source, cfg.n_cce, transmitted, sent_al_codes or al_codes)
         entries, pass_mask = build_table(source, cfg.n_cce, sent, decoys, invalid, al_codes, nested)
     else:
         sent = [entry for entry, passes in table if passes]
@@ -413,22 +414,26 @@ def full_cases():
         source = Source(zlib.crc32(name.encode()))
         cases.append((name, (coreset(source, **arguments),)))
 
-    full = dict(n_rb=64, n_sym=3, transmitted=8, decoys=10, invalid=2, nested=2, neighbors=2)
+    full = dict(n_rb=64, n_sym=3, transmitted=10, decoys=12, invalid=2, nested=2, neighbors=2,
+                sent_al_codes=(0, 1, 2, 3))
     case("full_noil", **full)
     case("full_il6_r2_s31", interleaved=1, bundle_size=6, inter_size=2, shift=31, **full)
     case("full_il3_r2_s0", interleaved=1, bundle_size=3, inter_size=2, shift=0, **full)
-    case("full_il3_r6_s274", interleaved=1, bundle_size=3, inter_size=6, shift=274, **full)
-    case("full_il6_r3_s17", interleaved=1, bundle_size=6, inter_size=3, shift=17, **full)
+    case("full_il3_r2_s274", interleaved=1, bundle_size=3, inter_size=2, shift=274, **full)
+    case("full_96rb_2sym_il6_s17", **dict(full, n_rb=96, n_sym=2, interleaved=1, bundle_size=6, inter_size=2,
+                                          shift=17))
     wide = dict(full, n_rb=192, n_sym=1)
     case("full_192rb_il2_r2", interleaved=1, bundle_size=2, inter_size=2, shift=0, **wide)
     case("full_192rb_il2_r6_s95", interleaved=1, bundle_size=2, inter_size=6, shift=95, **wide)
     case("full_192rb_noil", **wide)
     case("full_96rb_2sym_il2", n_rb=96, n_sym=2, interleaved=1, bundle_size=2, inter_size=3, shift=40,
-         transmitted=8, decoys=10, invalid=2, nested=2, neighbors=1)
+         transmitted=10, decoys=12, invalid=2, nested=2, neighbors=1, sent_al_codes=(0, 1, 2))
     case("full_44cand", n_rb=64, n_sym=3, interleaved=1, bundle_size=6, inter_size=2, shift=9,
-         transmitted=6, decoys=30, invalid=4, nested=4, neighbors=2, al_codes=(0, 1, 2, 3, 4))
+         transmitted=6, decoys=30, invalid=4, nested=4, neighbors=2)
 
     source = Source(zlib.crc32(b"full_workload"))
+    full = dict(full, transmitted=12, decoys=14, sent_al_codes=(0, 1, 2))
+    wide = dict(full, n_rb=192, n_sym=1)
     workload = (
         coreset(source, interleaved=1, bundle_size=6, inter_size=2, shift=31, **full),
         coreset(source, interleaved=1, bundle_size=3, inter_size=2, shift=0, **full),

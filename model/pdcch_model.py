@@ -216,6 +216,22 @@ def geometry(cfg):
     return n_reg, bundles, columns
 
 
+def config_legal(cfg):
+    """Whether the settings are among those the block supports.
+
+    The full CORESET of 64 RBs and three symbols is accepted, so whole CCEs
+    (n_rb n_sym a multiple of 6) are asked for rather than whole 6-RB groups.
+    """
+    if cfg.n_reg % 6 or not 6 <= cfg.n_rb <= 192 or not 1 <= cfg.n_sym <= 3 or cfg.n_reg > MAX_REG:
+        return False
+    if not cfg.interleaved:
+        return cfg.bundle_size == 6
+    sizes = (2, 6) if cfg.n_sym == 1 else (cfg.n_sym, 6)
+    if cfg.bundle_size not in sizes or cfg.inter_size not in (2, 3, 6):
+        return False
+    return (cfg.n_reg // cfg.bundle_size) % cfg.inter_size == 0
+
+
 def reg_to_cce(cfg, reg):
     """Physical REG (rb * n_sym + sym) to (CCE, position in the CCE)."""
     if not cfg.interleaved:

@@ -1,0 +1,444 @@
+"""Self-checks of the reference model and of the committed case files."""
+
+import math
+import os
+import random
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import gen_cases  # noqa: E402
+import pdcch_model as model  # noqa: E402
+
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+BUILD_DIR = os.path.join(ROOT, "build", "model")
+
+
+# interleaver settings the specification allows
+
+def legal_configs(shifts=(0, 1, 31, 274)):
+    for n_rb in range(6, 193):
+        for n_sym in (1, 2, 3):
+            if n_rb * n_sym > 192 or n_rb * n_sym % 6:
+                continue
+            yield model.Config(n_rb=n_rb, n_sym=n_sym)
+            sizes = (2, 6) if n_sym == 1 else (n_sym, 6)
+            for size in sorted(set(sizes)):
+                bundles = n_rb * n_sym // size
+                for inter_size in (2, 3, 6):
+                    if bundles % inter_size:
+                        continue
+                    for shift in shifts:
+                        yield model.Config(n_rb=n_rb, n_sym=n_sym, interleaved=1, bundle_size=size,
+                                           inter_size=inter_size, shift=shift)
+
+
+# Gold sequence
+
+def gold_slow(init, length):
+    """c(n) straight from the recurrences of TS 38.211 section 5.2.1."""
+    total = 1600 + length
+    x1 = [1] + [0] * 30
+    x2 = [(init >> i) & 1 for i in range(31)]
+    for n in range(total):
+        x1.append((x1[n + 3] + x1[n]) % 2)
+        x2.append((x2[n + 3] + x2[n + 2] + x2[n + 1] + x2[n]) % 2)
+    return [(x1[n + 1600] + x2[n + 1600]) % 2 for n in range(length)]
+
+
+@pytest.mark.parametrize("n_id, slot, symbol", [(0, 0, 0), (1, 1, 2), (1007, 19, 13), (65535, 255, 15), (4242, 7, 5)])
+def test_gold_matches_definition(n_id, slot, symbol):
+    init = model.c_init(n_id, slot, symbol)
+    assert model.gold_bits(init, 1200) == gold_slow(init, 1200)
+
+
+def test_c_init_values():
+    assert model.c_init(0, 0, 0) == 1 << 17
+    assert model.c_init(1, 1, 2) == (1 << 17) * 17 * 3 + 2
+    big = (1 << 17) * (14 * 255 + 15 + 1) * (2 * 65535 + 1) + 2 * 65535
+    assert model.c_init(65535, 255, 15) == big % (1 << 31)
+
+
+def test_pilot_bits_pairs():
+    bits = model.gold_bits(model.c_init(321, 3, 1), 6 * 10)
+    pairs = model.pilot_bits(321, 3, 1, 10)
+    assert len(pairs) == 30
+    for m, pair in enumerate(pairs):
+        assert pair == (bits[2 * m], bits[2 * m + 1])
+
+
+# reciprocal square root
+
+def test_rsqrt_table_formula():
+    for offset, value in enumerate(model.RSQRT_TABLE):
+        index = offset + model.RSQRT_FIRST_INDEX
+        exact = (1 << 17) / math.sqrt(index + 0.5)
+        assert abs(exact + 0.5 - round(exact + 0.5)) > 1e-6
+        assert value == math.floor(exact + 0.5)
+
+
+def test_rsqrt_range_and_accuracy():
+    source = random.Random(7)
+    values = [1, 2, 3, 4, 15, 16, 17, 63, 64, 65, (1 << 31) - 1, 1 << 31, (1 << 32) - 1]
+    values += [1 << k for k in range(32)]
+    values += [source.randrange(1, 1 << 32) for _ in range(2000)]
+    for x in values:
+        mantissa, exponent = model.rsqrt(x)
+        assert 15 <= exponent <= 30
+        assert mantissa in model.RSQRT_TABLE
+        assert abs(mantissa * 2.0 ** -exponent * math.sqrt(x) - 1) < 0.016
+
+
+def test_rsqrt_rejects_out_of_range():
+    with pytest.raises(AssertionError):
+        model.rsqrt(0)
+    with pytest.raises(AssertionError):
+        model.rsqrt(1 << 32)
+
+
+# REG to CCE map
+
+def standard_cce_regs(cfg, cce):
+    """REGs of a CCE by the forward rule of TS 38.211 section 7.3.2.2."""
+    if not cfg.interleaved:
+        return [6 * cce + i for i in range(6)]
+    size = cfg.bundle_size
+    bundles = cfg.n_reg // size
+    columns = bundles // cfg.inter_size
+    regs = []
+    for i in range(6 // size):
+        x = 6 * cce // size + i
+        column, row = divmod(x, cfg.inter_size)
+        bundle = (row * columns + column + cfg.shift) % bundles
+        regs.extend(bundle * size + k for k in range(size))
+    return regs
+
+
+def test_config_legal():
+    assert model.config_legal(model.Config(n_rb=64, n_sym=3, interleaved=1, bundle_size=3, inter_size=2))
+    assert not model.config_legal(model.Config(n_rb=64, n_sym=3, interleaved=1, bundle_size=3, inter_size=6))
+    assert not model.config_legal(model.Config(n_rb=64, n_sym=3, interleaved=1, bundle_size=2, inter_size=2))
+    assert not model.config_legal(model.Config(n_rb=96, n_sym=3))
+    assert not model.config_legal(model.Config(n_rb=7, n_sym=3))
+    assert model.config_legal(model.Config(n_rb=192, n_sym=1, interleaved=1, bundle_size=2, inter_size=6))
+
+
+def test_reg_map_inverse_and_forward():
+    count = 0
+    for cfg in legal_configs():
+        assert model.config_legal(cfg)
+        seen = set()
+        for cce in range(cfg.n_cce):
+            expected = standard_cce_regs(cfg, cce)
+            for position in range(6):
+                reg = model.cce_to_reg(cfg, cce, position)
+                assert reg == expected[position]
+                assert model.reg_to_cce(cfg, reg) == (cce, position)
+                seen.add(reg)
+        assert seen == set(range(cfg.n_reg))
+        count += 1
+    assert count > 400
+
+
+def test_reg_map_every_shift_of_worst_settings():
+    for shift in range(275):
+        for n_rb, n_sym, size, inter_size in ((64, 3, 6, 2), (64, 3, 3, 2), (192, 1, 2, 6), (96, 2, 2, 3)):
+            cfg = model.Config(n_rb=n_rb, n_sym=n_sym, interleaved=1, bundle_size=size, inter_size=inter_size,
+                               shift=shift)
+            assert model.config_legal(cfg)
+            regs = [model.cce_to_reg(cfg, c, j) for c in range(32) for j in range(6)]
+            assert sorted(regs) == list(range(192))
+            assert all(model.reg_to_cce(cfg, model.cce_to_reg(cfg, c, j)) == (c, j)
+                       for c in range(32) for j in range(6))
+
+
+def test_noninterleaved_ignores_interleaver_fields():
+    plain = model.Config(n_rb=12, n_sym=3)
+    other = model.Config(n_rb=12, n_sym=3, inter_size=0, shift=200, bundle_size=6)
+    assert [model.reg_to_cce(plain, r) for r in range(36)] == [model.reg_to_cce(other, r) for r in range(36)]
+
+
+# channel and interference estimator
+
+def test_descramble_clean_pilot():
+    source = random.Random(3)
+    for _ in range(200):
+        bits = (source.randrange(2), source.randrange(2))
+        s0, s1 = model.signs(bits)
+        channel = (source.randrange(-8000, 8000), source.randrange(-8000, 8000))
+        y = (channel[0] * s0 - channel[1] * s1, channel[0] * s1 + channel[1] * s0)
+        assert model.descramble(y, bits) == (2 * channel[0], 2 * channel[1])
+
+
+def test_descramble_wraps_at_17_bits():
+    assert model.descramble((-32768, -32768), (1, 1)) == (-65536, 0)
+    assert model.descramble((32767, 32767), (0, 0)) == (65534, 0)
+
+
+def test_reg_estimate_and_residual():
+    d = [(3000, -1200)] * 3
+    h = model.reg_estimate(d)
+    assert h == (model.rnd(43 * 9000, 7), model.rnd(43 * -3600, 7))
+    assert h == (3023, -1209)
+    q = model.residual(d[0], h)
+    assert q == (model.rnd(-23, 4), model.rnd(9, 4)) == (-1, 1)
+    assert model.reg_estimate([(65535, -65536)] * 3) == (32767, -32768)
+
+
+def test_covariance_terms():
+    q = [[(3, -2), (0, 5), (-7, 1)], [(1, 1), (-4, 2), (2, -3)]]
+    r00, r11, r10_re, r10_im = model.reg_covariance(q)
+    z0 = [complex(*v) for v in q[0]]
+    z1 = [complex(*v) for v in q[1]]
+    r10 = sum(b * a.conjugate() for a, b in zip(z0, z1))
+    assert r00 == sum(abs(v) ** 2 for v in z0)
+    assert r11 == sum(abs(v) ** 2 for v in z1)
+    assert (r10_re, r10_im) == (r10.real, r10.imag)
+
+
+def test_neighbor_term():
+    q = [[(3, -2), (0, 5), (-7, 1)], [(1, 1), (-4, 2), (2, -3)]]
+    bits = [(0, 1), (1, 1), (1, 0)]
+    total = 0
+    for antenna in range(2):
+        g = sum(complex(*v) * complex(*model.signs(b)).conjugate() for v, b in zip(q[antenna], bits))
+        total += abs(g) ** 2
+    assert model.neighbor_term(q, bits) == model.rnd(int(total), 2)
+
+
+# solver
+
+def fixed_whitening(w):
+    scale = 2.0 ** -w.exponent
+    return [[w.w00 * scale, 0], [complex(*w.w10) * scale, w.w11 * scale]]
+
+
+def whitening_errors(seed, count, max_correlation):
+    """Largest error of W R W^H against I for random covariances up to a correlation."""
+    source = random.Random(seed)
+    errors = []
+    while len(errors) < count:
+        a = [complex(source.gauss(0, 1), source.gauss(0, 1)) for _ in range(2)]
+        b = [complex(source.gauss(0, 1), source.gauss(0, 1)) for _ in range(2)]
+        level = 10 ** source.uniform(2, 7)
+        r00 = level * (abs(a[0]) ** 2 + abs(b[0]) ** 2)
+        r11 = level * (abs(a[1]) ** 2 + abs(b[1]) ** 2)
+        r10 = level * (a[1] * a[0].conjugate() + b[1] * b[0].conjugate())
+        if abs(r10) / math.sqrt(r00 * r11) > max_correlation or min(r00, r11) < 100:
+            continue
+        sums = model.CceSums(int(r00), int(r11), int(r10.real), int(r10.imag))
+        matrix = fixed_whitening(model.solve(sums, 0, 0))
+        covariance = [[sums.r00, complex(sums.r10_re, -sums.r10_im)],
+                      [complex(sums.r10_re, sums.r10_im), sums.r11]]
+        product = [[sum(matrix[i][k] * covariance[k][m] * matrix[j][m].conjugate()
+                        for k in range(2) for m in range(2)) for j in range(2)] for i in range(2)]
+        errors.append(max(abs(product[0][0] - 1), abs(product[1][1] - 1), abs(product[1][0])))
+    return errors
+
+
+def test_solver_whitens_moderate_correlation():
+    assert max(whitening_errors(11, 400, 0.7)) < 0.15
+
+
+@pytest.mark.xfail(strict=True, reason="w10 saturates at 16 bits once the noise correlation passes about 0.7")
+def test_solver_whitens_strong_correlation():
+    assert max(whitening_errors(12, 400, 0.98)) < 0.15
+
+
+def test_solver_clamps():
+    w = model.solve(model.CceSums(), 0, 0)
+    assert (w.exponent, w.w00, w.w11, w.w10) == (15, 32268, 32268, (0, 0))
+    w = model.solve(model.CceSums(1000, 1000, 1000, 0), 0, 0)
+    mb, eb = model.rsqrt(1)
+    assert eb == 15 and w.exponent == min(model.rsqrt(1000)[1], eb)
+
+
+def test_neighbor_flag_rule():
+    sums = model.CceSums(100, 60, 0, 0, [60, 61])
+    assert model.solve(sums, 0, 6).flags == (0, 1)
+    assert model.solve(model.CceSums(), 0, 0).flags == (0, 0)
+
+
+# lanes
+
+def test_lane_against_floating_point():
+    w = model.Whitening(20, 20000, 18000, (-3000, 1500), (0, 0))
+    h = [(5000, -3000), (-2000, 4000)]
+    data = [((1000 * i - 4000, 700), (-300, 200 * i)) for i in range(9)]
+    result = model.lane_reg(w, h, data, 10)
+    matrix = [[w.w00, 0], [complex(*w.w10), w.w11]]
+    g = [matrix[0][0] * complex(*h[0]), matrix[1][0] * complex(*h[0]) + matrix[1][1] * complex(*h[1])]
+    for value, ref in zip(result.g, g):
+        assert abs(complex(*value) - ref / 2 ** 15) <= 0.71
+    for z, (y0, y1) in zip(result.z, data):
+        x = [matrix[0][0] * complex(*y0), matrix[1][0] * complex(*y0) + matrix[1][1] * complex(*y1)]
+        ref = sum(gv.conjugate() * xv for gv, xv in zip(g, x)) / 2 ** 30
+        assert abs(complex(*z) - ref) < 1e-3 * abs(ref) + 2e4
+    assert result.gain == sum(v[0] ** 2 + v[1] ** 2 for v in result.g)
+
+
+def test_llr_saturation_and_rounding():
+    assert model.llr_from_z((1 << 40, -(1 << 40)), 20, 0) == (31, -32)
+    assert model.llr_from_z((6, -6), 15, 0) == (24, -24)
+    assert model.llr_from_z((2, -2), 16, 0) == (2, -2)
+    assert model.llr_from_z((2, -2), 16, 1) == (1, -1)
+    assert model.llr_from_z((3, -3), 16, 1) == (2, -1)
+    assert model.cce_metric([1 << 40], 15) == (1 << 24) - 1
+    assert model.cce_metric([100, 20], 17) == 120
+    assert model.cce_metric([3, 4], 18) == 2
+
+
+def test_llr_sign_at_high_snr():
+    source = gen_cases.Source(99)
+    for n_rb, n_sym, options in ((24, 3, {}), (18, 2, dict(interleaved=1, bundle_size=2, inter_size=3, shift=4))):
+        cfg = gen_cases.new_config(source, n_rb, n_sym, **options)
+        sent = gen_cases.place_transmitted(source, cfg.n_cce, 4, (0, 1, 2))
+        cfg.candidates = sent
+        cfg.n_cand = len(sent)
+        scenario = gen_cases.Scenario(cfg, sent, [], 0.001)
+        samples, payload = gen_cases.finish(source, scenario)
+        result = model.run_coreset(cfg, samples, 0)
+        checked = 0
+        for reg, bits in payload.items():
+            record = result.regs[reg]
+            llrs = model.llr_unpack(result.llr_bank[model.llr_address(record.rb, record.sym, cfg.n_rb)])
+            for llr, bit in zip(llrs, bits):
+                assert llr != 0 and (llr > 0) == (bit == 0)
+                checked += 1
+        assert checked >= 18 * 6 * len(sent)
+
+
+def test_llr_word_layout():
+    llrs = [(-32 + 3 * i) for i in range(18)]
+    word = model.llr_word(llrs)
+    assert word >> 108 == 0
+    assert model.llr_unpack(word) == llrs
+    assert word & 0x3F == (-32) & 0x3F
+    assert (word >> 6) & 0x3F == (-29) & 0x3F
+    assert model.word_parts(word)[0] == word & 0xFFFFFFFF
+    assert sum(part << (32 * i) for i, part in enumerate(model.word_parts(word))) == word
+
+
+# ranker and issue
+
+def test_candidate_skip_rules():
+    assert model.candidate_valid(0, 4, 16)
+    assert not model.candidate_valid(0, 4, 15)
+    assert not model.candidate_valid(0, 5, 32)
+    assert not model.candidate_valid(2, 2, 32)
+    assert not model.candidate_valid(30, 1, 31)
+    assert model.candidate_valid(30, 0, 31)
+
+
+def test_sorted_list_order_and_size():
+    scored = [(i, 0, 0, score) for i, score in enumerate([5, 9, 9, 1, 7] * 5)]
+    entries = model.sorted_list(scored)
+    assert len(entries) == 16
+    assert [e[3] for e in entries] == sorted([e[3] for e in entries], reverse=True)
+    ties = [e[0] for e in entries if e[3] == 9]
+    assert ties == sorted(ties)
+    assert entries[0][0] == 1 and entries[1][0] == 2
+    assert all(e[3] >= 5 for e in entries)
+
+
+def test_issue_drops_overlaps_of_passes_only():
+    entries = [(0, 0, 3, 90), (1, 4, 2, 80), (2, 4, 0, 70), (3, 0, 1, 60), (4, 8, 2, 50), (5, 6, 1, 40)]
+    order = model.issue_sequence(entries, 0b000010)
+    assert [e[0] for e in order] == [0, 1, 3, 4]
+    order = model.issue_sequence(entries, 0b000001)
+    assert [e[0] for e in order] == [0, 4]
+    order = model.issue_sequence(entries, 0)
+    assert [e[0] for e in order] == [0, 1, 2, 3, 4, 5]
+
+
+def test_header_fields():
+    value = model.header(43, 1, 0, 4, 16, 0xABCDEF1, 200)
+    fields = model.header_fields(value)
+    assert fields == {"cand": 43, "bank": 1, "gen": 0, "al_code": 4, "first_cce": 16,
+                      "score": 0xABCDEF1, "words_m1": 95, "seq": 200, "zero": 0}
+    assert value >> 59 == 0
+
+
+def test_word_order_follows_the_standard():
+    cfg = model.Config(n_rb=12, n_sym=3)
+    addresses = model.candidate_word_order(cfg, 0, 1)
+    expected = [sym * 12 + rb for sym in range(3) for rb in range(4)]
+    assert addresses == expected
+
+
+def test_word_order_interleaved():
+    cfg = model.Config(n_rb=24, n_sym=1, interleaved=1, bundle_size=2, inter_size=2, shift=0)
+    addresses = model.candidate_word_order(cfg, 0, 0)
+    assert addresses == sorted(model.cce_to_reg(cfg, 0, j) for j in range(6))
+    assert addresses == [0, 1, 2, 3, 12, 13]
+
+
+def test_register_round_trip():
+    cfg = model.Config(n_rb=192, n_sym=1, interleaved=1, bundle_size=2, inter_size=6, shift=274, first_sym=13,
+                       slot=159, serv_id=65535, nbr_en=(1, 0), nbr_id=(12, 65000), diag_load=40000, nbr_thr=200,
+                       llr_shift=63, n_cand=44, candidates=[(i % 32, i % 8) for i in range(44)])
+    assert model.config_from_writes(model.register_writes(cfg)) == cfg
+
+
+# committed cases
+
+def read_case(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0].startswith("// generated by model/gen_cases.py")
+    return [int(line, 16) for line in lines[1:]]
+
+
+def test_cases_regenerate_exactly():
+    target = os.path.join(BUILD_DIR, "cases")
+    os.makedirs(target, exist_ok=True)
+    for name in os.listdir(target):
+        os.remove(os.path.join(target, name))
+    assert gen_cases.main(["gen_cases.py", target]) == 0
+    fresh = sorted(os.listdir(target))
+    committed = sorted(name for name in os.listdir(CASE_DIR) if name.endswith(".hex"))
+    assert fresh == committed
+    for name in fresh:
+        with open(os.path.join(target, name), "rb") as a, open(os.path.join(CASE_DIR, name), "rb") as b:
+            assert a.read() == b.read(), name
+
+
+def test_case_files_are_well_formed():
+    total = 0
+    names = sorted(name for name in os.listdir(CASE_DIR) if name.endswith(".hex"))
+    assert names
+    for name in names:
+        path = os.path.join(CASE_DIR, name)
+        total += os.path.getsize(path)
+        words = read_case(path)
+        assert all(0 <= w < 1 << 32 for w in words)
+        assert words[0] == gen_cases.MAGIC
+        count = words[1]
+        position = 2
+        for k in range(count):
+            writes = words[position + 1:position + 1 + 2 * words[position]]
+            position += 1 + 2 * words[position]
+            cfg = model.config_from_writes(list(zip(writes[0::2], writes[1::2])))
+            assert words[position] == 12 * cfg.n_rb * cfg.n_sym
+            position += 1 + 2 * words[position]
+            assert words[position + 1] < 1 << 12
+            position += 2
+            issued = words[position]
+            position += 1
+            for _ in range(issued):
+                fields = model.header_fields(words[position] | words[position + 1] << 32)
+                assert fields["bank"] == k % 2 and fields["seq"] == k % 256 and fields["gen"] == 0
+                assert fields["cand"] < cfg.n_cand
+                assert words[position + 2] == 6 << fields["al_code"] == fields["words_m1"] + 1
+                for index in range(words[position + 2]):
+                    assert words[position + 3 + 4 * index + 3] >> 12 == 0
+                position += 3 + 4 * words[position + 2]
+            position += 2
+            assert words[position] == (1 if cfg.n_reg == 192 else 0)
+            position += 1
+        assert words[position] == gen_cases.END
+        assert position == len(words) - 1
+    assert total < 6 * 1024 * 1024
