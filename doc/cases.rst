@@ -63,7 +63,7 @@ no noise (``small_quiet``), clipped samples (``small_clip``) and extreme
 register settings (``small_extremes``).
 
 The ``full_*`` cases have 192 REGs (64 RBs over three symbols, 96 over two
-or 192 over one) and 20 to 41 table entries. They include the interleaver
+or 192 over one) and 25 to 44 table entries. They include the interleaver
 settings that complete CCEs latest, such as bundle size 6 with interleaver
 size 2 and shift 31, and ``full_workload`` streams four full CORESETs back to
 back.

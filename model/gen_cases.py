@@ -330,11 +330,13 @@ def random_neighbors(source, cfg, count, power, share=0.4, enabled=(1, 1)):
 
 def coreset(source, n_rb, n_sym, interleaved=0, bundle_size=6, inter_size=2, shift=0,
             transmitted=3, decoys=3, invalid=1, nested=1, al_codes=(0, 1, 2, 3, 4), sent_al_codes=None,
-            neighbors=1, nbr_power=0.3, noise=0.05, table=None, **settings):
+            neighbors=1, nbr_power=0.3, noise=0.05, table=None, fill=None, **settings):
     cfg = new_config(source, n_rb, n_sym, interleaved, bundle_size, inter_size, shift)
     assert model.config_legal(cfg)
     if table is None:
         sent = place_transmitted(source, cfg.n_cce, transmitted, sent_al_codes or al_codes)
+        if fill:
+            decoys = fill - len(sent) - nested - invalid
         entries, pass_mask = build_table(source, cfg.n_cce, sent, decoys, invalid, al_codes, nested)
     else:
         sent = [entry for entry, passes in table if passes]
@@ -376,7 +378,7 @@ def small_cases():
          transmitted=2, decoys=3)
     case("small_empty", n_rb=12, n_sym=3, transmitted=2, decoys=0, invalid=0, nested=0, table=[])
     case("small_44cand", n_rb=24, n_sym=3, interleaved=1, bundle_size=3, inter_size=3, shift=2,
-         transmitted=4, decoys=30, invalid=6, nested=4, neighbors=2)
+         transmitted=4, invalid=6, nested=4, neighbors=2, fill=44)
 
     # A failing AL 8 and AL 4 come first, then the passing AL 4 drops every later entry inside it.
     overlap = [
@@ -429,7 +431,7 @@ def full_cases():
     case("full_96rb_2sym_il2", n_rb=96, n_sym=2, interleaved=1, bundle_size=2, inter_size=3, shift=40,
          transmitted=10, decoys=12, invalid=2, nested=2, neighbors=1, sent_al_codes=(0, 1, 2))
     case("full_44cand", n_rb=64, n_sym=3, interleaved=1, bundle_size=6, inter_size=2, shift=9,
-         transmitted=6, decoys=30, invalid=4, nested=4, neighbors=2)
+         transmitted=6, invalid=4, nested=4, neighbors=2, fill=44)
 
     source = Source(zlib.crc32(b"full_workload"))
     full = dict(full, transmitted=12, decoys=14, sent_al_codes=(0, 1, 2))
