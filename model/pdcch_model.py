@@ -62,10 +62,6 @@ def wrap(value, width):
     return value
 
 
-def to_signed(value, width):
-    return wrap(value, width)
-
-
 def csat(value, width):
     return (sat(value[0], width), sat(value[1], width))
 
@@ -171,7 +167,7 @@ def pack_sample(y0, y1):
 
 
 def unpack_sample(word):
-    parts = [to_signed((word >> (16 * index)) & 0xFFFF, 16) for index in range(4)]
+    parts = [wrap((word >> (16 * index)) & 0xFFFF, 16) for index in range(4)]
     return (parts[0], parts[1]), (parts[2], parts[3])
 
 
@@ -370,6 +366,22 @@ def solve(sums, diag_load, nbr_thr):
     return Whitening(exponent, w00, w11, w10, flags)
 
 
+def whitening_words(sums, w=None):
+    """Four whitening-macro words of a CCE, holding its sums or, given w, after the solve."""
+    low = 0xFFFFFFFF
+    words = [
+        (sums.r00 & low) | (sums.r11 & low) << 32,
+        (sums.r10_re & low) | (sums.r10_im & low) << 32,
+        (sums.nbr[0] & low) | (sums.nbr[1] & low) << 32,
+        0,
+    ]
+    if w is not None:
+        words[2] = w.exponent | w.flags[0] << 8 | w.flags[1] << 9
+        parts = (w.w00, w.w11, w.w10[0], w.w10[1])
+        words[3] = sum((part & 0xFFFF) << (16 * index) for index, part in enumerate(parts))
+    return words
+
+
 # demodulator lanes
 
 def whiten(w, v0, v1):
@@ -435,7 +447,7 @@ def llr_word(llrs):
 
 
 def llr_unpack(word):
-    return [to_signed((word >> (6 * index)) & 0x3F, 6) for index in range(18)]
+    return [wrap((word >> (6 * index)) & 0x3F, 6) for index in range(18)]
 
 
 def word_parts(word):

@@ -256,6 +256,16 @@ def test_solver_clamps():
     assert eb == 15 and w.exponent == min(model.rsqrt(1000)[1], eb)
 
 
+def test_whitening_words():
+    sums = model.CceSums(5, 7, -1, 2, [9, 11])
+    words = model.whitening_words(sums)
+    assert words[:3] == [5 | 7 << 32, 0xFFFFFFFF | 2 << 32, 9 | 11 << 32]
+    w = model.Whitening(23, 100, 200, (-3, 4), (1, 0))
+    words = model.whitening_words(sums, w)
+    assert words[2] == 23 | 1 << 8
+    assert words[3] == 100 | 200 << 16 | 0xFFFD << 32 | 4 << 48
+
+
 def test_neighbor_flag_rule():
     sums = model.CceSums(100, 60, 0, 0, [60, 61])
     assert model.solve(sums, 0, 6).flags == (0, 1)
