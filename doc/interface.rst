@@ -146,7 +146,7 @@ Candidate header
    * - 50:44
      - LLR words minus one (6L - 1)
    * - 58:51
-     - CORESET sequence number, counting accepted starts since the core reset
+     - CORESET sequence number, counting accepted starts from 0 after the core reset
    * - 63:59
      - 0
 

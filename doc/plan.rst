@@ -152,8 +152,8 @@ this for each arriving REG:
 * CCE ``c = x / (6 / L)``;
 * position in the CCE ``j = (x mod (6 / L)) * L + (reg mod L)``.
 
-Without interleaving ``j = reg mod 6``. The configuration must satisfy: n_rb a
-multiple of 6 from 6 to 192, n_rb n_sym at most 192, L = 6 without
+Without interleaving ``j = reg mod 6``. The configuration must satisfy: n_rb
+from 6 to 192 with n_rb n_sym a multiple of 6 and at most 192, L = 6 without
 interleaving, and with interleaving L in {2, 6} for one symbol or {n_sym, 6}
 otherwise, R in {2, 3, 6}, and N_B a multiple of R. The block does not check
 these. Any other setting gives unspecified LLRs and scores, but the CORESET
@@ -182,7 +182,9 @@ Channel estimator
 Descrambling multiplies each pilot by sqrt(2) times the conjugate reference,
 which is only sign changes and a swap:
 
-``d_a,p = (y.re s0 + y.im s1, y.im s0 - y.re s1)`` (17 bits)
+``d_a,p = sat((y.re s0 + y.im s1, y.im s0 - y.re s1), 17)``
+
+The saturation only acts when both parts of a sample are at -32768.
 
 The REG estimate averages the three pilots. The factor 43/128 stands in for 1/3:
 
@@ -205,10 +207,18 @@ Each REG adds to its CCE's sums (all within 32 bits, never saturated):
 * ``R10 += sum_p q_1,p conj(q_0,p)``, that is re ``q1.re q0.re + q1.im q0.im``
   and im ``q1.im q0.re - q1.re q0.im``.
 
-For an enabled neighbor n with pilot bits s0n and s1n:
+The residual has been descrambled with the serving pilot, so a neighbor's pilot
+shows in it as its own reference times the conjugate serving reference. For an
+enabled neighbor n with pilot bits s0n and s1n, each pilot gets the rotation
+``rho_p = (a_p, b_p)`` with ``a_p = (s0 s0n + s1 s1n) / 2`` and
+``b_p = (s1 s0n - s0 s1n) / 2``. It is one of 1, j, -1 and -j, the serving
+reference times the conjugate neighbor reference. Then:
 
-* ``g_n,a = sum_p (q.re s0n + q.im s1n, q.im s0n - q.re s1n)`` over the REG's pilots;
+* ``g_n,a = sum_p q_a,p rho_p = sum_p (q.re a_p - q.im b_p, q.re b_p + q.im a_p)`` over the REG's pilots;
 * ``N_n += rnd(sum_a |g_n,a|^2, 2)``.
+
+The chest passes the serving bits (``serv_sign``) and the neighbor bits
+(``nbr_sign``) of each pilot with the REG.
 
 A disabled neighbor adds 0. A REG whose CCE differs from the previous REG's
 CCE starts from the sums stored in the whitening macro (zero for the CCE's
@@ -243,8 +253,14 @@ loaded covariance. For a CCE:
 #. ``r00 = max(R00 + load, 1)``, ``r11 = R11 + load``; ``(ma, ea) = rsqrt(r00)``.
 #. ``u = sat(rnd(R10 ma, ea), 17)`` (u is l10, about R10 / sqrt(r00)).
 #. ``t = max(r11 - |u|^2, 1)``; ``(mb, eb) = rsqrt(t)``.
-#. ``E = min(ea, eb)``; ``w00 = rnd(ma, ea - E)``; ``w11 = rnd(mb, eb - E)``.
-#. ``v = rnd(u ma, 15)``; ``w10 = sat(rnd(-v mb, max(ea, eb) - 15), 16)``.
+#. ``E0 = min(ea, eb)``; ``v = rnd(u ma, 15)``; ``w = rnd(-v mb, max(ea, eb) - 15)`` (not saturated).
+#. ``k`` is the smallest value from 0 to E0 for which ``rnd(w, k)`` lies in the
+   16-bit signed range (E0 if there is none), and ``E = E0 - k``.
+#. ``w00 = rnd(ma, ea - E)``; ``w11 = rnd(mb, eb - E)``; ``w10 = sat(rnd(w, k), 16)``.
+
+The shift k keeps w10 from saturating when the antennas see one strong
+interferer with unequal power. It lowers the whole matrix, so E can go below
+15 (it stays from 0 to 30).
 
 W is then ``[[w00, 0], [w10, w11]] 2^-E`` with real w00 and w11. A neighbor
 flag is set when ``16 N_n > nbr_thr (R00 + R11)``. Flags of the CORESET's CCEs
@@ -267,7 +283,7 @@ For each REG a lane first whitens its channel estimate and then every data RE:
 A positive LLR favours bit 0, as QPSK maps bit b to 1 - 2b. The REG's metric is
 ``G = |g0|^2 + |g1|^2``. The CCE metric is
 ``usat(rnd(G_0 + ... + G_5, 2E - 34), 24)``, which is the post-whitening SINR
-of the CCE with 8 fractional bits.
+figure of the CCE (about 2^11 times its mean SINR per RE).
 
 Each lane multiplies with 16 radix-4 modified-Booth multipliers of 16 x 16
 bits, as in "Prototipação e análise de circuitos multiplicadores array de baixo
@@ -283,7 +299,7 @@ LLR 2i the I bit and LLR 2i + 1 the Q bit of data RE i. Bits 127 to 108 are 0.
 Ranker
 ======
 
-Candidate i (0 to n_cand - 1) has aggregation level ``L = 1 << al_code`` and
+Candidate i (0 to n_cand - 1, where n_cand above 44 counts as 44) has aggregation level ``L = 1 << al_code`` and
 covers CCEs first_cce to first_cce + L - 1. An entry whose al_code is above 4,
 whose first_cce is not a multiple of L, or whose last CCE is at or beyond
 n_rb n_sym / 6 is skipped. The score of a candidate is the sum of its CCE

@@ -1,0 +1,32 @@
+# kokopo-pdcch: model, bench, flow and sign-off
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+CONFIG := signoff/kokopo_pdcch.toml
+JOBS ?= 8
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: check model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
+
+# everything CI runs
+check: model-test cases-check signoff-function signoff-mutants flow-check signoff-early
+
+# reference model self-tests
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+# bench cases from the model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+# lock, design and every bench run on the RTL
+signoff-function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/function
+
+signoff-mutants:
+	signoff run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants

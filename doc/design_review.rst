@@ -1,0 +1,120 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who saw only the
+requirements and the plan and worked concrete cases through it by hand. Each
+finding below gives the failing case, its severity, the fix that went into the
+specification, and the bench run or flow run that covers it. Bench runs are
+named by their plusargs (``+test=NAME``).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - LLR words left in CCE order. A 3-symbol non-interleaved CORESET with an AL-2 candidate on CCEs 0 and 1 sends all six REGs of CCE 0 first, so 10 of 12 words are misplaced and every CRC fails.
+     - high
+     - Words are stored by physical REG position and the issue walks a membership mask of the candidate's REGs in ascending position (symbol, then RB).
+     - every run compares each ``dec_llr`` word with the model; ``small`` covers AL 1 to 16 on 1, 2 and 3 symbols, interleaved and not
+   * - 2
+     - One configuration copy and one ranker list served two overlapping CORESETs, so B's start overwrote A's table and B's candidates evicted A's.
+     - high
+     - A start stays pending until the input stage is free; the configuration is copied before ``fft_ready`` rises; the ranker keeps a list, an occupied mask and a table copy per LLR bank.
+     - ``backpressure`` (back-to-back CORESETs, slow decoder), ``workload``
+   * - 3
+     - Demodulation took about 917 cycles with interleaving (L 6, R 2, shift 31) because lanes waited for CCEs in fixed order; the single-port whitening macro was saturated with three lanes; g = W h had no multiplier.
+     - high
+     - Lanes take CCEs in solve order; the completing REG's sums go straight to the solver; two time-shared multipliers per lane compute g; the limit is ``demod_cycles - 1728 / lanes <= 36``.
+     - ``workload`` prints ``demod_cycles`` for every full CORESET; the worst interleaver settings are full cases
+   * - 4
+     - A registered ready on the decoder channels loses or repeats a word when the decoder toggles ready inside a 96-word candidate.
+     - high
+     - ``dec_req_ready`` and ``dec_llr_ready`` drive their output registers' enables directly, with those registers at the east edge.
+     - ``backpressure`` (random ready on every decoder channel); placed timing of those paths
+   * - 5
+     - Three lanes in step wrote LLR macros (0, 1, 0), two requests on one single-port macro in one cycle.
+     - medium
+     - One bank per macro; each lane writes through a holding register in its own slot.
+     - assertion in ``pdcch_llr_mem`` (no bank written and read in one cycle) in every run
+   * - 6
+     - A core reset mid-candidate left the decoder with a partial packet or a stale result.
+     - high
+     - The decoder port never withdraws a valid: an open candidate is finished with zero words, the owed result is taken and dropped, and a generation bit in the tag marks results from before the reset.
+     - ``core_reset`` (reset during LLR words with ready low, and between the last word and the result)
+   * - 7
+     - Resets created a spurious start: an AXI reset cleared the start toggle, a core reset cleared the core's copy, and a start during a core reset was acted on afterwards.
+     - high
+     - While either reset is active each side loads its copy of the other's toggles; a start during a core reset is ignored and flagged.
+     - ``core_reset``, ``axi_reset``, ``reset_len`` (resets in each cycle of a start and a done transfer)
+   * - 8
+     - Static IR drop over the macro row scaled to about 4.8% against 3% with feeds 50 um apart.
+     - high
+     - M8 and M9 straps sized for the macro row; feeds at assumed 50 um bump sites, stated in the integration notes.
+     - sign-off ``ir`` with those sources (open until the first routed run)
+   * - 9
+     - The outline did not hold the lanes: 0.143 um2 a cell underestimated the multiplier rows and scan flops.
+     - medium
+     - 0.18 um2 a cell; the carry-save pair is registered instead of every row; the macro-row width is budgeted; the outline comes from the first synthesis.
+     - first synthesis and placement records in runs/
+   * - 10
+     - Hold repair at the SRAM inputs was not budgeted: 901 inputs need 2 to 5 buffers each at FF.
+     - medium
+     - SRAM clock pins about 40 ps early; the remaining buffers counted in cells and channel widths.
+     - clock-tree and hold-repair run (open)
+   * - 11
+     - Two clock ports gave the crossings no common path, so 5% OCV left about +1 ps of hold slack at FF.
+     - medium
+     - One clock port; ``axi_clk`` is made by a clock gate from ``clk``, enabled by the registered ``axi_clk_en``.
+     - sign-off timing, hold at FF on every clk/axi_clk path (open until routing)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - If ``axi_clk_en`` marks the AXI edges themselves, its register opens the gate one ``clk`` edge late, so the block's ``axi_clk`` rises half an AXI period after the master's clock and a write is taken twice.
+     - high
+     - ``axi_clk_en`` is high in the ``clk`` cycle before each AXI edge, so the registered enable passes the AXI edge itself.
+     - every run: the bench's AXI master runs on its own divided clock, not on the block's ``axi_clk``; ``axi``
+   * - 2
+     - Decoder-port state must survive ``rst_n`` alone, so nothing cleared it at power-up, and a random owed-result flag could hang issue for ever.
+     - high
+     - That state is cleared while both resets are active. Both resets are required together at power-up and whenever the decoder is reset.
+     - ``reset_len`` (both resets together from a random start state)
+   * - 3
+     - A start waited only for the input stage, so a next CORESET could overwrite raw data and whitening matrices still being demodulated, or an LLR bank still being issued.
+     - high
+     - A start is accepted only when the lanes have finished the previous CORESET and the next bank is completely issued and free.
+     - ``start_rules`` (a third CORESET waits while both banks hold candidates), ``backpressure``
+   * - 4
+     - After a core reset mid-CORESET, leftover REs held by the FFT were taken as the start of the next CORESET.
+     - high
+     - A stream flag ``fft_first``; after a start the block drops REs until one carries it.
+     - ``fft_leftover`` (the FFT source is not reset)
+   * - 5
+     - A start pending across an AXI reset could run with reset-value configuration.
+     - medium
+     - An AXI reset cancels a start that has not been accepted, including the core's pending flag.
+     - ``axi_reset`` (one CORESET active and another pending)
+
+Checked and found sound: the raw-macro map (no lane conflict for 1 to 3 lanes,
+240 of 256 words), the macro capacities, the four-cycle turnaround, the port
+budgets against the mean clock arrival, the SRAM read and write setup paths and
+the edge pin counts.
