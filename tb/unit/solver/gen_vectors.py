@@ -24,23 +24,26 @@ def field(value, width):
     return value & ((1 << width) - 1)
 
 
-def pack_reg(cce, pos, last, d, h, nbr_bits):
-    """reg_est_t, d[pilot][antenna] and h[antenna] as (re, im), nbr_bits[neighbor][pilot]."""
+def pack_reg(cce, pos, last, d, h, serv_bits, nbr_bits):
+    """reg_est_t: d[pilot][antenna] and h[antenna] as (re, im), serv_bits[pilot], nbr_bits[neighbor][pilot]."""
     value = 0
     for n in range(2):
         for p in range(3):
             for b in range(2):
-                value |= field(nbr_bits[n][p][b], 1) << (12 * 0 + (n * 3 + p) * 2 + b)
+                value |= field(nbr_bits[n][p][b], 1) << ((n * 3 + p) * 2 + b)
+    for p in range(3):
+        for b in range(2):
+            value |= field(serv_bits[p][b], 1) << (12 + p * 2 + b)
     for a in range(2):
         for part in range(2):
-            value |= field(h[a][part], 16) << (12 + (a * 2 + part) * 16)
+            value |= field(h[a][part], 16) << (18 + (a * 2 + part) * 16)
     for p in range(3):
         for a in range(2):
             for part in range(2):
-                value |= field(d[p][a][part], 17) << (76 + ((p * 2 + a) * 2 + part) * 17)
-    value |= field(last, 1) << 280
-    value |= field(pos, 3) << 281
-    value |= field(cce, 5) << 284
+                value |= field(d[p][a][part], 17) << (82 + ((p * 2 + a) * 2 + part) * 17)
+    value |= field(last, 1) << 286
+    value |= field(pos, 3) << 287
+    value |= field(cce, 5) << 290
     return value
 
 
@@ -56,27 +59,54 @@ def command(op, gap, payload):
     return op << 508 | field(gap, 16) << 492 | payload
 
 
-# solver with the range clip of the hardware
+# neighbor power and solver, as the specification gives them
+
+def neighbor_term(q, serv_bits, nbr_bits):
+    """N_n term of one REG: q rotated by the serving times the conjugate neighbor reference."""
+    power = 0
+    for antenna in range(2):
+        g_re = 0
+        g_im = 0
+        for value, serving, neighbor in zip(q[antenna], serv_bits, nbr_bits):
+            s0, s1 = model.signs(serving)
+            s0n, s1n = model.signs(neighbor)
+            a = (s0 * s0n + s1 * s1n) // 2
+            b = (s1 * s0n - s0 * s1n) // 2
+            g_re += value[0] * a - value[1] * b
+            g_im += value[0] * b + value[1] * a
+        power += g_re * g_re + g_im * g_im
+    result = model.rnd(power, 2)
+    if hasattr(model, "rotation"):
+        assert result == model.neighbor_term(q, serv_bits, nbr_bits)
+    return result
+
 
 def solve(sums, load, thr):
-    """The model's solve, with r00 and t clipped to 2^32 - 1 where they leave the table's range."""
+    """The solver, with r00 and t clipped to 2^32 - 1 where they leave the table's range."""
     r00 = min(max(sums.r00 + load, 1), WORD_MAX)
     r11 = sums.r11 + load
     ma, ea = model.rsqrt(r00)
     u = (model.sat(model.rnd(sums.r10_re * ma, ea), 17), model.sat(model.rnd(sums.r10_im * ma, ea), 17))
     t = min(max(r11 - (u[0] * u[0] + u[1] * u[1]), 1), WORD_MAX)
     mb, eb = model.rsqrt(t)
-    exponent = min(ea, eb)
-    w00 = model.rnd(ma, ea - exponent)
-    w11 = model.rnd(mb, eb - exponent)
+    start = min(ea, eb)
     v = model.crnd((u[0] * ma, u[1] * ma), 15)
     scale = max(ea, eb) - 15
-    w10 = (model.sat(model.rnd(-v[0] * mb, scale), 16), model.sat(model.rnd(-v[1] * mb, scale), 16))
+    w = (model.rnd(-v[0] * mb, scale), model.rnd(-v[1] * mb, scale))
+    shift = start
+    for k in range(start + 1):
+        if all(-32768 <= model.rnd(part, k) <= 32767 for part in w):
+            shift = k
+            break
+    exponent = start - shift
+    w00 = model.rnd(ma, ea - exponent)
+    w11 = model.rnd(mb, eb - exponent)
+    w10 = (model.sat(model.rnd(w[0], shift), 16), model.sat(model.rnd(w[1], shift), 16))
     noise = sums.r00 + sums.r11
     flags = tuple(int(16 * sums.nbr[n] > thr * noise) for n in range(2))
     result = model.Whitening(exponent, w00, w11, w10, flags)
     inside = sums.r00 + load < (1 << 32) and r11 - (u[0] ** 2 + u[1] ** 2) < (1 << 32)
-    if inside:
+    if inside and hasattr(model, "rotation"):
         reference = model.solve(sums, load, thr)
         assert reference == result, (sums, reference, result)
     return result
@@ -149,7 +179,7 @@ class Expect:
 
 
 def run_regs(expect, rng, regs, n_cce, load, thr, nbr_en, chain_gap):
-    """regs: list of (cce, pos, d, h, nbr_bits); the last one carries last_reg."""
+    """regs: list of (cce, pos, d, h, serv_bits, nbr_bits); the last one carries last_reg."""
     expect.configure(load, thr, nbr_en, n_cce)
     counts = [0] * 32
     sums = [model.CceSums() for _ in range(32)]
@@ -167,13 +197,14 @@ def run_regs(expect, rng, regs, n_cce, load, thr, nbr_en, chain_gap):
         return last
 
     any_last = False
-    for index, (cce, pos, d, h, bits) in enumerate(regs):
+    for index, (cce, pos, d, h, serving, bits) in enumerate(regs):
         last_reg = int(index == len(regs) - 1)
-        expect.commands.append(command(OP_REG, chain_gap(rng), pack_reg(cce, pos, last_reg, d, h, bits)))
+        expect.commands.append(command(OP_REG, chain_gap(rng),
+                                       pack_reg(cce, pos, last_reg, d, h, serving, bits)))
         if cce >= n_cce or counts[cce] >= 6:
             continue
         q = [[model.residual(d[p][a], h[a]) for p in range(3)] for a in range(2)]
-        terms = [model.neighbor_term(q, bits[n]) if nbr_en[n] else 0 for n in range(2)]
+        terms = [neighbor_term(q, serving, bits[n]) if nbr_en[n] else 0 for n in range(2)]
         sums[cce].add(model.reg_covariance(q), terms)
         counts[cce] += 1
         if counts[cce] == 6:
@@ -187,14 +218,17 @@ def run_regs(expect, rng, regs, n_cce, load, thr, nbr_en, chain_gap):
     expect.drain()
 
 
+def random_bits(rng):
+    return [(rng.randrange(2), rng.randrange(2)) for _ in range(3)]
+
+
 def coreset_regs(rng, cfg, style, amplitude):
     regs = []
     for sym in range(cfg.n_sym):
         for rb in range(cfg.n_rb):
             cce, pos = model.reg_to_cce(cfg, model.reg_of(rb, sym, cfg.n_sym))
             d, h = random_pilots(rng, style, amplitude)
-            bits = [[(rng.randrange(2), rng.randrange(2)) for _ in range(3)] for _ in range(2)]
-            regs.append((cce, pos, d, h, bits))
+            regs.append((cce, pos, d, h, random_bits(rng), [random_bits(rng), random_bits(rng)]))
     return regs
 
 
@@ -221,7 +255,7 @@ def chain_cases(expect, rng):
             for record in coreset_regs(rng, cfg, "real", amplitude):
                 pick = rng.choice(("real", "random", "extreme", "zero", "correlated"))
                 d, h = random_pilots(rng, pick, amplitude)
-                regs.append((record[0], record[1], d, h, record[4]))
+                regs.append((record[0], record[1], d, h, record[4], record[5]))
         else:
             regs = coreset_regs(rng, cfg, style, amplitude)
         gap = (lambda r: 12) if rng.randrange(2) else (lambda r: 12 + r.choice((0, 0, 0, 1, 5, 30)))
@@ -233,8 +267,7 @@ def chain_cases(expect, rng):
     regs = []
     for cce in order:
         d, h = random_pilots(rng, "real", 6000.0)
-        bits = [[(rng.randrange(2), rng.randrange(2)) for _ in range(3)] for _ in range(2)]
-        regs.append((cce, 0, d, h, bits))
+        regs.append((cce, 0, d, h, random_bits(rng), [random_bits(rng), random_bits(rng)]))
     run_regs(expect, rng, regs, 6, 300, 16, (1, 1), lambda r: 12)
 
 

@@ -334,6 +334,8 @@ module tb_solver;
   int hits_u_sat = 0;
   int hits_w10_sat = 0;
   int hits_flags = 0;
+  int hits_shift = 0;
+  int hits_shift_cap = 0;
   int hits_solver_wait = 0;
   int hits_intf_read = 0;
   int hits_intf_write = 0;
@@ -341,12 +343,14 @@ module tb_solver;
   int hits_flush = 0;
 
   always @(posedge clk) begin
-    if (u_solver.phase[1] && u_solver.r00_sum[32]) hits_r00_clip++;
-    if (u_solver.phase[4] && (u_solver.u_rnd_re > 65535 || u_solver.u_rnd_re < -65536)) hits_u_sat++;
-    if (u_solver.phase[7] && u_solver.t_full < 1) hits_t_one++;
-    if (u_solver.phase[7] && u_solver.t_full > 36'sh0ffffffff) hits_t_clip++;
-    if (u_solver.phase[11] && (u_solver.w10_rnd_re > 32767 || u_solver.w10_rnd_re < -32768)) hits_w10_sat++;
-    if (u_solver.phase[4] && u_solver.flags != 2'b00) hits_flags++;
+    if (solver_cov_valid && u_solver.r00_sum[32]) hits_r00_clip++;
+    if (u_solver.phase[5] && (u_solver.u_rnd_re > 65535 || u_solver.u_rnd_re < -65536)) hits_u_sat++;
+    if (u_solver.phase[8] && u_solver.t_full < 1) hits_t_one++;
+    if (u_solver.phase[8] && u_solver.t_full > 36'sh0ffffffff) hits_t_clip++;
+    if (u_solver.phase[13] && (u_solver.w10_rnd_re > 32767 || u_solver.w10_rnd_re < -32768)) hits_w10_sat++;
+    if (u_solver.phase[10] && u_solver.flags != 2'b00) hits_flags++;
+    if (u_solver.phase[12] && u_solver.shift_next != 0) hits_shift++;
+    if (u_solver.phase[12] && u_solver.shift_max > u_solver.start_exp) hits_shift_cap++;
     if (arb_req[1] && !arb_gnt[1]) hits_solver_wait++;
     if (arb_req[0] && !arb_we[0]) hits_intf_read++;
     if (arb_req[0] && arb_we[0]) hits_intf_write++;
@@ -355,8 +359,9 @@ module tb_solver;
   end
 
   final begin
-    $display("COVER r00_clip %0d u_sat %0d t_one %0d t_clip %0d w10_sat %0d flags %0d", hits_r00_clip,
-             hits_u_sat, hits_t_one, hits_t_clip, hits_w10_sat, hits_flags);
+    $display("COVER r00_clip %0d u_sat %0d t_one %0d t_clip %0d w10_sat %0d flags %0d k %0d k_capped %0d",
+             hits_r00_clip, hits_u_sat, hits_t_one, hits_t_clip, hits_w10_sat, hits_flags, hits_shift,
+             hits_shift_cap);
     $display("COVER solver_wait %0d intf_read %0d intf_write %0d drop %0d flush %0d", hits_solver_wait,
              hits_intf_read, hits_intf_write, hits_drop, hits_flush);
   end
@@ -390,7 +395,7 @@ module tb_solver;
         errors++;
         $error("read latency");
       end
-      if (u_solver.phase[9] && (u_solver.pend_exp || u_solver.pend_w)) begin
+      if (u_solver.phase[10] && (u_solver.pend_exp || u_solver.pend_w)) begin
         $display("FAIL solver record overwritten before its writes were granted");
         errors++;
         $error("solver write overrun");
