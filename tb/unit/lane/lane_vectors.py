@@ -20,7 +20,8 @@ LEGAL_SHAPES = [
     (6, 1, 0, 6, 2, 0), (12, 2, 0, 6, 2, 0), (18, 3, 0, 6, 2, 0), (64, 3, 0, 6, 2, 0),
     (48, 1, 1, 2, 2, 5), (24, 1, 1, 6, 2, 1), (36, 2, 1, 2, 3, 7), (30, 2, 1, 6, 2, 3),
     (24, 3, 1, 3, 2, 11), (64, 3, 1, 6, 2, 31), (96, 2, 1, 2, 2, 95), (192, 1, 1, 2, 6, 274),
-    (64, 3, 1, 3, 2, 17), (60, 3, 1, 6, 3, 2),
+    (64, 3, 1, 3, 2, 17), (60, 3, 1, 6, 3, 2), (10, 3, 1, 3, 2, 4), (14, 3, 0, 6, 2, 0),
+    (9, 2, 1, 2, 3, 1),
 ]
 
 
@@ -35,7 +36,7 @@ def signed16(source, profile):
 def cce_values(source, profile):
     """Whitening and per-REG h and data for one CCE."""
     if profile == "realistic":
-        exponent = source.randint(17, 24)
+        exponent = source.randint(9, 24)
         w00 = source.randint(16448, 32767)
         w11 = source.randint(16448, 32767)
         w10 = (source.randint(-9000, 9000), source.randint(-9000, 9000))
@@ -57,9 +58,9 @@ def cce_values(source, profile):
         return model.Whitening(exponent, w00, w11, w10, (0, 0)), regs
 
     if profile == "corner":
-        exponent = source.choice((15, 15, 16, 17, 18, 29, 30, 30, 31))
+        exponent = source.choice((0, 1, 2, 9, 13, 14, 15, 16, 17, 18, 29, 30, 30, 31))
     else:
-        exponent = source.randint(15, 31)
+        exponent = source.randint(0, 31)
     w00 = signed16(source, profile)
     w11 = signed16(source, profile)
     w10 = (signed16(source, profile), signed16(source, profile))
