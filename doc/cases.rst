@@ -6,7 +6,9 @@ A case is a sequence of CORESETs with the expected behaviour of the block for
 each of them. Every case is one file in ``tests/cases/``, named
 ``<case>.hex``, and is written by ``model/gen_cases.py`` from seeded scenarios
 and the reference model. Running ``python3 model/gen_cases.py`` writes every
-file again, byte for byte, so the files are never edited by hand.
+file again, byte for byte, so the files are never edited by hand, and
+``python3 model/gen_cases.py --check`` fails when a committed file differs
+from a fresh one or is missing.
 
 The file holds one 32-bit word per line, as eight lowercase hex digits, with
 no addresses, in the form that ``$readmemh`` reads. The first line is a
@@ -56,11 +58,16 @@ Cases
 The ``small_*`` cases have CORESETs of 6 to 24 RBs over one to three symbols,
 interleaved and not, with aggregation levels up to 8. Among them are a
 CORESET with no candidates (``small_empty``), one with all 44 table entries
-(``small_44cand``), overlapping candidates whose order and passes drop later
-entries (``small_overlap``), three CORESETs in a row that use both banks
-(``small_multi``) and three that hold values at the edges of the arithmetic:
-no noise (``small_quiet``), clipped samples (``small_clip``) and extreme
-register settings (``small_extremes``).
+(``small_44cand``), one whose n_cand of 63 counts as 44 (``small_ncand63``),
+one of 10 RBs whose RB count is not a multiple of 6 (``small_10rb_3sym_il3``),
+overlapping candidates whose order and passes drop later entries
+(``small_overlap``), three CORESETs in a row that use both banks
+(``small_multi``) and four that hold values at the edges of the arithmetic:
+no noise (``small_quiet``), clipped samples (``small_clip``), extreme register
+settings (``small_extremes``) and a nearly singular covariance
+(``small_low_exponent``). In the last, antenna 1 carries exactly 8 times the
+samples of antenna 0, so the solver shifts w10 down, E falls to 12 and both the
+LLR shift (-1) and the metric shift (-10) are negative.
 
 The ``full_*`` cases have 192 REGs (64 RBs over three symbols, 96 over two
 or 192 over one) and 25 to 44 table entries. They include the interleaver
@@ -72,6 +79,14 @@ Every scenario carries QPSK PDCCHs on the CCEs of its passing candidates, with
 serving DMRS on their pilots, through a two-antenna channel that is flat over
 each RB and varies slowly over RBs and symbols. One or two neighbor cells put
 their own DMRS and data on random CCEs, and white noise is added before the
-samples are rounded to 16 bits. The diagonal load, neighbor threshold and
-``llr_shift`` are chosen from the data, so the LLRs use their range and the
-neighbor masks hold both values.
+samples are rounded to 16 bits. The diagonal load and ``llr_shift`` are chosen
+from the data, so the LLRs use their range.
+
+The neighbor threshold is the value from 1 to 16 that best tells the CCEs a
+neighbor occupies from the others, with ties going to the value nearest 6.
+Noise alone gives a ratio 16 N / (R00 + R11) of about 4, and a neighbor well
+above the noise between 5.3 and 10.7, because its three pilots per REG are
+summed coherently after the REG average has been taken out. A neighbor's
+pilots add nothing in a REG where its three rotations are equal. The masks
+therefore hold both values in most cases, and they match the CCEs that the
+neighbors really occupy for close to nine CCEs in ten, not for all of them.

@@ -86,6 +86,7 @@ class Scenario:
     threshold: object = "auto"
     llr_shift: object = "auto"
     pass_mask: int = 0
+    antenna1_gain: int = 0
 
 
 class Channel:
@@ -173,6 +174,8 @@ def synthesize(source, scenario):
                     for antenna in range(2):
                         sample[antenna] = cadd(sample[antenna], source.complex_gauss(noise_power))
                 y = [(quantize(v[0], scenario.amplitude), quantize(v[1], scenario.amplitude)) for v in sample]
+                if scenario.antenna1_gain:
+                    y[1] = tuple(model.sat(scenario.antenna1_gain * part, 16) for part in y[0])
                 samples.append(model.pack_sample(y[0], y[1]))
             if reg in serving_regs:
                 payload[reg] = reg_bits
@@ -191,16 +194,23 @@ def pick_load(result):
     return min(0xFFFF, max(1, median(noise) // 32))
 
 
-def pick_threshold(cfg, result):
-    ratios = []
-    for sums in result.sums:
-        total = sums.r00 + sums.r11
-        for n in range(2):
-            if cfg.nbr_en[n] and total > 0:
-                ratios.append(16 * sums.nbr[n] / total)
-    if not ratios:
-        return 4
-    return min(255, max(0, int(median(ratios))))
+def pick_threshold(cfg, result, neighbors):
+    """Threshold that best tells the CCEs a neighbor occupies from the others.
+
+    Noise alone gives a ratio 16 N / (R00 + R11) of about 4, and a clean
+    neighbor 5.3 to 10.7, so ties go to the value nearest 6.
+    """
+    samples = []
+    for n, neighbor in enumerate(neighbors):
+        if not cfg.nbr_en[n]:
+            continue
+        for cce, sums in enumerate(result.sums):
+            samples.append((16 * sums.nbr[n], sums.r00 + sums.r11, cce in neighbor.cces))
+
+    def errors(threshold):
+        return sum((value > threshold * total) != present for value, total, present in samples)
+
+    return min(range(1, 17), key=lambda threshold: (errors(threshold), abs(threshold - 6)))
 
 
 def pick_llr_shift(cfg, result, cces):
@@ -230,7 +240,7 @@ def finish(source, scenario):
     samples, payload = synthesize(source, scenario)
     probe = model.run_coreset(cfg, samples, scenario.pass_mask)
     cfg.diag_load = pick_load(probe) if scenario.load == "auto" else scenario.load
-    cfg.nbr_thr = pick_threshold(cfg, probe) if scenario.threshold == "auto" else scenario.threshold
+    cfg.nbr_thr = pick_threshold(cfg, probe, scenario.neighbors) if scenario.threshold == "auto" else scenario.threshold
     if scenario.llr_shift == "auto":
         probe = model.run_coreset(cfg, samples, scenario.pass_mask)
         used = set()
@@ -345,7 +355,7 @@ def coreset(source, n_rb, n_sym, interleaved=0, bundle_size=6, inter_size=2, shi
         entries = [entry for entry, _ in table]
         pass_mask = sum(1 << i for i, (_, passes) in enumerate(table) if passes)
     cfg.candidates = entries
-    cfg.n_cand = len(entries)
+    cfg.n_cand = settings.pop("n_cand", len(entries))
     others = random_neighbors(source, cfg, neighbors, nbr_power, settings.pop("share", 0.4),
                               settings.pop("enabled", (1, 1)))
     scenario = Scenario(cfg, sent, others, noise, pass_mask=pass_mask, **settings)
@@ -408,6 +418,14 @@ def small_cases():
     case("small_clip", n_rb=12, n_sym=2, transmitted=2, decoys=2, neighbors=1, amplitude=60000.0)
     case("small_extremes", n_rb=18, n_sym=2, transmitted=2, decoys=3, neighbors=2, load=0xFFFF,
          threshold=0, llr_shift=0)
+
+    # Antenna 1 carries antenna 0 times 8 exactly, so the covariance is nearly
+    # singular, E falls to 12 and the LLR and metric shifts go negative.
+    case("small_low_exponent", n_rb=12, n_sym=2, transmitted=2, decoys=2, amplitude=1000.0, antenna1_gain=8,
+         load=0, llr_shift=7)
+    case("small_10rb_3sym_il3", n_rb=10, n_sym=3, interleaved=1, bundle_size=3, inter_size=2, shift=3,
+         transmitted=2, decoys=2, neighbors=2, nbr_power=1.0, share=0.5)
+    case("small_ncand63", n_rb=18, n_sym=2, transmitted=3, invalid=4, nested=3, fill=44, n_cand=63)
     return cases
 
 
@@ -507,6 +525,23 @@ def dump_text(coresets):
     return "\n".join(lines) + "\n"
 
 
+def check(directory):
+    """Compares the committed files with fresh ones, 0 when they match byte for byte."""
+    expected = {name + ".hex": case_text(coresets) for name, coresets in all_cases()}
+    present = sorted(name for name in os.listdir(directory) if name.endswith(".hex"))
+    failures = ["missing %s" % name for name in sorted(set(expected) - set(present))]
+    failures += ["not generated %s" % name for name in present if name not in expected]
+    for name in present:
+        if name in expected:
+            with open(os.path.join(directory, name), "rb") as handle:
+                if handle.read() != expected[name].encode():
+                    failures.append("differs %s" % name)
+    for line in failures:
+        print(line)
+    print("%d case files, %d problems" % (len(expected), len(failures)))
+    return 1 if failures else 0
+
+
 def main(argv):
     if len(argv) > 2 and argv[1] == "--dump":
         os.makedirs(DUMP_DIR, exist_ok=True)
@@ -515,6 +550,8 @@ def main(argv):
                 with open(os.path.join(DUMP_DIR, name + ".txt"), "w") as handle:
                     handle.write(dump_text(coresets))
         return 0
+    if len(argv) > 1 and argv[1] == "--check":
+        return check(argv[2] if len(argv) > 2 else CASE_DIR)
     target = argv[1] if len(argv) > 1 else CASE_DIR
     os.makedirs(target, exist_ok=True)
     for name, coresets in all_cases():

@@ -265,7 +265,7 @@ def reg_of(rb, sym, n_sym):
 def descramble(y, bits):
     """sqrt(2) conj(reference) times one pilot sample, 17 bits."""
     s0, s1 = signs(bits)
-    return (wrap(y[0] * s0 + y[1] * s1, 17), wrap(y[1] * s0 - y[0] * s1, 17))
+    return (sat(y[0] * s0 + y[1] * s1, 17), sat(y[1] * s0 - y[0] * s1, 17))
 
 
 def reg_estimate(d_pilots):
@@ -292,16 +292,23 @@ def reg_covariance(q):
     return r00, r11, r10_re, r10_im
 
 
-def neighbor_term(q, nbr_bits):
-    """N_n term of one REG, q[antenna][pilot] against the neighbor's pilot bits."""
+def rotation(serving_bits, neighbor_bits):
+    """Serving reference times the conjugate neighbor reference, one of 1, j, -1, -j."""
+    s0, s1 = signs(serving_bits)
+    s0n, s1n = signs(neighbor_bits)
+    return (s0 * s0n + s1 * s1n) // 2, (s1 * s0n - s0 * s1n) // 2
+
+
+def neighbor_term(q, serving_bits, neighbor_bits):
+    """N_n term of one REG, q[antenna][pilot] rotated onto the neighbor's pilots."""
+    rotations = [rotation(s, n) for s, n in zip(serving_bits, neighbor_bits)]
     power = 0
     for antenna in range(2):
         g_re = 0
         g_im = 0
-        for value, bits in zip(q[antenna], nbr_bits):
-            s0, s1 = signs(bits)
-            g_re += value[0] * s0 + value[1] * s1
-            g_im += value[1] * s0 - value[0] * s1
+        for value, (a, b) in zip(q[antenna], rotations):
+            g_re += value[0] * a - value[1] * b
+            g_im += value[0] * b + value[1] * a
         power += g_re * g_re + g_im * g_im
     return rnd(power, 2)
 
@@ -354,12 +361,21 @@ def solve(sums, diag_load, nbr_thr):
     t = max(r11 - (u[0] * u[0] + u[1] * u[1]), 1)
     mb, eb = rsqrt(t)
 
-    exponent = min(ea, eb)
-    w00 = rnd(ma, ea - exponent)
-    w11 = rnd(mb, eb - exponent)
+    start = min(ea, eb)
     v = crnd((u[0] * ma, u[1] * ma), 15)
     scale = max(ea, eb) - 15
-    w10 = (sat(rnd(-v[0] * mb, scale), 16), sat(rnd(-v[1] * mb, scale), 16))
+    w = (rnd(-v[0] * mb, scale), rnd(-v[1] * mb, scale))
+
+    # common right shift that keeps w10 within 16 bits
+    drop = start
+    for k in range(start + 1):
+        if all(sat(rnd(part, k), 16) == rnd(part, k) for part in w):
+            drop = k
+            break
+    exponent = start - drop
+    w00 = rnd(ma, ea - exponent)
+    w11 = rnd(mb, eb - exponent)
+    w10 = (sat(rnd(w[0], drop), 16), sat(rnd(w[1], drop), 16))
 
     noise = sums.r00 + sums.r11
     flags = tuple(int(16 * sums.nbr[n] > nbr_thr * noise) for n in range(2))
@@ -570,6 +586,7 @@ class RegRecord:
     h: list
     q: list
     data: list
+    serv_bits: list
     nbr_bits: list
 
 
@@ -615,12 +632,13 @@ def run_coreset(cfg, samples, pass_mask, bank=0, seq=0, gen=0):
                     d[antenna][p] = descramble(values[k][antenna], bits)
             h = [reg_estimate(d[antenna]) for antenna in range(2)]
             q = [[residual(d[antenna][p], h[antenna]) for p in range(3)] for antenna in range(2)]
+            serv_bits = [serving[3 * rb + p] for p in range(3)]
             nbr_bits = [[neighbors[n][3 * rb + p] for p in range(3)] for n in range(2)]
-            nbr_terms = [neighbor_term(q, nbr_bits[n]) if cfg.nbr_en[n] else 0 for n in range(2)]
+            nbr_terms = [neighbor_term(q, serv_bits, nbr_bits[n]) if cfg.nbr_en[n] else 0 for n in range(2)]
             reg = reg_of(rb, sym, cfg.n_sym)
             cce, position = reg_to_cce(cfg, reg)
             data = [values[k] for k in DATA_SUBCARRIERS]
-            regs[reg] = RegRecord(rb, sym, cce, position, d, h, q, data, nbr_bits)
+            regs[reg] = RegRecord(rb, sym, cce, position, d, h, q, data, serv_bits, nbr_bits)
             if cce < cfg.n_cce:
                 sums[cce].add(reg_covariance(q), nbr_terms)
 

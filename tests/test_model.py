@@ -4,6 +4,7 @@ import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 import pytest
 
@@ -173,9 +174,17 @@ def test_descramble_clean_pilot():
         assert model.descramble(y, bits) == (2 * channel[0], 2 * channel[1])
 
 
-def test_descramble_wraps_at_17_bits():
-    assert model.descramble((-32768, -32768), (1, 1)) == (-65536, 0)
-    assert model.descramble((32767, 32767), (0, 0)) == (65534, 0)
+def test_descramble_saturates_at_17_bits():
+    corner = (-32768, -32768)
+    assert model.descramble(corner, (0, 0)) == (-65536, 0)
+    assert model.descramble(corner, (1, 1)) == (65535, 0)
+    assert model.descramble(corner, (0, 1)) == (0, -65536)
+    assert model.descramble(corner, (1, 0)) == (0, 65535)
+    edges = (-32768, -32767, -1, 0, 1, 32766, 32767)
+    for y in ((a, b) for a in edges for b in edges if (a, b) != corner):
+        for bits in ((0, 0), (0, 1), (1, 0), (1, 1)):
+            s0, s1 = model.signs(bits)
+            assert model.descramble(y, bits) == (y[0] * s0 + y[1] * s1, y[1] * s0 - y[0] * s1)
 
 
 def test_reg_estimate_and_residual():
@@ -199,14 +208,71 @@ def test_covariance_terms():
     assert (r10_re, r10_im) == (r10.real, r10.imag)
 
 
+def reference(bits):
+    return complex(*model.signs(bits)) / math.sqrt(2)
+
+
 def test_neighbor_term():
     q = [[(3, -2), (0, 5), (-7, 1)], [(1, 1), (-4, 2), (2, -3)]]
-    bits = [(0, 1), (1, 1), (1, 0)]
+    serving = [(1, 0), (0, 0), (1, 1)]
+    neighbor = [(0, 1), (1, 1), (1, 0)]
     total = 0
     for antenna in range(2):
-        g = sum(complex(*v) * complex(*model.signs(b)).conjugate() for v, b in zip(q[antenna], bits))
+        g = sum(complex(*v) * reference(s) * reference(n).conjugate()
+                for v, s, n in zip(q[antenna], serving, neighbor))
         total += abs(g) ** 2
-    assert model.neighbor_term(q, bits) == model.rnd(int(total), 2)
+    assert model.neighbor_term(q, serving, neighbor) == model.rnd(round(total), 2)
+    for s in ((0, 0), (0, 1), (1, 0), (1, 1)):
+        for n in ((0, 0), (0, 1), (1, 0), (1, 1)):
+            rotation = model.rotation(s, n)
+            assert abs(complex(*rotation) - reference(s) * reference(n).conjugate()) < 1e-9
+            assert abs(rotation[0]) + abs(rotation[1]) == 1
+
+
+def test_neighbor_pilots_add_coherently():
+    source = random.Random(5)
+    for _ in range(100):
+        serving = [(source.randrange(2), source.randrange(2)) for _ in range(3)]
+        neighbor = [(source.randrange(2), source.randrange(2)) for _ in range(3)]
+        channel = [complex(source.randrange(-300, 300), source.randrange(-300, 300)) for _ in range(2)]
+        q = []
+        for antenna in range(2):
+            values = [channel[antenna] * reference(n) * reference(s).conjugate() for s, n in zip(serving, neighbor)]
+            q.append([(round(v.real), round(v.imag)) for v in values])
+        power = sum(9 * abs(h) ** 2 for h in channel)
+        assert model.neighbor_term(q, serving, neighbor) == model.rnd(round(power), 2)
+
+
+def neighbor_ratios(seed, share=0.5):
+    """16 N / (R00 + R11) of neighbor 0 on the CCEs it occupies, on the others, and of the idle neighbor 1."""
+    source = gen_cases.Source(seed)
+    cfg = gen_cases.new_config(source, 64, 3)
+    cfg.nbr_en = (1, 1)
+    occupied = [c for c in range(cfg.n_cce) if source.uniform() < share]
+    sent = gen_cases.place_transmitted(source, cfg.n_cce, 8, (0, 1, 2))
+    scenario = gen_cases.Scenario(cfg, sent, [gen_cases.Neighbor(cfg.nbr_id[0], 1, 0.5, occupied)], 0.05)
+    samples, _ = gen_cases.synthesize(source, scenario)
+    result = model.run_coreset(cfg, samples, 0)
+    ratios = ([], [], [])
+    for cce, sums in enumerate(result.sums):
+        total = sums.r00 + sums.r11
+        ratios[0 if cce in occupied else 1].append(16 * sums.nbr[0] / total)
+        ratios[2].append(16 * sums.nbr[1] / total)
+    return ratios
+
+
+def test_neighbor_correlation_separates_present_from_absent():
+    present, absent = [], []
+    for seed in (1, 2, 3):
+        occupied, free, idle = neighbor_ratios(seed)
+        present += occupied
+        absent += free + idle
+    mean_present = sum(present) / len(present)
+    mean_absent = sum(absent) / len(absent)
+    assert 3 < mean_absent < 5
+    assert mean_present > 1.8 * mean_absent
+    assert sum(r > 6 for r in present) >= 0.85 * len(present)
+    assert sum(r < 6 for r in absent) >= 0.9 * len(absent)
 
 
 # solver
@@ -243,9 +309,68 @@ def test_solver_whitens_moderate_correlation():
     assert max(whitening_errors(11, 400, 0.7)) < 0.15
 
 
-@pytest.mark.xfail(strict=True, reason="w10 saturates at 16 bits once the noise correlation passes about 0.7")
+@pytest.mark.xfail(strict=True, reason="u is an integer scaled by the table root (1.6%), so t = r11 - |u|^2 "
+                                       "loses its accuracy once the noise correlation passes about 0.9")
 def test_solver_whitens_strong_correlation():
     assert max(whitening_errors(12, 400, 0.98)) < 0.15
+
+
+def random_strong_sums(source):
+    strong = 10 ** source.uniform(2, 9.3)
+    weak = strong * 10 ** source.uniform(-4, 0)
+    correlation = 1 - 10 ** source.uniform(-6, -0.5)
+    phase = source.uniform(0, 2 * math.pi)
+    r00, r11 = (strong, weak) if source.random() < 0.5 else (weak, strong)
+    r10 = correlation * math.sqrt(r00 * r11) * complex(math.cos(phase), math.sin(phase))
+    return model.CceSums(int(r00), int(r11), int(r10.real), int(r10.imag))
+
+
+def solver_steps(sums, load):
+    """(ma, ea, mb, eb, v, w) of the solver before the common shift."""
+    ma, ea = model.rsqrt(max(sums.r00 + load, 1))
+    u = [model.sat(model.rnd(part * ma, ea), 17) for part in (sums.r10_re, sums.r10_im)]
+    mb, eb = model.rsqrt(max(sums.r11 + load - u[0] ** 2 - u[1] ** 2, 1))
+    v = [model.rnd(part * ma, 15) for part in u]
+    w = [model.rnd(-part * mb, max(ea, eb) - 15) for part in v]
+    return ma, ea, mb, eb, v, w
+
+
+def test_solver_w10_does_not_saturate():
+    source = random.Random(17)
+    shifted = 0
+    low = 0
+    for _ in range(3000):
+        sums = random_strong_sums(source)
+        load = source.choice((0, 1, 100, 65535))
+        result = model.solve(sums, load, 0)
+        ma, ea, mb, eb, v, w = solver_steps(sums, load)
+        start = min(ea, eb)
+        drop = start - result.exponent
+        assert 0 <= result.exponent <= 30 and 0 <= drop <= start
+        assert list(result.w10) == [model.rnd(part, drop) for part in w]
+        if drop:
+            assert any(not -32768 <= model.rnd(part, drop - 1) <= 32767 for part in w)
+        assert result.w00 == model.rnd(ma, ea - result.exponent)
+        assert result.w11 == model.rnd(mb, eb - result.exponent)
+        exact = -complex(*v) * mb * 2.0 ** (15 - ea - eb)
+        scale = 2.0 ** -result.exponent
+        assert abs(complex(*result.w10) * scale - exact) <= scale
+        shifted += drop > 0
+        low += result.exponent < 15
+    assert shifted > 300 and low > 100
+
+
+def test_solver_exponent_below_15():
+    # 66 sits at the centre of a table interval, so 1 / sqrt(r00) is exact.
+    sums = model.CceSums(66, 10 ** 8, 81233, 0)
+    result = model.solve(sums, 0, 0)
+    ma, ea, mb, eb, v, w = solver_steps(sums, 0)
+    assert abs(ma * 2.0 ** -ea * math.sqrt(66) - 1) < 1e-4
+    assert min(ea, eb) == 18 and result.exponent == 11
+    assert -32768 <= result.w10[0] < -16384 and result.w10[1] == 0
+    matrix = fixed_whitening(result)
+    assert abs(matrix[0][0] ** 2 * 66 - 1) < 0.01
+    assert abs(matrix[1][0].real / matrix[1][1] / (-81233 / 66) - 1) < 0.05
 
 
 def test_solver_clamps():
@@ -299,6 +424,32 @@ def test_llr_saturation_and_rounding():
     assert model.cce_metric([1 << 40], 15) == (1 << 24) - 1
     assert model.cce_metric([100, 20], 17) == 120
     assert model.cce_metric([3, 4], 18) == 2
+
+
+def scaled(value, shift):
+    """value 2^-shift rounded half up, from exact fractions."""
+    return math.floor(Fraction(value) / Fraction(2) ** shift + Fraction(1, 2))
+
+
+def test_llr_and_metric_shifts_below_zero():
+    assert model.llr_from_z((1, -1), 0, 0) == (31, -32)
+    assert model.llr_from_z((0, 0), 0, 0) == (0, 0)
+    assert model.llr_from_z((5, -7), 12, 7) == (10, -14)
+    assert model.llr_from_z((3, -4), 11, 7) == (24, -32)
+    assert model.cce_metric([3, 4], 10) == 7 << 14
+    assert model.cce_metric([1], 0) == (1 << 24) - 1
+    assert model.cce_metric([0] * 6, 0) == 0
+    source = random.Random(23)
+    values = [0, 1, -1, 2, -2, 3, -3, 15, -16, 31, -32, 1 << 20, -(1 << 20)]
+    for exponent in range(31):
+        for llr_shift in range(64):
+            shift = 2 * exponent + llr_shift - 32
+            for z in values + [source.randrange(-(1 << 40), 1 << 40) for _ in range(4)]:
+                expected = max(-32, min(31, scaled(z, shift)))
+                assert model.llr_from_z((z, -z), exponent, llr_shift) == (expected, max(-32, min(31, scaled(-z, shift))))
+        for total in (0, 1, 5, 1 << 10, 1 << 30, source.randrange(1 << 38)):
+            expected = max(0, min((1 << 24) - 1, scaled(total, 2 * exponent - 34)))
+            assert model.cce_metric([total], exponent) == expected
 
 
 def test_llr_sign_at_high_snr():
@@ -452,3 +603,41 @@ def test_case_files_are_well_formed():
         assert words[position] == gen_cases.END
         assert position == len(words) - 1
     assert total < 6 * 1024 * 1024
+
+
+def case_coresets(words):
+    """(config, samples, neighbor masks) of every CORESET of a case file."""
+    position = 2
+    coresets = []
+    for _ in range(words[1]):
+        count = words[position]
+        writes = words[position + 1:position + 1 + 2 * count]
+        cfg = model.config_from_writes(list(zip(writes[0::2], writes[1::2])))
+        position += 1 + 2 * count
+        samples = [words[position + 1 + 2 * i] | words[position + 2 + 2 * i] << 32 for i in range(words[position])]
+        position += 1 + 2 * words[position] + 2
+        issued = words[position]
+        position += 1
+        for _ in range(issued):
+            position += 3 + 4 * words[position + 2]
+        coresets.append((cfg, samples, (words[position], words[position + 1])))
+        position += 3
+    return coresets
+
+
+def test_cases_cover_neighbor_flags_and_low_exponents():
+    mixed = set()
+    negative = set()
+    for name in sorted(os.listdir(CASE_DIR)):
+        for cfg, samples, masks in case_coresets(read_case(os.path.join(CASE_DIR, name))):
+            every = (1 << cfg.n_cce) - 1
+            if any(cfg.nbr_en[n] and 0 < masks[n] < every for n in range(2)):
+                mixed.add(name.split("_")[0])
+            if name.startswith("small_"):
+                result = model.run_coreset(cfg, samples, 0)
+                assert result.nbr_masks == masks
+                exponents = [w.exponent for w in result.whitening]
+                if min(exponents) < 15 and 2 * min(exponents) + cfg.llr_shift - 32 < 0:
+                    negative.add(name)
+    assert mixed == {"small", "full"}
+    assert negative
