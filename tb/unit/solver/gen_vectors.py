@@ -14,6 +14,7 @@ OP_CONFIG = 1
 OP_REG = 2
 OP_COV = 3
 OP_DRAIN = 4
+OP_RESET = 5
 
 WORD_MAX = (1 << 32) - 1
 
@@ -166,6 +167,9 @@ class Expect:
             | field(n_cce, 6) << 26
         self.commands.append(command(OP_CONFIG, 4, payload))
 
+    def reset(self):
+        self.commands.append(command(OP_RESET, 3, 0))
+
     def drain(self):
         totals = len(self.solved) | len(self.masks) << 16 | len(self.covs) << 32
         self.commands.append(command(OP_DRAIN, 0, totals))
@@ -260,6 +264,14 @@ def chain_cases(expect, rng):
             regs = coreset_regs(rng, cfg, style, amplitude)
         gap = (lambda r: 12) if rng.randrange(2) else (lambda r: 12 + r.choice((0, 0, 0, 1, 5, 30)))
         run_regs(expect, rng, regs, cfg.n_cce, load, thr, nbr_en, gap)
+
+    # A core reset three REGs into a CORESET, before any CCE completes, leaves nothing behind.
+    cfg = model.Config(n_rb=12, n_sym=3)
+    expect.configure(100, 10, (1, 1), cfg.n_cce)
+    for cce, pos, d, h, serving, bits in coreset_regs(rng, cfg, "real", 3000.0)[:3]:
+        expect.commands.append(command(OP_REG, 12, pack_reg(cce, pos, 0, d, h, serving, bits)))
+    expect.reset()
+    run_regs(expect, rng, coreset_regs(rng, cfg, "real", 3000.0), cfg.n_cce, 100, 10, (1, 1), lambda r: 12)
 
     # Outside the configuration rules: CCE 2 gets seven REGs, CCE 3 five, CCE 1 none,
     # and CCE 6 lies beyond n_cce. Incomplete CCEs are flushed with zero sums.
@@ -390,6 +402,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", type=int, default=-1,
                         help="flip one bit of this solved record, to see the bench fail")
+    parser.add_argument("--corrupt-cov", type=int, default=-1,
+                        help="flip one bit of this covariance record, to see the bench fail")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -399,6 +413,8 @@ def main():
     expect.commands.append(command(OP_END, 0, 0))
     if 0 <= args.corrupt < len(expect.solved):
         expect.solved[args.corrupt] ^= 1 << 40
+    if 0 <= args.corrupt_cov < len(expect.covs):
+        expect.covs[args.corrupt_cov] ^= 1 << 70
 
     os.makedirs(args.out, exist_ok=True)
     write_lines(os.path.join(args.out, "commands.hex"), expect.commands, 512)

@@ -10,6 +10,7 @@ module tb_solver;
   localparam logic [3:0] OP_REG = 4'd2;
   localparam logic [3:0] OP_COV = 4'd3;
   localparam logic [3:0] OP_DRAIN = 4'd4;
+  localparam logic [3:0] OP_RESET = 4'd5;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -196,6 +197,17 @@ module tb_solver;
           @(negedge clk);
           bench_cov_valid = 1'b0;
           bench_cov = 'x;
+        end
+        OP_RESET: begin
+          rst_n = 1'b0;
+          repeat (3) @(negedge clk);
+          rst_n = 1'b1;
+          if (solved_valid || nbr_mask_valid || intf_cov_valid || arb_req[0] || arb_req[1]
+              || u_intf.flush_active || u_intf.open_valid || u_intf.cce_count != '0) begin
+            $display("FAIL state left after reset");
+            errors++;
+            $error("reset");
+          end
         end
         OP_DRAIN: begin
           drain_solved = int'(line[15:0]);
@@ -384,6 +396,12 @@ module tb_solver;
         $display("FAIL covariance records %0d cycles apart", cov_gap);
         errors++;
         $error("covariance spacing");
+      end
+      if ($isunknown({solved_valid, nbr_mask_valid, intf_cov_valid, arb_req[1:0], arb_we[1:0], arb_addr[0],
+                      arb_addr[1]}) || (solved_valid && $isunknown(solved_cce))) begin
+        $display("FAIL unknown control output");
+        errors++;
+        $error("unknown output");
       end
       if (arb_req[0] && !arb_gnt[0]) begin
         $display("FAIL interference estimator request not granted");
