@@ -46,9 +46,12 @@ def geom_word(cfg):
     return pack([(n_reg, 8), (n_reg // 6, 6), (bundles, 7), (columns, 7), (shift_mod, 7)])
 
 
-def record_word(cce, pos, last, d, h, nbr_bits):
-    """reg_est_t: d[pilot][antenna][part], h[antenna][part], nbr_bits[n][pilot][bit]."""
+def record_word(cce, pos, last, d, h, serv_bits, nbr_bits):
+    """reg_est_t: d[pilot][antenna][part], h[antenna][part], serv_bits[pilot][bit], nbr_bits[n][pilot][bit]."""
     word = 0
+    for p in (2, 1, 0):
+        for b in (1, 0):
+            word = (word << 1) | serv_bits[p][b]
     for n in (1, 0):
         for p in (2, 1, 0):
             for b in (1, 0):
@@ -62,7 +65,7 @@ def record_word(cce, pos, last, d, h, nbr_bits):
         for a in (1, 0):
             for part in (1, 0):
                 d_bits = (d_bits << 17) | (d[a][p][part] & 0x1FFFF)
-    return pack([(cce, 5), (pos, 3), (last, 1), (d_bits, 204), (h_bits, 64), (word, 12)])
+    return pack([(cce, 5), (pos, 3), (last, 1), (d_bits, 204), (h_bits, 64), (word, 18)])
 
 
 def sample_word(rng, style):
@@ -115,6 +118,7 @@ def expected(cfg, samples):
                 for a in range(2):
                     d[a][p] = model.descramble(values[k][a], serving[3 * rb + p])
             h = [model.reg_estimate(d[a]) for a in range(2)]
+            serv_bits = [serving[3 * rb + p] for p in range(3)]
             nbr_bits = [[neighbors[n][3 * rb + p] for p in range(3)] for n in range(2)]
             reg = model.reg_of(rb, sym, cfg.n_sym)
             cce, pos = model.reg_to_cce(cfg, reg)
@@ -123,7 +127,7 @@ def expected(cfg, samples):
             for w, word in enumerate(model.raw_words(data, h)):
                 writes.append((macro, first + w, word))
             count += 1
-            records.append(record_word(cce, pos, int(count == n_reg), d, h, nbr_bits))
+            records.append(record_word(cce, pos, int(count == n_reg), d, h, serv_bits, nbr_bits))
     return writes, records
 
 
@@ -217,7 +221,7 @@ def main():
     write_hex(os.path.join(out, "cases.hex"), cases, 55)
     write_hex(os.path.join(out, "stim.hex"), [pack([(i, 8), (f, 1), (l, 1), (w, 64)]) for i, f, l, w in stim], 19)
     write_hex(os.path.join(out, "writes.hex"), [pack([(m, 2), (a, 8), (w, 128)]) for m, a, w in writes], 35)
-    write_hex(os.path.join(out, "records.hex"), records, 73)
+    write_hex(os.path.join(out, "records.hex"), records, 74)
     with open(os.path.join(out, "counts.txt"), "w") as handle:
         handle.write(f"{len(cases)} {len(stim)} {len(writes)} {len(records)}\n")
     print(f"cases {len(cases)} beats {len(stim)} writes {len(writes)} records {len(records)}")

@@ -57,7 +57,7 @@ module tb_chest;
   logic [219:0] cases [MAX_CASES];
   logic [75:0] stim [MAX_BEATS];
   logic [139:0] writes [MAX_WRITES];
-  logic [291:0] records [MAX_RECORDS];
+  logic [295:0] records [MAX_RECORDS];
   int case_count;
   int beat_count;
   int write_count;
@@ -137,9 +137,9 @@ module tb_chest;
       if (record_index >= record_count) begin
         $display("[%0t] MISMATCH extra record", $time);
         errors++;
-      end else if (reg_est != records[record_index][288:0]) begin
+      end else if (reg_est != records[record_index][294:0]) begin
         $display("[%0t] MISMATCH record %0d: got %h expected %h", $time, record_index, reg_est,
-                 records[record_index][288:0]);
+                 records[record_index][294:0]);
         errors++;
       end
       record_index++;
