@@ -353,6 +353,10 @@ module tb_solver;
   int hits_intf_write = 0;
   int hits_drop = 0;
   int hits_flush = 0;
+  longint cov_times [$];
+  int latency_min = 1000;
+  int latency_max = 0;
+  longint cycle = 0;
 
   always @(posedge clk) begin
     if (solver_cov_valid && u_solver.r00_sum[32]) hits_r00_clip++;
@@ -368,6 +372,20 @@ module tb_solver;
     if (arb_req[0] && arb_we[0]) hits_intf_write++;
     if (u_intf.phase[1] && u_intf.drop) hits_drop++;
     if (u_intf.flush_emit) hits_flush++;
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      cov_times.delete();
+    end else begin
+      if (solver_cov_valid) begin
+        cov_times.push_back(cycle);
+      end
+      // cycles from cov_valid to solved_valid
+      if (u_solver.push && cov_times.size() > 0) begin
+        if (int'(cycle - cov_times[0]) + 1 < latency_min) latency_min = int'(cycle - cov_times[0]) + 1;
+        if (int'(cycle - cov_times[0]) + 1 > latency_max) latency_max = int'(cycle - cov_times[0]) + 1;
+        void'(cov_times.pop_front());
+      end
+    end
   end
 
   final begin
@@ -376,6 +394,7 @@ module tb_solver;
              hits_shift_cap);
     $display("COVER solver_wait %0d intf_read %0d intf_write %0d drop %0d flush %0d", hits_solver_wait,
              hits_intf_read, hits_intf_write, hits_drop, hits_flush);
+    $display("LATENCY cov_valid to solved_valid: %0d to %0d cycles", latency_min, latency_max);
   end
 
   // protocol checks
