@@ -1,0 +1,98 @@
+# Synthesis and layout through detailed placement, one database a stage under build/flow
+#
+# The top Makefile includes tools/tools.mk first, then this file.
+
+export DESIGN_NAME = kokopo_pdcch
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+FLOW_BUILD = build/flow
+export RESULTS_DIR = $(FLOW_BUILD)
+export REPORTS_DIR = $(FLOW_BUILD)/reports
+export LOG_DIR = $(FLOW_BUILD)/logs
+
+# kit views: slow corner, LVT first, then RVT and SLVT; the macros last
+VT_TAGS = L R SL
+VT_NAMES = LVT RVT SLVT
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS = $(foreach vt,$(VT_NAMES), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_NAMES = fakeram_256x128 fakeram7_128x64
+export LIB_FILES = $(SLOW_LIBS) $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# synthesis
+# The kit's small and fractional sizes crowd the pins, scan flops come in at
+# the swap, and DFFHQx4 has no scan twin.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN*
+export RTL_FILE_LIST = build/rtl_files.f
+export SDC_FILE = constraints/kokopo_pdcch_func.sdc
+export SYNTH_NETLIST = $(FLOW_BUILD)/synth.v
+RTL_FILES = $(filter rtl/%,$(shell cat $(RTL_FILE_LIST) 2>/dev/null))
+
+# layout
+STAGES = floorplan macros tapcell pdn pins scan slices global_place detail_place
+STAGE_DBS = $(foreach stage,$(STAGES),$(FLOW_BUILD)/$(stage).odb)
+FLOW_SCRIPTS = flow/open.tcl flow/flow.mk
+
+.PHONY: synth floorplan macros tapcell pdn pins scan slices global_place detail_place place flow-clean
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_FILE_LIST) $(RTL_FILES)
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	rm -f $@
+	/usr/bin/time -v -o $(LOG_DIR)/synth.time $(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1
+	test -f $@
+
+# cell counts by unit, from a run that keeps the units apart
+UNIT_MODULES = pdcch_axi_regs pdcch_ctrl pdcch_chest pdcch_intf pdcch_solver pdcch_lane_ctrl \
+    pdcch_lane pdcch_ranker pdcch_llr_mem pdcch_sram_256x128 pdcch_sram_128x64 pdcch_raw_arb \
+    pdcch_wht_arb pdcch_reset_sync
+.PHONY: synth-units
+synth-units: tools/synth.tcl $(SDC_FILE) $(RTL_FILE_LIST) $(RTL_FILES)
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	SYNTH_UNITS="$(UNIT_MODULES)" $(SYNTHESIZE) > $(LOG_DIR)/synth_units.log 2>&1
+	cat $(REPORTS_DIR)/synth_units.txt
+
+$(FLOW_BUILD)/floorplan.odb: $(SYNTH_NETLIST) $(SDC_FILE)
+$(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/tapcell.odb: $(FLOW_BUILD)/macros.odb
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/tapcell.odb
+$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/pins.odb
+$(FLOW_BUILD)/slices.odb: $(FLOW_BUILD)/scan.odb
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/slices.odb
+$(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/global_place.odb
+
+$(STAGE_DBS): $(FLOW_BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	rm -f $@
+	/usr/bin/time -v -o $(LOG_DIR)/$*.time $(PLACE_ROUTE) -log $(LOG_DIR)/$*.log $<
+	test -f $@
+
+$(STAGES): %: $(FLOW_BUILD)/%.odb
+
+place: detail_place
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(REPORTS_DIR) $(LOG_DIR)
+
+# floorplan and scan targets on the placed layout; chains are judged once stitched
+.PHONY: check-floorplan placement-picture
+check-floorplan: $(FLOW_BUILD)/detail_place.def $(SYNTH_NETLIST)
+	python3 scripts/check_floorplan.py --def $< --netlist $(SYNTH_NETLIST) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow --before-stitch
+
+$(FLOW_BUILD)/detail_place.def: $(FLOW_BUILD)/detail_place.odb
+
+# layout picture, small enough for the repository
+placement-picture: $(FLOW_BUILD)/detail_place.def flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_DEF=$< PICTURE_FILE=doc/images/placement.png QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/picture.tcl
