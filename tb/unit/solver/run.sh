@@ -4,9 +4,7 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=$ROOT/build/solver/tb
 SEED=${1:-1}
-[ $# -gt 0 ] && shift
-mkdir -p "$BUILD"
-python3 "$ROOT/tb/unit/solver/gen_vectors.py" "$BUILD/vectors_$SEED" --seed "$SEED" "$@"
+X
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_solver -Mdir "$BUILD/obj" -o tb_solver \
   "$ROOT/rtl/pdcch_pkg.sv" "$ROOT/tb/macros/icg_cell.sv" "$ROOT/tb/macros/fakeram7_128x64.sv" \
@@ -14,5 +12,5 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   "$ROOT/rtl/pdcch_rsqrt.sv" "$ROOT/rtl/pdcch_solver_mul.sv" "$ROOT/rtl/pdcch_solver.sv" \
   "$ROOT/rtl/pdcch_intf.sv" "$ROOT/tb/unit/solver/tb_solver.sv" > "$BUILD/build.log" 2>&1 || {
   tail -30 "$BUILD/build.log"; exit 1; }
-"$BUILD/obj/tb_solver" +vectors="$BUILD/vectors_$SEED" +verilator+seed+"$SEED" | tee "$BUILD/run_$SEED.log"
+"$BUILD/obj/tb_solver" +vectors="$VECTORS" +verilator+seed+"$SEED" | tee "$BUILD/run_$SEED.log"
 grep -q "^PASS" "$BUILD/run_$SEED.log"
