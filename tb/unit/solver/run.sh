@@ -1,10 +1,13 @@
 #!/bin/sh
-# Interference estimator and solver unit bench: run.sh [seed] [--corrupt N]
+# Interference estimator and solver unit bench: run.sh [seed] [--corrupt N | --corrupt-cov N]
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=$ROOT/build/solver/tb
 SEED=${1:-1}
-X
+[ $# -gt 0 ] && shift
+VECTORS=$BUILD/vectors_$SEED${1:+_bad}
+mkdir -p "$BUILD"
+python3 "$ROOT/tb/unit/solver/gen_vectors.py" "$VECTORS" --seed "$SEED" "$@"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_solver -Mdir "$BUILD/obj" -o tb_solver \
   "$ROOT/rtl/pdcch_pkg.sv" "$ROOT/tb/macros/icg_cell.sv" "$ROOT/tb/macros/fakeram7_128x64.sv" \
