@@ -87,7 +87,8 @@ flow-clean:
 .PHONY: check-floorplan placement-picture
 check-floorplan: $(FLOW_BUILD)/detail_place.def $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py --def $< --netlist $(SYNTH_NETLIST) \
-	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow --before-stitch
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow \
+	    --slots $(REPORTS_DIR)/slots.tsv --before-stitch
 
 $(FLOW_BUILD)/detail_place.def: $(FLOW_BUILD)/detail_place.odb
 

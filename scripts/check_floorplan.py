@@ -14,6 +14,7 @@ UTILIZATION_TARGET = 56.0
 UTILIZATION_TOLERANCE = 1.0
 MIN_HALO_UM = 1.0
 MIN_CHANNEL_UM = 4.0
+MAX_SLOT_DISTANCE_UM = 2.0
 SCAN_CHAINS = 16
 
 # port patterns by edge; the first that matches a port names its edge
@@ -396,6 +397,26 @@ def check_scan(report, layout, directions, stitched):
     report.check("scan", not problems, detail + ("; " + "; ".join(problems) if problems else ""))
 
 
+def check_slots(report, layout, slots_file):
+    lines = Path(slots_file).read_text().splitlines()
+    if len(lines) < 2 or lines[0].split("\t") != ["instance", "x_um", "y_um"]:
+        raise Failure(f"{slots_file}: no slots")
+    worst, far = 0.0, []
+    for line in lines[1:]:
+        name, x, y = line.split("\t")
+        comp = layout["components"].get(unescape(name))
+        if comp is None or comp["x"] is None:
+            far.append(f"{unescape(name)} missing")
+            continue
+        distance = max(abs(comp["x"] - float(x)), abs(comp["y"] - float(y)))
+        worst = max(worst, distance)
+        if distance > MAX_SLOT_DISTANCE_UM:
+            far.append(f"{unescape(name)} {distance:.2f} um off")
+    report.check("slots", not far,
+                 f"{len(lines) - 1} slice registers, at most {worst:.2f} um from their slots "
+                 f"(limit {MAX_SLOT_DISTANCE_UM})" + ("; " + "; ".join(far[:5]) if far else ""))
+
+
 def check_layers(report, layout, flow_dir):
     problems = []
     scripts = sorted(Path(flow_dir).glob("*.tcl"))
@@ -442,6 +463,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, before scan")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--slots", help="slots of the slice registers, as the slice stage wrote them")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the chains are not stitched yet: check the swap and the enable only")
     args = parser.parse_args()
@@ -458,6 +480,8 @@ def main():
         check_pins(report, layout)
         check_scan(report, layout, directions, not args.before_stitch)
         check_layers(report, layout, args.flow)
+        if args.slots:
+            check_slots(report, layout, args.slots)
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"FAIL  could not check: {error}")
         return 1
