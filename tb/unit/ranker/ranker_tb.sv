@@ -197,6 +197,11 @@ module ranker_tb;
   int turnaround_worst = 0;
   int turnaround_count = 0;
   int headers_taken = 0;
+  int queued_starts = 0;
+  longint unsigned last_metric_cycle = 0;
+  longint unsigned demod_done_cycle = 0;
+  longint unsigned first_header_cycle = 0;
+  longint unsigned issued_cycle = 0;
   int candidates_done = 0;
   logic [63:0] last_req_data;
   logic [127:0] last_llr_data;
@@ -310,8 +315,18 @@ module ranker_tb;
         result_wait <= result_wait - 1;
     end
 
-    if (coreset_issued)
+    if (go && dut.u_score.open && !dut.u_score.closing)
+      queued_starts++;
+    if (coreset_issued) begin
       issued_pulses++;
+      issued_cycle = cycle;
+    end
+    if (metric_valid)
+      last_metric_cycle = cycle;
+    if (demod_done)
+      demod_done_cycle = cycle;
+    if (dec_req_valid && first_header_cycle == 0)
+      first_header_cycle = cycle;
     if (tag_mismatch)
       mismatch_pulses++;
 
@@ -348,17 +363,6 @@ module ranker_tb;
     serial = serial_count;
     serial_count++;
 
-    // LLR bank contents
-    n_reg = int'(vec[at + 7]);
-    for (int addr = 0; addr < n_reg; addr++) begin
-      wr_valid <= 1'b1;
-      wr_bank <= 1'(this_bank);
-      wr_addr <= 8'(addr);
-      wr_data <= llr_word(serial, addr);
-      tick();
-    end
-    wr_valid <= 1'b0;
-
     // go with the configuration and the table
     cfg <= '0;
     geom <= '0;
@@ -387,6 +391,17 @@ module ranker_tb;
     for (int i = 0; i < MAX_CAND; i++)
       cand_table[i] <= 8'($urandom);
     cfg.n_cand <= 6'($urandom);
+
+    // LLR bank contents, written as the lanes would before the metrics
+    n_reg = int'(vec[at + 7]);
+    for (int addr = 0; addr < n_reg; addr++) begin
+      wr_valid <= 1'b1;
+      wr_bank <= 1'(this_bank);
+      wr_addr <= 8'(addr);
+      wr_data <= llr_word(serial, addr);
+      tick();
+    end
+    wr_valid <= 1'b0;
 
     if (queue_expected) begin
       int issues;
@@ -426,6 +441,11 @@ module ranker_tb;
     int count;
     at = metric_at(k);
     count = int'(vec[at]);
+
+    // the lanes cannot finish a CCE this early after a start, so wait for the
+    // scoring of the previous CORESET as they would
+    while (dut.u_score.go_queued)
+      tick();
     for (int i = 0; i < count && i != stop_after; i++) begin
       repeat (int'(vec[at + 3 + 3 * i])) tick();
       metric_valid <= 1'b1;
@@ -532,6 +552,7 @@ module ranker_tb;
   endfunction
 
   // ---------------------------------------------------------------- tests
+  int latency_cases [] = '{4, 5, 0, 1, 2, 3, 6};
   string vector_file;
   string reset_file;
   int coresets;
@@ -575,6 +596,7 @@ module ranker_tb;
     check_counts("main stream");
     $display("main stream: %0d CORESETs, %0d candidates, worst turnaround %0d cycles over %0d samples",
              coresets, candidates_done, turnaround_worst, turnaround_count);
+    $display("main stream: %0d starts came while the previous CORESET was still being scored", queued_starts);
 
     // turnaround with the decoder always ready
     ready_percent = 100;
@@ -586,6 +608,22 @@ module ranker_tb;
     wait_drained(200000);
     check_counts("ready decoder");
     $display("ready decoder: worst turnaround %0d cycles over %0d samples", turnaround_worst, turnaround_count);
+
+    // latency of the ranker: last metric to the first header, and demod_done to the
+    // end of issue of a CORESET without candidates
+    foreach (latency_cases[i]) begin
+      wait_drained(20000);
+      first_header_cycle = 0;
+      run_coreset(latency_cases[i]);
+      wait_drained(20000);
+      if (first_header_cycle != 0)
+        $display("CORESET %0d: first header %0d cycles after the last metric", latency_cases[i],
+                 first_header_cycle - last_metric_cycle);
+      else
+        $display("CORESET %0d: issue ended %0d cycles after demod_done", latency_cases[i],
+                 issued_cycle - demod_done_cycle);
+    end
+    check_counts("latency");
 
     // reset cases
     coresets = load_vectors(reset_file);

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Vectors for the ranker unit bench: CORESETs with their tables, metrics and expected issue.
 
-Usage: ranker_vectors.py OUTPUT [--wrong]
+Usage: ranker_vectors.py OUTPUT [--wrong] [--seed N]
 
 The file holds 32-bit hex words. --wrong flips one bit of one expected header, so the
 bench can be seen to fail.
@@ -209,7 +209,8 @@ def main(argv):
         print(__doc__)
         return 2
     wrong = "--wrong" in argv[2:]
-    rng = random.Random(20250611)
+    seed = int(argv[argv.index("--seed") + 1]) if "--seed" in argv else 0
+    rng = random.Random(20250611 + seed)
     coresets = directed(rng)
     for _ in range(24):
         coresets.append(coreset_random(rng, burst=rng.random() < 0.2))

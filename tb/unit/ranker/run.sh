@@ -9,7 +9,7 @@ build=${RANKER_BUILD:-$root/build/ranker/tb}
 mkdir -p "$build"
 
 vectors=$build/vectors${wrong:+_wrong}.hex
-python3 "$root/tb/unit/ranker/ranker_vectors.py" "$vectors" $wrong
+python3 "$root/tb/unit/ranker/ranker_vectors.py" "$vectors" --seed "$seed" $wrong
 
 cd "$build"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module ranker_tb \
