@@ -38,7 +38,7 @@ RTL_FILES = $(filter rtl/%,$(shell cat $(RTL_FILE_LIST) 2>/dev/null))
 # layout
 STAGES = floorplan macros tapcell pdn pins scan slices global_place detail_place
 STAGE_DBS = $(foreach stage,$(STAGES),$(FLOW_BUILD)/$(stage).odb)
-FLOW_SCRIPTS = flow/open.tcl flow/flow.mk
+FLOW_SCRIPTS = flow/open.tcl flow/flow.mk $(SDC_FILE)
 
 .PHONY: synth floorplan macros tapcell pdn pins scan slices global_place detail_place place flow-clean
 
