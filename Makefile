@@ -30,3 +30,10 @@ signoff-function:
 
 signoff-mutants:
 	signoff run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+
+# RTL file list for synthesis and the project's own simulations: design.json's
+# files, then the simulation models of the macros and the clock-gate cell
+build/rtl_files.f: design.json
+	mkdir -p build
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
+	ls tb/macros/*.sv >> $@
