@@ -33,6 +33,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN*
 export RTL_FILE_LIST = build/rtl_files.f
 export SDC_FILE = constraints/kokopo_pdcch_func.sdc
 export SYNTH_NETLIST = $(FLOW_BUILD)/synth.v
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 RTL_FILES = $(filter rtl/%,$(shell cat $(RTL_FILE_LIST) 2>/dev/null))
 
 # layout
