@@ -198,6 +198,10 @@ module ranker_tb;
   int turnaround_count = 0;
   int headers_taken = 0;
   int queued_starts = 0;
+  longint unsigned last_word_cycle = 0;
+  int word_gap_worst = 0;
+  longint unsigned select_cycle = 0;
+  int first_word_worst = 0;
   longint unsigned last_metric_cycle = 0;
   longint unsigned demod_done_cycle = 0;
   longint unsigned first_header_cycle = 0;
@@ -243,6 +247,7 @@ module ranker_tb;
     // header
     if (dec_req_valid && dec_req_ready) begin
       headers_taken++;
+      select_cycle = cycle;
       if (cand_open)
         fail("header while a candidate is open");
       else if (expected.size() == 0)
@@ -290,6 +295,11 @@ module ranker_tb;
           result_wait <= $urandom_range(result_delay_max, 0);
         end
         words_seen <= words_seen + 1;
+        if (words_seen > 0 && int'(cycle - last_word_cycle) > word_gap_worst)
+          word_gap_worst = int'(cycle - last_word_cycle);
+        if (words_seen == 0 && int'(cycle - select_cycle) > first_word_worst)
+          first_word_worst = int'(cycle - select_cycle);
+        last_word_cycle = cycle;
       end
     end else if (dec_llr_valid && !header_taken)
       fail("LLR word offered before the header was taken");
@@ -603,11 +613,15 @@ module ranker_tb;
     result_delay_max = 0;
     turnaround_worst = 0;
     turnaround_count = 0;
+    word_gap_worst = 0;
+    first_word_worst = 0;
     for (int k = 0; k < 6; k++)
       run_coreset(k);
     wait_drained(200000);
     check_counts("ready decoder");
     $display("ready decoder: worst turnaround %0d cycles over %0d samples", turnaround_worst, turnaround_count);
+    $display("ready decoder: first word at most %0d cycles after the header, words at most %0d cycles apart",
+             first_word_worst, word_gap_worst);
 
     // latency of the ranker: last metric to the first header, and demod_done to the
     // end of issue of a CORESET without candidates
