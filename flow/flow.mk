@@ -37,11 +37,11 @@ export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 RTL_FILES = $(filter rtl/%,$(shell cat $(RTL_FILE_LIST) 2>/dev/null))
 
 # layout
-STAGES = floorplan macros tapcell pdn pins scan slices global_place detail_place
+STAGES = floorplan macros tapcell pdn pins scan slices global_place scan_chains detail_place
 STAGE_DBS = $(foreach stage,$(STAGES),$(FLOW_BUILD)/$(stage).odb)
 FLOW_SCRIPTS = flow/open.tcl flow/flow.mk $(SDC_FILE)
 
-.PHONY: synth floorplan macros tapcell pdn pins scan slices global_place detail_place place flow-clean
+.PHONY: synth floorplan macros tapcell pdn pins scan slices global_place scan_chains detail_place place flow-clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -69,7 +69,8 @@ $(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/pins.odb
 $(FLOW_BUILD)/slices.odb: $(FLOW_BUILD)/scan.odb
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/slices.odb
-$(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/global_place.odb
+$(FLOW_BUILD)/scan_chains.odb: $(FLOW_BUILD)/global_place.odb
+$(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/scan_chains.odb
 
 $(STAGE_DBS): $(FLOW_BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
 	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
@@ -89,7 +90,7 @@ flow-clean:
 check-floorplan: $(FLOW_BUILD)/detail_place.def $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py --def $< --netlist $(SYNTH_NETLIST) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow \
-	    --slots $(REPORTS_DIR)/slots.tsv --before-stitch
+	    --slots $(REPORTS_DIR)/slots.tsv
 
 $(FLOW_BUILD)/detail_place.def: $(FLOW_BUILD)/detail_place.odb
 

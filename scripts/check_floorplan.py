@@ -112,7 +112,9 @@ def read_def(path):
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", statement)
         special = "+ SPECIAL" in statement
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
         pins[name] = {"special": special, "layers": layers,
+                      "direction": direction.group(1) if direction else None,
                       "x": int(place.group(2)) / dbu if place else None,
                       "y": int(place.group(3)) / dbu if place else None}
     layout["pins"] = pins
@@ -305,27 +307,40 @@ def check_pins(report, layout):
                  + ("; " + "; ".join(problems[:8]) if problems else ""))
 
 
+BUFFER_CELL = re.compile(r"(BUF|HB\d|INV|CKINVDC)x")
+INVERTER_CELL = re.compile(r"(INV|CKINVDC)x")
+
+
+def net_graph(layout, directions):
+    """Driver of each net, the nets on each pin and the output net of each cell."""
+    comps = layout["components"]
+    pin_net, drivers, outputs = {}, {}, {}
+    for net, data in layout["nets"].items():
+        for inst, pin in data["pins"]:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                if layout["pins"].get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = (inst, pin)
+            elif directions.get((comps[inst]["master"], pin)) == "OUTPUT":
+                drivers[net] = (inst, pin)
+                outputs[inst] = net
+    return pin_net, drivers, outputs
+
+
 def check_scan(report, layout, directions, stitched):
     comps = layout["components"]
     plain = [n for n, c in comps.items() if re.match(r"DFF[HL]Q", c["master"])]
     scan = {n for n, c in comps.items() if re.match(r"SDF[HL]x", c["master"])}
-    pin_net = {}
-    for net, data in layout["nets"].items():
-        for inst, pin in data["pins"]:
-            pin_net[(inst, pin)] = net
+    gates = {n for n, c in comps.items() if re.match(r"ICGx", c["master"])}
+    pin_net, drivers, outputs = net_graph(layout, directions)
     problems = []
     if plain:
         problems.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     if not scan:
         problems.append("no scan flops")
 
-    # scan enable: every SE reaches the scan_en port through buffers and an
-    # even number of inverters
-    drivers = {}
-    for net, data in layout["nets"].items():
-        for inst, pin in data["pins"]:
-            if inst == "PIN" or directions.get((comps[inst]["master"], pin)) == "OUTPUT":
-                drivers[net] = (inst, pin)
+    # scan enable: every SE, of flops and clock gates, reaches the scan_en
+    # port through buffers and an even number of inverters
     polarity = {"scan_en": 0} if "scan_en" in layout["nets"] else {}
     grown = True
     while grown:
@@ -333,14 +348,14 @@ def check_scan(report, layout, directions, stitched):
         for net, (inst, pin) in drivers.items():
             if net in polarity or inst == "PIN":
                 continue
-            kind = re.match(r"(BUF|HB\d|INV|CKINVDC)x", comps[inst]["master"])
+            kind = BUFFER_CELL.match(comps[inst]["master"])
             source = pin_net.get((inst, "A"))
             if kind and source in polarity:
-                polarity[net] = polarity[source] ^ (kind.group(1) in ("INV", "CKINVDC"))
+                polarity[net] = polarity[source] ^ bool(INVERTER_CELL.match(comps[inst]["master"]))
                 grown = True
-    off = [n for n in scan if polarity.get(pin_net.get((n, "SE"))) != 0]
+    off = sorted(n for n in scan | gates if polarity.get(pin_net.get((n, "SE"))) != 0)
     if off:
-        problems.append(f"{len(off)} scan flops with SE off the scan_en tree, such as {sorted(off)[0]}")
+        problems.append(f"{len(off)} scan flops or clock gates with SE off the scan_en tree, such as {off[0]}")
 
     linked = [n for n in scan if (n, "SI") in pin_net]
     if stitched:
@@ -348,53 +363,73 @@ def check_scan(report, layout, directions, stitched):
         for net, data in layout["nets"].items():
             loads[net] = [(inst, pin) for inst, pin in data["pins"] if (inst, pin) != drivers.get(net)]
 
-        # the next scan input or scan output behind a net, through buffers and inverters
+        # Scan inputs and outputs behind a net, through buffers and inverters
+        # alone. Chains invert at every flop (SDFH has QN only), so polarity
+        # is not judged.
         def next_links(net, depth=0):
             found = []
             for inst, pin in loads.get(net, []):
-                if inst == "PIN" and pin.startswith("scan_out"):
-                    found.append(("PIN", pin))
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
                 elif inst in scan and pin == "SI":
                     found.append((inst, pin))
-                elif inst != "PIN" and re.match(r"(BUF|HB\d|INV|CKINVDC)x", comps[inst]["master"]) and depth < 8:
-                    output = next((n for n, d in drivers.items() if d[0] == inst), None)
-                    if output is not None:
-                        found.extend(next_links(output, depth + 1))
+                elif BUFFER_CELL.match(comps[inst]["master"]) and pin == "A" and depth < 8:
+                    if inst in outputs:
+                        found.extend(next_links(outputs[inst], depth + 1))
             return found
 
-        seen = set()
+        chain_count = 0
+        for pin in layout["pins"]:
+            match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+            if match:
+                chain_count = max(chain_count, int(match.group(1)) + 1)
+        if chain_count != SCAN_CHAINS:
+            problems.append(f"{chain_count} scan inputs, wanted {SCAN_CHAINS}")
+        owner = {}
         lengths = []
-        for chain in range(SCAN_CHAINS):
-            net = next((n for n, d in layout["nets"].items() if ("PIN", f"scan_in[{chain}]") in d["pins"]), None)
+        for chain in range(chain_count):
+            net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+            if net is None:
+                problems.append(f"scan_in[{chain}] is not connected")
+                lengths.append(0)
+                continue
             length = 0
-            while net is not None:
+            ended = False
+            while not ended:
                 links = next_links(net)
                 if len(links) != 1:
-                    problems.append(f"chain {chain}: {len(links)} scan links behind net {net}")
+                    problems.append(f"chain {chain}: {len(links)} scan links behind net {net} after {length} flops")
                     break
                 inst, pin = links[0]
                 if inst == "PIN":
                     if pin != f"scan_out[{chain}]":
                         problems.append(f"chain {chain} ends at {pin}")
+                    ended = True
                     break
-                if inst in seen:
-                    problems.append(f"chain {chain} meets {inst} a second time")
+                if inst in owner:
+                    problems.append(f"chain {chain} meets {inst} of chain {owner[inst]} again")
                     break
-                seen.add(inst)
+                owner[inst] = chain
                 length += 1
                 net = pin_net.get((inst, "QN"))
-            else:
-                problems.append(f"chain {chain} breaks after {length} flops")
+                if net is None:
+                    problems.append(f"chain {chain} breaks at {inst}, whose QN is open")
+                    break
             lengths.append(length)
-        if len(seen) != len(scan):
-            problems.append(f"{len(scan) - len(seen)} scan flops on no chain")
-        detail = (f"{len(scan)} scan flops, SE on scan_en, {SCAN_CHAINS} chains of "
-                  f"{min(lengths)} to {max(lengths)} flops")
+        if len(owner) != len(scan):
+            problems.append(f"{len(scan) - len(owner)} scan flops on no chain")
+        if lengths and max(lengths) - min(lengths) > 1:
+            problems.append(f"chain lengths {min(lengths)} to {max(lengths)} are not balanced")
+        detail = (f"{len(scan)} scan flops and {len(gates)} clock gates with SE on scan_en, "
+                  f"{chain_count} chains from scan_in to scan_out of "
+                  f"{min(lengths, default=0)} to {max(lengths, default=0)} flops")
     else:
         if linked:
             problems.append(f"{len(linked)} SI pins already linked before stitching")
-        detail = f"{len(scan)} scan flops, SE on scan_en; chains not judged (before stitching)"
-    report.check("scan", not problems, detail + ("; " + "; ".join(problems) if problems else ""))
+        detail = (f"{len(scan)} scan flops and {len(gates)} clock gates with SE on scan_en; "
+                  "chains not judged (before stitching)")
+    report.check("scan", not problems, detail + ("; " + "; ".join(problems[:6]) if problems else ""))
 
 
 def check_slots(report, layout, slots_file):
