@@ -91,7 +91,7 @@ Second review
    * - 1
      - If ``axi_clk_en`` marks the AXI edges themselves, its register opens the gate one ``clk`` edge late, so the block's ``axi_clk`` rises half an AXI period after the master's clock and a write is taken twice.
      - high
-     - ``axi_clk_en`` is high in the ``clk`` cycle before each AXI edge, so the registered enable passes the AXI edge itself.
+     - ``axi_clk_en`` is sampled high by the ``clk`` edge one before each AXI edge, so the registered enable passes the AXI edge itself.
      - every run: the bench's AXI master runs on its own divided clock, not on the block's ``axi_clk``; ``axi``
    * - 2
      - Decoder-port state must survive ``rst_n`` alone, so nothing cleared it at power-up, and a random owed-result flag could hang issue for ever.

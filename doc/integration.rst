@@ -13,8 +13,10 @@ Clocking
 from the same source, and the block gets the phase of that clock through
 ``axi_clk_en``:
 
-* drive ``axi_clk_en`` high in the ``clk`` cycle before each rising edge of the
-  chip's AXI clock, and low in the others;
+* drive ``axi_clk_en`` so that the ``clk`` edge one before each rising edge of
+  the chip's AXI clock samples it high and every other ``clk`` edge samples it
+  low; a copy of the AXI clock itself, high from each AXI edge to the next
+  ``clk`` edge, does exactly that;
 * the block registers it and opens a clock gate on its own ``clk`` tree, so its
   ``axi_clk`` rises on the same ``clk`` edges as the chip's AXI clock.
 

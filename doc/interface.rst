@@ -30,7 +30,7 @@ channel's output registers directly.
      - in
      - 1
      - clk
-     - high in the ``clk`` cycle before each AXI clock edge
+     - sampled high by the ``clk`` edge one before each AXI clock edge, low at the others
    * - ``rst_n``
      - in
      - 1

@@ -441,9 +441,10 @@ Clocking
 
 ``clk`` is the only clock port. ``axi_clk`` is made inside by a clock gate on
 the ``clk`` tree, enabled by the registered ``axi_clk_en``. Integration drives
-``axi_clk_en`` high in the ``clk`` cycle before each edge of the outside AXI
-clock, so the gate passes exactly those edges, and the block's ``axi_clk`` is
-in phase with the AXI master's clock. Paths between the domains are
+``axi_clk_en`` so that the ``clk`` edge one before each edge of the outside AXI
+clock samples it high and the others sample it low. The register then holds 1
+through the ``clk`` cycle that ends at the AXI edge, the gate passes exactly
+that edge, and the block's ``axi_clk`` is in phase with the AXI master's clock. Paths between the domains are
 synchronous, share the tree up to the gate, and need no synchronizer. Events
 between them are toggles or held levels, never one-cycle ``clk`` pulses.
 
