@@ -84,13 +84,16 @@ module tb_chest;
     $readmemh({`VEC_DIR, "/records.hex"}, records);
   end
 
-  // FFT source: every beat waits its idle cycles, then holds until taken
+  // FFT source: every beat waits its idle cycles, then holds until taken. Ready is
+  // sampled between edges, where the transfer at the next edge is already decided.
   int beat_index = 0;
-  bit source_on = 1'b0;
+  int beat_stop = 0;
+  bit source_busy = 1'b0;
+  bit source_abort = 1'b0;
 
-  initial begin
-    wait (source_on);
-    while (beat_index < beat_count) begin
+  task automatic send_beats();
+    source_busy = 1'b1;
+    while (beat_index < beat_stop) begin
       logic [75:0] beat;
       beat = stim[beat_index];
       @(negedge clk);
@@ -100,26 +103,31 @@ module tb_chest;
       fft_first = beat[65];
       fft_last = beat[64];
       fft_data = beat[63:0];
-      @(posedge clk);
-      while (!fft_ready) @(posedge clk);
+      while (!fft_ready && !source_abort) @(negedge clk);
+      if (source_abort) break;
       beat_index++;
     end
     @(negedge clk);
     fft_valid = 1'b0;
-  end
+    source_busy = 1'b0;
+  endtask
 
   // monitors
   int taken = 0;
   int write_index = 0;
   int record_index = 0;
   int error_pulses = 0;
+  int outputs_seen = 0;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (fft_valid && fft_ready) begin
       taken++;
     end
     if (stream_error) begin
       error_pulses++;
+    end
+    if (raw_wr_valid || reg_valid) begin
+      outputs_seen++;
     end
     if (raw_wr_valid) begin
       if (write_index >= write_count) begin
@@ -146,80 +154,140 @@ module tb_chest;
     end
   end
 
-  // cases
-  initial begin
-    int beats_done = 0;
-    int writes_done = 0;
-    int records_done = 0;
+  // one CORESET: go, then wait for every write and record and check what was taken
+  int beats_done = 0;
+  int writes_done = 0;
+  int records_done = 0;
+  int worst_latency = 0;
+
+  task automatic run_case(input int c);
+    logic [219:0] entry;
+    int beats;
+    int case_writes;
+    int case_records;
+    int expected_errors;
+    int errors_before;
+    int timeout;
     int latency;
-    int worst_latency = 0;
+    entry = cases[c];
+    beats = int'(entry[214:199]);
+    case_writes = int'(entry[198:183]);
+    case_records = int'(entry[182:167]);
+    expected_errors = int'(entry[166:159]);
+    errors_before = error_pulses;
+
+    @(negedge clk);
+    cfg = entry[158:35];
+    geom = entry[34:0];
+    go = 1'b1;
+    @(negedge clk);
+    go = 1'b0;
+    latency = 1;
+    while (!fft_ready) begin
+      @(negedge clk);
+      latency++;
+    end
+    if (latency > worst_latency) begin
+      worst_latency = latency;
+    end
+
+    beats_done += beats;
+    writes_done += case_writes;
+    records_done += case_records;
+    timeout = 0;
+    while ((write_index < writes_done || record_index < records_done || input_busy) && timeout < 200000) begin
+      @(negedge clk);
+      timeout++;
+    end
+    if (timeout >= 200000) begin
+      $display("[%0t] MISMATCH case %0d timed out: writes %0d/%0d records %0d/%0d", $time, c,
+               write_index, writes_done, record_index, records_done);
+      errors++;
+    end
+    repeat (40) @(negedge clk);
+    if (taken != beats_done - 1) begin
+      $display("[%0t] MISMATCH case %0d: %0d REs taken, expected %0d", $time, c, taken, beats_done - 1);
+      errors++;
+    end
+    if (error_pulses - errors_before != expected_errors) begin
+      $display("[%0t] MISMATCH case %0d: %0d stream errors, expected %0d", $time, c,
+               error_pulses - errors_before, expected_errors);
+      errors++;
+    end
+    if (write_index != writes_done || record_index != records_done) begin
+      $display("[%0t] MISMATCH case %0d: writes %0d/%0d records %0d/%0d", $time, c,
+               write_index, writes_done, record_index, records_done);
+      errors++;
+    end
+    $display("case %0d: %0d REs, %0d writes, %0d records, go to fft_ready %0d cycles", c, beats - 1,
+             case_writes, case_records, latency);
+  endtask
+
+  // cases, then a core reset in the middle of a CORESET and the same CORESET again
+  initial begin
+    int seen_before;
     repeat (20) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
-    source_on = 1'b1;
+    beat_stop = beat_count;
+    fork
+      send_beats();
+    join_none
     for (int c = 0; c < case_count; c++) begin
-      logic [219:0] entry;
-      int beats;
-      int case_writes;
-      int case_records;
-      int expected_errors;
-      int errors_before;
-      int timeout;
-      entry = cases[c];
-      beats = int'(entry[214:199]);
-      case_writes = int'(entry[198:183]);
-      case_records = int'(entry[182:167]);
-      expected_errors = int'(entry[166:159]);
-      errors_before = error_pulses;
-
-      @(negedge clk);
-      cfg = entry[158:35];
-      geom = entry[34:0];
-      go = 1'b1;
-      @(negedge clk);
-      go = 1'b0;
-      latency = 1;
-      while (!fft_ready) begin
-        @(negedge clk);
-        latency++;
-      end
-      if (latency > worst_latency) begin
-        worst_latency = latency;
-      end
-
-      beats_done += beats;
-      writes_done += case_writes;
-      records_done += case_records;
-      timeout = 0;
-      while ((write_index < writes_done || record_index < records_done || input_busy) && timeout < 200000) begin
-        @(negedge clk);
-        timeout++;
-      end
-      if (timeout >= 200000) begin
-        $display("[%0t] MISMATCH case %0d timed out: writes %0d/%0d records %0d/%0d", $time, c,
-                 write_index, writes_done, record_index, records_done);
-        errors++;
-      end
-      repeat (40) @(negedge clk);
-      if (taken != beats_done - 1) begin
-        $display("[%0t] MISMATCH case %0d: %0d REs taken, expected %0d", $time, c, taken, beats_done - 1);
-        errors++;
-      end
-      if (error_pulses - errors_before != expected_errors) begin
-        $display("[%0t] MISMATCH case %0d: %0d stream errors, expected %0d", $time, c,
-                 error_pulses - errors_before, expected_errors);
-        errors++;
-      end
-      if (write_index != writes_done || record_index != records_done) begin
-        $display("[%0t] MISMATCH case %0d: writes %0d/%0d records %0d/%0d", $time, c,
-                 write_index, writes_done, record_index, records_done);
-        errors++;
-      end
-      $display("case %0d: %0d REs, %0d writes, %0d records, go to fft_ready %0d cycles", c, beats - 1,
-               case_writes, case_records, latency);
+      run_case(c);
     end
     $display("worst go to fft_ready latency %0d cycles", worst_latency);
+
+    // The last case leaves one RE waiting, which the next start drops. We then reset
+    // after a few REGs of case 0 and run case 0 again from its first beat.
+    @(negedge clk);
+    cfg = cases[0][158:35];
+    geom = cases[0][34:0];
+    go = 1'b1;
+    @(negedge clk);
+    go = 1'b0;
+    wait (!source_busy);
+    beat_index = 0;
+    write_index = 0;
+    record_index = 0;
+    records_done = 0;
+    beat_stop = int'(cases[0][214:199]) - 1;
+    fork
+      send_beats();
+    join_none
+    while (record_index < records_done + 2) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) begin
+      @(negedge clk);
+      if (fft_ready || input_busy) begin
+        $display("[%0t] MISMATCH fft_ready or input_busy in reset", $time);
+        errors++;
+      end
+    end
+    rst_n = 1'b1;
+    seen_before = outputs_seen;
+    repeat (60) @(negedge clk);
+    if (fft_ready || input_busy || outputs_seen != seen_before) begin
+      $display("[%0t] MISMATCH estimator active after a core reset", $time);
+      errors++;
+    end
+    source_abort = 1'b1;
+    wait (!source_busy);
+    source_abort = 1'b0;
+    beat_index = 0;
+    write_index = 0;
+    record_index = 0;
+    taken = 0;
+    beats_done = 0;
+    writes_done = 0;
+    records_done = 0;
+    beat_stop = int'(cases[0][214:199]);
+    fork
+      send_beats();
+    join_none
+    run_case(0);
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
