@@ -168,9 +168,9 @@ AXI4-Lite
 
 The slave takes one write and one read at a time. ``AWREADY`` and ``WREADY``
 rise independently when no write response is owed, so address and data may
-come in either order or together. The write takes effect at the edge where the
-second of them is taken, ``BVALID`` rises at the next edge, and the next write
-is taken only after ``BREADY``. ``WSTRB`` selects the bytes that are written. A
+come in either order or together. The write takes effect at the edge after the
+second of them is taken, the same edge at which ``BVALID`` rises, and the next
+write is taken only after ``BREADY``. ``WSTRB`` selects the bytes that are written. A
 read is taken with ``ARREADY`` and answered at the next edge. Every response is
 OKAY. An address that names no register reads 0 and ignores writes.
 
@@ -293,8 +293,10 @@ must be applied together, and so must they whenever the decoder is reset.
    * - both
      - everything above, and the decoder port's state is cleared, so no candidate or result is open afterwards
 
-Neither reset makes a start or a done event of its own: while either is active
-each side loads its copy of the other side's event toggles.
+Neither reset makes a start or a done event of its own. While either is active
+the core loads its copy of the start toggle. Done and error events from the
+core are held through an AXI reset and given after it, so a CORESET that ends
+during an AXI reset still gives its ``coreset_done``.
 
 After a reset ends, a port takes a transfer in the first cycle that its
 ready is high. ``fft_ready`` rises only after a start is accepted. The AXI ready
