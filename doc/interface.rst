@@ -174,8 +174,11 @@ write is taken only after ``BREADY``. ``WSTRB`` selects the bytes that are writt
 read is taken with ``ARREADY`` and answered at the next edge. Every response is
 OKAY. An address that names no register reads 0 and ignores writes.
 
-When a write and a read of one register are taken at the same edge the read
-returns the old value. Writes to configuration or the candidate table never
+``STATUS``, ``FLAGS``, ``COUNT`` and the neighbor masks change on their own,
+and a read returns them as they stood at the edge that took its address (a
+start sampled at that same edge is not yet seen). The other registers change
+only by writes. When a write and a read of one register are taken at the same
+edge the read returns the old value. Writes to configuration or the candidate table never
 affect a CORESET that has been accepted, because the block works from its own
 copies, and take effect for the next start.
 
