@@ -69,7 +69,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full",
+      "+test=small",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_len",
+      "+test=axi",
+      "+test=fft_leftover",
+      "+test=start_rules"
     ]
   },
   "spec": "doc/plan.rst",
