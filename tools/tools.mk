@@ -11,5 +11,13 @@ export SYNTH_HINTS = $(FLOW_BUILD)/synth_hints
 # place and route: laypnr runs one stage script and exits
 PLACE_ROUTE = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 
+# the CI stage's reports, judged by the form in which laypnr writes them
+CHECK_LAYOUT_REPORTS = python3 tools/check_flow_reports.py
+
 # synthesis reports its threads from NUM_CORES
 export NUM_CORES = $(TOOL_THREADS)
+
+# equivalence: eqcheck of a netlist against the RTL with scan_en held low;
+# only its exit 0, a proof, passes
+EQUIV_BUDGET_S = 300
+EQUIVALENCE = tools/equiv.sh $(SYNTH_HINTS) $(EQUIV_BUDGET_S)
