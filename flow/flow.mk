@@ -5,7 +5,7 @@
 export DESIGN_NAME = kokopo_pdcch
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-FLOW_BUILD = build/flow
+FLOW_BUILD ?= build/flow
 export RESULTS_DIR = $(FLOW_BUILD)
 export REPORTS_DIR = $(FLOW_BUILD)/reports
 export LOG_DIR = $(FLOW_BUILD)/logs
@@ -83,19 +83,40 @@ $(STAGES): %: $(FLOW_BUILD)/%.odb
 place: detail_place
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(REPORTS_DIR) $(LOG_DIR)
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/scan_chains.v $(FLOW_BUILD)/equiv \
+	    $(REPORTS_DIR) $(LOG_DIR)
 
-# floorplan and scan targets on the placed layout; chains are judged once stitched
-.PHONY: check-floorplan placement-picture
+$(FLOW_BUILD)/scan_chains.def $(FLOW_BUILD)/scan_chains.v: $(FLOW_BUILD)/scan_chains.odb
+$(FLOW_BUILD)/detail_place.def: $(FLOW_BUILD)/detail_place.odb
+
+# CI, on the layout after global placement and scan stitching: constraints,
+# macros and supplies, the netlist against the RTL, and the early sign-off
+.PHONY: flow-ci equiv early check-floorplan
+flow-ci: $(FLOW_BUILD)/scan_chains.odb flow/ci_checks.tcl
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	rm -f $(REPORTS_DIR)/ci_*.txt
+	$(PLACE_ROUTE) -log $(LOG_DIR)/ci_checks.log flow/ci_checks.tcl
+	$(CHECK_LAYOUT_REPORTS) $(REPORTS_DIR)
+
+equiv: $(FLOW_BUILD)/scan_chains.v $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $< $(FLOW_BUILD)/equiv -- $(RTL_FILES)
+
+early: $(FLOW_BUILD)/scan_chains.def
+	signoff run signoff/kokopo_pdcch.toml --early $< --out build/signoff/early
+
+# floorplan and scan targets on the placed layout
 check-floorplan: $(FLOW_BUILD)/detail_place.def $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py --def $< --netlist $(SYNTH_NETLIST) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow \
 	    --slots $(REPORTS_DIR)/slots.tsv
-
-$(FLOW_BUILD)/detail_place.def: $(FLOW_BUILD)/detail_place.odb
 
 # layout picture, small enough for the repository
 placement-picture: $(FLOW_BUILD)/detail_place.def flow/picture.tcl
 	mkdir -p doc/images
 	PICTURE_DEF=$< PICTURE_FILE=doc/images/placement.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/picture.tcl
+
+# the names that the top Makefile's check target asks for
+.PHONY: flow-check signoff-early
+flow-check: flow-ci equiv check-floorplan
+signoff-early: early

@@ -120,3 +120,59 @@ the lanes were shortened for 943 ps, the sums of the x products sit in
 ``x_sum`` between the products and ``x_value``, so they have a column of
 their own, and ``y_value`` joins the multiplier operands in the third
 column. The solver's names were unchanged.
+
+Scan chains
+===========
+
+The 14,089 scan flops form 16 chains of 880 or 881 flops, stitched by
+location after global placement. The scan ports pair up by chain along the
+north edge, and each chain runs down its own strip of the core and back up.
+SDFH has only an inverted output, so every link inverts and a pattern
+alternates in polarity along a chain. Every clock gate opens on ``scan_en``,
+including the 334 that synthesis added, whose test enables it ties low.
+The ``scan_en`` tree is built by the design repair at global placement.
+
+CI checks
+=========
+
+``make flow-check`` runs synthesis, the layout through scan stitching and
+detailed placement, the flow checks, the equivalence check and the
+floorplan check; ``make early`` runs the early sign-off on the stitched DEF.
+From an empty build folder the whole path took 2 min 57 s at 8 threads, of
+which the early sign-off took about 2 min and the equivalence check 25 s.
+Each check was seen to fail once on a bad input, none of which is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - result
+   * - ``flow-ci``
+     - functional SDC without the output delays of ``fft_ready``
+     - fails: 1 output port missing set_output_delay, 1 unconstrained endpoint
+   * - ``flow-ci``
+     - functional SDC with a false path from a port that does not exist
+     - fails: the port is not found and the exception does nothing
+   * - ``flow-ci``
+     - raw 1 moved 5 um west onto raw 0 in the stitched database
+     - fails: the macro overlap from the placement check
+   * - ``flow-ci``
+     - VDD of one solver register disconnected in the stitched database
+     - fails: one open supply pin
+   * - ``flow-ci``
+     - one report deleted, or an unknown line added to one
+     - fails: report missing, or the line is named
+   * - ``equiv``
+     - one AND2 of the stitched netlist made an OR2
+     - fails: no proof within the budget (exit 2)
+   * - ``equiv``
+     - netlist synthesized before a change of the register file's RTL
+     - fails: not equivalent (exit 1)
+   * - ``early``
+     - stitched DEF without its 614 inner taps
+     - fails: placement (tap distance)
+   * - ``check-floorplan``
+     - detailed-placement DEF with the SI pin of one control register cut
+     - fails: chain 4 ends after 869 flops, 12 flops on no chain, lengths
+       869 to 881
