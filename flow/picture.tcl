@@ -7,11 +7,11 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # Registers are coloured by unit, as only they keep the unit in their names:
-# lane 0, lane 1, solver, ranker, estimators, register file and control,
-# memory wrappers.
+# the lane, lane control, solver, ranker, estimators, register file and
+# control, memory wrappers.
 set unit_colors {
     u_lanes.g_lane[0]. 0
-    u_lanes.g_lane[1]. 1
+    u_lanes. 1
     u_solver. 2
     u_ranker. 3
     u_chest. 4

@@ -176,3 +176,99 @@ Each check was seen to fail once on a bad input, none of which is kept.
      - detailed-placement DEF with the SI pin of one control register cut
      - fails: chain 4 ends after 869 flops, 12 flops on no chain, lengths
        869 to 881
+
+Timing after detailed placement
+===============================
+
+At the slow corner with ideal clocks and placement parasitics, the worst
+setup slack is -63.9 ps and the total -190.5 ps, against a goal of -47 ps.
+Eight endpoints fail. Three earlier placements of nearly the same netlist
+read -0.5, -17.9 and -63.9 ps, so a few tens of picoseconds here are
+placement noise. The endpoints are grouped by register below, each with the
+worst path into it (``build/flow/reports/detail_place_endpoints.txt`` lists
+them all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - failing bits
+     - from
+     - to
+   * - -63.9
+     - 1
+     - ``u_lanes.whiten_data``
+     - ``u_lanes.g_lane[0].u_lane.g_x_mul[2].u_mul.stage1_carry``
+   * - -45.7
+     - 4
+     - ``u_lanes.whiten_data``
+     - ``u_lanes.g_lane[0].u_lane.g_x_mul[2].u_mul.stage1_sum``
+   * - -11.9
+     - 1
+     - ``u_lanes.whiten_data``
+     - ``u_lanes.g_lane[0].u_lane.g_x_mul[5].u_mul.stage1_sum``
+   * - -10.5
+     - 1
+     - ``u_lanes.g_lane[0].u_lane.u_gain_mul0.product``
+     - ``u_lanes.g_lane[0].u_lane.reg_gain``
+   * - -3.4
+     - 1
+     - ``u_solver.mul_a0``
+     - ``u_solver.u_mul0.high_half``
+   * - 1.2
+     - 0
+     - ``u_lanes.g_lane[0].u_lane.g_z_mul[3].u_mul.product``
+     - ``u_lanes.g_lane[0].u_lane.z_re``
+   * - 2.8
+     - 0
+     - ``u_solver.scale``
+     - ``u_solver.length_im``
+   * - 3.1
+     - 0
+     - ``u_solver.scale``
+     - ``u_solver.zeros_im``
+   * - 3.7
+     - 0
+     - ``u_solver.mul_a1``
+     - ``u_solver.u_mul1.low_half``
+   * - 6.5
+     - 0
+     - ``u_intf.g``
+     - ``u_intf.high_half``
+
+The worst path starts at ``w10_re`` of the lane control's whitening register,
+which is the Booth-coded operand of x multipliers 2 and 5. Its first stage
+runs through the digit coding, a digit select that drives 32 partial-product
+bits, and five full adders, about 930 ps from clock to the register's pin.
+The operand stands still through a REG's data phase, so coding its digits a
+cycle earlier and registering them would take the coding off this stage. The
+gain sum into ``reg_gain`` adds three words in one cycle.
+
+A setup repair tried on this placement (not part of the flow, which repairs
+timing after the clock tree) reached +25 ps with 689 buffers and 26,174
+resized cells, most of them threshold swaps, and raised the SLVT share from
+5.0% to 6.2% of the cells.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells, registers
+     - 65,391, 14,179
+   * - placed cells (taps and macros aside)
+     - 69,798
+   * - utilization (synthesized cell area over the free core)
+     - 56.5%
+   * - SLVT share of placed cells
+     - 5.0%
+   * - scan chains
+     - 16 of 886 or 887 flops
+   * - worst and total setup slack after detailed placement
+     - -63.9 ps, -190.5 ps
+
+The RTL of the register file changed after the outline was derived, which
+took utilization from 56.0% to 56.5%, within the floorplan check's 1%.
