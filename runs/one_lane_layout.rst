@@ -10,8 +10,10 @@ their options are described in ``tools/README.rst``.
 Synthesis
 =========
 
-Clock gating put 334 gates over 2,504 register bits, beside the 220 gates
-that the RTL places itself. The netlist shrank from 67,563 to 64,891 cells
+The synthesis figures in this section and the outline come from the RTL
+before the last change of the register file; the figures at the end are
+those of the current RTL. Clock gating put 334 gates over 2,504 register
+bits, beside the 220 gates that the RTL places itself. The netlist shrank from 67,563 to 64,891 cells
 and its cell area (LEF, macros aside) from 9,868 to 9,684 um2. Synthesis ties
 the test enable of the gates that it adds to 0, so the scan stage of the
 layout ties every one to ``scan_en``.
@@ -124,7 +126,7 @@ column. The solver's names were unchanged.
 Scan chains
 ===========
 
-The 14,089 scan flops form 16 chains of 880 or 881 flops, stitched by
+The 14,179 scan flops form 16 chains of 886 or 887 flops, stitched by
 location after global placement. The scan ports pair up by chain along the
 north edge, and each chain runs down its own strip of the core and back up.
 SDFH has only an inverted output, so every link inverts and a pattern
@@ -138,7 +140,7 @@ CI checks
 ``make flow-check`` runs synthesis, the layout through scan stitching and
 detailed placement, the flow checks, the equivalence check and the
 floorplan check; ``make early`` runs the early sign-off on the stitched DEF.
-From an empty build folder the whole path took 2 min 57 s at 8 threads, of
+From an empty build folder the whole path took 2 min 38 s to 2 min 57 s at 8 threads, of
 which the early sign-off took about 2 min and the equivalence check 25 s.
 Each check was seen to fail once on a bad input, none of which is kept.
 
