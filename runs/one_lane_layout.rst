@@ -18,9 +18,9 @@ and its cell area (LEF, macros aside) from 9,868 to 9,684 um2. Synthesis ties
 the test enable of the gates that it adds to 0, so the scan stage of the
 layout ties every one to ``scan_en``.
 
-The cell count of each unit comes from ``make synth-units``, which keeps the
-units apart (so the sum is a little over the flat count). Areas are Liberty
-areas without the macros.
+The cell count of each unit comes from ``make synth-units`` on the current
+RTL, which keeps the units apart, so the sum (68,530) is a little over the
+flat count (65,391). Areas are Liberty areas without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -31,60 +31,60 @@ areas without the macros.
      - clock gates
      - area (um2)
    * - lane
-     - 19,875
+     - 20,051
      - 3,145
      - 63
-     - 2,892
+     - 2,898
    * - ranker
-     - 16,239
+     - 16,325
      - 4,422
-     - 95
-     - 2,552
+     - 96
+     - 2,544
    * - interference estimator
-     - 7,698
+     - 7,816
      - 799
      - 27
-     - 986
+     - 998
    * - solver
-     - 7,589
+     - 7,674
      - 1,020
      - 58
-     - 1,000
+     - 1,006
    * - channel estimator
-     - 4,754
+     - 4,761
      - 1,103
      - 23
-     - 699
+     - 700
    * - lane control
-     - 3,476
+     - 3,446
      - 927
      - 48
-     - 520
+     - 519
    * - SRAM wrappers, 256x128 (six)
      - 3,294
      - 1,614
      - 18
      - 550
    * - register file
-     - 1,995
-     - 581
+     - 2,283
+     - 671
      - 159
-     - 312
+     - 356
    * - control
-     - 1,022
+     - 1,025
      - 298
-     - 22
+     - 21
      - 150
    * - raw-memory arbiter
-     - 856
+     - 855
      - 12
      - 0
-     - 88
+     - 87
    * - top level
-     - 440
+     - 438
      - 4
      - 1
-     - 39
+     - 37
    * - SRAM wrapper, 128x64
      - 291
      - 140
@@ -96,15 +96,15 @@ areas without the macros.
      - 0
      - 18
    * - whitening arbiter
-     - 93
+     - 92
      - 6
      - 0
+     - 11
+   * - reset stages (six)
+     - 24
      - 12
-   * - reset stages (seven)
-     - 28
-     - 14
      - 0
-     - 5
+     - 4
 
 Outline
 =======
