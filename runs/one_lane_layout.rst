@@ -10,9 +10,9 @@ their options are described in ``tools/README.rst``.
 Synthesis
 =========
 
-The synthesis figures in this section and the outline come from the RTL
-before the last change of the register file; the figures at the end are
-those of the current RTL. Clock gating put 334 gates over 2,504 register
+The clock-gating figures below and the outline come from the RTL before the
+last change of the register file; the unit counts and the figures at the
+end are those of the current RTL. Clock gating put 334 gates over 2,504 register
 bits, beside the 220 gates that the RTL places itself. The netlist shrank from 67,563 to 64,891 cells
 and its cell area (LEF, macros aside) from 9,868 to 9,684 um2. Synthesis ties
 the test enable of the gates that it adds to 0, so the scan stage of the
