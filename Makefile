@@ -6,6 +6,7 @@ CONFIG := signoff/kokopo_pdcch.toml
 JOBS ?= 8
 
 -include tools/tools.mk
+-include tools/sim.mk
 -include flow/flow.mk
 
 .PHONY: check model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
