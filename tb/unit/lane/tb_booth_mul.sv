@@ -1,4 +1,5 @@
-// Unit bench of the Booth multiplier: corner pairs and random pairs with random stalls
+// Unit bench of the Booth multiplier, direct and with a held operand: corner pairs and random
+// pairs with random stalls
 module tb_booth_mul;
 
   logic clk;
@@ -7,8 +8,11 @@ module tb_booth_mul;
   logic in_valid;
   logic signed [15:0] a;
   logic signed [15:0] b;
+  logic a_load;
   logic out_valid;
   logic signed [31:0] product;
+  logic held_valid;
+  logic signed [31:0] held_product;
 
   pdcch_booth_mul dut (
     .clk(clk),
@@ -16,10 +20,26 @@ module tb_booth_mul;
     .test_en(1'b0),
     .en(en),
     .in_valid(in_valid),
+    .a_load(1'b0),
     .a(a),
     .b(b),
     .out_valid(out_valid),
     .product(product)
+  );
+
+  pdcch_booth_mul #(
+    .HELD_A(1'b1)
+  ) dut_held (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_en(1'b0),
+    .en(en),
+    .in_valid(in_valid),
+    .a_load(a_load),
+    .a(a),
+    .b(b),
+    .out_valid(held_valid),
+    .product(held_product)
   );
 
   initial clk = 1'b0;
@@ -39,20 +59,29 @@ module tb_booth_mul;
   logic ref_valid2;
   logic signed [31:0] ref_product1;
   logic signed [31:0] ref_product2;
+  logic signed [15:0] ref_held_a;
+  logic signed [31:0] ref_held1;
+  logic signed [31:0] ref_held2;
   int bad;
   int errors;
   int checked;
+  int held_checked;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ref_valid1 <= 1'b0;
       ref_valid2 <= 1'b0;
     end else begin
+      if (a_load) begin
+        ref_held_a <= a;
+      end
       if (en) begin
         ref_valid1 <= in_valid;
         ref_product1 <= 32'(a) * 32'(b);
         ref_valid2 <= ref_valid1;
         ref_product2 <= ref_product1 ^ 32'(bad);
+        ref_held1 <= 32'(ref_held_a) * 32'(b);
+        ref_held2 <= ref_held1 ^ 32'(bad);
       end
       if (out_valid !== ref_valid2) begin
         errors++;
@@ -62,6 +91,17 @@ module tb_booth_mul;
           errors++;
           if (errors < 10) begin
             $display("ERROR: product %0d, expected %0d", product, ref_product2);
+          end
+        end
+      end
+      if (held_valid !== ref_valid2) begin
+        errors++;
+      end else if (held_valid && en) begin
+        held_checked++;
+        if (held_product !== ref_held2) begin
+          errors++;
+          if (errors < 10) begin
+            $display("ERROR: held product %0d, expected %0d", held_product, ref_held2);
           end
         end
       end
@@ -95,15 +135,18 @@ module tb_booth_mul;
     corners[count++] = 16'shff00;
     errors = 0;
     checked = 0;
+    held_checked = 0;
     rst_n = 1'b0;
     en = 1'b0;
     in_valid = 1'b0;
     a = '0;
     b = '0;
+    a_load = 1'b1;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
 
-    // Inputs change on the falling edge, away from the gated clocks of the two stages.
+    // Inputs change on the falling edge, away from the gated clocks of the two stages. The held
+    // operand follows a one cycle late over the corners and loads at random afterwards.
     for (int i = 0; i < 44; i++) begin
       for (int j = 0; j < 44; j++) begin
         @(negedge clk);
@@ -117,6 +160,7 @@ module tb_booth_mul;
       @(negedge clk);
       a <= 16'(next_random());
       b <= 16'(next_random());
+      a_load <= (next_random() % 4) == 0;
       in_valid <= (next_random() % 8) != 0;
       en <= (next_random() % 4) != 0;
     end
@@ -125,7 +169,7 @@ module tb_booth_mul;
     in_valid <= 1'b0;
     repeat (4) @(posedge clk);
 
-    $display("booth multiplier: %0d products checked", checked);
+    $display("booth multiplier: %0d direct and %0d held products checked", checked, held_checked);
     $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
     if (errors != 0) begin
       $fatal(1, "booth multiplier bench failed with %0d errors", errors);
