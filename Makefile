@@ -12,7 +12,7 @@ JOBS ?= 8
 .PHONY: check model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 
 # everything CI runs
-check: model-test cases-check signoff-function signoff-mutants flow-check signoff-early
+check: model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early
 
 # reference model self-tests
 model-test:
