@@ -1,9 +1,10 @@
-# Synthesis and layout through detailed placement, one database a stage under build/flow
+# Synthesis and layout to GDS, one database a stage under build/flow
 #
 # The top Makefile includes tools/tools.mk first, then this file.
 
 export DESIGN_NAME = kokopo_pdcch
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 FLOW_BUILD ?= build/flow
 export RESULTS_DIR = $(FLOW_BUILD)
@@ -21,7 +22,17 @@ SLOW_LIBS = $(foreach vt,$(VT_NAMES), \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_NAMES = fakeram_256x128 fakeram7_128x64
-export LIB_FILES = $(SLOW_LIBS) $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+export LIB_FILES = $(SLOW_LIBS) $(MACRO_LIBS)
+
+# fast corner for hold, from the clock tree on
+FAST_LIBS = $(foreach vt,$(VT_NAMES), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+export FAST_LIB_FILES = $(FAST_LIBS) $(MACRO_LIBS)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -37,11 +48,13 @@ export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 RTL_FILES = $(filter rtl/%,$(shell cat $(RTL_FILE_LIST) 2>/dev/null))
 
 # layout
-STAGES = floorplan macros tapcell pdn pins scan slices global_place scan_chains detail_place
+PLACE_STAGES = floorplan macros tapcell pdn pins scan slices global_place scan_chains detail_place
+ROUTE_STAGES = cts global_route detail_route
+STAGES = $(PLACE_STAGES) $(ROUTE_STAGES)
 STAGE_DBS = $(foreach stage,$(STAGES),$(FLOW_BUILD)/$(stage).odb)
-FLOW_SCRIPTS = flow/open.tcl flow/flow.mk $(SDC_FILE)
+FLOW_SCRIPTS = flow/open.tcl flow/corners.tcl flow/flow.mk $(SDC_FILE)
 
-.PHONY: synth floorplan macros tapcell pdn pins scan slices global_place scan_chains detail_place place flow-clean
+.PHONY: synth $(STAGES) place route filler gds flow-clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -71,6 +84,18 @@ $(FLOW_BUILD)/slices.odb: $(FLOW_BUILD)/scan.odb
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/slices.odb
 $(FLOW_BUILD)/scan_chains.odb: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/scan_chains.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
+
+# global-route capacity kept back by layer (share)
+export GRT_ADJUST_M2 ?= 0.4
+export GRT_ADJUST_M3 ?= 0.3
+export GRT_ADJUST_M4 ?= 0.2
+export GRT_ADJUST_UPPER ?= 0.1
+
+# detailed routing stops with what is left after this time (s)
+export DROUTE_TIME_LIMIT_S ?= 5400
 
 $(STAGE_DBS): $(FLOW_BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
 	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
@@ -79,6 +104,45 @@ $(STAGE_DBS): $(FLOW_BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
 	test -f $@
 
 $(STAGES): %: $(FLOW_BUILD)/%.odb
+
+# assumed bumps for the drop analysis, from the straps of the placed layout
+BUMP_FILES = $(FLOW_BUILD)/VDD.vsrc $(FLOW_BUILD)/VSS.vsrc
+$(BUMP_FILES) &: $(FLOW_BUILD)/detail_place.def flow/bump_sources.py
+	python3 flow/bump_sources.py --def $< --vsrc $(FLOW_BUILD) --volts 0.63
+
+# the same points as the sign-off's [power] sources
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/detail_place.def flow/bump_sources.py
+	python3 flow/bump_sources.py --def $<
+
+# fill cells and the files that sign-off reads
+FINAL_FILES = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
+$(FINAL_FILES) &: flow/filler.tcl $(FLOW_BUILD)/detail_route.odb $(BUMP_FILES) $(FLOW_SCRIPTS)
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	rm -f $(FINAL_FILES)
+	/usr/bin/time -v -o $(LOG_DIR)/filler.time $(PLACE_ROUTE) -log $(LOG_DIR)/filler.log $<
+	test -f $(FLOW_BUILD)/final.odb -a -f $(FLOW_BUILD)/final.def -a -f $(FLOW_BUILD)/final.v
+
+filler: $(FINAL_FILES)
+route: filler
+
+# GDS: the routed DEF streamed by KLayout with the platform's layer map, the
+# kit's cell layouts merged; the fakeram macros have none
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/stream_gds.py
+	rm -f $@
+	$(PYTHON_EXE) flow/stream_gds.py --def $< --top $(DESIGN_NAME) --out $@ \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --gds $(CELL_GDS) --allow-empty fakeram > $(LOG_DIR)/gds.log 2>&1 || (cat $(LOG_DIR)/gds.log; exit 1)
+	cat $(LOG_DIR)/gds.log
+
+gds: $(FLOW_BUILD)/final.gds
+
+# one whole sign-off run, every check in both modes (20 to 40 minutes, about
+# 30 GB: run no other large job beside it)
+.PHONY: signoff-run
+signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
+	signoff run signoff/kokopo_pdcch.toml -j 8 --out build/signoff/full
 
 place: detail_place
 
