@@ -448,6 +448,70 @@ that edge, and the block's ``axi_clk`` is in phase with the AXI master's clock. 
 synchronous, share the tree up to the gate, and need no synchronizer. Events
 between them are toggles or held levels, never one-cycle ``clk`` pulses.
 
+Floorplan
+=========
+
+Utilization is the standard-cell area of the synthesized netlist, without scan
+flops, taps and fill, over the core area that the macro footprints leave free.
+The first synthesis with one lane and clock gating gave 9,684 um2 of cells
+(LEF area, before the scan swap) beside 8,788 um2 of macros. At 56% the core
+holds 9,684 / 0.56 + 8,788 = 26,081 um2, which at 1.6:1 with the long side
+east-west is 204.3 x 127.7 um. In whole sites (0.054 um) and rows (0.27 um)
+the core is 3,784 sites by 473 rows, 204.336 x 127.71 um, with a 2.16 um margin
+to the die on every side. Hold buffers, the clock tree and repair must fit in
+the 44% that is left.
+
+The six 256x128 macros stand along the south edge in data-flow order, 84 um
+tall, which leaves a north band of about 43 um. Their pins are on their west
+edge (M4), so each pair stands back to back (R0 and MY) with both pin edges
+facing a channel. From west to east the row is budgeted as follows (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width
+   * - channel and interference estimators
+     - 16.20
+   * - pin channel of raw 0
+     - 4.32
+   * - raw 0 and raw 1
+     - 33.44
+   * - pin channels of raw 1 and raw 2
+     - 8.64
+   * - raw 2 and raw 3
+     - 33.44
+   * - pin channel of raw 3
+     - 4.32
+   * - lane and its slice columns
+     - 51.95
+   * - pin channel of LLR 0
+     - 4.32
+   * - LLR 0 and LLR 1
+     - 33.44
+   * - pin channel of LLR 1
+     - 4.32
+   * - decoder port registers
+     - 9.95
+   * - total
+     - 204.34
+
+The lane's gap holds twelve slice columns of 4.32 um, since two stages of 512
+multiplier bits take two columns of the 473 rows each. At 56% it holds about
+3,700 um2 of cells, for the lane (2,890 um2) and its control (520). A pin
+channel holds the registers at the macro pins and about five hold buffers for
+each macro input. The halo keeps rows 1.08 um off every macro edge. The
+whitening macro, the solver and the register file sit in the north band, and
+the ranker goes north-east over the LLR pair, next to the decoder pins.
+
+Pins are placed by interface: the FFT stream on the west edge, the decoder
+ports on the east edge, and AXI, ``coreset_*``, clock, resets and scan on the
+north edge.
+
+Power uses followpin rails on M1 and M2, straps on M5 over the macros for
+their M4 pins, narrow M7 straps under the mesh, and a mesh on M8 and M9.
+Signals route on M2 to M7.
+
 Scan
 ====
 
