@@ -180,6 +180,14 @@ placement-picture: $(FLOW_BUILD)/detail_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=doc/images/placement.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/picture.tcl
 
+# routed block, small enough for the repository
+.PHONY: layout-picture
+layout-picture: $(FLOW_BUILD)/final.def flow/layout_picture.tcl
+	mkdir -p doc/images
+	PICTURE_DEF=$< PICTURE_FILE=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/layout_picture.tcl
+	test $$(stat -c %s doc/images/layout.png) -lt 300000
+
 # the names that the top Makefile's check target asks for
 .PHONY: flow-check signoff-early
 flow-check: flow-ci equiv check-floorplan
