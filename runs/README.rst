@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, in ps. Area
+is the placed standard-cell area with macros, as the layout tool reports it.
+The records beside this file give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, two lanes
+     - before 90cc9ca
+     - detailed placement
+     - -96.8
+     - -8,700
+     - not run
+     - not run
+     - not run
+     - 21,165 (synthesis)
+     - r01_first_synthesis.rst
+   * - one lane, clock gating, scan chains
+     - dc64e89
+     - detailed placement
+     - -63.9
+     - -190.5
+     - not run
+     - not run
+     - not run
+     - 20,079
+     - one_lane_layout.rst
+   * - lane timing fix, CI flow
+     - 2a91f87
+     - detailed placement
+     - -30.1
+     - -391.0
+     - not run
+     - not run
+     - not run
+     - 20,079
+     - r03_ci_flow.rst
