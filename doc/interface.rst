@@ -172,7 +172,8 @@ come in either order or together. The write takes effect at the edge after the
 second of them is taken, the same edge at which ``BVALID`` rises, and the next
 write is taken only after ``BREADY``. ``WSTRB`` selects the bytes that are written. A
 read is taken with ``ARREADY`` and answered at the next edge. Every response is
-OKAY. An address that names no register reads 0 and ignores writes.
+OKAY. Registers are 32-bit words, and address bits 1:0 are ignored. An
+address that names no register reads 0 and ignores writes.
 
 ``STATUS``, ``FLAGS``, ``COUNT`` and the neighbor masks change on their own,
 and a read returns them as they stood at the edge that took its address (a

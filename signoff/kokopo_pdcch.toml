@@ -68,3 +68,13 @@ sources.VSS = [
     ["M9", 199.26, 34.015], ["M9", 199.26, 36.015], ["M9", 199.26, 38.015], ["M9", 199.26, 40.015], ["M9", 199.26, 42.015], ["M9", 199.26, 44.015], ["M9", 199.26, 46.015], ["M9", 199.26, 48.015],
     ["M9", 199.26, 84.015], ["M9", 199.26, 86.015], ["M9", 199.26, 88.015], ["M9", 199.26, 90.015], ["M9", 199.26, 92.015], ["M9", 199.26, 94.015], ["M9", 199.26, 96.015], ["M9", 199.26, 98.015],
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words; the byte offset of an address is ignored, as the interface specifies"
