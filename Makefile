@@ -7,6 +7,7 @@ JOBS ?= 8
 
 -include tools/tools.mk
 -include tools/sim.mk
+-include tools/scan.mk
 -include flow/flow.mk
 
 .PHONY: check model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
@@ -38,3 +39,14 @@ build/rtl_files.f: design.json
 	mkdir -p build
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
 	ls tb/macros/*.sv >> $@
+
+# SLVT share of the routed block's logic cells
+.PHONY: check-vt own-checks signoff
+check-vt: build/flow/final.def
+	$(PYTHON) scripts/check_vt.py build/flow/final.def
+
+# the project's own checks of what sign-off does not measure
+own-checks: reset-xcheck check-floorplan check-vt scan-shift
+
+# everything from a clean checkout to GDS, the whole sign-off, and the own checks
+signoff: signoff-run own-checks
