@@ -46,7 +46,13 @@ check-vt: build/flow/final.def
 	$(PYTHON) scripts/check_vt.py build/flow/final.def
 
 # the project's own checks of what sign-off does not measure
-own-checks: reset-xcheck check-floorplan check-vt scan-shift
+# floorplan, scan and slot targets again on the routed layout, after the clock tree
+.PHONY: check-final-floorplan
+check-final-floorplan: build/flow/final.def $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py --def build/flow/final.def --netlist $(SYNTH_NETLIST) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow --slots $(REPORTS_DIR)/slots.tsv
+
+own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shift scan-shift-faults
 
 # everything from a clean checkout to GDS, the whole sign-off, and the own checks
 signoff: signoff-run own-checks

@@ -129,7 +129,9 @@ def read_def(path):
     for statement in def_section(text, "NETS"):
         net = unescape(statement.split()[1])
         nets[net] = {
-            "pins": [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)],
+            # connections stand before the first '+', routed wires after it
+            "pins": [(unescape(inst), pin) for inst, pin in
+                     re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])],
             "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement)),
         }
     layout["nets"] = nets
