@@ -148,6 +148,7 @@ place: detail_place
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/scan_chains.v $(FLOW_BUILD)/equiv \
+	    $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/*.vsrc $(FLOW_BUILD)/*.guide \
 	    $(REPORTS_DIR) $(LOG_DIR)
 
 $(FLOW_BUILD)/scan_chains.def $(FLOW_BUILD)/scan_chains.v: $(FLOW_BUILD)/scan_chains.odb
