@@ -12,7 +12,7 @@ JOBS ?= 8
 
 .PHONY: check model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 
-# everything CI runs
+# everything CI runs (coverage joined the mutants at RTL freeze)
 check: model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early
 
 # reference model self-tests
@@ -31,7 +31,7 @@ signoff-function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/function
 
 signoff-mutants:
-	signoff run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+	signoff run $(CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/mutants
 
 # RTL file list for synthesis and the project's own simulations: design.json's
 # files, then the simulation models of the macros and the clock-gate cell

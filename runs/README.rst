@@ -50,3 +50,23 @@ The records beside this file give the paths, the diagnosis and the fix.
      - not run
      - 20,079
      - r03_ci_flow.rst
+   * - full pass, macro-grid DRC fix
+     - 8531ce9
+     - GDS, sign-off
+     - +19.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 20,578
+     - full_pass.rst
+   * - sign-off from a clean clone, RTL freeze
+     - 41079ac
+     - GDS, SIGNOFF PASS
+     - +19.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 20,578
+     - r04_signoff.rst
