@@ -8,15 +8,38 @@ up to 44 configured candidates by post-whitening SINR and hands the best 16 to
 the shared polar decoder. The block has seven SRAM macros and about 65,000
 standard cells with one demodulator lane.
 
-![placement](doc/images/placement.png)
+![routed layout](doc/images/layout.png)
 
-**Status: not signed off.** The RTL passes its bench; the flow runs through
-detailed placement in CI. The open items are listed below and in
-`signoff/pending`.
+**Status: SIGNOFF PASS** at commit 41079ac, from a clean clone (run record
+`runs/r04_signoff.rst`), with the project's own checks passing on the same
+build. The RTL is frozen at that commit (see below). Hand-off views and the
+open items are listed at the end.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the sign-off run of commit 41079ac (`runs/r04_signoff.rst`,
+figures also in `runs/signoff.csv`) unless the row names another run.
+
+| target | limit | measured |
+|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +19.3 ps |
+| hold at FF | >= 0 | +11.6 ps |
+| AXI clock, generated from `clk` | 1.887 ns | met in the same run |
+| scan shift at 200 MHz | setup and hold >= 0 | +2,582 ps setup, +11.6 ps hold |
+| uncertainty, OCV | 28 ps setup, 8 ps hold, 5% | in the SDC; sign-off `sdc` passes |
+| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 18.3 ps |
+| static IR drop | <= 3% per rail | 2.21% (VSS), 1.27% (VDD), bumps assumed 50 um apart |
+| SLVT share | <= 28% of cells | 7.64% (`scripts/check_vt.py`) |
+| utilization by the plan's definition | 56% | 56.60% (`scripts/check_floorplan.py`) |
+| outline | rectangle 1.6:1 | core 204.336 x 127.71 um, die 208.656 x 132.03 um |
+| signal layers | M1 to M7, power M8 and M9 | sign-off `routing` passes |
+| slice registers after placement and tree | within 2 um of slot | 0.00 um (2,878 registers) |
+| turnaround, result to next header | <= 4 cycles | 3 cycles |
+| `demod_cycles - 1728 / lanes` | <= 36 cycles | -298 (worst 1,430 cycles, one lane) |
+| placed standard cells | about 52,000 planned | 75,187 placed (64,501 synthesized) |
+| DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules; LVS passes |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4%, 98.2%; 100% and 90% |
+
 
 ## Test command
 
@@ -56,4 +79,40 @@ synthesis, place-and-route, simulation and equivalence tools named in
 
 ## Closed and open
 
-STATUS_LIST
+RTL freeze: commit 41079ac, with the outline die 208.656 x 132.03 um
+(27,549 um2), core 204.336 x 127.71 um, derived at 56% utilization by the
+plan's definition (9,684 um2 of cells beside 8,788 um2 of macros; 56.60% on
+the frozen RTL). From here on an RTL change needs a reason from a report, a
+review or a failing test, and CI runs coverage with the mutants.
+
+Closed:
+
+- specification, interface, integration notes and design review in `doc/`;
+- bit-exact model and 33 generated bench cases;
+- RTL with one demodulator lane (the first synthesis, `runs/r01_first_synthesis.rst`,
+  put two lanes at 84,000 cells and one nearest the planned 52,000);
+- ten bench runs, mutants and coverage;
+- flow from synthesis to GDS with scan chains, clock tree, routing and fill;
+- the whole sign-off and the own checks (four-state reset check, scan shift
+  through every chain on the routed netlist, utilization and floorplan, SLVT
+  share, slot displacement).
+
+Open:
+
+- the placed cell count (75,187) is well above the plan's 52,000, mostly
+  because each lane and the ranker are larger than estimated
+  (`runs/one_lane_layout.rst`); the locked limit of 104,000 holds;
+- two control mutants survive (`runs/r04_signoff.rst`): the metric-CCE load
+  enable and the lane's `sum_valid`, both stuck at 1, change no output any
+  run shows;
+- the strong-correlation whitening test of the model is a listed expected
+  failure: above a noise correlation of about 0.9 the integer Cholesky term
+  loses accuracy (`tests/test_model.py`);
+- the DMRS pilot index counts from the CORESET's first RB, so a CORESET that
+  does not start at common RB 0 needs its own scrambling set-up
+  (`doc/plan.rst`, DMRS sequence);
+- figures at the SRAM pins, macro power and the IR drop rest on typical-only
+  abstract SRAM views and assumed bump sites, so they are estimates
+  (`doc/integration.rst`);
+- the DRC deck ran on 59 of the die's 294 windows.
+
