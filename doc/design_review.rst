@@ -59,22 +59,22 @@ First review
      - Static IR drop over the macro row scaled to about 4.8% against 3% with feeds 50 um apart.
      - high
      - M8 and M9 straps sized for the macro row; feeds at assumed 50 um bump sites, stated in the integration notes.
-     - sign-off ``ir`` with those sources (open until the first routed run)
+     - sign-off ``ir`` with those sources: 2.21% worst rail (``runs/r04_signoff.rst``)
    * - 9
      - The outline did not hold the lanes: 0.143 um2 a cell underestimated the multiplier rows and scan flops.
      - medium
      - 0.18 um2 a cell; the carry-save pair is registered instead of every row; the macro-row width is budgeted; the outline comes from the first synthesis.
-     - first synthesis and placement records in runs/
+     - first synthesis and placement records in runs/ (``r01_first_synthesis.rst``, ``one_lane_layout.rst``)
    * - 10
      - Hold repair at the SRAM inputs was not budgeted: 901 inputs need 2 to 5 buffers each at FF.
      - medium
      - SRAM clock pins about 40 ps early; the remaining buffers counted in cells and channel widths.
-     - clock-tree and hold-repair run (open)
+     - clock tree and hold repair: SRAM clock pins 40 ps early, 5,054 hold buffers (``runs/full_pass.rst``)
    * - 11
      - Two clock ports gave the crossings no common path, so 5% OCV left about +1 ps of hold slack at FF.
      - medium
      - One clock port; ``axi_clk`` is made by a clock gate from ``clk``, enabled by the registered ``axi_clk_en``.
-     - sign-off timing, hold at FF on every clk/axi_clk path (open until routing)
+     - sign-off timing: hold at FF +11.6 ps on every path (``runs/r04_signoff.rst``)
 
 Second review
 =============
