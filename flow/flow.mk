@@ -144,6 +144,55 @@ gds: $(FLOW_BUILD)/final.gds
 signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
 	signoff run signoff/kokopo_pdcch.toml -j 8 --out build/signoff/full
 
+# Hand-off views of the routed block for a top: abstract, timing models at
+# each corner, netlist, parasitics and constraints
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_FILES = $(foreach file,$(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib \
+    $(DESIGN_NAME).spef $(DESIGN_NAME).v $(DESIGN_NAME).sdc,$(HANDOFF_DIR)/$(file))
+HANDOFF_RUN = /usr/bin/time -v -o $(LOG_DIR)/handoff_$(1).time env HANDOFF_VIEW=$(1) \
+    $(PLACE_ROUTE) -log $(LOG_DIR)/handoff_$(1).log flow/handoff.tcl
+
+# The models are written without the input drivers, whose delay would
+# otherwise go into every arc.
+export MODEL_SDC_FILE = $(FLOW_BUILD)/model.sdc
+$(MODEL_SDC_FILE): $(SDC_FILE)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: flow/handoff.tcl $(FLOW_BUILD)/final.odb
+	mkdir -p $(@D) $(LOG_DIR)
+	rm -f $@
+	$(call HANDOFF_RUN,lef)
+	test -s $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).spef: flow/handoff.tcl $(FLOW_BUILD)/final.odb
+	mkdir -p $(@D) $(LOG_DIR)
+	rm -f $@
+	$(call HANDOFF_RUN,spef)
+	test -s $@
+
+# one corner a session
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: flow/handoff.tcl $(FLOW_BUILD)/final.odb \
+    $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(MODEL_SDC_FILE)
+	rm -f $@
+	$(call HANDOFF_RUN,$*)
+	test -s $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FLOW_BUILD)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+	grep -q '^module $(DESIGN_NAME)\b' $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	cp $< $@
+	test -s $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	$(call HANDOFF_RUN,check)
+
 place: detail_place
 
 flow-clean:

@@ -1,0 +1,130 @@
+# Hand-off views of the routed block, one view or corner a session
+
+set results $::env(RESULTS_DIR)
+set handoff $results/handoff
+set view $::env(HANDOFF_VIEW)
+set top $::env(DESIGN_NAME)
+
+# kit views, with the Liberty of exactly one corner
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+if {$view eq "fast"} {
+    set libs $::env(FAST_LIB_FILES)
+} else {
+    set libs $::env(LIB_FILES)
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $results/final.odb
+
+proc fail {message} {
+    puts "handoff: $message"
+    exit 1
+}
+
+# abstract
+if {$view eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+}
+
+# parasitics
+if {$view eq "spef"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $handoff/$top.spef
+}
+
+# Timing models. Written from the SDC without the input drivers, since the
+# model would otherwise carry the clock port's driver into every arc and the
+# top would count it a second time.
+if {$view in {slow fast}} {
+    read_spef $handoff/$top.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(MODEL_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max
+    report_worst_slack -min
+    write_timing_model -library_name ${top}_$view -cell_name $top $handoff/${top}_$view.lib
+}
+
+# read back: abstract and models against the block's ports, parasitics against its nets
+if {$view eq "check"} {
+    foreach file [list $top.lef ${top}_slow.lib ${top}_fast.lib $top.spef $top.v $top.sdc] {
+        if {![file exists $handoff/$file] || [file size $handoff/$file] == 0} {
+            fail "$file is missing or empty"
+        }
+    }
+
+    set ports {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+        lappend ports [$term getName]
+    }
+    set ports [lsort $ports]
+    puts "block $top: [llength $ports] signal ports"
+
+    read_lef -library $handoff/$top.lef
+    set macro [[ord::get_db] findMaster $top]
+    if {$macro eq "NULL"} {
+        fail "$top.lef has no macro $top"
+    }
+    set pins {}
+    foreach mterm [$macro getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        lappend pins [$mterm getName]
+    }
+    if {[lsort $pins] ne $ports} {
+        fail "$top.lef: pins of macro $top differ from the block's ports"
+    }
+    puts "$top.lef: macro $top, [llength $pins] signal pins, [$macro getWidth] x [$macro getHeight] dbu"
+
+    foreach corner {slow fast} {
+        read_liberty $handoff/${top}_$corner.lib
+        set library [get_libs -quiet ${top}_$corner]
+        if {[llength $library] != 1} {
+            fail "${top}_$corner.lib holds no library ${top}_$corner"
+        }
+        set cell [$library find_liberty_cell $top]
+        if {$cell eq "NULL"} {
+            fail "${top}_$corner.lib has no cell $top"
+        }
+        set missing {}
+        foreach port $ports {
+            if {[$cell find_liberty_port $port] eq "NULL"} {
+                lappend missing $port
+            }
+        }
+        if {[llength $missing]} {
+            fail "${top}_$corner.lib: cell $top lacks [llength $missing] ports, such as [lindex $missing 0]"
+        }
+        set arcs [llength [$cell timing_arc_sets]]
+        if {$arcs == 0} {
+            fail "${top}_$corner.lib: cell $top has no timing arcs"
+        }
+        puts "${top}_$corner.lib: library ${top}_$corner, cell $top, every port, $arcs arc sets"
+    }
+
+    # Outputs that drive nothing have no wire, so the file rightly skips them.
+    read_spef $handoff/$top.spef
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        fail "no count of unannotated drivers"
+    }
+    set block [ord::get_db_block]
+    set idle 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set net [[$block findITerm $name] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            fail "$top.spef has no parasitics for the driver $name"
+        }
+        incr idle
+    }
+    if {$idle != $unannotated} {
+        fail "$top.spef: $unannotated drivers unannotated, $idle of them listed without a load"
+    }
+    puts "$top.spef: every driver with a load annotated ($idle unloaded outputs skipped)"
+    puts "handoff views check out"
+}
