@@ -12,8 +12,11 @@ standard cells with one demodulator lane.
 
 **Status: SIGNOFF PASS** at commit 41079ac, from a clean clone (run record
 `runs/r04_signoff.rst`), with the project's own checks passing on the same
-build. The RTL is frozen at that commit (see below). Hand-off views and the
-open items are listed at the end.
+build. The RTL is frozen at that commit (see below). `make signoff` rebuilds
+everything from a clean checkout, runs the sign-off and the own checks, and
+writes the hand-off views to `build/flow/handoff/`: abstract LEF, Liberty
+timing models at SS and FF, netlist, SPEF and SDC, each read back and checked
+(`make handoff`).
 
 ## Targets and results
 
@@ -114,5 +117,11 @@ Open:
 - figures at the SRAM pins, macro power and the IR drop rest on typical-only
   abstract SRAM views and assumed bump sites, so they are estimates
   (`doc/integration.rst`);
-- the DRC deck ran on 59 of the die's 294 windows.
+- the DRC deck ran on 59 of the die's 294 windows;
+- in the hand-off Liberty the four constant AXI response outputs have no
+  timing, the SDC copy needs the sign-off helper that it sources, and the
+  models have not been compared with flat timing at a chip top;
+- the figures above come from `make gds`, the sign-off run with `--record` and
+  `make own-checks` on one clean clone; `make handoff` ran on a later clone
+  of the same RTL.
 
