@@ -23,7 +23,7 @@ at 8 threads. Lines from its log:
    PASS  mutants      2 of 2 items passed, 204 s
    worst slack max -30.07
    tns max -390.95
-   eqcheck exit 0 (0 is a proof of equivalence)
+   equivalence check: exit 0, a proof of equivalence
    PASS  utilization: 56.60% (9796 um2 of synthesized cells over 17308 um2 free of 204.34 x 127.71 um core; target 56.0% +- 1.0)
    PASS  scan: 14404 scan flops and 564 clock gates with SE on scan_en, 16 chains from scan_in to scan_out of 900 to 901 flops
    PASS  slots: 2878 slice registers, at most 0.00 um from their slots (limit 2.0)
