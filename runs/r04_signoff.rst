@@ -72,6 +72,12 @@ The project's own checks on the same build:
      - 100%, 90%
      - 85%, 70%
 
+Each own check was seen to fail on a bad input: the reset check on the RTL
+before ``dec_llr_last`` got its reset, the scan shift on a moved scan input
+and on a wrong chain length (``make scan-shift-faults``), the floorplan check
+on a turned macro, a moved pin and a cut scan input, and the SLVT check with a
+limit of 1% and on a DEF without components.
+
 Two control mutants survive: the lane control's load enable of the metric's
 CCE number stuck at 1, and the lane's ``sum_valid`` stuck at 1. Both only add
 loads of registers whose value is the same, or unused, when the enable is
