@@ -32,6 +32,10 @@ synthesis to GDS and the sign-off 17 minutes.
    * - sign-off, every check
      - 16 min 46 s
 
+.. image:: ../doc/images/layout.png
+   :width: 480
+   :alt: routed block
+
 Clock tree
 ==========
 
