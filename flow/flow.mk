@@ -147,10 +147,12 @@ signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
 # Hand-off views of the routed block for a top: abstract, timing models at
 # each corner, netlist, parasitics and constraints
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_MODES = func shift
 HANDOFF_FILES = $(foreach file,$(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib \
-    $(DESIGN_NAME).spef $(DESIGN_NAME).v $(DESIGN_NAME).sdc,$(HANDOFF_DIR)/$(file))
-HANDOFF_RUN = /usr/bin/time -v -o $(LOG_DIR)/handoff_$(1).time env HANDOFF_VIEW=$(1) \
-    $(PLACE_ROUTE) -log $(LOG_DIR)/handoff_$(1).log flow/handoff.tcl
+    $(DESIGN_NAME).spef $(DESIGN_NAME).v $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc), \
+    $(HANDOFF_DIR)/$(file))
+HANDOFF_RUN = /usr/bin/time -v -o $(LOG_DIR)/handoff_$(1)$(2).time env HANDOFF_VIEW=$(1) \
+    $(PLACE_ROUTE) -log $(LOG_DIR)/handoff_$(1)$(2).log flow/handoff.tcl
 
 # The models are written without the input drivers, whose delay would
 # otherwise go into every arc.
@@ -173,7 +175,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).spef: flow/handoff.tcl $(FLOW_BUILD)/final.odb
 	test -s $@
 
 # one corner a session
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: flow/handoff.tcl $(FLOW_BUILD)/final.odb \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: flow/handoff.tcl flow/port_times.tcl $(FLOW_BUILD)/final.odb \
     $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(MODEL_SDC_FILE)
 	rm -f $@
 	$(call HANDOFF_RUN,$*)
@@ -184,10 +186,28 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FLOW_BUILD)/final.v
 	cp $< $@
 	grep -q '^module $(DESIGN_NAME)\b' $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(SDC_FILE)
-	mkdir -p $(@D)
-	cp $< $@
+# Constraints of each mode with the port budgets resolved on the layout and
+# written as plain SDC, then read back in a plain timer at each corner. The
+# router would take a reference register behind a clock gate whose test
+# enable is held high in shift mode, which OpenSTA leaves unclocked (every
+# port then unconstrained), so OpenROAD resolves them, as sign-off does.
+HANDOFF_SDC_RUN = openroad -threads $(TOOL_THREADS) -no_splash -exit flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/handoff_sdc.tcl flow/port_times.tcl \
+    flow/handoff_sdc_check.tcl $(FLOW_BUILD)/final.def $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	mkdir -p $(@D) $(LOG_DIR)
+	rm -f $@
+	for corner in slow fast; do \
+	    log=$(LOG_DIR)/handoff_sdc_$*_$$corner.log; \
+	    HANDOFF_MODE=$* HANDOFF_CORNER=$$corner HANDOFF_SDC_FILE=$< $(HANDOFF_SDC_RUN) > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	done
 	test -s $@
+	for corner in slow fast; do \
+	    log=$(LOG_DIR)/handoff_sdc_$*_$${corner}_check.log; \
+	    HANDOFF_MODE=$* HANDOFF_CORNER=$$corner sta -no_splash -exit flow/handoff_sdc_check.tcl > $$log 2>&1 \
+	        && grep -q '^$@ at '$$corner': ' $$log || { tail -5 $$log; rm -f $@; exit 1; }; \
+	    grep '^largest\|^untimed\|^$@ at ' $$log; \
+	done
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)

@@ -36,6 +36,29 @@ if {$view eq "spef"} {
     write_spef $handoff/$top.spef
 }
 
+# The value of an output that a tie cell drives, directly or through
+# buffers, or "" for any other output
+proc constant_value {port} {
+    set net [get_nets -of_objects $port]
+    for {set hops 0} {$hops < 8} {incr hops} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        set driver [lindex $drivers 0]
+        set function [[$driver liberty_port] function]
+        if {$function in {0 1}} {
+            return $function
+        }
+        set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $inputs] != 1 || $function ne [get_property $inputs name]} {
+            return ""
+        }
+        set net [get_nets -of_objects $inputs]
+    }
+    return ""
+}
+
 # Timing models. Written from the SDC without the input drivers, since the
 # model would otherwise carry the clock port's driver into every arc and the
 # top would count it a second time.
@@ -46,12 +69,36 @@ if {$view in {slow fast}} {
     set_propagated_clock [all_clocks]
     report_worst_slack -max
     report_worst_slack -min
-    write_timing_model -library_name ${top}_$view -cell_name $top $handoff/${top}_$view.lib
+    set model $handoff/${top}_$view.lib
+    write_timing_model -library_name ${top}_$view -cell_name $top $model
+
+    # The model has no arc to a constant output (the AXI responses are tied
+    # to OKAY), so a top would find it unconstrained. Its value goes in as
+    # the pin's function, which a top's timer propagates as a constant.
+    set file [open $model]
+    set text [read $file]
+    close $file
+    foreach port [all_outputs] {
+        set value [constant_value $port]
+        if {$value eq ""} continue
+        set name [get_full_name $port]
+        set start [string first "pin(\"$name\") \{" $text]
+        set direction [string first "direction : output;" $text $start]
+        if {$start < 0 || $direction < 0} {
+            fail "$model: no output pin $name"
+        }
+        set at [expr {$direction + [string length "direction : output;"]}]
+        set text "[string range $text 0 $at-1]\n      function : \"$value\";[string range $text $at end]"
+        puts "$name is tied to $value"
+    }
+    set file [open $model w]
+    puts -nonewline $file $text
+    close $file
 }
 
 # read back: abstract and models against the block's ports, parasitics against its nets
 if {$view eq "check"} {
-    foreach file [list $top.lef ${top}_slow.lib ${top}_fast.lib $top.spef $top.v $top.sdc] {
+    foreach file [list $top.lef ${top}_slow.lib ${top}_fast.lib $top.spef $top.v ${top}_func.sdc ${top}_shift.sdc] {
         if {![file exists $handoff/$file] || [file size $handoff/$file] == 0} {
             fail "$file is missing or empty"
         }
@@ -99,11 +146,22 @@ if {$view eq "check"} {
         if {[llength $missing]} {
             fail "${top}_$corner.lib: cell $top lacks [llength $missing] ports, such as [lindex $missing 0]"
         }
+        set tied 0
+        foreach port [all_outputs] {
+            set value [constant_value $port]
+            if {$value eq ""} continue
+            set name [get_full_name $port]
+            set function [[$cell find_liberty_port $name] function]
+            if {$function ne $value} {
+                fail "${top}_$corner.lib: $name is tied to $value, but its function is '$function'"
+            }
+            incr tied
+        }
         set arcs [llength [$cell timing_arc_sets]]
         if {$arcs == 0} {
             fail "${top}_$corner.lib: cell $top has no timing arcs"
         }
-        puts "${top}_$corner.lib: library ${top}_$corner, cell $top, every port, $arcs arc sets"
+        puts "${top}_$corner.lib: library ${top}_$corner, cell $top, every port, $arcs arc sets, $tied tied outputs"
     }
 
     # Outputs that drive nothing have no wire, so the file rightly skips them.
