@@ -213,6 +213,29 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/hando
 handoff: $(HANDOFF_FILES)
 	$(call HANDOFF_RUN,check)
 
+# The models against flat timing of a test top with a register on every
+# port of the block, one session a view and corner
+HANDOFF_TOP = tests/cases/handoff_top.v
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
+HANDOFF_TOP_RUN = env HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_TOP_VIEW=$(1) HANDOFF_CORNER=$(2) \
+    $(PLACE_ROUTE) -log $(LOG_DIR)/handoff_top_$(1)_$(2).log flow/handoff_models.tcl
+
+.PHONY: handoff-top handoff-check
+handoff-top: $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	python3 scripts/handoff_top.py --netlist $< --out $(HANDOFF_TOP)
+
+handoff-check: $(HANDOFF_FILES) $(HANDOFF_TOP) flow/handoff_models.tcl scripts/handoff_top.py \
+    scripts/handoff_models_table.py
+	python3 scripts/handoff_top.py --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --out $(HANDOFF_TOP) --check
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	rm -f $(HANDOFF_CHECK_DIR)/*.tsv
+	for view in model flat; do \
+	    for corner in slow fast; do \
+	        $(call HANDOFF_TOP_RUN,$$view,$$corner) > /dev/null || { tail -3 $(LOG_DIR)/handoff_top_$${view}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/handoff_models_table.py --dir $(HANDOFF_CHECK_DIR)
+
 place: detail_place
 
 flow-clean:
