@@ -209,9 +209,13 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/hando
 	    grep '^largest\|^untimed\|^$@ at ' $$log; \
 	done
 
+# read back: every view against the block, and the abstract against the
+# routed DEF (outline, pins, supplies on M9, nothing open below M8)
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) scripts/check_abstract.py $(FLOW_BUILD)/final.def
 	$(call HANDOFF_RUN,check)
+	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(FLOW_BUILD)/final.def \
+	    --tech-lef $(TECH_LEF) --open-from M8 --supply-layer M9
 
 # The models against flat timing of a test top with a register on every
 # port of the block, one session a view and corner
