@@ -16,6 +16,8 @@ MIN_HALO_UM = 1.0
 MIN_CHANNEL_UM = 4.0
 MAX_SLOT_DISTANCE_UM = 2.0
 SCAN_CHAINS = 16
+SITE_WIDTH_UM = 0.054
+ROW_HEIGHT_UM = 0.27
 
 # port patterns by edge; the first that matches a port names its edge
 PIN_EDGES = [
@@ -195,6 +197,16 @@ def check_utilization(report, layout, cells, sizes, classes, macros):
                  f"{(x1 - x0):.2f} x {(y1 - y0):.2f} um core; target {UTILIZATION_TARGET}% +- {UTILIZATION_TOLERANCE})")
     aspect = (x1 - x0) / (y1 - y0)
     report.check("outline", abs(aspect - 1.6) <= 0.02, f"core aspect {aspect:.3f} (east-west over north-south), target 1.6")
+
+    # the die is what integration sees: 1.6:1 to within one site or one row
+    dx0, dy0, dx1, dy1 = layout["die"]
+    width, height = dx1 - dx0, dy1 - dy0
+    off_width = abs(width - 1.6 * height)
+    off_height = abs(height - width / 1.6)
+    report.check("die outline", off_width <= SITE_WIDTH_UM + 1e-6 or off_height <= ROW_HEIGHT_UM + 1e-6,
+                 f"die {width:.3f} x {height:.3f} um, aspect {width / height:.4f}; 1.6:1 would need "
+                 f"{off_width:.3f} um more or less width or {off_height:.3f} um height (one site {SITE_WIDTH_UM}, "
+                 f"one row {ROW_HEIGHT_UM})")
 
 
 def overlaps(a, b):

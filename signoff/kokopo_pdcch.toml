@@ -35,38 +35,38 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 # written from the routed DEF by 'make power-sources' (flow/bump_sources.py)
 [power]
 sources.VDD = [
-    ["M9", 31.86, 9.015], ["M9", 31.86, 11.015], ["M9", 31.86, 13.015], ["M9", 31.86, 15.015], ["M9", 31.86, 17.015], ["M9", 31.86, 19.015], ["M9", 31.86, 21.015], ["M9", 31.86, 23.015],
-    ["M9", 31.86, 59.015], ["M9", 31.86, 61.015], ["M9", 31.86, 63.015], ["M9", 31.86, 65.015], ["M9", 31.86, 67.015], ["M9", 31.86, 69.015], ["M9", 31.86, 71.015], ["M9", 31.86, 73.015],
-    ["M9", 31.86, 109.015], ["M9", 31.86, 111.015], ["M9", 31.86, 113.015], ["M9", 31.86, 115.015], ["M9", 31.86, 117.015], ["M9", 31.86, 119.015], ["M9", 31.86, 121.015], ["M9", 31.86, 123.015],
-    ["M9", 75.06, 9.015], ["M9", 75.06, 11.015], ["M9", 75.06, 13.015], ["M9", 75.06, 15.015], ["M9", 75.06, 17.015], ["M9", 75.06, 19.015], ["M9", 75.06, 21.015], ["M9", 75.06, 23.015],
-    ["M9", 75.06, 59.015], ["M9", 75.06, 61.015], ["M9", 75.06, 63.015], ["M9", 75.06, 65.015], ["M9", 75.06, 67.015], ["M9", 75.06, 69.015], ["M9", 75.06, 71.015], ["M9", 75.06, 73.015],
-    ["M9", 75.06, 109.015], ["M9", 75.06, 111.015], ["M9", 75.06, 113.015], ["M9", 75.06, 115.015], ["M9", 75.06, 117.015], ["M9", 75.06, 119.015], ["M9", 75.06, 121.015], ["M9", 75.06, 123.015],
-    ["M9", 85.86, 9.015], ["M9", 85.86, 11.015], ["M9", 85.86, 13.015], ["M9", 85.86, 15.015], ["M9", 85.86, 17.015], ["M9", 85.86, 19.015], ["M9", 85.86, 21.015], ["M9", 85.86, 23.015],
-    ["M9", 85.86, 59.015], ["M9", 85.86, 61.015], ["M9", 85.86, 63.015], ["M9", 85.86, 65.015], ["M9", 85.86, 67.015], ["M9", 85.86, 69.015], ["M9", 85.86, 71.015], ["M9", 85.86, 73.015],
-    ["M9", 85.86, 109.015], ["M9", 85.86, 111.015], ["M9", 85.86, 113.015], ["M9", 85.86, 115.015], ["M9", 85.86, 117.015], ["M9", 85.86, 119.015], ["M9", 85.86, 121.015], ["M9", 85.86, 123.015],
-    ["M9", 129.06, 9.015], ["M9", 129.06, 11.015], ["M9", 129.06, 13.015], ["M9", 129.06, 15.015], ["M9", 129.06, 17.015], ["M9", 129.06, 19.015], ["M9", 129.06, 21.015], ["M9", 129.06, 23.015],
-    ["M9", 129.06, 59.015], ["M9", 129.06, 61.015], ["M9", 129.06, 63.015], ["M9", 129.06, 65.015], ["M9", 129.06, 67.015], ["M9", 129.06, 69.015], ["M9", 129.06, 71.015], ["M9", 129.06, 73.015],
-    ["M9", 129.06, 109.015], ["M9", 129.06, 111.015], ["M9", 129.06, 113.015], ["M9", 129.06, 115.015], ["M9", 129.06, 117.015], ["M9", 129.06, 119.015], ["M9", 129.06, 121.015], ["M9", 129.06, 123.015],
-    ["M9", 172.26, 9.015], ["M9", 172.26, 11.015], ["M9", 172.26, 13.015], ["M9", 172.26, 15.015], ["M9", 172.26, 17.015], ["M9", 172.26, 19.015], ["M9", 172.26, 21.015], ["M9", 172.26, 23.015],
-    ["M9", 172.26, 59.015], ["M9", 172.26, 61.015], ["M9", 172.26, 63.015], ["M9", 172.26, 65.015], ["M9", 172.26, 67.015], ["M9", 172.26, 69.015], ["M9", 172.26, 71.015], ["M9", 172.26, 73.015],
-    ["M9", 172.26, 109.015], ["M9", 172.26, 111.015], ["M9", 172.26, 113.015], ["M9", 172.26, 115.015], ["M9", 172.26, 117.015], ["M9", 172.26, 119.015], ["M9", 172.26, 121.015], ["M9", 172.26, 123.015],
-    ["M9", 183.06, 9.015], ["M9", 183.06, 11.015], ["M9", 183.06, 13.015], ["M9", 183.06, 15.015], ["M9", 183.06, 17.015], ["M9", 183.06, 19.015], ["M9", 183.06, 21.015], ["M9", 183.06, 23.015],
-    ["M9", 183.06, 59.015], ["M9", 183.06, 61.015], ["M9", 183.06, 63.015], ["M9", 183.06, 65.015], ["M9", 183.06, 67.015], ["M9", 183.06, 69.015], ["M9", 183.06, 71.015], ["M9", 183.06, 73.015],
-    ["M9", 183.06, 109.015], ["M9", 183.06, 111.015], ["M9", 183.06, 113.015], ["M9", 183.06, 115.015], ["M9", 183.06, 117.015], ["M9", 183.06, 119.015], ["M9", 183.06, 121.015], ["M9", 183.06, 123.015],
+    ["M9", 31.86, 8.205], ["M9", 31.86, 10.205], ["M9", 31.86, 12.205], ["M9", 31.86, 14.205], ["M9", 31.86, 16.205], ["M9", 31.86, 18.205], ["M9", 31.86, 20.205], ["M9", 31.86, 22.205],
+    ["M9", 31.86, 58.205], ["M9", 31.86, 60.205], ["M9", 31.86, 62.205], ["M9", 31.86, 64.205], ["M9", 31.86, 66.205], ["M9", 31.86, 68.205], ["M9", 31.86, 70.205], ["M9", 31.86, 72.205],
+    ["M9", 31.86, 108.205], ["M9", 31.86, 110.205], ["M9", 31.86, 112.205], ["M9", 31.86, 114.205], ["M9", 31.86, 116.205], ["M9", 31.86, 118.205], ["M9", 31.86, 120.205], ["M9", 31.86, 122.205],
+    ["M9", 75.06, 8.205], ["M9", 75.06, 10.205], ["M9", 75.06, 12.205], ["M9", 75.06, 14.205], ["M9", 75.06, 16.205], ["M9", 75.06, 18.205], ["M9", 75.06, 20.205], ["M9", 75.06, 22.205],
+    ["M9", 75.06, 58.205], ["M9", 75.06, 60.205], ["M9", 75.06, 62.205], ["M9", 75.06, 64.205], ["M9", 75.06, 66.205], ["M9", 75.06, 68.205], ["M9", 75.06, 70.205], ["M9", 75.06, 72.205],
+    ["M9", 75.06, 108.205], ["M9", 75.06, 110.205], ["M9", 75.06, 112.205], ["M9", 75.06, 114.205], ["M9", 75.06, 116.205], ["M9", 75.06, 118.205], ["M9", 75.06, 120.205], ["M9", 75.06, 122.205],
+    ["M9", 85.86, 8.205], ["M9", 85.86, 10.205], ["M9", 85.86, 12.205], ["M9", 85.86, 14.205], ["M9", 85.86, 16.205], ["M9", 85.86, 18.205], ["M9", 85.86, 20.205], ["M9", 85.86, 22.205],
+    ["M9", 85.86, 58.205], ["M9", 85.86, 60.205], ["M9", 85.86, 62.205], ["M9", 85.86, 64.205], ["M9", 85.86, 66.205], ["M9", 85.86, 68.205], ["M9", 85.86, 70.205], ["M9", 85.86, 72.205],
+    ["M9", 85.86, 108.205], ["M9", 85.86, 110.205], ["M9", 85.86, 112.205], ["M9", 85.86, 114.205], ["M9", 85.86, 116.205], ["M9", 85.86, 118.205], ["M9", 85.86, 120.205], ["M9", 85.86, 122.205],
+    ["M9", 129.06, 8.205], ["M9", 129.06, 10.205], ["M9", 129.06, 12.205], ["M9", 129.06, 14.205], ["M9", 129.06, 16.205], ["M9", 129.06, 18.205], ["M9", 129.06, 20.205], ["M9", 129.06, 22.205],
+    ["M9", 129.06, 58.205], ["M9", 129.06, 60.205], ["M9", 129.06, 62.205], ["M9", 129.06, 64.205], ["M9", 129.06, 66.205], ["M9", 129.06, 68.205], ["M9", 129.06, 70.205], ["M9", 129.06, 72.205],
+    ["M9", 129.06, 108.205], ["M9", 129.06, 110.205], ["M9", 129.06, 112.205], ["M9", 129.06, 114.205], ["M9", 129.06, 116.205], ["M9", 129.06, 118.205], ["M9", 129.06, 120.205], ["M9", 129.06, 122.205],
+    ["M9", 172.26, 8.205], ["M9", 172.26, 10.205], ["M9", 172.26, 12.205], ["M9", 172.26, 14.205], ["M9", 172.26, 16.205], ["M9", 172.26, 18.205], ["M9", 172.26, 20.205], ["M9", 172.26, 22.205],
+    ["M9", 172.26, 58.205], ["M9", 172.26, 60.205], ["M9", 172.26, 62.205], ["M9", 172.26, 64.205], ["M9", 172.26, 66.205], ["M9", 172.26, 68.205], ["M9", 172.26, 70.205], ["M9", 172.26, 72.205],
+    ["M9", 172.26, 108.205], ["M9", 172.26, 110.205], ["M9", 172.26, 112.205], ["M9", 172.26, 114.205], ["M9", 172.26, 116.205], ["M9", 172.26, 118.205], ["M9", 172.26, 120.205], ["M9", 172.26, 122.205],
+    ["M9", 183.06, 8.205], ["M9", 183.06, 10.205], ["M9", 183.06, 12.205], ["M9", 183.06, 14.205], ["M9", 183.06, 16.205], ["M9", 183.06, 18.205], ["M9", 183.06, 20.205], ["M9", 183.06, 22.205],
+    ["M9", 183.06, 58.205], ["M9", 183.06, 60.205], ["M9", 183.06, 62.205], ["M9", 183.06, 64.205], ["M9", 183.06, 66.205], ["M9", 183.06, 68.205], ["M9", 183.06, 70.205], ["M9", 183.06, 72.205],
+    ["M9", 183.06, 108.205], ["M9", 183.06, 110.205], ["M9", 183.06, 112.205], ["M9", 183.06, 114.205], ["M9", 183.06, 116.205], ["M9", 183.06, 118.205], ["M9", 183.06, 120.205], ["M9", 183.06, 122.205],
 ]
 sources.VSS = [
-    ["M9", 4.86, 34.015], ["M9", 4.86, 36.015], ["M9", 4.86, 38.015], ["M9", 4.86, 40.015], ["M9", 4.86, 42.015], ["M9", 4.86, 44.015], ["M9", 4.86, 46.015], ["M9", 4.86, 48.015],
-    ["M9", 4.86, 84.015], ["M9", 4.86, 86.015], ["M9", 4.86, 88.015], ["M9", 4.86, 90.015], ["M9", 4.86, 92.015], ["M9", 4.86, 94.015], ["M9", 4.86, 96.015], ["M9", 4.86, 98.015],
-    ["M9", 48.06, 34.015], ["M9", 48.06, 36.015], ["M9", 48.06, 38.015], ["M9", 48.06, 40.015], ["M9", 48.06, 42.015], ["M9", 48.06, 44.015], ["M9", 48.06, 46.015], ["M9", 48.06, 48.015],
-    ["M9", 48.06, 84.015], ["M9", 48.06, 86.015], ["M9", 48.06, 88.015], ["M9", 48.06, 90.015], ["M9", 48.06, 92.015], ["M9", 48.06, 94.015], ["M9", 48.06, 96.015], ["M9", 48.06, 98.015],
-    ["M9", 58.86, 34.015], ["M9", 58.86, 36.015], ["M9", 58.86, 38.015], ["M9", 58.86, 40.015], ["M9", 58.86, 42.015], ["M9", 58.86, 44.015], ["M9", 58.86, 46.015], ["M9", 58.86, 48.015],
-    ["M9", 58.86, 84.015], ["M9", 58.86, 86.015], ["M9", 58.86, 88.015], ["M9", 58.86, 90.015], ["M9", 58.86, 92.015], ["M9", 58.86, 94.015], ["M9", 58.86, 96.015], ["M9", 58.86, 98.015],
-    ["M9", 102.06, 34.015], ["M9", 102.06, 36.015], ["M9", 102.06, 38.015], ["M9", 102.06, 40.015], ["M9", 102.06, 42.015], ["M9", 102.06, 44.015], ["M9", 102.06, 46.015], ["M9", 102.06, 48.015],
-    ["M9", 102.06, 84.015], ["M9", 102.06, 86.015], ["M9", 102.06, 88.015], ["M9", 102.06, 90.015], ["M9", 102.06, 92.015], ["M9", 102.06, 94.015], ["M9", 102.06, 96.015], ["M9", 102.06, 98.015],
-    ["M9", 156.06, 34.015], ["M9", 156.06, 36.015], ["M9", 156.06, 38.015], ["M9", 156.06, 40.015], ["M9", 156.06, 42.015], ["M9", 156.06, 44.015], ["M9", 156.06, 46.015], ["M9", 156.06, 48.015],
-    ["M9", 156.06, 84.015], ["M9", 156.06, 86.015], ["M9", 156.06, 88.015], ["M9", 156.06, 90.015], ["M9", 156.06, 92.015], ["M9", 156.06, 94.015], ["M9", 156.06, 96.015], ["M9", 156.06, 98.015],
-    ["M9", 199.26, 34.015], ["M9", 199.26, 36.015], ["M9", 199.26, 38.015], ["M9", 199.26, 40.015], ["M9", 199.26, 42.015], ["M9", 199.26, 44.015], ["M9", 199.26, 46.015], ["M9", 199.26, 48.015],
-    ["M9", 199.26, 84.015], ["M9", 199.26, 86.015], ["M9", 199.26, 88.015], ["M9", 199.26, 90.015], ["M9", 199.26, 92.015], ["M9", 199.26, 94.015], ["M9", 199.26, 96.015], ["M9", 199.26, 98.015],
+    ["M9", 4.86, 33.205], ["M9", 4.86, 35.205], ["M9", 4.86, 37.205], ["M9", 4.86, 39.205], ["M9", 4.86, 41.205], ["M9", 4.86, 43.205], ["M9", 4.86, 45.205], ["M9", 4.86, 47.205],
+    ["M9", 4.86, 83.205], ["M9", 4.86, 85.205], ["M9", 4.86, 87.205], ["M9", 4.86, 89.205], ["M9", 4.86, 91.205], ["M9", 4.86, 93.205], ["M9", 4.86, 95.205], ["M9", 4.86, 97.205],
+    ["M9", 48.06, 33.205], ["M9", 48.06, 35.205], ["M9", 48.06, 37.205], ["M9", 48.06, 39.205], ["M9", 48.06, 41.205], ["M9", 48.06, 43.205], ["M9", 48.06, 45.205], ["M9", 48.06, 47.205],
+    ["M9", 48.06, 83.205], ["M9", 48.06, 85.205], ["M9", 48.06, 87.205], ["M9", 48.06, 89.205], ["M9", 48.06, 91.205], ["M9", 48.06, 93.205], ["M9", 48.06, 95.205], ["M9", 48.06, 97.205],
+    ["M9", 58.86, 33.205], ["M9", 58.86, 35.205], ["M9", 58.86, 37.205], ["M9", 58.86, 39.205], ["M9", 58.86, 41.205], ["M9", 58.86, 43.205], ["M9", 58.86, 45.205], ["M9", 58.86, 47.205],
+    ["M9", 58.86, 83.205], ["M9", 58.86, 85.205], ["M9", 58.86, 87.205], ["M9", 58.86, 89.205], ["M9", 58.86, 91.205], ["M9", 58.86, 93.205], ["M9", 58.86, 95.205], ["M9", 58.86, 97.205],
+    ["M9", 102.06, 33.205], ["M9", 102.06, 35.205], ["M9", 102.06, 37.205], ["M9", 102.06, 39.205], ["M9", 102.06, 41.205], ["M9", 102.06, 43.205], ["M9", 102.06, 45.205], ["M9", 102.06, 47.205],
+    ["M9", 102.06, 83.205], ["M9", 102.06, 85.205], ["M9", 102.06, 87.205], ["M9", 102.06, 89.205], ["M9", 102.06, 91.205], ["M9", 102.06, 93.205], ["M9", 102.06, 95.205], ["M9", 102.06, 97.205],
+    ["M9", 156.06, 33.205], ["M9", 156.06, 35.205], ["M9", 156.06, 37.205], ["M9", 156.06, 39.205], ["M9", 156.06, 41.205], ["M9", 156.06, 43.205], ["M9", 156.06, 45.205], ["M9", 156.06, 47.205],
+    ["M9", 156.06, 83.205], ["M9", 156.06, 85.205], ["M9", 156.06, 87.205], ["M9", 156.06, 89.205], ["M9", 156.06, 91.205], ["M9", 156.06, 93.205], ["M9", 156.06, 95.205], ["M9", 156.06, 97.205],
+    ["M9", 199.26, 33.205], ["M9", 199.26, 35.205], ["M9", 199.26, 37.205], ["M9", 199.26, 39.205], ["M9", 199.26, 41.205], ["M9", 199.26, 43.205], ["M9", 199.26, 45.205], ["M9", 199.26, 47.205],
+    ["M9", 199.26, 83.205], ["M9", 199.26, 85.205], ["M9", 199.26, 87.205], ["M9", 199.26, 89.205], ["M9", 199.26, 91.205], ["M9", 199.26, 93.205], ["M9", 199.26, 95.205], ["M9", 199.26, 97.205],
 ]
 
 [[allow]]
