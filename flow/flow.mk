@@ -84,7 +84,7 @@ $(FLOW_BUILD)/slices.odb: $(FLOW_BUILD)/scan.odb
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/slices.odb
 $(FLOW_BUILD)/scan_chains.odb: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/scan_chains.odb
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb flow/scan_restitch.tcl flow/hold_buffers.tcl
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
 
