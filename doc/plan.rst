@@ -59,8 +59,72 @@ Units
      - SRAMs, clock gates, reset stages, macro arbiters
      -
 
-``LANES`` in ``pdcch_pkg`` is 2. It may be set from 1 to 3, and demodulation
+``LANES`` in ``pdcch_pkg`` is 1. It may be set from 1 to 3, and demodulation
 time scales inversely with it.
+
+Size
+----
+
+The first plan put the block at about 52,000 standard cells with two lanes.
+The first synthesis gave 84,263 cells with two lanes, so ``LANES`` was set to
+1, the count nearest the plan (runs/r01_first_synthesis.rst). With one lane
+the planned size is about 65,000 synthesized and 75,000 placed cells, which is
+what the block came to at RTL freeze (64,501 synthesized and 75,187 placed at
+commit 41079ac, runs/r04_signoff.rst). The difference from synthesis to
+placement is the scan swap, the clock tree, timing repair and the hold
+buffers. The design was neither padded nor cut to reach a count.
+
+The table gives each unit's cells from a synthesis that keeps the units apart
+(runs/one_lane_layout.rst, ``make synth-units`` on the RTL at freeze, 68,530
+cells in all, a little above the flat count) beside the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - at RTL freeze
+     - main reason for the difference
+   * - demodulator lane (one)
+     - 11,000
+     - 20,051
+     - 18 Booth multipliers with a registered carry-save pair each, 640 bits
+       of REG word buffers and four pipeline stages to meet 943 ps; the
+       ASAP7 register has only an inverted output, so most of its 3,145
+       registers bring an inverter
+   * - ranker
+     - 11,000
+     - 16,325
+     - two sorted lists of 16 entries (one per LLR bank) compared in parallel
+       for the one-cycle select, the score slots and the 192-bit occupied
+       masks, 4,422 registers in all
+   * - interference estimator
+     - 6,500
+     - 7,816
+     - the neighbor correlations are formed coherently with the serving bits
+       at full width
+   * - solver
+     - 6,000
+     - 7,674
+     - normalization shifters around the two shared 17 x 17 multipliers and the
+       reciprocal-square-root table
+   * - channel estimator
+     - 4,500
+     - 4,761
+     -
+   * - register file and control
+     - 4,000
+     - 3,308
+     -
+   * - lane control
+     - (in the lane)
+     - 3,446
+     - CCE metric sums and the REG schedule of the lanes
+   * - SRAM wrappers, arbiters, LLR memory, reset stages, top level
+     - 2,000
+     - 5,149
+     - registered read data and write holding registers at every macro,
+       1,754 register bits
 
 Operation
 =========
@@ -447,6 +511,15 @@ through the ``clk`` cycle that ends at the AXI edge, the gate passes exactly
 that edge, and the block's ``axi_clk`` is in phase with the AXI master's clock. Paths between the domains are
 synchronous, share the tree up to the gate, and need no synchronizer. Events
 between them are toggles or held levels, never one-cycle ``clk`` pulses.
+
+Because the gate passes one ``clk`` pulse in two, ``axi_clk`` is high for half
+a ``clk`` period and low for one and a half. The constraints declare exactly
+that waveform (``-edges {1 2 5}`` on ``clk``), not a 50% divided clock. No
+register or latch of the block acts on the falling edge of ``axi_clk``. The
+clock gates that synthesis puts on ``axi_clk`` (54 in the netlist at RTL
+freeze) hold their enable in a latch that is open while the clock is low, but
+their timing model checks the enable against the rising edge only, so the
+short high phase moves no timed edge.
 
 Floorplan
 =========
