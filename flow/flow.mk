@@ -230,15 +230,18 @@ placement-picture: $(FLOW_BUILD)/detail_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=doc/images/placement.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/picture.tcl
 
-# routed block, small enough for the repository
-.PHONY: layout-picture
-layout-picture: $(FLOW_BUILD)/final.def flow/layout_picture.tcl
-	mkdir -p doc/images
-	PICTURE_DEF=$< PICTURE_FILE=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -threads $(TOOL_THREADS) -no_splash -exit flow/layout_picture.tcl
-	test $$(stat -c %s doc/images/layout.png) -lt 300000
-
 # the names that the top Makefile's check target asks for
 .PHONY: flow-check signoff-early
 flow-check: flow-ci equiv check-floorplan
 signoff-early: early
+
+# Routed block for the README: cells by unit, macros, M9 straps and the
+# assumed bumps. PICTURE_DEF may name a copy of another build's DEF.
+PICTURE_DEF ?= $(FLOW_BUILD)/final.def
+.PHONY: picture layout-picture
+picture: $(PICTURE_DEF) flow/layout_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/layout_picture.py --def $(PICTURE_DEF) --out doc/images/layout.png \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	test $$(stat -c %s doc/images/layout.png) -lt 300000
+layout-picture: picture
