@@ -2,70 +2,405 @@
 Integration notes
 =================
 
-kokopo-pdcch is a flat hard block. The modem places four of them, one per
-downlink carrier. This note lists what the chip must provide and which of the
-block's figures rest on assumptions.
+kokopo-pdcch is a flat hard block of 208.656 x 132.03 um on ASAP7. The modem
+places four of them, one per downlink carrier. Each takes one clock, two
+synchronous resets and one supply pair, and shows its FFT stream on the west
+edge, the polar decoder ports on the east edge and the AXI4-Lite slave,
+clock, resets and scan on the north edge. Signals route on M2 to M7 inside
+the block, and its supply mesh takes M8 and M9. This note gives what the chip
+top must provide and marks the figures that rest on assumed SRAM models or
+assumed bumps.
 
-Clocking
-========
+Figures name the run that made them. Most come from the sign-off of the RTL
+freeze (``runs/r04_signoff.rst``, commit 41079ac). Some per-pin and
+per-instance figures were read from the reports of the second whole sign-off
+run of the full pass (``runs/full_pass.rst``), whose totals equal those of
+r04.
 
-``clk`` is the only clock port. The AXI4-Lite side runs at half the core rate
-from the same source, and the block gets the phase of that clock through
-``axi_clk_en``:
+Clocks
+======
 
-* drive ``axi_clk_en`` so that the ``clk`` edge one before each rising edge of
-  the chip's AXI clock samples it high and every other ``clk`` edge samples it
-  low; a copy of the AXI clock itself, high from each AXI edge to the next
-  ``clk`` edge, does exactly that;
-* the block registers it and opens a clock gate on its own ``clk`` tree, so its
-  ``axi_clk`` rises on the same ``clk`` edges as the chip's AXI clock.
+``clk`` is the only clock port, with a period of 943 ps (1.06 GHz). The
+AXI4-Lite side runs on ``axi_clk``, which the block makes itself from
+``clk``. A clock gate (``u_axi_clk_gate``, an ICGx2 cell) on the ``clk``
+tree passes one ``clk`` pulse in two, so ``axi_clk`` has a period of 1,886 ps
+and is high for half a ``clk`` period in each of its cycles. The gate is
+enabled by ``axi_clk_en``, registered once on ``clk``.
 
-For example, with ``clk`` edges numbered 0, 1, 2 and AXI edges at 0, 2, 4,
-``axi_clk_en`` is sampled high at edges 1, 3, 5. The register goes high after
-edge 1 and the gate passes edge 2. A master that raises ``AWVALID`` after edge 0
-sees ``AWREADY`` at edge 2, as on its own clock.
+.. list-table::
+   :header-rows: 1
 
-The AXI ports, ``coreset_start`` and ``coreset_done`` are timed against
-``axi_clk``. Both clocks come from one tree, so paths between them are ordinary
-synchronous paths with common-path pessimism removed, and the block contains no
-synchronizer.
+   * - clock
+     - source
+     - period (ps)
+     - uncertainty, setup and hold (ps)
+   * - ``clk``
+     - port ``clk``
+     - 943
+     - 28, 8
+   * - ``axi_clk``
+     - clock gate on the ``clk`` tree, enabled every second cycle
+     - 1,886
+     - 28, 8
+
+On-chip variation is modelled by a derate of 5% each way on cell and net
+delays.
+
+The chip must drive ``axi_clk_en`` so that the ``clk`` edge one before each
+rising edge of its own AXI clock samples it high, and every other ``clk``
+edge samples it low. The register then holds 1 through the ``clk`` cycle
+that ends at the AXI edge, the gate passes exactly that edge, and the
+block's ``axi_clk`` rises together with the AXI master's clock. For example,
+with ``clk`` edges numbered 0, 1, 2 and so on and AXI edges at 0, 2 and 4,
+``axi_clk_en`` must be sampled high at edges 1, 3 and 5. The enable register
+goes high after edge 1 and the gate passes edge 2. A master that raises
+``AWVALID`` after edge 0 sees ``AWREADY`` at edge 2, as on its own clock.
+
+The output of the register that divides ``clk`` by two for the chip's AXI
+clock has this phase, because it is high from each AXI edge to the next
+``clk`` edge. It can drive ``axi_clk_en`` as an ordinary data signal on ``clk``
+within the 470 ps input budget below. Note that an enable that marks the AXI
+edges themselves is one ``clk`` cycle late, so the block's ``axi_clk`` would
+run half an AXI period behind the master and a write would be taken twice.
+
+The AXI ports, ``coreset_start``, ``coreset_done`` and ``axi_aresetn`` are
+timed on ``axi_clk``. Both clocks come from one tree, so paths between them
+are synchronous paths with common-path pessimism removed, and the block
+contains no synchronizer.
+
+The constraints describe ``axi_clk`` as ``clk`` divided by two at the gate
+output. That gives the right rising edges, but the falling edge it assumes is
+a ``clk`` period later than the real one. No register uses the falling edge,
+and the real high pulse equals the high phase of ``clk``, which every
+register already sees.
+
+Clock insertion delay inside the block, as the mean arrival at the
+registers from the ``clk`` pin (full pass, second sign-off run, whose
+253 ps at SS is also r04's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` (ps)
+     - ``axi_clk`` (ps)
+   * - SS, 0.63 V, 100 C
+     - 252.1
+     - 253.4
+   * - TT
+     - 184.7
+     - 186.6
+   * - FF
+     - 146.0
+     - 148.7
+
+The skew over all registers is 30.7 ps, and the registers at the ports lie
+within 18.3 ps of the mean at SS (r04). Those on ``clk`` alone lie within
+12.1 ps (full pass, second sign-off run).
 
 Resets
 ======
 
-``rst_n`` (core) and ``axi_aresetn`` (AXI) are synchronous and active low. Hold
-``rst_n`` low for at least 16 ``clk`` cycles and ``axi_aresetn`` for at least 8
-``axi_clk`` cycles. Apply both together at power-up and whenever the polar
-decoder is reset, because only both together clear the decoder-port state.
-Either alone may be applied at any other time (doc/interface.rst, Resets).
+Both resets are synchronous and active low, and no register in the block
+has an asynchronous reset. Each reset is registered once at its pin and then
+passes two register stages in each unit (``pdcch_reset_sync``), so it acts
+three cycles of its own clock after the pin samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - sampled by
+     - acts after
+     - minimum low time
+   * - ``rst_n`` (core)
+     - ``clk``
+     - 3 ``clk`` cycles
+     - 16 ``clk`` cycles
+   * - ``axi_aresetn`` (AXI)
+     - ``axi_clk``
+     - 3 ``axi_clk`` cycles
+     - 8 ``axi_clk`` cycles
+   * - decoder-port state
+     - ``clk``, while both pin registers are low
+     - 3 ``clk`` cycles after both pin registers are low
+     - both resets together
+
+``axi_aresetn`` is only seen at ``axi_clk`` edges, so ``clk`` must run and
+``axi_clk_en`` must alternate during an AXI reset. What each reset does,
+alone or with the other, is given in the interface specification (Resets).
+
+At power-up we need:
+
+1. ``clk`` running and ``axi_clk_en`` alternating before the resets are
+   expected to act.
+2. ``rst_n`` and ``axi_aresetn`` low together for at least 16 ``clk``
+   cycles, because only both together clear the decoder-port state (the
+   open candidate, word count, owed result and generation bit).
+3. Release in either order, each within its input budget below.
+
+The same rule holds whenever the polar decoder is reset. At any other time
+either reset may be applied alone. The core has left reset when bit 5 of
+``STATUS`` reads 0, and the AXI ready signals rise in the first ``axi_clk``
+cycle after the reset has passed its register stages.
+
+The four-state reset check (``make reset-xcheck``, passed in r04) starts from
+unknown register contents, holds both resets low for 40 ``clk`` cycles and
+then finds no unknown control output. Every bench run also begins with 40
+``clk`` cycles of both resets, and the bench test ``reset_len`` applies both
+for the minimum 16 ``clk`` cycles at many points of a running CORESET. A
+power-up reset of only 16 cycles from unknown contents has not been
+simulated.
+
+``scan_en`` must be held low in functional mode. It opens every clock gate,
+``u_axi_clk_gate`` included.
+
+Port budgets
+============
+
+Input and output delays count from the mean clock arrival at the block's
+registers (the table above), not from the ``clk`` pin. An input delay of
+380 ps means that the chip may take 380 ps after that edge to bring a
+signal to the pin, and an output delay of 470 ps leaves the chip 470 ps
+before the next edge. Every minimum delay is 0, so the chip must hold its
+inputs until the block's edge and must take outputs that change right after
+it. Every input is modelled as driven by a BUFx2_ASAP7_75t_L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface, edge
+     - clock
+     - inputs
+     - outputs
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
+     - output load (fF)
+   * - FFT stream, west
+     - ``clk``
+     - ``fft_valid``, ``fft_data``, ``fft_first``, ``fft_last``
+     - ``fft_ready``
+     - 380, 0
+     - 380, 0
+     - 10
+   * - polar decoder, east
+     - ``clk``
+     - ``dec_req_ready``, ``dec_llr_ready``, ``dec_res_valid``, ``dec_res_pass``, ``dec_res_tag``
+     - ``dec_req_valid``, ``dec_req_data``, ``dec_llr_valid``, ``dec_llr_data``, ``dec_llr_last``, ``dec_res_ready``
+     - 470, 0
+     - 470, 0
+     - 20
+   * - AXI4-Lite and CORESET control, north
+     - ``axi_clk``
+     - ``s_axi_awvalid``, ``s_axi_awaddr``, ``s_axi_wvalid``, ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_araddr``, ``s_axi_rready``, ``coreset_start``, ``axi_aresetn``
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rdata``, ``s_axi_rresp``, ``coreset_done``
+     - 850, 0
+     - 850, 0
+     - 10
+   * - clock enable, core reset and scan, north
+     - ``clk``
+     - ``axi_clk_en``, ``rst_n``, ``scan_en``, ``scan_in``
+     - ``scan_out``
+     - 470, 0
+     - 470, 0
+     - 10
+
+Every output comes straight from a flop. The worst output slack by
+interface, setup at SS and hold at FF (full pass, second sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup (ps)
+     - hold (ps)
+   * - FFT stream (``fft_ready``)
+     - +289.1
+     - +88.3
+   * - polar decoder
+     - +189.3 (``dec_req_valid``)
+     - +65.7 (``dec_llr_data``)
+   * - AXI4-Lite
+     - +744.8 (``s_axi_rdata``)
+     - +50.0 (``s_axi_rdata``)
+   * - scan
+     - +261.4
+     - +48.0
 
 Polar decoder
 =============
 
-The block issues one candidate at a time and waits for its result. The tag in
-bits 7:0 of the header must come back on ``dec_res_tag``. The decoder port
-outputs come from flops at the east edge, and the ready inputs go straight to
-those flops' enables, so the decoder must meet the 470 ps input budget on
-``dec_req_ready`` and ``dec_llr_ready``.
+The block issues one candidate at a time and waits for its result. The tag
+in bits 7:0 of the header must come back on ``dec_res_tag``. The decoder
+port outputs come from flops at the east edge, and the ready inputs go
+straight to those flops' enables, so the decoder must meet the 470 ps input
+budget on ``dec_req_ready`` and ``dec_llr_ready``.
 
-Power grid and IR drop
-======================
+Power hook-up
+=============
 
-The block's grid has followpin rails on M1 and M2, straps on M5 over the
-macros for their M4 pins, and a mesh on M8 and M9. The chip feeds it from
-bumps. The static IR-drop figure assumes bump sites 50 um apart for each rail,
-each modelled as its pad area on the M9 straps. A chip whose bumps are further
-apart must check the drop again. The drop limit of 3% is the block's own, so
-the chip-level grid above the block must stay within its own share.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (TT).
+Its supply pins are its M9 straps. The chip joins its ``VDD`` and ``VSS`` to
+them from above, through V9 from bumps on the pad layer or from its own
+grid.
 
-Figures that rest on the abstract SRAM model
-============================================
+.. list-table::
+   :header-rows: 1
 
-The SRAM macros are typical-only abstracts, without a slow or fast timing
-view of their own. These figures therefore are estimates:
+   * - layer
+     - direction
+     - width (um)
+     - straps
+     - positions (um, k counts from 0)
+   * - M9 (supply pins)
+     - vertical, y 2.151 to 129.879
+     - 1.6
+     - 19 of each net
+     - ``VSS`` at x = 4.86 + 10.8 k, ``VDD`` at x = 10.26 + 10.8 k
+   * - M8
+     - horizontal
+     - 1.6
+     - 12 of each net
+     - ``VSS`` at y = 4.86 + 10.8 k, ``VDD`` at y = 10.26 + 10.8 k
 
-* setup and hold slack on every path into or out of a macro,
-* clock skew and insertion delay at the macro clock pins,
-* macro power (4 mW for each 256x128 macro and 2 mW for the 128x64 macro are
-  assumed) and the static IR drop that follows from it,
-* the hold buffers at the macro inputs.
+Each net thus has a strap every 10.8 um on M9, and the two nets alternate
+5.4 um apart. Below the mesh the block has narrow M7 straps at the same
+pitch, M5 straps every 2.4 um over the macros for their M4 supply pins, and
+followpin rails on M1 and M2. None of these is a pin.
+
+The sign-off's static drop analysis needs feed points, and the chip's bumps
+were not known, so we assumed them. Each rail has bump sites on a square
+lattice 50 um apart, laid from the die centre, with the ``VDD`` lattice
+shifted by 25 um in x and the ``VSS`` lattice by 25 um in y so that the two
+fill the die evenly. A bump is a 16 um pad, modelled as points every 2 um
+along the M9 straps of its net under the pad. ``flow/bump_sources.py``
+writes these points from the routed DEF (``make power-sources``) into the
+``[power]`` table of the sign-off configuration, and the flow's own analysis
+uses the same points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - sites
+     - x (um)
+     - y (um)
+     - feed points
+   * - ``VDD``
+     - 12
+     - 29.328, 79.328, 129.328, 179.328
+     - 16.015, 66.015, 116.015
+     - 144
+   * - ``VSS``
+     - 10
+     - 4.328, 54.328, 104.328, 154.328, 204.328
+     - 41.015, 91.015
+     - 96
+
+.. image:: images/layout.png
+   :width: 700
+   :alt: routed block with its units, macros, M9 straps and assumed bumps
+
+The routed block drawn by ``make picture`` from the layout that the full
+pass's second sign-off run judged. Cells are coloured by their top-level
+unit, and a cell that synthesis or repair named anew takes the unit of the
+nearest register it feeds. The outlined squares are the assumed bump pads.
+
+With these feeds the drop is 1.27% on ``VDD`` and 2.21% on ``VSS``, against
+the block's limit of 3% (r04). The worst ``VSS`` point, 15.5 mV, lies on the
+whitening macro (full pass, second sign-off run). A chip whose bumps are
+further apart or shifted from these sites must repeat the analysis. The 3%
+covers the block's own grid from the M9 straps down, so the package and the
+chip grid above need a share of their own.
+
+SRAM models and estimates
+=========================
+
+The seven SRAM macros (six ``fakeram_256x128`` and one ``fakeram7_128x64``)
+have abstract views from the kit's platform with one typical Liberty view
+(0.7 V, 25 C) and no slow or fast view. Its tables are flat, one value for
+every slew and load, and sign-off uses the same view at SS, TT and FF. Every
+figure in the table below rests on that view or on the assumed feed points,
+and is an estimate until the chip team times and analyses the block with
+real memory views and its own bump map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - rests on
+     - source
+   * - SRAM input setup and hold (``addr_in``, ``wd_in``, ``we_in``, ``ce_in``)
+     - 50 ps and 50 ps
+     - typical abstract Liberty
+     - the macros' Liberty
+   * - clock to read data (``rd_out``)
+     - 218 ps, derated by 10% each way in the constraints
+     - typical abstract Liberty
+     - the macros' Liberty
+   * - SRAM clock advance
+     - clock pins 34 to 43 ps ahead of the registers' mean arrival (aim 40 ps)
+     - the 50 ps hold above
+     - clock-tree report of the full pass's layout
+   * - worst slack into SRAM inputs
+     - setup +470.6 ps (SS), hold +17.2 ps (FF)
+     - typical abstract Liberty
+     - full pass, second sign-off run
+   * - worst slack from SRAM read data
+     - setup +651.6 ps (SS), hold +65.7 ps (SS)
+     - typical abstract Liberty
+     - full pass, second sign-off run
+   * - hold buffers at SRAM inputs
+     - 10 of the 901 SRAM input pins have one each
+     - the 50 ps hold and the clock advance
+     - routed DEF of the full pass's second sign-off run
+   * - macro power at TT
+     - 47.0 mW of the block's 60.7 mW
+     - specification's allowance and typical abstract Liberty
+     - r04, split from the full pass's second sign-off run
+   * - static IR drop
+     - 1.27% ``VDD``, 2.21% ``VSS``
+     - assumed bumps and macro power
+     - r04
+
+The SRAM clock pins are taken off ``clk`` while the tree is built and then
+each gets a BUFx12 of its own on the tree net that brings its pin nearest
+40 ps ahead of the registers' mean arrival (``flow/cts.tcl``). Without that
+advance, the 50 ps hold at the SRAM inputs would cost a chain of hold
+buffers on most of the 901 inputs. The advance takes 40 ps from the setup
+margin into the macros and gives 40 ps to the read paths, and both keep
+hundreds of picoseconds. On the routed layout the pins arrive at 218.1 to
+226.9 ps against a register mean of 261.0 ps, at the slow corner as the
+flow estimates it after the tree. Hold repair at the fast corner keeps a
+margin of 15 ps. Of the block's 5,054 hold buffers only 10 sit at SRAM
+inputs, counted by tracing each input back to its register in the routed
+DEF. If the real memories need more hold at FF than the 50 ps of the
+abstract view, the 17.2 ps margin into the SRAM inputs is the first to go.
+
+Sign-off adds the specification's allowance of 4 mW for each 256x128 macro
+and 2 mW for the 128x64 macro to each macro's own Liberty power. We checked
+this in the second sign-off run of the full pass. Its power table gives each
+macro about 3.0 mW from its Liberty (almost all of it the clock pin's
+energy at 1.06 GHz), and its drop analysis loads each 256x128 macro with
+7.0 mW and the 128x64 macro with 5.0 mW, so the drop counts both parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT on the bench workload
+     - mW
+   * - standard cells
+     - 13.7
+   * - macros, their own Liberty power
+     - 21.0
+   * - macros, the specification's allowance (6 x 4 + 2)
+     - 26.0
+   * - total (r04)
+     - 60.7
+
+Activity comes from a simulation without cell delays, so glitch power is
+left out. The flow's own drop analysis at the slow corner, on 127 mW of
+vectorless power, reads 10.1% on ``VDD`` and 14.7% on ``VSS``. It disagrees
+with the sign-off's by a factor of six to eight, which has not been
+explained (``runs/full_pass.rst``), so we use it only as a relative figure.
