@@ -8,7 +8,13 @@ up to 44 configured candidates by post-whitening SINR and hands the best 16 to
 the shared polar decoder. The block has seven SRAM macros and about 65,000
 standard cells with one demodulator lane.
 
-![routed layout](doc/images/layout.png)
+![routed block by unit, with macros, M9 straps and assumed bumps](doc/images/layout.png)
+
+The routed block, with cells coloured by their top-level unit, the seven SRAM
+macros, the M9 supply straps and the bump pads assumed for the drop analysis
+(`make picture`, drawn from the layout of the full pass's second sign-off run,
+`runs/full_pass.rst`). Cells that synthesis or repair named anew take the unit
+of the nearest register they feed.
 
 **Status: SIGNOFF PASS** at commit 41079ac, from a clean clone (run record
 `runs/r04_signoff.rst`), with the project's own checks passing on the same
@@ -62,7 +68,8 @@ of the placed netlist against the RTL, the floorplan and scan check, and
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst` with their versions and the steps each one runs, OpenROAD
-(pictures), KLayout (GDS merge), Verilator, and Python 3 with NumPy and pytest.
+(placement picture), KLayout with its Python module (GDS merge, layout
+picture), Verilator, and Python 3 with NumPy and pytest.
 
 ## Contents
 
