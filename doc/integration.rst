@@ -68,11 +68,11 @@ timed on ``axi_clk``. Both clocks come from one tree, so paths between them
 are synchronous paths with common-path pessimism removed, and the block
 contains no synchronizer.
 
-The constraints describe ``axi_clk`` as ``clk`` divided by two at the gate
-output. That gives the right rising edges, but the falling edge it assumes is
-a ``clk`` period later than the real one. No register uses the falling edge,
-and the real high pulse equals the high phase of ``clk``, which every
-register already sees.
+The constraints declare ``axi_clk`` with its real waveform, rising on every
+second ``clk`` rising edge and high for half a ``clk`` period
+(``-edges {1 2 5}`` on ``clk``). No register or latch of the block acts on
+its falling edge, so a top that declares it as ``clk`` divided by two times
+the same paths.
 
 Clock insertion delay inside the block, as the mean arrival at the
 registers from the ``clk`` pin (full pass, second sign-off run, whose
