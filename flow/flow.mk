@@ -52,13 +52,27 @@ PLACE_STAGES = floorplan macros tapcell pdn pins scan slices global_place scan_c
 ROUTE_STAGES = cts global_route detail_route
 STAGES = $(PLACE_STAGES) $(ROUTE_STAGES)
 STAGE_DBS = $(foreach stage,$(STAGES),$(FLOW_BUILD)/$(stage).odb)
-FLOW_SCRIPTS = flow/open.tcl flow/corners.tcl flow/flow.mk $(SDC_FILE)
+FLOW_SCRIPTS = flow/open.tcl flow/corners.tcl $(SDC_FILE)
+
+# Content signatures: a stage is redone when the content of its scripts,
+# constraints or settings changes, not their dates. A .sig file is rewritten
+# only when its content changes, and the stage depends on it alone.
+.PHONY: FORCE
+FORCE:
+define signature
+	mkdir -p $(@D)
+	{ sha256sum $(1); echo '$(2)'; } > $@.new
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
 
 .PHONY: synth $(STAGES) place route filler gds flow-clean
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_FILE_LIST) $(RTL_FILES)
+$(FLOW_BUILD)/synth.sig: FORCE $(RTL_FILE_LIST)
+	$(call signature,tools/synth.tcl $(SDC_FILE) $(RTL_FILE_LIST) $(RTL_FILES),$(TOOL_THREADS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL))
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.sig
 	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	rm -f $@
 	/usr/bin/time -v -o $(LOG_DIR)/synth.time $(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1
@@ -84,7 +98,8 @@ $(FLOW_BUILD)/slices.odb: $(FLOW_BUILD)/scan.odb
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/slices.odb
 $(FLOW_BUILD)/scan_chains.odb: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/scan_chains.odb
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb flow/scan_restitch.tcl flow/hold_buffers.tcl
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb
+STAGE_SOURCES_cts = flow/scan_restitch.tcl flow/hold_buffers.tcl
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
 
@@ -94,13 +109,22 @@ export GRT_ADJUST_M3 ?= 0.3
 export GRT_ADJUST_M4 ?= 0.2
 export GRT_ADJUST_UPPER ?= 0.1
 
+# hold repair aims this far above the SDC's hold uncertainty (ps), which
+# covers the step from the flow's parasitics to sign-off's extraction
+export HOLD_MARGIN_PS ?= 15
+
 # detailed routing stops with what is left after this time (s)
 export DROUTE_TIME_LIMIT_S ?= 5400
 
-$(STAGE_DBS): $(FLOW_BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
+FLOW_SETTINGS = $(TOOL_THREADS) $(DONT_USE_CELLS) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) \
+    $(GRT_ADJUST_UPPER) $(HOLD_MARGIN_PS) $(DROUTE_TIME_LIMIT_S)
+$(FLOW_BUILD)/%.sig: FORCE
+	$(call signature,flow/$*.tcl $(FLOW_SCRIPTS) $(STAGE_SOURCES_$*),$(FLOW_SETTINGS))
+
+$(STAGE_DBS): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.sig
 	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	rm -f $@
-	/usr/bin/time -v -o $(LOG_DIR)/$*.time $(PLACE_ROUTE) -log $(LOG_DIR)/$*.log $<
+	/usr/bin/time -v -o $(LOG_DIR)/$*.time $(PLACE_ROUTE) -log $(LOG_DIR)/$*.log flow/$*.tcl
 	test -f $@
 
 $(STAGES): %: $(FLOW_BUILD)/%.odb
@@ -117,10 +141,10 @@ power-sources: $(FLOW_BUILD)/detail_place.def flow/bump_sources.py
 
 # fill cells and the files that sign-off reads
 FINAL_FILES = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
-$(FINAL_FILES) &: flow/filler.tcl $(FLOW_BUILD)/detail_route.odb $(BUMP_FILES) $(FLOW_SCRIPTS)
+$(FINAL_FILES) &: $(FLOW_BUILD)/filler.sig $(FLOW_BUILD)/detail_route.odb $(BUMP_FILES)
 	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	rm -f $(FINAL_FILES)
-	/usr/bin/time -v -o $(LOG_DIR)/filler.time $(PLACE_ROUTE) -log $(LOG_DIR)/filler.log $<
+	/usr/bin/time -v -o $(LOG_DIR)/filler.time $(PLACE_ROUTE) -log $(LOG_DIR)/filler.log flow/filler.tcl
 	test -f $(FLOW_BUILD)/final.odb -a -f $(FLOW_BUILD)/final.def -a -f $(FLOW_BUILD)/final.v
 
 filler: $(FINAL_FILES)
