@@ -111,7 +111,7 @@ export GRT_ADJUST_UPPER ?= 0.1
 
 # hold repair aims this far above the SDC's hold uncertainty (ps), which
 # covers the step from the flow's parasitics to sign-off's extraction
-export HOLD_MARGIN_PS ?= 15
+export HOLD_MARGIN_PS ?= 18
 
 # detailed routing stops with what is left after this time (s)
 export DROUTE_TIME_LIMIT_S ?= 5400
