@@ -229,12 +229,12 @@ straight to the solver and are not written back.
 Solver
 ======
 
-The reciprocal square root of an integer ``1 <= x < 2^32`` is a 16-bit
+The reciprocal square root of an integer ``1 <= x < 2^64`` is a 16-bit
 mantissa m and an exponent e with 1/sqrt(x) about m 2^-e:
 
-* ``z`` = leading zeros of x as a 32-bit word, ``s = z`` rounded down to even;
-* ``xn = x << s``, ``idx = xn >> 26`` (16 to 63);
-* ``m = T[idx]``, ``e = 30 - s / 2`` (15 to 30).
+* ``z`` = leading zeros of x as a 64-bit word, ``s = z`` rounded down to even;
+* ``xn = x << s``, ``idx = xn >> 58`` (16 to 63);
+* ``m = T[idx]``, ``e = 46 - s / 2`` (15 to 46, and at most 30 for x below 2^32).
 
 ``T[idx] = floor(2^17 / sqrt(idx + 0.5) + 0.5)``:
 
@@ -248,23 +248,50 @@ mantissa m and an exponent e with 1/sqrt(x) about m 2^-e:
    idx 56-63: 17438 17285 17137 16992 16851 16714 16579 16448
 
 The whitening matrix is W = L^-1 for the Cholesky factor R = L L^H of the
-loaded covariance. For a CCE:
+loaded covariance. With the determinant D = r00 r11 - |R10|^2 it is
+
+``W = [[1, 0], [-R10 / sqrt(D), r00 / sqrt(D)]] / sqrt(r00)``
+
+so its second row is the integer pair (-R10, r00) times one scale. The solver
+forms D exactly and rounds only the scales. The direction of that row, which
+is what cancels a strong interferer, then keeps its accuracy however close the
+noise correlation ``|R10| / sqrt(r00 r11)`` comes to 1, while the 1.6% error
+of a table root only scales a row. For a CCE:
 
 #. ``r00 = max(R00 + load, 1)``, ``r11 = R11 + load``; ``(ma, ea) = rsqrt(r00)``.
-#. ``u = sat(rnd(R10 ma, ea), 17)`` (u is l10, about R10 / sqrt(r00)).
-#. ``t = max(r11 - |u|^2, 1)``; ``(mb, eb) = rsqrt(t)``.
-#. ``E0 = min(ea, eb)``; ``v = rnd(u ma, 15)``; ``w = rnd(-v mb, max(ea, eb) - 15)`` (not saturated).
-#. ``k`` is the smallest value from 0 to E0 for which ``rnd(w, k)`` lies in the
-   16-bit signed range (E0 if there is none), and ``E = E0 - k``.
-#. ``w00 = rnd(ma, ea - E)``; ``w11 = rnd(mb, eb - E)``; ``w10 = sat(rnd(w, k), 16)``.
+#. ``D = max(r00 r11 - R10.re^2 - R10.im^2, 1)``, exact; ``(md, ed) = rsqrt(D)``.
+#. ``L`` is the smallest number for which r00, R10.re and R10.im all lie in
+   ``[-2^L, 2^L)``, and ``n = L - 15``; ``a = rnd(r00, n)`` and ``b = rnd(R10, n)``
+   (17 bits, a left shift while n < 0).
+#. ``y11 = rnd(a ma, 14)``, ``y10 = rnd(-b ma, 14)`` (17 bits); ``Ly`` is the
+   smallest number for which y11, y10.re and y10.im all lie in ``[-2^Ly, 2^Ly)``.
+#. ``F = ea + ed - L + 1``; ``E = min(max(F - Ly, 0), ea)``.
+#. ``w00 = rnd(ma, ea - E)``; ``w11 = sat(rnd(y11 md, F - E), 16)``;
+   ``w10 = sat(rnd(y10 md, F - E), 16)``.
 
-The shift k keeps w10 from saturating when the antennas see one strong
-interferer with unequal power. It lowers the whole matrix, so E can go below
-15 (it stays from 0 to 30).
+The largest magnitude among a and b lies from 2^14 to 2^15, so Ly is 15 or 16,
+F - E is never negative and E stays from 0 to 30. Since md is below 2^15, the shift F - Ly
+brings the second row within 16 bits, with its largest part at least 2^13. The
+exponent E is the largest that allows this and keeps w00 within 16 bits. Only a
+nearly singular covariance with a large R10 pushes E to 0, where w10 and w11
+saturate.
 
 W is then ``[[w00, 0], [w10, w11]] 2^-E`` with real w00 and w11. A neighbor
 flag is set when ``16 N_n > nbr_thr (R00 + R11)``. Flags of the CORESET's CCEs
 form the ``NBR0_MASK`` and ``NBR1_MASK`` registers once its last CCE is solved.
+
+The whitening error of a CCE is the largest magnitude among the entries of
+W R W^H - I, with W scaled by 2^-E and R the loaded covariance. It stays below
+0.15 for noise correlations up to 0.999, over sums whose larger diagonal term
+is 10^3 to 10^8 and whose smaller one is within 10 dB of it. Most of it is the
+table error, which is alike at every correlation.
+
+The solver takes a CCE every 12 cycles, the shortest spacing of completed CCEs
+(one REG every 12 REs). D takes six issues on each of the two shared 17 x 17
+multipliers, each product of 32-bit terms split in two halves of 16 bits.
+y takes three more issues on one multiplier and y md three on the other, so
+18 of the 24 multiplier slots of a 12-cycle period are used. The matrix is
+ready 15 cycles after the sums, so two CCEs overlap in the schedule.
 
 Demodulator lanes
 =================
