@@ -66,8 +66,9 @@ overlapping candidates whose order and passes drop later entries
 no noise (``small_quiet``), clipped samples (``small_clip``), extreme register
 settings (``small_extremes``) and a nearly singular covariance
 (``small_low_exponent``). In the last, antenna 1 carries exactly 8 times the
-samples of antenna 0, so the solver shifts w10 down, E falls to 12 and both the
-LLR shift (-1) and the metric shift (-10) are negative.
+samples of antenna 0, so the second row of W is large and E falls to 14. With
+``llr_shift`` set to 3, both the LLR shift (-1) and the metric shift (-6) are
+negative.
 
 The ``full_*`` cases have 192 REGs (64 RBs over three symbols, 96 over two
 or 192 over one) and 25 to 44 table entries. They include the interleaver

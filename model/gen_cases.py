@@ -422,7 +422,7 @@ def small_cases():
     # Antenna 1 carries antenna 0 times 8 exactly, so the covariance is nearly
     # singular, E falls to 12 and the LLR and metric shifts go negative.
     case("small_low_exponent", n_rb=12, n_sym=2, transmitted=2, decoys=2, amplitude=1000.0, antenna1_gain=8,
-         load=0, llr_shift=7)
+         load=0, llr_shift=3)
     case("small_10rb_3sym_il3", n_rb=10, n_sym=3, interleaved=1, bundle_size=3, inter_size=2, shift=3,
          transmitted=2, decoys=2, neighbors=2, nbr_power=1.0, share=0.5)
     case("small_ncand63", n_rb=18, n_sym=2, transmitted=3, invalid=4, nested=3, fill=44, n_cand=63)

@@ -336,12 +336,16 @@ class CceSums:
 
 def rsqrt(x):
     """(mantissa, exponent) with 1 / sqrt(x) about mantissa 2^-exponent."""
-    assert 1 <= x < (1 << 32)
-    zeros = 32 - x.bit_length()
+    assert 1 <= x < (1 << 64)
+    zeros = 64 - x.bit_length()
     shift = zeros & ~1
-    normal = (x << shift) & 0xFFFFFFFF
-    index = normal >> 26
-    return RSQRT_TABLE[index - RSQRT_FIRST_INDEX], 30 - shift // 2
+    index = (x << shift) >> 58
+    return RSQRT_TABLE[index - RSQRT_FIRST_INDEX], 46 - shift // 2
+
+
+def signed_length(*values):
+    """Smallest L with every value in [-2^L, 2^L)."""
+    return max((v if v >= 0 else -v - 1).bit_length() for v in values)
 
 
 @dataclass
@@ -357,25 +361,25 @@ def solve(sums, diag_load, nbr_thr):
     r00 = max(sums.r00 + diag_load, 1)
     r11 = sums.r11 + diag_load
     ma, ea = rsqrt(r00)
-    u = (sat(rnd(sums.r10_re * ma, ea), 17), sat(rnd(sums.r10_im * ma, ea), 17))
-    t = max(r11 - (u[0] * u[0] + u[1] * u[1]), 1)
-    mb, eb = rsqrt(t)
+    det = max(r00 * r11 - sums.r10_re ** 2 - sums.r10_im ** 2, 1)
+    md, ed = rsqrt(det)
 
-    start = min(ea, eb)
-    v = crnd((u[0] * ma, u[1] * ma), 15)
-    scale = max(ea, eb) - 15
-    w = (rnd(-v[0] * mb, scale), rnd(-v[1] * mb, scale))
+    # second row (-R10, r00) brought to 16 bits, then scaled by ma and md
+    length = signed_length(r00, sums.r10_re, sums.r10_im)
+    n = length - 15
+    a = rnd(r00, n)
+    b = (rnd(sums.r10_re, n), rnd(sums.r10_im, n))
+    y11 = rnd(a * ma, 14)
+    y10 = (rnd(-b[0] * ma, 14), rnd(-b[1] * ma, 14))
+    y_length = signed_length(y11, *y10)
+    assert 15 <= y_length <= 16
 
-    # common right shift that keeps w10 within 16 bits
-    drop = start
-    for k in range(start + 1):
-        if all(sat(rnd(part, k), 16) == rnd(part, k) for part in w):
-            drop = k
-            break
-    exponent = start - drop
+    total = ea + ed - length + 1
+    exponent = min(max(total - y_length, 0), ea)
+    shift = total - exponent
     w00 = rnd(ma, ea - exponent)
-    w11 = rnd(mb, eb - exponent)
-    w10 = (sat(rnd(w[0], drop), 16), sat(rnd(w[1], drop), 16))
+    w11 = sat(rnd(y11 * md, shift), 16)
+    w10 = (sat(rnd(y10[0] * md, shift), 16), sat(rnd(y10[1] * md, shift), 16))
 
     noise = sums.r00 + sums.r11
     flags = tuple(int(16 * sums.nbr[n] > nbr_thr * noise) for n in range(2))

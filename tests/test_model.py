@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
 import pdcch_model as model  # noqa: E402
+import whitening_error  # noqa: E402
 
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 BUILD_DIR = os.path.join(ROOT, "build", "model")
@@ -91,13 +92,21 @@ def test_rsqrt_range_and_accuracy():
         assert 15 <= exponent <= 30
         assert mantissa in model.RSQRT_TABLE
         assert abs(mantissa * 2.0 ** -exponent * math.sqrt(x) - 1) < 0.016
+    wide = [1 << 32, (1 << 32) + 1, (1 << 63) - 1, 1 << 63, (1 << 64) - 1]
+    wide += [1 << k for k in range(32, 64)]
+    wide += [source.randrange(1 << 32, 1 << 64) for _ in range(2000)]
+    for x in wide:
+        mantissa, exponent = model.rsqrt(x)
+        assert 31 <= exponent <= 46
+        assert model.rsqrt(x >> 2 * (exponent - 30)) == (mantissa, 30)
+        assert abs(mantissa * 2.0 ** -exponent * math.sqrt(x) - 1) < 0.016
 
 
 def test_rsqrt_rejects_out_of_range():
     with pytest.raises(AssertionError):
         model.rsqrt(0)
     with pytest.raises(AssertionError):
-        model.rsqrt(1 << 32)
+        model.rsqrt(1 << 64)
 
 
 # REG to CCE map
@@ -309,10 +318,14 @@ def test_solver_whitens_moderate_correlation():
     assert max(whitening_errors(11, 400, 0.7)) < 0.15
 
 
-@pytest.mark.xfail(strict=True, reason="u is an integer scaled by the table root (1.6%), so t = r11 - |u|^2 "
-                                       "loses its accuracy once the noise correlation passes about 0.9")
 def test_solver_whitens_strong_correlation():
     assert max(whitening_errors(12, 400, 0.98)) < 0.15
+
+
+@pytest.mark.parametrize("correlation", whitening_error.CORRELATIONS)
+def test_solver_whitening_error_at_fixed_correlation(correlation):
+    median, worst = whitening_error.survey(correlation, 1000, 5)
+    assert worst < 0.15 and median < 0.02
 
 
 def random_strong_sums(source):
@@ -322,63 +335,72 @@ def random_strong_sums(source):
     phase = source.uniform(0, 2 * math.pi)
     r00, r11 = (strong, weak) if source.random() < 0.5 else (weak, strong)
     r10 = correlation * math.sqrt(r00 * r11) * complex(math.cos(phase), math.sin(phase))
-    return model.CceSums(int(r00), int(r11), int(r10.real), int(r10.imag))
+    return model.CceSums(math.ceil(r00), math.ceil(r11), int(r10.real), int(r10.imag))
 
 
 def solver_steps(sums, load):
-    """(ma, ea, mb, eb, v, w) of the solver before the common shift."""
-    ma, ea = model.rsqrt(max(sums.r00 + load, 1))
-    u = [model.sat(model.rnd(part * ma, ea), 17) for part in (sums.r10_re, sums.r10_im)]
-    mb, eb = model.rsqrt(max(sums.r11 + load - u[0] ** 2 - u[1] ** 2, 1))
-    v = [model.rnd(part * ma, 15) for part in u]
-    w = [model.rnd(-part * mb, max(ea, eb) - 15) for part in v]
-    return ma, ea, mb, eb, v, w
+    """(ma, ea, md, ed, L, y11, y10) of the solver before the exponent is chosen."""
+    r00 = max(sums.r00 + load, 1)
+    ma, ea = model.rsqrt(r00)
+    md, ed = model.rsqrt(max(r00 * (sums.r11 + load) - sums.r10_re ** 2 - sums.r10_im ** 2, 1))
+    length = model.signed_length(r00, sums.r10_re, sums.r10_im)
+    y11 = model.rnd(model.rnd(r00, length - 15) * ma, 14)
+    y10 = [model.rnd(-model.rnd(part, length - 15) * ma, 14) for part in (sums.r10_re, sums.r10_im)]
+    return ma, ea, md, ed, length, y11, y10
 
 
-def test_solver_w10_does_not_saturate():
+def test_solver_second_row_keeps_its_direction():
     source = random.Random(17)
-    shifted = 0
     low = 0
+    full = 0
     for _ in range(3000):
         sums = random_strong_sums(source)
         load = source.choice((0, 1, 100, 65535))
         result = model.solve(sums, load, 0)
-        ma, ea, mb, eb, v, w = solver_steps(sums, load)
-        start = min(ea, eb)
-        drop = start - result.exponent
-        assert 0 <= result.exponent <= 30 and 0 <= drop <= start
-        assert list(result.w10) == [model.rnd(part, drop) for part in w]
-        if drop:
-            assert any(not -32768 <= model.rnd(part, drop - 1) <= 32767 for part in w)
+        ma, ea, md, ed, length, y11, y10 = solver_steps(sums, load)
+        total = ea + ed - length + 1
+        assert 0 <= result.exponent <= min(ea, 30) and total >= result.exponent
         assert result.w00 == model.rnd(ma, ea - result.exponent)
-        assert result.w11 == model.rnd(mb, eb - result.exponent)
-        exact = -complex(*v) * mb * 2.0 ** (15 - ea - eb)
-        scale = 2.0 ** -result.exponent
-        assert abs(complex(*result.w10) * scale - exact) <= scale
-        shifted += drop > 0
+        shift = total - result.exponent
+        assert result.w11 == model.rnd(y11 * md, shift)
+        assert list(result.w10) == [model.rnd(part * md, shift) for part in y10]
+        largest = max(abs(result.w10[0]), abs(result.w10[1]), result.w11)
+        assert largest >= 1 << 13 or result.exponent == ea
+
+        # The row is (-R10, r00) times one scale, to a few units of its last bit.
+        r00 = max(sums.r00 + load, 1)
+        r10 = complex(sums.r10_re, sums.r10_im)
+        assert abs(complex(*result.w10) * r00 + r10 * result.w11) <= 3 * max(r00, abs(r10))
+        full += largest >= 1 << 14
         low += result.exponent < 15
-    assert shifted > 300 and low > 100
+    assert low > 100 and full > 1000
 
 
 def test_solver_exponent_below_15():
     # 66 sits at the centre of a table interval, so 1 / sqrt(r00) is exact.
     sums = model.CceSums(66, 10 ** 8, 81233, 0)
     result = model.solve(sums, 0, 0)
-    ma, ea, mb, eb, v, w = solver_steps(sums, 0)
+    ma, ea, md, ed, length, y11, y10 = solver_steps(sums, 0)
     assert abs(ma * 2.0 ** -ea * math.sqrt(66) - 1) < 1e-4
-    assert min(ea, eb) == 18 and result.exponent == 11
+    assert ea == 18 and result.exponent < 15
     assert -32768 <= result.w10[0] < -16384 and result.w10[1] == 0
     matrix = fixed_whitening(result)
     assert abs(matrix[0][0] ** 2 * 66 - 1) < 0.01
-    assert abs(matrix[1][0].real / matrix[1][1] / (-81233 / 66) - 1) < 0.05
+    assert abs(matrix[1][0].real / matrix[1][1] / (-81233 / 66) - 1) < 0.02
 
 
 def test_solver_clamps():
+    # r00 and D clamp to 1, so w11 carries the table error of both roots
     w = model.solve(model.CceSums(), 0, 0)
-    assert (w.exponent, w.w00, w.w11, w.w10) == (15, 32268, 32268, (0, 0))
+    assert (w.exponent, w.w00, w.w11, w.w10) == (15, 32268, model.rnd(32268 * 32268, 15), (0, 0))
+
+    # rank one: D clamps to 1 and the row is (-R10, r00) exactly
     w = model.solve(model.CceSums(1000, 1000, 1000, 0), 0, 0)
-    mb, eb = model.rsqrt(1)
-    assert eb == 15 and w.exponent == min(model.rsqrt(1000)[1], eb)
+    assert w.w10 == (-w.w11, 0) and w.exponent == 10
+
+    # a large R10 against a small r00 leaves no exponent, so the row saturates
+    w = model.solve(model.CceSums(0, 0, -(1 << 31), (1 << 31) - 1), 0, 0)
+    assert w.exponent == 0 and w.w10 == (32767, -32768) and w.w11 == 0
 
 
 def test_whitening_words():
