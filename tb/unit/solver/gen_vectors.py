@@ -2,6 +2,7 @@
 """Vectors for the interference estimator and solver unit bench, from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -83,30 +84,28 @@ def neighbor_term(q, serv_bits, nbr_bits):
 
 
 def solve(sums, load, thr):
-    """The solver, with r00 and t clipped to 2^32 - 1 where they leave the table's range."""
+    """The solver, with r00 and r11 clipped to 2^32 - 1 where they leave 32 bits."""
     r00 = min(max(sums.r00 + load, 1), WORD_MAX)
-    r11 = sums.r11 + load
+    r11 = min(sums.r11 + load, WORD_MAX)
     ma, ea = model.rsqrt(r00)
-    u = (model.sat(model.rnd(sums.r10_re * ma, ea), 17), model.sat(model.rnd(sums.r10_im * ma, ea), 17))
-    t = min(max(r11 - (u[0] * u[0] + u[1] * u[1]), 1), WORD_MAX)
-    mb, eb = model.rsqrt(t)
-    start = min(ea, eb)
-    v = model.crnd((u[0] * ma, u[1] * ma), 15)
-    scale = max(ea, eb) - 15
-    w = (model.rnd(-v[0] * mb, scale), model.rnd(-v[1] * mb, scale))
-    shift = start
-    for k in range(start + 1):
-        if all(-32768 <= model.rnd(part, k) <= 32767 for part in w):
-            shift = k
-            break
-    exponent = start - shift
+    det = max(r00 * r11 - sums.r10_re ** 2 - sums.r10_im ** 2, 1)
+    md, ed = model.rsqrt(det)
+    length = max((v if v >= 0 else -v - 1).bit_length() for v in (r00, sums.r10_re, sums.r10_im))
+    a = model.rnd(r00, length - 15)
+    b = [model.rnd(part, length - 15) for part in (sums.r10_re, sums.r10_im)]
+    y11 = model.rnd(a * ma, 14)
+    y10 = [model.rnd(-part * ma, 14) for part in b]
+    y_length = max((v if v >= 0 else -v - 1).bit_length() for v in [y11] + y10)
+    total = ea + ed - length + 1
+    exponent = min(max(total - y_length, 0), ea)
+    shift = total - exponent
     w00 = model.rnd(ma, ea - exponent)
-    w11 = model.rnd(mb, eb - exponent)
-    w10 = (model.sat(model.rnd(w[0], shift), 16), model.sat(model.rnd(w[1], shift), 16))
+    w11 = model.sat(model.rnd(y11 * md, shift), 16)
+    w10 = tuple(model.sat(model.rnd(part * md, shift), 16) for part in y10)
     noise = sums.r00 + sums.r11
     flags = tuple(int(16 * sums.nbr[n] > thr * noise) for n in range(2))
     result = model.Whitening(exponent, w00, w11, w10, flags)
-    inside = sums.r00 + load < (1 << 32) and r11 - (u[0] ** 2 + u[1] ** 2) < (1 << 32)
+    inside = sums.r00 + load < (1 << 32) and sums.r11 + load < (1 << 32)
     if inside and hasattr(model, "rotation"):
         reference = model.solve(sums, load, thr)
         assert reference == result, (sums, reference, result)
@@ -301,6 +300,15 @@ def covariance(rng, kind):
         s.r10_re = rng.randrange(-(1 << 31), 1 << 31)
         s.r10_im = rng.randrange(-(1 << 31), 1 << 31)
         s.nbr = [rng.randrange(1 << 32) for _ in range(2)]
+    elif kind == "strong":
+        s.r00 = rng.randrange(1, 1 << rng.randrange(1, 29))
+        s.r11 = rng.randrange(1, 1 << rng.randrange(1, 29))
+        correlation = 1 - 10 ** rng.uniform(-7, -1)
+        angle = rng.uniform(0, 6.283185307179586)
+        magnitude = correlation * (s.r00 * s.r11) ** 0.5
+        s.r10_re = int(magnitude * math.cos(angle))
+        s.r10_im = int(magnitude * math.sin(angle))
+        s.nbr = [rng.randrange(1 << 20) for _ in range(2)]
     elif kind == "correlated":
         s.r00 = rng.randrange(1, 1 << rng.randrange(1, 28))
         gain = rng.uniform(0.1, 4.0)
@@ -326,7 +334,7 @@ def corner_covariances(rng):
     # huge loading against small and large sums
     add(5, 7, 3, -2, 9, 1, load=0xFFFF, thr=1)
     add(150994944, 150994944, 150994944, 0, 905969664, 0, load=0xFFFF, thr=255)
-    # antennas in step: t clips to 1 and w10 saturates
+    # antennas in step: D clips to 1, and with a large R10 the row saturates
     add(1 << 20, 1 << 20, 1 << 20, 0)
     add(1 << 20, 1 << 20, 0, -(1 << 20))
     add(1 << 26, 1 << 26, -(1 << 26), 0)
@@ -335,15 +343,29 @@ def corner_covariances(rng):
     add(4, 16, 8, 0)
     add(1 << 27, 1 << 27, (1 << 27) - 1, 0, load=2)
     add(3, 100000, -17, 17)
-    # u at its 17-bit limits
+    # R10 at its 32-bit limits
     add(1, 1 << 31, (1 << 31) - 1, -(1 << 31))
     add(0, 0, -(1 << 31), (1 << 31) - 1)
     add(2, 5, -(1 << 31), -(1 << 31))
-    # r00 + load and t beyond 32 bits
+    # r00 + load and r11 + load beyond 32 bits
     add(WORD_MAX, WORD_MAX, 0, 0, load=0xFFFF)
     add(WORD_MAX - 5, WORD_MAX, 1, 1, load=3)
     add(100, WORD_MAX - 100, 0, 0, load=0xFFFF)
     add(WORD_MAX, 0, (1 << 31) - 1, 0, load=0xFFFF)
+    # D at 0 and below, near 2^64, and the longest r00
+    add(1 << 16, 1 << 16, 1 << 16, 0)
+    add(9, 4, 6, 1)
+    add(WORD_MAX, WORD_MAX, 0, 0)
+    add(WORD_MAX, WORD_MAX, -(1 << 31), 0)
+    add(1 << 31, 1, 0, 0)
+    add((1 << 31) - 1, 5, -(1 << 31), 0)
+    # noise correlation 0.999 and 0.99999, where y reaches 2^15 and where it does not
+    add(100000000, 99000000, 99400000, 1500000)
+    add(37, 1000000, 6079, 0)
+    add(3000000, 3000000, 2121300, -2121300)
+    add(123456789, 1234567, -12344000, 345678)
+    # E held at ea: r11 far above r00
+    add(10, 1 << 30, 3, 0)
     # neighbor test on the boundary
     add(1000, 600, 0, 0, 1600 * 7 // 16, 1600 * 7 // 16 + 1, thr=7)
     add(1 << 30, 1 << 30, 0, 0, WORD_MAX, WORD_MAX, thr=255)
@@ -380,7 +402,7 @@ def direct_group(expect, rng, items, gap_choice):
 def direct_cases(expect, rng):
     for s, load, thr in corner_covariances(rng):
         direct_group(expect, rng, [(s, load, thr)], lambda r: 12)
-    for kind in ("realistic", "wide", "correlated"):
+    for kind in ("realistic", "wide", "correlated", "strong"):
         for _ in range(6):
             load = rng.choice((0, 1, rng.randrange(65536), 0xFFFF))
             thr = rng.randrange(256)

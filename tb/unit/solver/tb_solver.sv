@@ -340,14 +340,15 @@ module tb_solver;
   end
 
   // corner coverage
-  int hits_t_one = 0;
-  int hits_t_clip = 0;
   int hits_r00_clip = 0;
-  int hits_u_sat = 0;
-  int hits_w10_sat = 0;
+  int hits_r11_clip = 0;
+  int hits_det_one = 0;
+  int hits_det_wide = 0;
+  int hits_y_long = 0;
+  int hits_row_sat = 0;
   int hits_flags = 0;
-  int hits_shift = 0;
-  int hits_shift_cap = 0;
+  int hits_exp_top = 0;
+  int hits_exp_zero = 0;
   int hits_solver_wait = 0;
   int hits_intf_read = 0;
   int hits_intf_write = 0;
@@ -360,13 +361,14 @@ module tb_solver;
 
   always @(posedge clk) begin
     if (solver_cov_valid && u_solver.r00_sum[32]) hits_r00_clip++;
-    if (u_solver.phase[5] && (u_solver.u_rnd_re > 65535 || u_solver.u_rnd_re < -65536)) hits_u_sat++;
-    if (u_solver.phase[8] && u_solver.t_full < 1) hits_t_one++;
-    if (u_solver.phase[8] && u_solver.t_full > 36'sh0ffffffff) hits_t_clip++;
-    if (u_solver.phase[13] && (u_solver.w10_rnd_re > 32767 || u_solver.w10_rnd_re < -32768)) hits_w10_sat++;
+    if (solver_cov_valid && u_solver.r11_sum[32]) hits_r11_clip++;
+    if (u_solver.phase[10] && u_solver.det_small) hits_det_one++;
+    if (u_solver.phase[10] && u_solver.root_exp > 6'd30) hits_det_wide++;
+    if (u_solver.phase[12] && (u_solver.y_long || u_solver.y_wide)) hits_y_long++;
+    if ((|u_solver.phase[15:13]) && (u_solver.row_rnd > 32767 || u_solver.row_rnd < -32768)) hits_row_sat++;
     if (u_solver.phase[10] && u_solver.flags != 2'b00) hits_flags++;
-    if (u_solver.phase[12] && u_solver.shift_next != 0) hits_shift++;
-    if (u_solver.phase[12] && u_solver.shift_max > u_solver.start_exp) hits_shift_cap++;
+    if (u_solver.phase[12] && u_solver.top_exp > $signed({3'd0, u_solver.exp_a})) hits_exp_top++;
+    if (u_solver.phase[12] && u_solver.top_exp < 0) hits_exp_zero++;
     if (arb_req[1] && !arb_gnt[1]) hits_solver_wait++;
     if (arb_req[0] && !arb_we[0]) hits_intf_read++;
     if (arb_req[0] && arb_we[0]) hits_intf_write++;
@@ -389,9 +391,9 @@ module tb_solver;
   end
 
   final begin
-    $display("COVER r00_clip %0d u_sat %0d t_one %0d t_clip %0d w10_sat %0d flags %0d k %0d k_capped %0d",
-             hits_r00_clip, hits_u_sat, hits_t_one, hits_t_clip, hits_w10_sat, hits_flags, hits_shift,
-             hits_shift_cap);
+    $display("COVER r00_clip %0d r11_clip %0d det_one %0d det_wide %0d y_long %0d row_sat %0d flags %0d",
+             hits_r00_clip, hits_r11_clip, hits_det_one, hits_det_wide, hits_y_long, hits_row_sat, hits_flags);
+    $display("COVER exp_at_ea %0d exp_zero %0d", hits_exp_top, hits_exp_zero);
     $display("COVER solver_wait %0d intf_read %0d intf_write %0d drop %0d flush %0d", hits_solver_wait,
              hits_intf_read, hits_intf_write, hits_drop, hits_flush);
     $display("LATENCY cov_valid to solved_valid: %0d to %0d cycles", latency_min, latency_max);
@@ -432,7 +434,7 @@ module tb_solver;
         errors++;
         $error("read latency");
       end
-      if (u_solver.phase[10] && (u_solver.pend_exp || u_solver.pend_w)) begin
+      if (u_solver.phase[12] && (u_solver.pend_exp || u_solver.pend_w)) begin
         $display("FAIL solver record overwritten before its writes were granted");
         errors++;
         $error("solver write overrun");
