@@ -70,3 +70,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,578
      - r04_signoff.rst
+   * - exact-determinant whitening
+     - c11de62
+     - synthesis, bench, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18,366 (synthesis)
+     - r05_whitening.rst

@@ -108,9 +108,11 @@ Open:
 - two control mutants survive (`runs/r04_signoff.rst`): the metric-CCE load
   enable and the lane's `sum_valid`, both stuck at 1, change no output any
   run shows;
-- the strong-correlation whitening test of the model is a listed expected
-  failure: above a noise correlation of about 0.9 the integer Cholesky term
-  loses accuracy (`tests/test_model.py`);
+- the solver's exact-determinant arithmetic, which keeps the whitening error
+  below 0.05 up to a noise correlation of 0.999 (`runs/r05_whitening.rst`),
+  has been through synthesis, the bench, coverage and mutants but not through
+  layout or the whole sign-off, so the figures above are from the RTL before
+  it;
 - the DMRS pilot index counts from the CORESET's first RB, so a CORESET that
   does not start at common RB 0 needs its own scrambling set-up
   (`doc/plan.rst`, DMRS sequence);
