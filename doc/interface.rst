@@ -240,6 +240,10 @@ except ``ID``.
      - DEMOD
      - RW
      - 5:0 llr_shift, 13:8 n_cand
+   * - 0x02C
+     - CORESET2
+     - RW
+     - 8:0 start_crb, 16 coreset_zero
    * - 0x030
      - NBR0_MASK
      - RO
@@ -252,6 +256,15 @@ except ``ID``.
      - CAND i, i = 0 to 43
      - RW
      - 4:0 first CCE, 10:8 aggregation level code
+
+CORESET2 sets the reference point of the DMRS pilot index. ``start_crb``
+(0 to 274) is the common RB index of the CORESET's first RB, and
+``coreset_zero`` is set for a CORESET configured by the PBCH or by
+controlResourceSetZero, whose pilots count from its own first RB, so that
+``start_crb`` is then ignored. Otherwise ``start_crb + n_rb`` must not
+exceed 275. The reset value 0 counts the pilots from the CORESET's first RB,
+as for a CORESET at CRB 0. The rule and what the block does with a CORESET
+beyond CRB 274 are in the specification.
 
 Start and done
 ==============
@@ -306,3 +319,12 @@ After a reset ends, a port takes a transfer in the first cycle that its
 ready is high. ``fft_ready`` rises only after a start is accepted. The AXI ready
 signals rise in the first ``axi_clk`` cycle after the reset has passed the
 register stages.
+
+Limitations
+===========
+
+The CORESET's RBs must be contiguous. A frequencyDomainResources bitmap with
+gaps between its 6-RB groups (TS 38.331, ControlResourceSet) is not supported,
+because the pilot index would jump inside a symbol. Such a CORESET gives wrong
+pilots and LLRs and must not be configured. The reason is in the
+specification.

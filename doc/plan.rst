@@ -168,13 +168,46 @@ c(n) uses x1 and x2 with Nc = 1600, x1 starting at 1, 0, ..., 0 and x2 at the
 
 ``c_init = (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID) mod 2^31``
 
-with l = first_sym + sym. The block restarts the sequence at each symbol and
-counts the pilot index from the CORESET's first RB: pilot p of RB rb has
-m = 3 rb + p, and its bits are ``s0 = 1 - 2 c(2m)`` and ``s1 = 1 - 2 c(2m + 1)``.
-The reference symbol is (s0 + j s1) / sqrt(2). Software sets N_ID to the
-scrambling identity, and the CORESET's frequency offset is its own business:
-the block never looks at the common resource block grid. The same rule with
-their own N_ID gives the two neighbor sequences.
+with l = first_sym + sym. The block restarts the sequence at each symbol.
+Pilot p of RB rb has the index m = 3 (rb + n_ref) + p, and its bits are
+``s0 = 1 - 2 c(2m)`` and ``s1 = 1 - 2 c(2m + 1)``. The reference symbol is
+(s0 + j s1) / sqrt(2). The same rule with their own N_ID gives the two
+neighbor sequences.
+
+The offset n_ref places the reference point of TS 38.211, section 7.4.1.3.2.
+For a CORESET configured by the PBCH or by controlResourceSetZero the index
+counts from the CORESET's first RB, and software sets ``coreset_zero``, which
+makes n_ref 0. For every other CORESET it counts from subcarrier 0 of common
+resource block 0, and n_ref is ``start_crb``, the common RB index of the
+CORESET's first RB. A UE-specific CORESET that starts at CRB 48 therefore
+uses its pilots from m = 144 on, bit 288 of c(n). Software sets N_ID to the
+scrambling identity.
+
+The CORESET must lie in the carrier: ``start_crb + n_rb`` is at most 275, so
+its last RB is at most CRB 274. The block does not check this, and a CORESET
+beyond it gives unspecified pilots, LLRs, scores and neighbor flags, but still
+completes. With ``coreset_zero`` set the block ignores ``start_crb``.
+
+The block takes the CORESET's RBs as one contiguous run. A
+frequencyDomainResources bitmap (TS 38.331, ControlResourceSet) with gaps
+between its 6-RB groups is not supported. Its pilot index jumps by 18 for each
+missing group between two RBs that follow each other in the stream. The Gold
+generator would have to skip 36 bits of c(n) for each missing group, up to
+hundreds of bits, in the 12 cycles between the two RBs, which would take a set
+of jump matrices for each of the four running registers.
+
+The generator prepares the next symbol's states while the current one streams.
+For each N_ID it forms c_init, multiplies x2 by the constant matrix of the
+1600-step advance, and then advances x1 and the three x2 states together by
+6 n_ref steps, in jumps of 96 steps (16 RBs) while at least 16 RBs remain and
+then of 6 steps (one RB). The jumps are unrolled recurrences of the two
+polynomials, so each costs a few XOR gates per bit. A legal n_ref (at most
+269) takes at most 30 jump cycles, and no 9-bit value more than 46, so with the
+5 cycles of c_init and the Nc advance a prepare ends within 51 cycles. A symbol
+lasts at least 72 cycles (6 RBs of 12 REs, at most one RE per cycle), so the
+states are ready at every symbol boundary. Only the first symbol's prepare
+delays ``fft_ready`` after a start, and the demodulation latency, measured from
+the last RE, and the turnaround do not change.
 
 Channel estimator
 =================
