@@ -41,7 +41,7 @@ Conventions
 ===========
 
 The register writes of a CORESET cover every configuration register from
-``CORESET0`` to ``DEMOD`` and the candidate entries 0 to n_cand - 1. They
+``CORESET0`` to ``CORESET2`` and the candidate entries 0 to n_cand - 1. They
 are made before the CORESET's start, and the register file keeps the other
 entries from earlier CORESETs. ``fft_first`` is asserted with the first RE of
 each CORESET and ``fft_last`` with its last.
@@ -68,6 +68,13 @@ settings (``small_extremes``) and a nearly singular covariance
 (``small_low_exponent``). In the last, antenna 1 carries exactly 8 times the
 samples of antenna 0, so the solver shifts w10 down, E falls to 12 and both the
 LLR shift (-1) and the metric shift (-10) are negative.
+
+Four small cases move the DMRS reference point, each with both neighbor
+sequences on. ``small_crb48`` starts at CRB 48, ``small_crb274`` ends at CRB
+274, and ``small_6rb_crb255`` jumps the Gold states by 255 RBs, the longest
+legal jump, over symbols of only 6 RBs. ``small_coreset0`` sets
+``coreset_zero`` with a ``start_crb`` of 48, which the block must ignore. All
+other cases start at CRB 0.
 
 The ``full_*`` cases have 192 REGs (64 RBs over three symbols, 96 over two
 or 192 over one) and 25 to 44 table entries. They include the interleaver

@@ -143,8 +143,9 @@ def synthesize(source, scenario):
     samples = []
     for sym in range(cfg.n_sym):
         symbol = cfg.first_sym + sym
-        serving_pilots = model.pilot_bits(cfg.serv_id, cfg.slot, symbol, cfg.n_rb)
-        neighbor_pilots = [model.pilot_bits(n.n_id, cfg.slot, symbol, cfg.n_rb) for n in scenario.neighbors]
+        offset = cfg.pilot_offset
+        serving_pilots = model.pilot_bits(cfg.serv_id, cfg.slot, symbol, cfg.n_rb, offset)
+        neighbor_pilots = [model.pilot_bits(n.n_id, cfg.slot, symbol, cfg.n_rb, offset) for n in scenario.neighbors]
         for rb in range(cfg.n_rb):
             reg = model.reg_of(rb, sym, cfg.n_sym)
             reg_bits = []
@@ -324,11 +325,13 @@ def build_table(source, n_cce, transmitted, decoys, invalid, al_codes, nested=0)
 
 # case definitions
 
-def new_config(source, n_rb, n_sym, interleaved=0, bundle_size=6, inter_size=2, shift=0):
+def new_config(source, n_rb, n_sym, interleaved=0, bundle_size=6, inter_size=2, shift=0, start_crb=0,
+               coreset_zero=0):
     return model.Config(
         n_rb=n_rb, n_sym=n_sym, interleaved=interleaved, bundle_size=bundle_size,
         inter_size=inter_size, shift=shift, first_sym=source.below(4), slot=source.below(20),
-        serv_id=source.below(65536), nbr_id=(source.below(65536), source.below(65536)))
+        serv_id=source.below(65536), nbr_id=(source.below(65536), source.below(65536)),
+        start_crb=start_crb, coreset_zero=coreset_zero)
 
 
 def random_neighbors(source, cfg, count, power, share=0.4, enabled=(1, 1)):
@@ -342,8 +345,9 @@ def random_neighbors(source, cfg, count, power, share=0.4, enabled=(1, 1)):
 
 def coreset(source, n_rb, n_sym, interleaved=0, bundle_size=6, inter_size=2, shift=0,
             transmitted=3, decoys=3, invalid=1, nested=1, al_codes=(0, 1, 2, 3, 4), sent_al_codes=None,
-            neighbors=1, nbr_power=0.3, noise=0.05, table=None, fill=None, **settings):
-    cfg = new_config(source, n_rb, n_sym, interleaved, bundle_size, inter_size, shift)
+            neighbors=1, nbr_power=0.3, noise=0.05, table=None, fill=None, start_crb=0, coreset_zero=0,
+            **settings):
+    cfg = new_config(source, n_rb, n_sym, interleaved, bundle_size, inter_size, shift, start_crb, coreset_zero)
     assert model.config_legal(cfg)
     if table is None:
         sent = place_transmitted(source, cfg.n_cce, transmitted, sent_al_codes or al_codes)
@@ -426,6 +430,15 @@ def small_cases():
     case("small_10rb_3sym_il3", n_rb=10, n_sym=3, interleaved=1, bundle_size=3, inter_size=2, shift=3,
          transmitted=2, decoys=2, neighbors=2, nbr_power=1.0, share=0.5)
     case("small_ncand63", n_rb=18, n_sym=2, transmitted=3, invalid=4, nested=3, fill=44, n_cand=63)
+
+    # DMRS reference point: pilots counted from CRB 0, a last RB at CRB 274, the
+    # longest jump over the shortest symbols, and a CORESET 0 that ignores start_crb
+    dmrs = dict(transmitted=3, decoys=3, neighbors=2, nbr_power=1.0, share=0.5, noise=0.03)
+    case("small_crb48", n_rb=24, n_sym=2, start_crb=48, **dmrs)
+    case("small_crb274", n_rb=18, n_sym=3, interleaved=1, bundle_size=3, inter_size=2, shift=5,
+         start_crb=257, **dmrs)
+    case("small_6rb_crb255", n_rb=6, n_sym=3, start_crb=255, **dict(dmrs, transmitted=1, decoys=1))
+    case("small_coreset0", n_rb=24, n_sym=1, start_crb=48, coreset_zero=1, **dmrs)
     return cases
 
 

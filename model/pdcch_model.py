@@ -11,6 +11,7 @@ MAX_CCE = 32
 MAX_CAND = 44
 LIST_SIZE = 16
 GOLD_NC = 1600
+CARRIER_RB = 275
 
 # register addresses
 REG_CORESET0 = 0x010
@@ -20,6 +21,7 @@ REG_NBR0 = 0x01C
 REG_NBR1 = 0x020
 REG_SOLVER = 0x024
 REG_DEMOD = 0x028
+REG_CORESET2 = 0x02C
 REG_NBR0_MASK = 0x030
 REG_NBR1_MASK = 0x034
 REG_CAND = 0x100
@@ -90,6 +92,8 @@ class Config:
     llr_shift: int = 0
     n_cand: int = 0
     candidates: list = field(default_factory=list)
+    start_crb: int = 0
+    coreset_zero: int = 0
 
     @property
     def n_reg(self):
@@ -102,6 +106,11 @@ class Config:
     @property
     def n_re(self):
         return 12 * self.n_reg
+
+    @property
+    def pilot_offset(self):
+        """RBs between the DMRS reference point and the CORESET's first RB."""
+        return 0 if self.coreset_zero else self.start_crb
 
     def table(self):
         """Candidate table entries 0 to n_cand - 1 as (first_cce, al_code)."""
@@ -120,6 +129,7 @@ def register_writes(cfg):
         (REG_NBR1, (cfg.nbr_id[1] & 0xFFFF) | (cfg.nbr_en[1] & 1) << 16),
         (REG_SOLVER, (cfg.diag_load & 0xFFFF) | (cfg.nbr_thr & 0xFF) << 16),
         (REG_DEMOD, (cfg.llr_shift & 0x3F) | (cfg.n_cand & 0x3F) << 8),
+        (REG_CORESET2, (cfg.start_crb & 0x1FF) | (cfg.coreset_zero & 1) << 16),
     ]
     for index, (first_cce, al_code) in enumerate(cfg.table()):
         writes.append((REG_CAND + 4 * index, (first_cce & 0x1F) | (al_code & 7) << 8))
@@ -137,6 +147,7 @@ def config_from_writes(writes):
     nbr1 = regs.get(REG_NBR1, 0)
     solver = regs.get(REG_SOLVER, 0)
     demod = regs.get(REG_DEMOD, 0)
+    core2 = regs.get(REG_CORESET2, 0)
     candidates = []
     for index in range(MAX_CAND):
         entry = regs.get(REG_CAND + 4 * index, 0)
@@ -148,7 +159,8 @@ def config_from_writes(writes):
         serv_id=regs.get(REG_SERV, 0) & 0xFFFF,
         nbr_en=((nbr0 >> 16) & 1, (nbr1 >> 16) & 1), nbr_id=(nbr0 & 0xFFFF, nbr1 & 0xFFFF),
         diag_load=solver & 0xFFFF, nbr_thr=(solver >> 16) & 0xFF,
-        llr_shift=demod & 0x3F, n_cand=(demod >> 8) & 0x3F, candidates=candidates)
+        llr_shift=demod & 0x3F, n_cand=(demod >> 8) & 0x3F, candidates=candidates,
+        start_crb=core2 & 0x1FF, coreset_zero=(core2 >> 16) & 1)
 
 
 # stream
@@ -192,10 +204,11 @@ def gold_bits(init, length):
     return bits
 
 
-def pilot_bits(n_id, slot, symbol, n_rb):
-    """Bits (c(2m), c(2m + 1)) of pilots m = 0 to 3 n_rb - 1 of one symbol."""
-    bits = gold_bits(c_init(n_id, slot, symbol), 6 * n_rb)
-    return [(bits[2 * m], bits[2 * m + 1]) for m in range(3 * n_rb)]
+def pilot_bits(n_id, slot, symbol, n_rb, offset=0):
+    """Bits (c(2m), c(2m + 1)) of the 3 n_rb pilots of one symbol, from m = 3 offset on."""
+    bits = gold_bits(c_init(n_id, slot, symbol), 6 * (offset + n_rb))
+    first = 3 * offset
+    return [(bits[2 * m], bits[2 * m + 1]) for m in range(first, first + 3 * n_rb)]
 
 
 def signs(bits):
@@ -219,6 +232,8 @@ def config_legal(cfg):
     (n_rb n_sym a multiple of 6) are asked for rather than whole 6-RB groups.
     """
     if cfg.n_reg % 6 or not 6 <= cfg.n_rb <= 192 or not 1 <= cfg.n_sym <= 3 or cfg.n_reg > MAX_REG:
+        return False
+    if not cfg.coreset_zero and cfg.start_crb + cfg.n_rb > CARRIER_RB:
         return False
     if not cfg.interleaved:
         return cfg.bundle_size == 6
@@ -613,8 +628,9 @@ def run_coreset(cfg, samples, pass_mask, bank=0, seq=0, gen=0):
     pilots = {}
     for sym in range(cfg.n_sym):
         symbol = cfg.first_sym + sym
-        serving = pilot_bits(cfg.serv_id, cfg.slot, symbol, n_rb)
-        neighbors = [pilot_bits(cfg.nbr_id[n], cfg.slot, symbol, n_rb) for n in range(2)]
+        offset = cfg.pilot_offset
+        serving = pilot_bits(cfg.serv_id, cfg.slot, symbol, n_rb, offset)
+        neighbors = [pilot_bits(cfg.nbr_id[n], cfg.slot, symbol, n_rb, offset) for n in range(2)]
         pilots[sym] = (serving, neighbors)
 
     # channel estimate and residuals per REG

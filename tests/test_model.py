@@ -71,6 +71,70 @@ def test_pilot_bits_pairs():
         assert pair == (bits[2 * m], bits[2 * m + 1])
 
 
+def standard_pilot_bits(n_id, slot, symbol, first_crb, n_rb):
+    """Pilot bits of each RB by TS 38.211 section 7.4.1.3.2, k = 12 n + 4 k' + 1 with n from CRB 0."""
+    last = 3 * (first_crb + n_rb)
+    c = gold_slow(model.c_init(n_id, slot, symbol), 2 * last)
+    pilots = []
+    for rb in range(n_rb):
+        n = first_crb + rb
+        pilots.append([(c[2 * (3 * n + k)], c[2 * (3 * n + k) + 1]) for k in range(3)])
+    return pilots
+
+
+def offset_case(start_crb, n_rb, n_sym, coreset_zero=0, seed=5):
+    cfg = model.Config(n_rb=n_rb, n_sym=n_sym, first_sym=1, slot=11, serv_id=503, nbr_en=(1, 1),
+                       nbr_id=(77, 40000), start_crb=start_crb, coreset_zero=coreset_zero)
+    rng = random.Random(seed)
+    samples = [rng.getrandbits(64) for _ in range(cfg.n_re)]
+    return cfg, model.run_coreset(cfg, samples, 0)
+
+
+def check_reg_pilots(cfg, result, first_crb):
+    ids = (cfg.serv_id,) + tuple(cfg.nbr_id)
+    for sym in range(cfg.n_sym):
+        expected = [standard_pilot_bits(n_id, cfg.slot, cfg.first_sym + sym, first_crb, cfg.n_rb) for n_id in ids]
+        for rb in range(cfg.n_rb):
+            record = result.regs[model.reg_of(rb, sym, cfg.n_sym)]
+            assert record.serv_bits == expected[0][rb]
+            assert record.nbr_bits == [expected[1][rb], expected[2][rb]]
+
+
+def test_pilot_offset_at_crb_48():
+    pairs = model.pilot_bits(503, 11, 2, 24, 48)
+    assert [pair for rb in standard_pilot_bits(503, 11, 2, 48, 24) for pair in rb] == pairs
+    assert pairs != model.pilot_bits(503, 11, 2, 24)
+    cfg, result = offset_case(48, 24, 2)
+    check_reg_pilots(cfg, result, 48)
+
+
+def test_coreset_zero_counts_from_its_first_rb():
+    cfg, result = offset_case(48, 24, 2, coreset_zero=1)
+    assert cfg.pilot_offset == 0
+    check_reg_pilots(cfg, result, 0)
+    _, plain = offset_case(0, 24, 2)
+    for reg, record in plain.regs.items():
+        assert result.regs[reg].serv_bits == record.serv_bits
+        assert result.regs[reg].h == record.h
+    assert result.metrics == plain.metrics
+
+
+def test_last_rb_at_crb_274():
+    cfg, result = offset_case(274 - 11, 12, 3)
+    assert model.config_legal(cfg)
+    check_reg_pilots(cfg, result, 263)
+    last = result.regs[model.reg_of(11, 2, 3)]
+    assert last.serv_bits[2] == model.pilot_bits(503, 11, 3, 1, 274)[2]
+
+
+def test_carrier_rule():
+    assert model.config_legal(model.Config(n_rb=6, start_crb=269))
+    assert not model.config_legal(model.Config(n_rb=6, start_crb=270))
+    assert model.config_legal(model.Config(n_rb=6, start_crb=270, coreset_zero=1))
+    assert model.config_legal(model.Config(n_rb=192, start_crb=83))
+    assert not model.config_legal(model.Config(n_rb=192, start_crb=84))
+
+
 # reciprocal square root
 
 def test_rsqrt_table_formula():
@@ -540,7 +604,11 @@ def test_word_order_interleaved():
 def test_register_round_trip():
     cfg = model.Config(n_rb=192, n_sym=1, interleaved=1, bundle_size=2, inter_size=6, shift=274, first_sym=13,
                        slot=159, serv_id=65535, nbr_en=(1, 0), nbr_id=(12, 65000), diag_load=40000, nbr_thr=200,
-                       llr_shift=63, n_cand=44, candidates=[(i % 32, i % 8) for i in range(44)])
+                       llr_shift=63, n_cand=44, candidates=[(i % 32, i % 8) for i in range(44)],
+                       start_crb=274, coreset_zero=1)
+    assert model.config_from_writes(model.register_writes(cfg)) == cfg
+    cfg.start_crb = 511
+    cfg.coreset_zero = 0
     assert model.config_from_writes(model.register_writes(cfg)) == cfg
 
 
