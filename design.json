@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=full",
       "+test=small",
+      "+test=dmrs",
       "+test=backpressure",
       "+test=core_reset",
       "+test=axi_reset",

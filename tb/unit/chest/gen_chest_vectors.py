@@ -33,7 +33,7 @@ def cfg_word(cfg):
         (cfg.inter_size, 3), (cfg.shift, 9), (cfg.first_sym, 4), (cfg.slot, 8),
         (cfg.serv_id, 16), (cfg.nbr_en[1] << 1 | cfg.nbr_en[0], 2), (cfg.nbr_id[0], 16),
         (cfg.nbr_id[1], 16), (cfg.diag_load, 16), (cfg.nbr_thr, 8), (cfg.llr_shift, 6),
-        (cfg.n_cand, 6),
+        (cfg.n_cand, 6), (cfg.start_crb, 9), (cfg.coreset_zero, 1),
     ])
 
 
@@ -87,7 +87,7 @@ def make_samples(rng, cfg, style):
     n_rb = cfg.n_rb
     samples = []
     for sym in range(cfg.n_sym):
-        serving = model.pilot_bits(cfg.serv_id, cfg.slot, cfg.first_sym + sym, n_rb)
+        serving = model.pilot_bits(cfg.serv_id, cfg.slot, cfg.first_sym + sym, n_rb, cfg.pilot_offset)
         for rb in range(n_rb):
             kind = rng.choice(("random", "edge", "high", "low")) if style == "mixed" else style
             for k in range(12):
@@ -108,8 +108,9 @@ def expected(cfg, samples):
     n_reg = cfg.n_reg
     count = 0
     for sym in range(cfg.n_sym):
-        serving = model.pilot_bits(cfg.serv_id, cfg.slot, cfg.first_sym + sym, n_rb)
-        neighbors = [model.pilot_bits(cfg.nbr_id[n], cfg.slot, cfg.first_sym + sym, n_rb) for n in range(2)]
+        offset = cfg.pilot_offset
+        serving = model.pilot_bits(cfg.serv_id, cfg.slot, cfg.first_sym + sym, n_rb, offset)
+        neighbors = [model.pilot_bits(cfg.nbr_id[n], cfg.slot, cfg.first_sym + sym, n_rb, offset) for n in range(2)]
         for rb in range(n_rb):
             base = 12 * (sym * n_rb + rb)
             values = [model.unpack_sample(samples[base + k]) for k in range(12)]
@@ -148,7 +149,12 @@ SETTINGS = [
     (64, 3, 1, 3, 2, 274, 1, "mixed", 0, ()),
     (12, 2, 0, 6, 2, 0, 1, "random", 2, ("early", "missing")),
     (6, 3, 1, 3, 3, 2, 0, "random", 0, ("early",)),
+    (6, 3, 0, 6, 2, 0, 0, "random", 0, ()),
 ]
+
+# DMRS reference point of some settings above, (start_crb, coreset_zero); the
+# last setting streams 6-RB symbols back to back after the longest legal jump
+REFERENCE = {1: (48, 0), 3: (100, 1), 9: (83, 0), 12: (211, 0), 15: (255, 0)}
 
 
 def build(rng):
@@ -156,14 +162,16 @@ def build(rng):
     stim = []
     all_writes = []
     all_records = []
-    for n_rb, n_sym, interleaved, size, r, shift, gaps, style, junk, errors in SETTINGS:
+    for index, (n_rb, n_sym, interleaved, size, r, shift, gaps, style, junk, errors) in enumerate(SETTINGS):
+        start_crb, coreset_zero = REFERENCE.get(index, (0, 0))
         cfg = model.Config(
             n_rb=n_rb, n_sym=n_sym, interleaved=interleaved, bundle_size=size, inter_size=r,
             shift=shift, first_sym=rng.randrange(0, 16), slot=rng.randrange(0, 256),
             serv_id=rng.randrange(0, 65536), nbr_en=(rng.randrange(2), rng.randrange(2)),
             nbr_id=(rng.randrange(0, 65536), rng.randrange(0, 65536)),
             diag_load=rng.randrange(0, 65536), nbr_thr=rng.randrange(0, 256),
-            llr_shift=rng.randrange(0, 64), n_cand=rng.randrange(0, 45))
+            llr_shift=rng.randrange(0, 64), n_cand=rng.randrange(0, 45), start_crb=start_crb,
+            coreset_zero=coreset_zero)
         assert model.config_legal(cfg), (n_rb, n_sym, interleaved, size, r)
         samples = make_samples(rng, cfg, style)
         writes, records = expected(cfg, samples)
@@ -196,7 +204,7 @@ def build(rng):
 
         cases.append(pack([
             (len(beats), 16), (len(writes), 16), (len(records), 16), (error_count, 8),
-            (cfg_word(cfg), 124), (geom_word(cfg), 35)]))
+            (cfg_word(cfg), 134), (geom_word(cfg), 35)]))
         stim += beats
         all_writes += writes
         all_records += records

@@ -54,7 +54,7 @@ module tb_chest;
   always #5 clk = ~clk;
 
   // vectors
-  logic [219:0] cases [MAX_CASES];
+  logic [229:0] cases [MAX_CASES];
   logic [75:0] stim [MAX_BEATS];
   logic [139:0] writes [MAX_WRITES];
   logic [295:0] records [MAX_RECORDS];
@@ -161,7 +161,7 @@ module tb_chest;
   int worst_latency = 0;
 
   task automatic run_case(input int c);
-    logic [219:0] entry;
+    logic [229:0] entry;
     int beats;
     int case_writes;
     int case_records;
@@ -170,14 +170,14 @@ module tb_chest;
     int timeout;
     int latency;
     entry = cases[c];
-    beats = int'(entry[214:199]);
-    case_writes = int'(entry[198:183]);
-    case_records = int'(entry[182:167]);
-    expected_errors = int'(entry[166:159]);
+    beats = int'(entry[224:209]);
+    case_writes = int'(entry[208:193]);
+    case_records = int'(entry[192:177]);
+    expected_errors = int'(entry[176:169]);
     errors_before = error_pulses;
 
     @(negedge clk);
-    cfg = entry[158:35];
+    cfg = entry[168:35];
     geom = entry[34:0];
     go = 1'b1;
     @(negedge clk);
@@ -242,7 +242,7 @@ module tb_chest;
     // The last case leaves one RE waiting, which the next start drops. We then reset
     // after a few REGs of case 0 and run case 0 again from its first beat.
     @(negedge clk);
-    cfg = cases[0][158:35];
+    cfg = cases[0][168:35];
     geom = cases[0][34:0];
     go = 1'b1;
     @(negedge clk);
@@ -252,7 +252,7 @@ module tb_chest;
     write_index = 0;
     record_index = 0;
     records_done = 0;
-    beat_stop = int'(cases[0][214:199]) - 1;
+    beat_stop = int'(cases[0][224:209]) - 1;
     fork
       send_beats();
     join_none
@@ -282,7 +282,7 @@ module tb_chest;
     beats_done = 0;
     writes_done = 0;
     records_done = 0;
-    beat_stop = int'(cases[0][214:199]);
+    beat_stop = int'(cases[0][224:209]);
     fork
       send_beats();
     join_none

@@ -29,6 +29,7 @@ RW_MASKS = {
     model.REG_NBR1: 0x0001FFFF,
     model.REG_SOLVER: 0x00FFFFFF,
     model.REG_DEMOD: 0x00003F3F,
+    model.REG_CORESET2: 0x000101FF,
 }
 for _index in range(model.MAX_CAND):
     RW_MASKS[model.REG_CAND + 4 * _index] = 0x0000071F
@@ -36,7 +37,7 @@ for _index in range(model.MAX_CAND):
 # read-only registers and their values while the block is idle after a reset
 RO_IDLE = {0x000: ID_VALUE, 0x004: 0, 0x008: 0, 0x00C: 0, 0x030: 0, 0x034: 0}
 
-UNMAPPED = [0x02C, 0x038, 0x03C, 0x040, 0x0FC, 0x1B0, 0x1FC, 0x200, 0x400, 0xFFC]
+UNMAPPED = [0x038, 0x03C, 0x040, 0x0FC, 0x1B0, 0x1FC, 0x200, 0x400, 0xFFC]
 
 
 def strobe_mask(strobe):
@@ -64,7 +65,7 @@ class RegisterModel:
 def random_address(rng):
     pick = rng.random()
     if pick < 0.45:
-        address = rng.choice(list(RW_MASKS)[:7])
+        address = rng.choice(list(RW_MASKS)[:8])
     elif pick < 0.75:
         address = model.REG_CAND + 4 * rng.randrange(model.MAX_CAND)
     elif pick < 0.88:
@@ -104,7 +105,7 @@ def cfg_word(cfg):
         (cfg.inter_size, 3), (cfg.shift, 9), (cfg.first_sym, 4), (cfg.slot, 8),
         (cfg.serv_id, 16), (cfg.nbr_en[1] << 1 | cfg.nbr_en[0], 2), (cfg.nbr_id[0], 16),
         (cfg.nbr_id[1], 16), (cfg.diag_load, 16), (cfg.nbr_thr, 8), (cfg.llr_shift, 6),
-        (cfg.n_cand, 6),
+        (cfg.n_cand, 6), (cfg.start_crb, 9), (cfg.coreset_zero, 1),
     ])
 
 
@@ -131,7 +132,7 @@ def legal_configs(rng, count):
             nbr_en=(rng.randrange(2), rng.randrange(2)),
             nbr_id=(rng.getrandbits(16), rng.getrandbits(16)), diag_load=rng.getrandbits(16),
             nbr_thr=rng.getrandbits(8), llr_shift=rng.getrandbits(6), n_cand=rng.randrange(45),
-            candidates=[(0, 0)] * model.MAX_CAND)
+            candidates=[(0, 0)] * model.MAX_CAND, start_crb=rng.randrange(512), coreset_zero=rng.randrange(2))
         if model.config_legal(cfg):
             configs.append(cfg)
     full = model.Config(n_rb=64, n_sym=3, interleaved=1, bundle_size=6, inter_size=2, shift=274)
@@ -157,9 +158,9 @@ def main():
 
     starts = []
     for cfg in legal_configs(rng, 40):
-        for address, data in model.register_writes(cfg)[:7]:
+        for address, data in model.register_writes(cfg)[:8]:
             starts.append(f"W {address:03x} {data:08x} f 0 0")
-        starts.append(f"S {cfg_word(cfg):031x} {geom_word(cfg):09x}")
+        starts.append(f"S {cfg_word(cfg):034x} {geom_word(cfg):09x}")
     with open(os.path.join(out, "starts.txt"), "w") as handle:
         handle.write("\n".join(starts) + "\nE\n")
     print(f"traffic {len(lines)} lines, starts {sum(1 for s in starts if s[0] == 'S')}")

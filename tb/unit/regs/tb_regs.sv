@@ -420,7 +420,7 @@ module tb_regs;
     int strobe;
     int order;
     int delay;
-    logic [123:0] cfg_value;
+    logic [133:0] cfg_value;
     logic [34:0] geom_value;
     int starts;
     starts = 0;
