@@ -114,6 +114,24 @@ Second review
      - An AXI reset cancels a start that has not been accepted, including the core's pending flag.
      - ``axi_reset`` (one CORESET active and another pending)
 
+Implementation review
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The DMRS pilot index counted from the CORESET's first RB, which is right only for CORESET 0. A UE-specific CORESET at CRB 48 was descrambled with the wrong part of each sequence, serving and neighbor alike, and no N_ID or c_init set by software can shift it (TS 38.211, section 7.4.1.3.2).
+     - high
+     - ``CORESET2`` holds ``start_crb`` and ``coreset_zero``; the Gold generator advances its prepared states by 6 ``start_crb`` steps before each symbol. Gapped frequency allocations stay unsupported.
+     - model tests against the standard's reference point; ``small`` and ``dmrs`` (CRB 48, last RB at CRB 274, a 255-RB jump over 6-RB symbols, CORESET 0 with ``start_crb`` 48)
+
 Checked and found sound: the raw-macro map (no lane conflict for 1 to 3 lanes,
 240 of 256 words), the macro capacities, the four-cycle turnaround, the port
 budgets against the mean clock arrival, the SRAM read and write setup paths and
