@@ -59,8 +59,72 @@ Units
      - SRAMs, clock gates, reset stages, macro arbiters
      -
 
-``LANES`` in ``pdcch_pkg`` is 2. It may be set from 1 to 3, and demodulation
+``LANES`` in ``pdcch_pkg`` is 1. It may be set from 1 to 3, and demodulation
 time scales inversely with it.
+
+Size
+----
+
+The first plan put the block at about 52,000 standard cells with two lanes.
+The first synthesis gave 84,263 cells with two lanes, so ``LANES`` was set to
+1, the count nearest the plan (runs/r01_first_synthesis.rst). With one lane
+the planned size is about 65,000 synthesized and 75,000 placed cells, which is
+what the block came to at RTL freeze (64,501 synthesized and 75,187 placed at
+commit 41079ac, runs/r04_signoff.rst). The difference from synthesis to
+placement is the scan swap, the clock tree, timing repair and the hold
+buffers. The design was neither padded nor cut to reach a count.
+
+The table gives each unit's cells from a synthesis that keeps the units apart
+(runs/one_lane_layout.rst, ``make synth-units`` on the RTL at freeze, 68,530
+cells in all, a little above the flat count) beside the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - at RTL freeze
+     - main reason for the difference
+   * - demodulator lane (one)
+     - 11,000
+     - 20,051
+     - 18 Booth multipliers with a registered carry-save pair each, 640 bits
+       of REG word buffers and four pipeline stages to meet 943 ps; the
+       ASAP7 register has only an inverted output, so most of its 3,145
+       registers bring an inverter
+   * - ranker
+     - 11,000
+     - 16,325
+     - two sorted lists of 16 entries (one per LLR bank) compared in parallel
+       for the one-cycle select, the score slots and the 192-bit occupied
+       masks, 4,422 registers in all
+   * - interference estimator
+     - 6,500
+     - 7,816
+     - the neighbor correlations are formed coherently with the serving bits
+       at full width
+   * - solver
+     - 6,000
+     - 7,674
+     - normalization shifters around the two shared 17 x 17 multipliers and the
+       reciprocal-square-root table
+   * - channel estimator
+     - 4,500
+     - 4,761
+     -
+   * - register file and control
+     - 4,000
+     - 3,308
+     -
+   * - lane control
+     - (in the lane)
+     - 3,446
+     - CCE metric sums and the REG schedule of the lanes
+   * - SRAM wrappers, arbiters, LLR memory, reset stages, top level
+     - 2,000
+     - 5,149
+     - registered read data and write holding registers at every macro,
+       1,754 register bits
 
 Operation
 =========
@@ -168,13 +232,46 @@ c(n) uses x1 and x2 with Nc = 1600, x1 starting at 1, 0, ..., 0 and x2 at the
 
 ``c_init = (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID) mod 2^31``
 
-with l = first_sym + sym. The block restarts the sequence at each symbol and
-counts the pilot index from the CORESET's first RB: pilot p of RB rb has
-m = 3 rb + p, and its bits are ``s0 = 1 - 2 c(2m)`` and ``s1 = 1 - 2 c(2m + 1)``.
-The reference symbol is (s0 + j s1) / sqrt(2). Software sets N_ID to the
-scrambling identity, and the CORESET's frequency offset is its own business:
-the block never looks at the common resource block grid. The same rule with
-their own N_ID gives the two neighbor sequences.
+with l = first_sym + sym. The block restarts the sequence at each symbol.
+Pilot p of RB rb has the index m = 3 (rb + n_ref) + p, and its bits are
+``s0 = 1 - 2 c(2m)`` and ``s1 = 1 - 2 c(2m + 1)``. The reference symbol is
+(s0 + j s1) / sqrt(2). The same rule with their own N_ID gives the two
+neighbor sequences.
+
+The offset n_ref places the reference point of TS 38.211, section 7.4.1.3.2.
+For a CORESET configured by the PBCH or by controlResourceSetZero the index
+counts from the CORESET's first RB, and software sets ``coreset_zero``, which
+makes n_ref 0. For every other CORESET it counts from subcarrier 0 of common
+resource block 0, and n_ref is ``start_crb``, the common RB index of the
+CORESET's first RB. A UE-specific CORESET that starts at CRB 48 therefore
+uses its pilots from m = 144 on, bit 288 of c(n). Software sets N_ID to the
+scrambling identity.
+
+The CORESET must lie in the carrier: ``start_crb + n_rb`` is at most 275, so
+its last RB is at most CRB 274. The block does not check this, and a CORESET
+beyond it gives unspecified pilots, LLRs, scores and neighbor flags, but still
+completes. With ``coreset_zero`` set the block ignores ``start_crb``.
+
+The block takes the CORESET's RBs as one contiguous run. A
+frequencyDomainResources bitmap (TS 38.331, ControlResourceSet) with gaps
+between its 6-RB groups is not supported. Its pilot index jumps by 18 for each
+missing group between two RBs that follow each other in the stream. The Gold
+generator would have to skip 36 bits of c(n) for each missing group, up to
+hundreds of bits, in the 12 cycles between the two RBs, which would take a set
+of jump matrices for each of the four running registers.
+
+The generator prepares the next symbol's states while the current one streams.
+For each N_ID it forms c_init, multiplies x2 by the constant matrix of the
+1600-step advance, and then advances x1 and the three x2 states together by
+6 n_ref steps, in jumps of 96 steps (16 RBs) while at least 16 RBs remain and
+then of 6 steps (one RB). The jumps are unrolled recurrences of the two
+polynomials, so each costs a few XOR gates per bit. A legal n_ref (at most
+269) takes at most 30 jump cycles, and no 9-bit value more than 46, so with the
+5 cycles of c_init and the Nc advance a prepare ends within 51 cycles. A symbol
+lasts at least 72 cycles (6 RBs of 12 REs, at most one RE per cycle), so the
+states are ready at every symbol boundary. Only the first symbol's prepare
+delays ``fft_ready`` after a start, and the demodulation latency, measured from
+the last RE, and the turnaround do not change.
 
 Channel estimator
 =================
@@ -229,12 +326,12 @@ straight to the solver and are not written back.
 Solver
 ======
 
-The reciprocal square root of an integer ``1 <= x < 2^32`` is a 16-bit
+The reciprocal square root of an integer ``1 <= x < 2^64`` is a 16-bit
 mantissa m and an exponent e with 1/sqrt(x) about m 2^-e:
 
-* ``z`` = leading zeros of x as a 32-bit word, ``s = z`` rounded down to even;
-* ``xn = x << s``, ``idx = xn >> 26`` (16 to 63);
-* ``m = T[idx]``, ``e = 30 - s / 2`` (15 to 30).
+* ``z`` = leading zeros of x as a 64-bit word, ``s = z`` rounded down to even;
+* ``xn = x << s``, ``idx = xn >> 58`` (16 to 63);
+* ``m = T[idx]``, ``e = 46 - s / 2`` (15 to 46, and at most 30 for x below 2^32).
 
 ``T[idx] = floor(2^17 / sqrt(idx + 0.5) + 0.5)``:
 
@@ -248,23 +345,50 @@ mantissa m and an exponent e with 1/sqrt(x) about m 2^-e:
    idx 56-63: 17438 17285 17137 16992 16851 16714 16579 16448
 
 The whitening matrix is W = L^-1 for the Cholesky factor R = L L^H of the
-loaded covariance. For a CCE:
+loaded covariance. With the determinant D = r00 r11 - |R10|^2 it is
+
+``W = [[1, 0], [-R10 / sqrt(D), r00 / sqrt(D)]] / sqrt(r00)``
+
+so its second row is the integer pair (-R10, r00) times one scale. The solver
+forms D exactly and rounds only the scales. The direction of that row, which
+is what cancels a strong interferer, then keeps its accuracy however close the
+noise correlation ``|R10| / sqrt(r00 r11)`` comes to 1, while the 1.6% error
+of a table root only scales a row. For a CCE:
 
 #. ``r00 = max(R00 + load, 1)``, ``r11 = R11 + load``; ``(ma, ea) = rsqrt(r00)``.
-#. ``u = sat(rnd(R10 ma, ea), 17)`` (u is l10, about R10 / sqrt(r00)).
-#. ``t = max(r11 - |u|^2, 1)``; ``(mb, eb) = rsqrt(t)``.
-#. ``E0 = min(ea, eb)``; ``v = rnd(u ma, 15)``; ``w = rnd(-v mb, max(ea, eb) - 15)`` (not saturated).
-#. ``k`` is the smallest value from 0 to E0 for which ``rnd(w, k)`` lies in the
-   16-bit signed range (E0 if there is none), and ``E = E0 - k``.
-#. ``w00 = rnd(ma, ea - E)``; ``w11 = rnd(mb, eb - E)``; ``w10 = sat(rnd(w, k), 16)``.
+#. ``D = max(r00 r11 - R10.re^2 - R10.im^2, 1)``, exact; ``(md, ed) = rsqrt(D)``.
+#. ``L`` is the smallest number for which r00, R10.re and R10.im all lie in
+   ``[-2^L, 2^L)``, and ``n = L - 15``; ``a = rnd(r00, n)`` and ``b = rnd(R10, n)``
+   (17 bits, a left shift while n < 0).
+#. ``y11 = rnd(a ma, 14)``, ``y10 = rnd(-b ma, 14)`` (17 bits); ``Ly`` is the
+   smallest number for which y11, y10.re and y10.im all lie in ``[-2^Ly, 2^Ly)``.
+#. ``F = ea + ed - L + 1``; ``E = min(max(F - Ly, 0), ea)``.
+#. ``w00 = rnd(ma, ea - E)``; ``w11 = sat(rnd(y11 md, F - E), 16)``;
+   ``w10 = sat(rnd(y10 md, F - E), 16)``.
 
-The shift k keeps w10 from saturating when the antennas see one strong
-interferer with unequal power. It lowers the whole matrix, so E can go below
-15 (it stays from 0 to 30).
+The largest magnitude among a and b lies from 2^14 to 2^15, so Ly is 15 or 16,
+F - E is never negative and E stays from 0 to 30. Since md is below 2^15, the shift F - Ly
+brings the second row within 16 bits, with its largest part at least 2^13. The
+exponent E is the largest that allows this and keeps w00 within 16 bits. Only a
+nearly singular covariance with a large R10 pushes E to 0, where w10 and w11
+saturate.
 
 W is then ``[[w00, 0], [w10, w11]] 2^-E`` with real w00 and w11. A neighbor
 flag is set when ``16 N_n > nbr_thr (R00 + R11)``. Flags of the CORESET's CCEs
 form the ``NBR0_MASK`` and ``NBR1_MASK`` registers once its last CCE is solved.
+
+The whitening error of a CCE is the largest magnitude among the entries of
+W R W^H - I, with W scaled by 2^-E and R the loaded covariance. It stays below
+0.15 for noise correlations up to 0.999, over sums whose larger diagonal term
+is 10^3 to 10^8 and whose smaller one is within 10 dB of it. Most of it is the
+table error, which is alike at every correlation.
+
+The solver takes a CCE every 12 cycles, the shortest spacing of completed CCEs
+(one REG every 12 REs). D takes six issues on each of the two shared 17 x 17
+multipliers, each product of 32-bit terms split in two halves of 16 bits.
+y takes three more issues on one multiplier and y md three on the other, so
+18 of the 24 multiplier slots of a 12-cycle period are used. The matrix is
+ready 15 cycles after the sums, so two CCEs overlap in the schedule.
 
 Demodulator lanes
 =================
@@ -447,6 +571,15 @@ through the ``clk`` cycle that ends at the AXI edge, the gate passes exactly
 that edge, and the block's ``axi_clk`` is in phase with the AXI master's clock. Paths between the domains are
 synchronous, share the tree up to the gate, and need no synchronizer. Events
 between them are toggles or held levels, never one-cycle ``clk`` pulses.
+
+Because the gate passes one ``clk`` pulse in two, ``axi_clk`` is high for half
+a ``clk`` period and low for one and a half. The constraints declare exactly
+that waveform (``-edges {1 2 5}`` on ``clk``), not a 50% divided clock. No
+register or latch of the block acts on the falling edge of ``axi_clk``. The
+clock gates that synthesis puts on ``axi_clk`` (54 in the netlist at RTL
+freeze) hold their enable in a latch that is open while the clock is low, but
+their timing model checks the enable against the rising edge only, so the
+short high phase moves no timed edge.
 
 Floorplan
 =========

@@ -11,6 +11,7 @@ MAX_CCE = 32
 MAX_CAND = 44
 LIST_SIZE = 16
 GOLD_NC = 1600
+CARRIER_RB = 275
 
 # register addresses
 REG_CORESET0 = 0x010
@@ -20,6 +21,7 @@ REG_NBR0 = 0x01C
 REG_NBR1 = 0x020
 REG_SOLVER = 0x024
 REG_DEMOD = 0x028
+REG_CORESET2 = 0x02C
 REG_NBR0_MASK = 0x030
 REG_NBR1_MASK = 0x034
 REG_CAND = 0x100
@@ -90,6 +92,8 @@ class Config:
     llr_shift: int = 0
     n_cand: int = 0
     candidates: list = field(default_factory=list)
+    start_crb: int = 0
+    coreset_zero: int = 0
 
     @property
     def n_reg(self):
@@ -102,6 +106,11 @@ class Config:
     @property
     def n_re(self):
         return 12 * self.n_reg
+
+    @property
+    def pilot_offset(self):
+        """RBs between the DMRS reference point and the CORESET's first RB."""
+        return 0 if self.coreset_zero else self.start_crb
 
     def table(self):
         """Candidate table entries 0 to n_cand - 1 as (first_cce, al_code)."""
@@ -120,6 +129,7 @@ def register_writes(cfg):
         (REG_NBR1, (cfg.nbr_id[1] & 0xFFFF) | (cfg.nbr_en[1] & 1) << 16),
         (REG_SOLVER, (cfg.diag_load & 0xFFFF) | (cfg.nbr_thr & 0xFF) << 16),
         (REG_DEMOD, (cfg.llr_shift & 0x3F) | (cfg.n_cand & 0x3F) << 8),
+        (REG_CORESET2, (cfg.start_crb & 0x1FF) | (cfg.coreset_zero & 1) << 16),
     ]
     for index, (first_cce, al_code) in enumerate(cfg.table()):
         writes.append((REG_CAND + 4 * index, (first_cce & 0x1F) | (al_code & 7) << 8))
@@ -137,6 +147,7 @@ def config_from_writes(writes):
     nbr1 = regs.get(REG_NBR1, 0)
     solver = regs.get(REG_SOLVER, 0)
     demod = regs.get(REG_DEMOD, 0)
+    core2 = regs.get(REG_CORESET2, 0)
     candidates = []
     for index in range(MAX_CAND):
         entry = regs.get(REG_CAND + 4 * index, 0)
@@ -148,7 +159,8 @@ def config_from_writes(writes):
         serv_id=regs.get(REG_SERV, 0) & 0xFFFF,
         nbr_en=((nbr0 >> 16) & 1, (nbr1 >> 16) & 1), nbr_id=(nbr0 & 0xFFFF, nbr1 & 0xFFFF),
         diag_load=solver & 0xFFFF, nbr_thr=(solver >> 16) & 0xFF,
-        llr_shift=demod & 0x3F, n_cand=(demod >> 8) & 0x3F, candidates=candidates)
+        llr_shift=demod & 0x3F, n_cand=(demod >> 8) & 0x3F, candidates=candidates,
+        start_crb=core2 & 0x1FF, coreset_zero=(core2 >> 16) & 1)
 
 
 # stream
@@ -192,10 +204,11 @@ def gold_bits(init, length):
     return bits
 
 
-def pilot_bits(n_id, slot, symbol, n_rb):
-    """Bits (c(2m), c(2m + 1)) of pilots m = 0 to 3 n_rb - 1 of one symbol."""
-    bits = gold_bits(c_init(n_id, slot, symbol), 6 * n_rb)
-    return [(bits[2 * m], bits[2 * m + 1]) for m in range(3 * n_rb)]
+def pilot_bits(n_id, slot, symbol, n_rb, offset=0):
+    """Bits (c(2m), c(2m + 1)) of the 3 n_rb pilots of one symbol, from m = 3 offset on."""
+    bits = gold_bits(c_init(n_id, slot, symbol), 6 * (offset + n_rb))
+    first = 3 * offset
+    return [(bits[2 * m], bits[2 * m + 1]) for m in range(first, first + 3 * n_rb)]
 
 
 def signs(bits):
@@ -219,6 +232,8 @@ def config_legal(cfg):
     (n_rb n_sym a multiple of 6) are asked for rather than whole 6-RB groups.
     """
     if cfg.n_reg % 6 or not 6 <= cfg.n_rb <= 192 or not 1 <= cfg.n_sym <= 3 or cfg.n_reg > MAX_REG:
+        return False
+    if not cfg.coreset_zero and cfg.start_crb + cfg.n_rb > CARRIER_RB:
         return False
     if not cfg.interleaved:
         return cfg.bundle_size == 6
@@ -336,12 +351,16 @@ class CceSums:
 
 def rsqrt(x):
     """(mantissa, exponent) with 1 / sqrt(x) about mantissa 2^-exponent."""
-    assert 1 <= x < (1 << 32)
-    zeros = 32 - x.bit_length()
+    assert 1 <= x < (1 << 64)
+    zeros = 64 - x.bit_length()
     shift = zeros & ~1
-    normal = (x << shift) & 0xFFFFFFFF
-    index = normal >> 26
-    return RSQRT_TABLE[index - RSQRT_FIRST_INDEX], 30 - shift // 2
+    index = (x << shift) >> 58
+    return RSQRT_TABLE[index - RSQRT_FIRST_INDEX], 46 - shift // 2
+
+
+def signed_length(*values):
+    """Smallest L with every value in [-2^L, 2^L)."""
+    return max((v if v >= 0 else -v - 1).bit_length() for v in values)
 
 
 @dataclass
@@ -357,25 +376,25 @@ def solve(sums, diag_load, nbr_thr):
     r00 = max(sums.r00 + diag_load, 1)
     r11 = sums.r11 + diag_load
     ma, ea = rsqrt(r00)
-    u = (sat(rnd(sums.r10_re * ma, ea), 17), sat(rnd(sums.r10_im * ma, ea), 17))
-    t = max(r11 - (u[0] * u[0] + u[1] * u[1]), 1)
-    mb, eb = rsqrt(t)
+    det = max(r00 * r11 - sums.r10_re ** 2 - sums.r10_im ** 2, 1)
+    md, ed = rsqrt(det)
 
-    start = min(ea, eb)
-    v = crnd((u[0] * ma, u[1] * ma), 15)
-    scale = max(ea, eb) - 15
-    w = (rnd(-v[0] * mb, scale), rnd(-v[1] * mb, scale))
+    # second row (-R10, r00) brought to 16 bits, then scaled by ma and md
+    length = signed_length(r00, sums.r10_re, sums.r10_im)
+    n = length - 15
+    a = rnd(r00, n)
+    b = (rnd(sums.r10_re, n), rnd(sums.r10_im, n))
+    y11 = rnd(a * ma, 14)
+    y10 = (rnd(-b[0] * ma, 14), rnd(-b[1] * ma, 14))
+    y_length = signed_length(y11, *y10)
+    assert 15 <= y_length <= 16
 
-    # common right shift that keeps w10 within 16 bits
-    drop = start
-    for k in range(start + 1):
-        if all(sat(rnd(part, k), 16) == rnd(part, k) for part in w):
-            drop = k
-            break
-    exponent = start - drop
+    total = ea + ed - length + 1
+    exponent = min(max(total - y_length, 0), ea)
+    shift = total - exponent
     w00 = rnd(ma, ea - exponent)
-    w11 = rnd(mb, eb - exponent)
-    w10 = (sat(rnd(w[0], drop), 16), sat(rnd(w[1], drop), 16))
+    w11 = sat(rnd(y11 * md, shift), 16)
+    w10 = (sat(rnd(y10[0] * md, shift), 16), sat(rnd(y10[1] * md, shift), 16))
 
     noise = sums.r00 + sums.r11
     flags = tuple(int(16 * sums.nbr[n] > nbr_thr * noise) for n in range(2))
@@ -613,8 +632,9 @@ def run_coreset(cfg, samples, pass_mask, bank=0, seq=0, gen=0):
     pilots = {}
     for sym in range(cfg.n_sym):
         symbol = cfg.first_sym + sym
-        serving = pilot_bits(cfg.serv_id, cfg.slot, symbol, n_rb)
-        neighbors = [pilot_bits(cfg.nbr_id[n], cfg.slot, symbol, n_rb) for n in range(2)]
+        offset = cfg.pilot_offset
+        serving = pilot_bits(cfg.serv_id, cfg.slot, symbol, n_rb, offset)
+        neighbors = [pilot_bits(cfg.nbr_id[n], cfg.slot, symbol, n_rb, offset) for n in range(2)]
         pilots[sym] = (serving, neighbors)
 
     # channel estimate and residuals per REG

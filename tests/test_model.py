@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
 import pdcch_model as model  # noqa: E402
+import whitening_error  # noqa: E402
 
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 BUILD_DIR = os.path.join(ROOT, "build", "model")
@@ -71,6 +72,70 @@ def test_pilot_bits_pairs():
         assert pair == (bits[2 * m], bits[2 * m + 1])
 
 
+def standard_pilot_bits(n_id, slot, symbol, first_crb, n_rb):
+    """Pilot bits of each RB by TS 38.211 section 7.4.1.3.2, k = 12 n + 4 k' + 1 with n from CRB 0."""
+    last = 3 * (first_crb + n_rb)
+    c = gold_slow(model.c_init(n_id, slot, symbol), 2 * last)
+    pilots = []
+    for rb in range(n_rb):
+        n = first_crb + rb
+        pilots.append([(c[2 * (3 * n + k)], c[2 * (3 * n + k) + 1]) for k in range(3)])
+    return pilots
+
+
+def offset_case(start_crb, n_rb, n_sym, coreset_zero=0, seed=5):
+    cfg = model.Config(n_rb=n_rb, n_sym=n_sym, first_sym=1, slot=11, serv_id=503, nbr_en=(1, 1),
+                       nbr_id=(77, 40000), start_crb=start_crb, coreset_zero=coreset_zero)
+    rng = random.Random(seed)
+    samples = [rng.getrandbits(64) for _ in range(cfg.n_re)]
+    return cfg, model.run_coreset(cfg, samples, 0)
+
+
+def check_reg_pilots(cfg, result, first_crb):
+    ids = (cfg.serv_id,) + tuple(cfg.nbr_id)
+    for sym in range(cfg.n_sym):
+        expected = [standard_pilot_bits(n_id, cfg.slot, cfg.first_sym + sym, first_crb, cfg.n_rb) for n_id in ids]
+        for rb in range(cfg.n_rb):
+            record = result.regs[model.reg_of(rb, sym, cfg.n_sym)]
+            assert record.serv_bits == expected[0][rb]
+            assert record.nbr_bits == [expected[1][rb], expected[2][rb]]
+
+
+def test_pilot_offset_at_crb_48():
+    pairs = model.pilot_bits(503, 11, 2, 24, 48)
+    assert [pair for rb in standard_pilot_bits(503, 11, 2, 48, 24) for pair in rb] == pairs
+    assert pairs != model.pilot_bits(503, 11, 2, 24)
+    cfg, result = offset_case(48, 24, 2)
+    check_reg_pilots(cfg, result, 48)
+
+
+def test_coreset_zero_counts_from_its_first_rb():
+    cfg, result = offset_case(48, 24, 2, coreset_zero=1)
+    assert cfg.pilot_offset == 0
+    check_reg_pilots(cfg, result, 0)
+    _, plain = offset_case(0, 24, 2)
+    for reg, record in plain.regs.items():
+        assert result.regs[reg].serv_bits == record.serv_bits
+        assert result.regs[reg].h == record.h
+    assert result.metrics == plain.metrics
+
+
+def test_last_rb_at_crb_274():
+    cfg, result = offset_case(274 - 11, 12, 3)
+    assert model.config_legal(cfg)
+    check_reg_pilots(cfg, result, 263)
+    last = result.regs[model.reg_of(11, 2, 3)]
+    assert last.serv_bits[2] == model.pilot_bits(503, 11, 3, 1, 274)[2]
+
+
+def test_carrier_rule():
+    assert model.config_legal(model.Config(n_rb=6, start_crb=269))
+    assert not model.config_legal(model.Config(n_rb=6, start_crb=270))
+    assert model.config_legal(model.Config(n_rb=6, start_crb=270, coreset_zero=1))
+    assert model.config_legal(model.Config(n_rb=192, start_crb=83))
+    assert not model.config_legal(model.Config(n_rb=192, start_crb=84))
+
+
 # reciprocal square root
 
 def test_rsqrt_table_formula():
@@ -91,13 +156,21 @@ def test_rsqrt_range_and_accuracy():
         assert 15 <= exponent <= 30
         assert mantissa in model.RSQRT_TABLE
         assert abs(mantissa * 2.0 ** -exponent * math.sqrt(x) - 1) < 0.016
+    wide = [1 << 32, (1 << 32) + 1, (1 << 63) - 1, 1 << 63, (1 << 64) - 1]
+    wide += [1 << k for k in range(32, 64)]
+    wide += [source.randrange(1 << 32, 1 << 64) for _ in range(2000)]
+    for x in wide:
+        mantissa, exponent = model.rsqrt(x)
+        assert 31 <= exponent <= 46
+        assert model.rsqrt(x >> 2 * (exponent - 30)) == (mantissa, 30)
+        assert abs(mantissa * 2.0 ** -exponent * math.sqrt(x) - 1) < 0.016
 
 
 def test_rsqrt_rejects_out_of_range():
     with pytest.raises(AssertionError):
         model.rsqrt(0)
     with pytest.raises(AssertionError):
-        model.rsqrt(1 << 32)
+        model.rsqrt(1 << 64)
 
 
 # REG to CCE map
@@ -309,10 +382,14 @@ def test_solver_whitens_moderate_correlation():
     assert max(whitening_errors(11, 400, 0.7)) < 0.15
 
 
-@pytest.mark.xfail(strict=True, reason="u is an integer scaled by the table root (1.6%), so t = r11 - |u|^2 "
-                                       "loses its accuracy once the noise correlation passes about 0.9")
 def test_solver_whitens_strong_correlation():
     assert max(whitening_errors(12, 400, 0.98)) < 0.15
+
+
+@pytest.mark.parametrize("correlation", whitening_error.CORRELATIONS)
+def test_solver_whitening_error_at_fixed_correlation(correlation):
+    median, worst = whitening_error.survey(correlation, 1000, 5)
+    assert worst < 0.15 and median < 0.02
 
 
 def random_strong_sums(source):
@@ -322,63 +399,72 @@ def random_strong_sums(source):
     phase = source.uniform(0, 2 * math.pi)
     r00, r11 = (strong, weak) if source.random() < 0.5 else (weak, strong)
     r10 = correlation * math.sqrt(r00 * r11) * complex(math.cos(phase), math.sin(phase))
-    return model.CceSums(int(r00), int(r11), int(r10.real), int(r10.imag))
+    return model.CceSums(math.ceil(r00), math.ceil(r11), int(r10.real), int(r10.imag))
 
 
 def solver_steps(sums, load):
-    """(ma, ea, mb, eb, v, w) of the solver before the common shift."""
-    ma, ea = model.rsqrt(max(sums.r00 + load, 1))
-    u = [model.sat(model.rnd(part * ma, ea), 17) for part in (sums.r10_re, sums.r10_im)]
-    mb, eb = model.rsqrt(max(sums.r11 + load - u[0] ** 2 - u[1] ** 2, 1))
-    v = [model.rnd(part * ma, 15) for part in u]
-    w = [model.rnd(-part * mb, max(ea, eb) - 15) for part in v]
-    return ma, ea, mb, eb, v, w
+    """(ma, ea, md, ed, L, y11, y10) of the solver before the exponent is chosen."""
+    r00 = max(sums.r00 + load, 1)
+    ma, ea = model.rsqrt(r00)
+    md, ed = model.rsqrt(max(r00 * (sums.r11 + load) - sums.r10_re ** 2 - sums.r10_im ** 2, 1))
+    length = model.signed_length(r00, sums.r10_re, sums.r10_im)
+    y11 = model.rnd(model.rnd(r00, length - 15) * ma, 14)
+    y10 = [model.rnd(-model.rnd(part, length - 15) * ma, 14) for part in (sums.r10_re, sums.r10_im)]
+    return ma, ea, md, ed, length, y11, y10
 
 
-def test_solver_w10_does_not_saturate():
+def test_solver_second_row_keeps_its_direction():
     source = random.Random(17)
-    shifted = 0
     low = 0
+    full = 0
     for _ in range(3000):
         sums = random_strong_sums(source)
         load = source.choice((0, 1, 100, 65535))
         result = model.solve(sums, load, 0)
-        ma, ea, mb, eb, v, w = solver_steps(sums, load)
-        start = min(ea, eb)
-        drop = start - result.exponent
-        assert 0 <= result.exponent <= 30 and 0 <= drop <= start
-        assert list(result.w10) == [model.rnd(part, drop) for part in w]
-        if drop:
-            assert any(not -32768 <= model.rnd(part, drop - 1) <= 32767 for part in w)
+        ma, ea, md, ed, length, y11, y10 = solver_steps(sums, load)
+        total = ea + ed - length + 1
+        assert 0 <= result.exponent <= min(ea, 30) and total >= result.exponent
         assert result.w00 == model.rnd(ma, ea - result.exponent)
-        assert result.w11 == model.rnd(mb, eb - result.exponent)
-        exact = -complex(*v) * mb * 2.0 ** (15 - ea - eb)
-        scale = 2.0 ** -result.exponent
-        assert abs(complex(*result.w10) * scale - exact) <= scale
-        shifted += drop > 0
+        shift = total - result.exponent
+        assert result.w11 == model.rnd(y11 * md, shift)
+        assert list(result.w10) == [model.rnd(part * md, shift) for part in y10]
+        largest = max(abs(result.w10[0]), abs(result.w10[1]), result.w11)
+        assert largest >= 1 << 13 or result.exponent == ea
+
+        # The row is (-R10, r00) times one scale, to a few units of its last bit.
+        r00 = max(sums.r00 + load, 1)
+        r10 = complex(sums.r10_re, sums.r10_im)
+        assert abs(complex(*result.w10) * r00 + r10 * result.w11) <= 3 * max(r00, abs(r10))
+        full += largest >= 1 << 14
         low += result.exponent < 15
-    assert shifted > 300 and low > 100
+    assert low > 100 and full > 1000
 
 
 def test_solver_exponent_below_15():
     # 66 sits at the centre of a table interval, so 1 / sqrt(r00) is exact.
     sums = model.CceSums(66, 10 ** 8, 81233, 0)
     result = model.solve(sums, 0, 0)
-    ma, ea, mb, eb, v, w = solver_steps(sums, 0)
+    ma, ea, md, ed, length, y11, y10 = solver_steps(sums, 0)
     assert abs(ma * 2.0 ** -ea * math.sqrt(66) - 1) < 1e-4
-    assert min(ea, eb) == 18 and result.exponent == 11
+    assert ea == 18 and result.exponent < 15
     assert -32768 <= result.w10[0] < -16384 and result.w10[1] == 0
     matrix = fixed_whitening(result)
     assert abs(matrix[0][0] ** 2 * 66 - 1) < 0.01
-    assert abs(matrix[1][0].real / matrix[1][1] / (-81233 / 66) - 1) < 0.05
+    assert abs(matrix[1][0].real / matrix[1][1] / (-81233 / 66) - 1) < 0.02
 
 
 def test_solver_clamps():
+    # r00 and D clamp to 1, so w11 carries the table error of both roots
     w = model.solve(model.CceSums(), 0, 0)
-    assert (w.exponent, w.w00, w.w11, w.w10) == (15, 32268, 32268, (0, 0))
+    assert (w.exponent, w.w00, w.w11, w.w10) == (15, 32268, model.rnd(32268 * 32268, 15), (0, 0))
+
+    # rank one: D clamps to 1 and the row is (-R10, r00) exactly
     w = model.solve(model.CceSums(1000, 1000, 1000, 0), 0, 0)
-    mb, eb = model.rsqrt(1)
-    assert eb == 15 and w.exponent == min(model.rsqrt(1000)[1], eb)
+    assert w.w10 == (-w.w11, 0) and w.exponent == 10
+
+    # a large R10 against a small r00 leaves no exponent, so the row saturates
+    w = model.solve(model.CceSums(0, 0, -(1 << 31), (1 << 31) - 1), 0, 0)
+    assert w.exponent == 0 and w.w10 == (32767, -32768) and w.w11 == 0
 
 
 def test_whitening_words():
@@ -540,7 +626,11 @@ def test_word_order_interleaved():
 def test_register_round_trip():
     cfg = model.Config(n_rb=192, n_sym=1, interleaved=1, bundle_size=2, inter_size=6, shift=274, first_sym=13,
                        slot=159, serv_id=65535, nbr_en=(1, 0), nbr_id=(12, 65000), diag_load=40000, nbr_thr=200,
-                       llr_shift=63, n_cand=44, candidates=[(i % 32, i % 8) for i in range(44)])
+                       llr_shift=63, n_cand=44, candidates=[(i % 32, i % 8) for i in range(44)],
+                       start_crb=274, coreset_zero=1)
+    assert model.config_from_writes(model.register_writes(cfg)) == cfg
+    cfg.start_crb = 511
+    cfg.coreset_zero = 0
     assert model.config_from_writes(model.register_writes(cfg)) == cfg
 
 
