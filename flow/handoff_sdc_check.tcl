@@ -33,7 +33,8 @@ if {[regexp -line {^\s*source\M} $text]} {
 }
 read_sdc $constraints
 
-# Port delays of a written SDC as {port {side clock reference delay ..}}.
+# Port delays of a written SDC as {port {{direction side clock reference
+# delay edge} ..}}.
 # A line of another form fails, so that a change of writer shows here.
 proc port_delays {file} {
     set handle [open $file]
@@ -42,13 +43,24 @@ proc port_delays {file} {
     set delays {}
     foreach line [split $text \n] {
         if {![regexp {^set_(input|output)_delay } $line]} continue
-        set pattern {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$}
-        if {![regexp $pattern $line -> direction delay clock side reference port]} {
+        set pattern {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{([^\}]+)\}\](?: -(rise|fall))? -(min|max) -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$}
+        if {![regexp $pattern $line -> direction delay clock edge side reference port]} {
             fail "$file: unparsed line '$line'"
         }
-        dict lappend delays $port [list $direction $side $clock $reference [format %.3f $delay]]
+        if {$edge eq ""} {
+            set edge {rise fall}
+        }
+        foreach one $edge {
+            dict set delays $port [list $direction $side $clock $reference [format %.3f $delay]] $one 1
+        }
     }
-    dict map {port entries} $delays { lsort $entries }
+
+    # a rise and a fall of the same delay, as one writer splits them, are one entry
+    dict map {port entries} $delays {
+        lsort [lmap {entry edges} $entries {
+            concat $entry [expr {[dict size $edges] == 2 ? "both" : [dict keys $edges]}]
+        }]
+    }
 }
 
 # the constraints as read, written again, against the file
