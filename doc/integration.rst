@@ -404,3 +404,178 @@ left out. The flow's own drop analysis at the slow corner, on 127 mW of
 vectorless power, reads 10.1% on ``VDD`` and 14.7% on ``VSS``. It disagrees
 with the sign-off's by a factor of six to eight, which has not been
 explained (``runs/full_pass.rst``), so we use it only as a relative figure.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed block to
+``build/flow/handoff/`` and reads each one back. ``make handoff-check`` then
+times a test top with the timing models and again flat. Both were run on the
+routed block of commit 150b6a9, whose die is 208.656 x 132.03 um
+(``runs/r08_handoff_models.rst``). They read every name from the layout, so
+a later layout needs no change to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+     - checked by
+   * - abstract
+     - ``kokopo_pdcch.lef``
+     - outline, 421 signal pins (68 west and 208 east on M4, 145 north on
+       M5), ``VDD`` and ``VSS`` as their 19 M9 straps each, obstructions on
+       M1 to M9 over the whole outline
+     - ``scripts/check_abstract.py`` against the routed DEF
+   * - timing models
+     - ``kokopo_pdcch_slow.lib`` (SS), ``kokopo_pdcch_fast.lib`` (FF)
+     - one cell: setup and hold at each input and clock-to-output at each
+       output, all against ``clk``, the clock tree delay, pin loads and limits
+     - port list, arcs and tied outputs in ``make handoff``, flat timing in
+       ``make handoff-check``
+   * - netlist
+     - ``kokopo_pdcch.v``
+     - the routed netlist
+     - its module in ``make handoff``
+   * - parasitics
+     - ``kokopo_pdcch.spef``
+     - one extraction with the platform's rules, for every corner
+     - every driver with a load annotated (155 outputs without a load are
+       left out)
+   * - constraints
+     - ``kokopo_pdcch_func.sdc``, ``kokopo_pdcch_shift.sdc``
+     - plain SDC of each mode with the port budgets resolved
+     - read back in ``sta`` at SS and FF
+
+Abstract
+--------
+
+Nothing below M8 is open to a router above the block, and M8 and M9 are
+obstructed as well, so the top cannot route across the block. It joins the
+supply pins from above through V9, as given under Power hook-up. Every
+signal pin is a 0.084 um stub at the outline on the layer of its edge.
+``scripts/check_abstract.py`` compares the outline and each pin with the
+routed DEF, requires the supply pins on M9 and measures the obstructed area
+of each layer from M1 to M7. It failed, as it should, on an abstract without
+its M3 obstruction, with one pin moved 1 um inward and with ``VDD`` on M8.
+
+Timing models
+-------------
+
+Each model is written in a session of its own corner, from the functional
+constraints without their driving cells, because the clock port's driver
+would otherwise be counted into every arc. Use exactly one model in each
+timing session of the top.
+
+The models carry no on-chip variation. Derate the block's instance like any
+cell at the top, with the block's 5% early and late on cell delays. Left
+underated, a top reads the block's outputs about 5% early for setup and
+5% late for hold (up to 17 ps and 25 ps at SS in r08).
+
+The clock tree arcs give the block's insertion delay, which the top's tree
+must balance against its own registers. At zero slew at ``clk`` and without
+derate, they are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest register (ps)
+     - latest register (ps)
+   * - SS
+     - 134.8
+     - 239.3
+   * - FF
+     - 88.2
+     - 148.1
+
+``s_axi_bresp`` and ``s_axi_rresp`` are tied to OKAY (0) by tie cells
+through output buffers, so no path reaches them and the model has no arc.
+Each of the four pins carries ``function : "0"`` instead, and a timer takes
+it as a constant. ``make handoff`` finds the tied outputs by tracing the
+netlist and checks the function in both models.
+
+In r08 the models agreed with flat timing of the test top within 6.4 ps at
+every port at both corners. The model is optimistic by up to 3.8 ps of
+input setup and by up to 4.9 ps of hold at a top register that captures an
+output. We leave that margin at the top. The flat figures have an error of
+their own of the same size, since the parasitics read under the block's
+instance lose the wire of each net that crosses the block's edge, the clock
+included.
+
+Constraints
+-----------
+
+The hand-off SDC is written from the routed block by OpenROAD, which
+resolves the sign-off helper as sign-off does, and needs no other file. Each
+port delay names the register whose clock pin it counts from, the one
+nearest the mean clock arrival at SS, so the budget follows the clock tree
+at every corner. At FF the helper itself would pick another register, which
+moves the port times by up to 4.6 ps.
+
+A timer must honour ``-reference_pin``. Timers differ in the clock arrival
+they take at the reference pin for an output delay. OpenSTA, as used by
+sign-off, takes the late arrival for a setup check, while the router takes
+the early one and adds common-path credit, which at SS made its output
+budgets 34 ps tighter.
+
+In shift mode ``scan_en`` holds the test enable of every clock gate high.
+OpenSTA then passes no clock edge through the gates, so a plain OpenSTA
+session times only 168 of the 840 port times of the shift SDC. Sign-off
+times them all.
+
+Placement script
+================
+
+``flow/slices.tcl`` places the pipeline registers of the lanes and of the
+solver in bit-sliced columns before global placement. Each register of at
+least 8 bits becomes a column with bit 0 at the bottom, one site-aligned
+cell a row, and the columns stand 4.32 um apart in the order of the data
+flow, west to east. The space between two columns holds the logic of that
+stage. A register taller than its region continues in the next column, and
+so does a stage whose next register would not fit above the last one. The
+cells are set FIRM, so global and detailed placement keep them, and their
+slots go to ``build/flow/reports/slots.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - region
+     - stages, west to east
+   * - each lane
+     - the gap between raw macro 3 and LLR macro 0, clear of both pin
+       channels (4.32 um), from the core's south edge to its north edge, one
+       equal share of the rows a lane
+     - 10, from the gain multipliers to the LLR word
+   * - solver
+     - the north band, from 1.08 um above the macro row to the core's top,
+       its last column starting 1.5 um west of the whitening macro's halo
+     - 6, from the covariance terms to W
+
+For example, the lane's two 512-bit multiplier stages take two columns each,
+and the twelve columns of a lane fill about 52 um of the gap.
+
+The script reads the scan stage's database and finds everything by query:
+registers by their names, the lanes by ``u_lanes.g_lane[N].u_lane``, the
+macros by ``u_raw``, ``u_llr`` and ``u_wht`` in their instance names, and
+the cells already placed (taps and end caps) that a slot must avoid. It is a
+stage of the flow (``make slices``), and ``make check-floorplan`` holds every
+register within 2 um of its slot after detailed placement.
+
+On a derivative the stage lists at the top of the script are what changes.
+Each stage is a list of patterns of register names, as synthesis keeps them
+(``name[bit]``, with any suffix after ``$`` dropped). A pattern that finds
+no register is reported as a warning, and a stage that finds none stops the
+script, so a renamed register shows there. The present RTL gives one such
+warning, for ``*reg_gain``. The number of lanes comes from the instance
+names. Each lane first measures the width its columns need, so a lane that
+would reach the LLR pin channel stops the script before its cells move.
+
+The script assumes rows 0.27 um tall and sites 0.054 um wide, with row
+boundaries on multiples of 0.27 um from the die's origin, so that a row is
+found from its y alone. It assumes that the macro row stands on the core's
+south edge with the lanes' gap between raw 3 and LLR 0, and that the
+solver's band lies above it. A slot is searched to the east within one
+column pitch, and a column with no free slot there stops the script.

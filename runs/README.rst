@@ -80,3 +80,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - not run
      - 18,366 (synthesis)
      - r05_whitening.rst
+   * - hand-off views against flat timing
+     - 150b6a9 (routed block of r04)
+     - hand-off views, test top
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r08_handoff_models.rst

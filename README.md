@@ -21,8 +21,9 @@ of the nearest register they feed.
 build. The RTL is frozen at that commit (see below). `make signoff` rebuilds
 everything from a clean checkout, runs the sign-off and the own checks, and
 writes the hand-off views to `build/flow/handoff/`: abstract LEF, Liberty
-timing models at SS and FF, netlist, SPEF and SDC, each read back and checked
-(`make handoff`).
+timing models at SS and FF, netlist, SPEF and the SDC of both modes, each read
+back and checked (`make handoff`). `make handoff-check` times a test top with
+the models and flat (`runs/r08_handoff_models.rst`).
 
 ## Targets and results
 
@@ -127,10 +128,16 @@ Open:
   abstract SRAM views and assumed bump sites, so they are estimates
   (`doc/integration.rst`);
 - the DRC deck ran on 59 of the die's 294 windows;
-- in the hand-off Liberty the four constant AXI response outputs have no
-  timing, the SDC copy needs the sign-off helper that it sources, and the
-  models have not been compared with flat timing at a chip top;
+- the timing models agree with flat timing of a test top within 6.4 ps at
+  every port, but carry no derate, so a top must derate the block's instance
+  with the block's 5%; they are optimistic by up to 3.8 ps of input setup and
+  4.9 ps of hold at a register that captures an output, part of which may be
+  an error of the flat timing itself (`runs/r08_handoff_models.rst`);
+- in shift mode, a plain OpenSTA session gives no clock to registers behind
+  the clock gates and so times only 168 of the 840 port times of the hand-off
+  SDC;
 - the figures above come from `make gds`, the sign-off run with `--record` and
-  `make own-checks` on one clean clone; `make handoff` ran on a later clone
-  of the same RTL.
+  `make own-checks` on one clean clone; `make handoff` and
+  `make handoff-check` ran on the routed block of commit 150b6a9, which equals
+  r04's (`runs/r09_die_scan_restitch.rst`), not on the present main.
 
