@@ -55,5 +55,6 @@ check-final-floorplan: build/flow/final.def $(SYNTH_NETLIST)
 own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shift scan-shift-faults
 
 # everything from a clean checkout to GDS, the whole sign-off, the own checks
-# and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC)
-signoff: signoff-run own-checks handoff
+# and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC of
+# both modes), with the models timed against flat timing
+signoff: signoff-run own-checks handoff handoff-check
