@@ -259,7 +259,7 @@ handoff-check: $(HANDOFF_FILES) $(HANDOFF_TOP) flow/handoff_models.tcl scripts/h
 	rm -f $(HANDOFF_CHECK_DIR)/*.tsv
 	for view in model flat; do \
 	    for corner in slow fast; do \
-	        $(call HANDOFF_TOP_RUN,$$view,$$corner) > /dev/null || { tail -3 $(LOG_DIR)/handoff_top_$${view}_$$corner.log; exit 1; }; \
+	        $(call HANDOFF_TOP_RUN,$${view},$${corner}) > /dev/null || { tail -3 $(LOG_DIR)/handoff_top_$${view}_$$corner.log; exit 1; }; \
 	    done; \
 	done
 	python3 scripts/handoff_models_table.py --dir $(HANDOFF_CHECK_DIR)

@@ -41,14 +41,18 @@ if {$view eq "flat"} {
     link_design ${top}_top
 }
 
-# The block's functional constraints at the top: the core clock, and inside
-# the block its AXI clock as the hand-off SDC defines it
-set period 943
+# The block's functional constraints at the top, from its hand-off SDC: the
+# core clock with its uncertainty, and flat the AXI clock inside the block
+set file [open $handoff/${top}_func.sdc]
+set text [read $file]
+close $file
+if {![regexp -line {^create_clock -name clk -period ([0-9.]+) } $text -> period]
+    || ![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) clk$} $text -> setup_uncertainty]
+    || ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) clk$} $text -> hold_uncertainty]} {
+    fail "${top}_func.sdc: no period or uncertainty of clk"
+}
 create_clock -name clk -period $period [get_ports clk]
 if {$view eq "flat"} {
-    set file [open $handoff/${top}_func.sdc]
-    set text [read $file]
-    close $file
     set generated [regexp -all -inline -line {^create_generated_clock .*$} $text]
     if {![llength $generated]} {
         fail "${top}_func.sdc defines no generated clock"
@@ -59,20 +63,19 @@ if {$view eq "flat"} {
     }
 }
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_case_analysis 0 [get_pins launch_scan_en_reg/QN]
 
-# On-chip variation as in the block. The models carry no derate (written
-# without, a top that left the block's instance underated read outputs 16
-# ps early at SS), so the top derates the model like any cell.
+# On-chip variation as in the block. The models are written without
+# derates, so the top derates the model's instance like any cell. Left
+# underated, its outputs read up to 17 ps early at SS.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_128x64}]
-
 
 if {$view eq "flat"} {
     report_parasitic_annotation
