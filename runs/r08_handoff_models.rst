@@ -121,8 +121,8 @@ What is left
 
 The flat figures carry an error of their own. ``read_spef -path`` cannot join
 the top's driver to the resistors of a net that crosses the block's edge, so
-417 such nets, the clock among them, lose their wire delay (the timer warns
-that 837 loads of 417 nets are not joined to their drivers). The clock
+417 such nets, the clock among them, lose their wire delay (837 loads of
+these nets are not joined to their drivers). The clock
 reaches the root buffer (``clkbuf_0_clk``) 4.8 ps earlier flat than in the
 block's own session at SS (25.85 ps from the pin to its output flat, 30.65
 alone), and every buffer after it has the same delay in both. A clock that
@@ -138,7 +138,9 @@ register that captures an output. Note that this is the same size as the
 
 Seen to fail: with the ``function`` lines of the four tied outputs deleted
 from the slow model, the check failed on each of them ("s_axi_bresp_0 max is
-unconstrained at the top with the model").
+unconstrained at the top with the model"). ``scripts/handoff_top.py --check``,
+which ``make handoff-check`` runs first, failed on a copy of the test top
+without the register of ``fft_valid``.
 
 Hand-off constraints
 ====================
@@ -222,7 +224,8 @@ Tied outputs
 (``s_axi_bresp[1]`` from a cell of its own, the other three from a shared
 one). The model writer gives them no arc. The views now set each such
 output's ``function`` to ``"0"``, found by tracing the netlist from the port
-through buffers to a tie cell, and ``make handoff`` checks it in both models.
+through buffers to a tie cell, and ``make handoff`` checks it in both models. That check failed, as it should,
+on a fast model without the four ``function`` lines.
 A top's timer then takes them as constants: in the model session the four
 capturing registers have a constant 0 at D and are not unconstrained
 endpoints.
