@@ -499,7 +499,7 @@ netlist and checks the function in both models.
 In r08 the models agreed with flat timing of the test top within 6.4 ps at
 every port at both corners. The model is optimistic by up to 3.8 ps of
 input setup and by up to 4.9 ps of hold at a top register that captures an
-output. We leave that margin at the top. The flat figures have an error of
+output, and a top should keep that margin. The flat figures have an error of
 their own of the same size, since the parasitics read under the block's
 instance lose the wire of each net that crosses the block's edge, the clock
 included.
@@ -522,8 +522,9 @@ budgets 34 ps tighter.
 
 In shift mode ``scan_en`` holds the test enable of every clock gate high.
 OpenSTA then passes no clock edge through the gates, so a plain OpenSTA
-session times only 168 of the 840 port times of the shift SDC. Sign-off
-times them all.
+session times only 168 of the 840 port times of the shift SDC, those of
+ports whose registers are not gated. A top that times shift mode in OpenSTA
+must take that into account.
 
 Placement script
 ================
