@@ -199,7 +199,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).spef: flow/handoff.tcl $(FLOW_BUILD)/final.odb
 	test -s $@
 
 # one corner a session
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: flow/handoff.tcl flow/port_times.tcl $(FLOW_BUILD)/final.odb \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: flow/handoff.tcl $(FLOW_BUILD)/final.odb \
     $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(MODEL_SDC_FILE)
 	rm -f $@
 	$(call HANDOFF_RUN,$*)
@@ -230,7 +230,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/hando
 	    log=$(LOG_DIR)/handoff_sdc_$*_$${corner}_check.log; \
 	    HANDOFF_MODE=$* HANDOFF_CORNER=$$corner sta -no_splash -exit flow/handoff_sdc_check.tcl > $$log 2>&1 \
 	        && grep -q '^$@ at '$$corner': ' $$log || { tail -5 $$log; rm -f $@; exit 1; }; \
-	    grep '^largest\|^untimed\|^$@ at ' $$log; \
+	    grep '^largest\|^$@ at ' $$log; \
 	done
 
 # read back: every view against the block, and the abstract against the
