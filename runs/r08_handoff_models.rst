@@ -7,7 +7,9 @@ commit 150b6a9 (die 208.656 x 132.03 um), whose routed block equals that of
 r04 (see r09). The constraints were those of main after ``axi_clk`` got its
 ``-edges {1 2 5}`` waveform. ``make handoff`` wrote the views and read them
 back, and ``make handoff-check`` timed a test top with the timing models and
-flat. Both ran at 4 threads.
+flat. Both ran at 4 threads, and again from an empty hand-off folder at 2
+threads with two jobs (8 minutes, most of it in the constraints' read-back),
+with the same figures.
 
 Timing models against flat timing
 =================================
