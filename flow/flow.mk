@@ -162,6 +162,28 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/stream_gds.py
 
 gds: $(FLOW_BUILD)/final.gds
 
+# The flow's drop analysis on the sign-off's terms: its power of each
+# instance, the typical corner's supply and the [power] feed points. It reads
+# the power report of a sign-off run of power and ir (make signoff-ir).
+IR_COMPARE_DIR = $(FLOW_BUILD)/ir_compare
+SIGNOFF_IR_DIR = build/signoff/ir
+TYPICAL_VOLTS = 0.7
+
+.PHONY: signoff-ir ir-compare
+signoff-ir: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
+	signoff run signoff/kokopo_pdcch.toml --only power,ir -j $(TOOL_THREADS) --out $(SIGNOFF_IR_DIR)
+
+ir-compare: flow/ir_compare.tcl flow/ir_compare.py
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	test -f $(FLOW_BUILD)/final.odb
+	rm -f $(IR_COMPARE_DIR)/*.voltage.csv $(REPORTS_DIR)/ir_compare.txt
+	python3 flow/ir_compare.py inputs --config signoff/kokopo_pdcch.toml \
+	    --instances $(SIGNOFF_IR_DIR)/power/instances.tsv --volts $(TYPICAL_VOLTS) --out $(IR_COMPARE_DIR)
+	IR_COMPARE_DIR=$(IR_COMPARE_DIR) IR_COMPARE_VOLTS=$(TYPICAL_VOLTS) \
+	    $(PLACE_ROUTE) -log $(LOG_DIR)/ir_compare.log flow/ir_compare.tcl
+	python3 flow/ir_compare.py report --flow $(IR_COMPARE_DIR) --signoff $(SIGNOFF_IR_DIR)/ir \
+	    --volts $(TYPICAL_VOLTS) --out $(REPORTS_DIR)/ir_compare.txt
+
 # one whole sign-off run, every check in both modes (20 to 40 minutes, about
 # 30 GB: run no other large job beside it)
 .PHONY: signoff-run
@@ -221,7 +243,7 @@ place: detail_place
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/scan_chains.v $(FLOW_BUILD)/equiv \
-	    $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/*.vsrc $(FLOW_BUILD)/*.guide \
+	    $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/*.vsrc $(FLOW_BUILD)/*.guide $(IR_COMPARE_DIR) \
 	    $(REPORTS_DIR) $(LOG_DIR)
 
 $(FLOW_BUILD)/scan_chains.def $(FLOW_BUILD)/scan_chains.v: $(FLOW_BUILD)/scan_chains.odb
