@@ -643,6 +643,10 @@ north edge.
 
 Power uses followpin rails on M1 and M2, straps on M5 over the macros for
 their M4 pins, narrow M7 straps under the mesh, and a mesh on M8 and M9.
+The M7 straps repeat every 10.8 um, with VSS 2.7 um and VDD 8.1 um in from the
+west core edge. VDD gets one more M7 strap 1 um inside the west edge and VSS
+one 1 um inside the east edge, because the rails there would otherwise be fed
+from one end over 7 to 8 um.
 Signals route on M2 to M7.
 
 Scan
