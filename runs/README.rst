@@ -80,3 +80,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - not run
      - 18,366 (synthesis)
      - r05_whitening.rst
+   * - drop analysis against the sign-off, edge straps
+     - 41079ac
+     - GDS, sign-off power, ir, grid, macros, routing, drc
+     - +20.2
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 20,742
+     - r07_ir_compare.rst
