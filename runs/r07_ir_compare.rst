@@ -254,5 +254,7 @@ What is left
   and drc checks ran. Timing, LVS, equivalence and the netlist simulations
   were not run on it, and its timing rests on the flow's own report.
 * The layout was built on the outline of 208.656 x 132.03 um. The change takes
-  its offsets from the core area, which the new 130.41 um die keeps, but it
-  was not built on that die.
+  its offsets from the core area, which the new die of 130.41 um height keeps.
+  On that die (the present main with this change) the flow was run from
+  synthesis to the grid stage only: both new straps are there and M8 reaches
+  them, but the block was not placed or routed on it.
