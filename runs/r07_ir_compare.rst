@@ -7,15 +7,14 @@ read 10.1% on VDD and 14.7% on VSS on the routed block of the full pass,
 where the sign-off read 1.27% and 2.21%. We ran both analyses on the same
 routed database, the baseline build (the block of the full pass's second
 sign-off run, 499,367 um of wire, die 208.656 x 132.03 um), and brought the
-flow's inputs to the sign-off's one at a time.
-The sign-off side is a run of its power and ir checks (``make signoff-ir``,
-17 minutes at 4 threads), which reproduced the full pass exactly: 60.68 mW,
-8.86 mV on VDD and 15.46 mV on VSS. The flow side runs in the router's Tcl,
-and ``make ir-compare`` (``flow/ir_compare.tcl`` and ``flow/ir_compare.py``)
-now does it with the sign-off's inputs and prints both side by side.
+flow's inputs to the sign-off's one at a time. The sign-off side is a run of
+its power and ir checks (``make signoff-ir``, 17 minutes at 4 threads), which
+reproduced the full pass exactly: 60.68 mW, 8.86 mV on VDD and 15.46 mV on
+VSS. The flow side runs in the router's Tcl.
 
 ``make signoff-ir`` writes the sign-off's power report, and
-``make ir-compare`` then takes its power per instance, adds the
+``make ir-compare`` (``flow/ir_compare.tcl`` and ``flow/ir_compare.py``)
+then takes its power per instance, adds the
 specification's SRAM power from the configuration, writes the ``[power]``
 feed points as source files, runs the analysis and prints the worst drop of
 each rail from both. It was seen to fail on a missing power report, on a
@@ -99,30 +98,31 @@ Cause
 
 The difference is the power. The vectorless analysis gives the standard cells
 106 mW where the workload gives them 13.7 mW, and most of it lands in the
-north band, the west channel and the lane's columns. In the 20 um square at x 0 to 20 um and y 80
-to 100 um the cells draw 8.4 mW in the flow and 0.46 mW in the workload.
+north band, the west channel and the lane's columns. In the 20 um square at
+x 0 to 20 um and y 80 to 100 um the cells draw 8.4 mW in the flow and
+0.46 mW in the workload.
 Once the flow takes the sign-off's power and supply, its worst drop moves to
 the sign-off's places and lies within 0.3 mV of the sign-off's on both rails.
 The grid, the lower layers' resistances and the feed points are the same in
 both.
 
 Two smaller terms are left. The flow's M8 and M9 are 16% and 11% below the
-sign-off's 0.401 ohm/sq, which lowers its drop by 5 to 7%. The other term
-lies in the two solvers, since their inputs are then identical. Pin by pin over all 247,498 supply pins the two analyses
-agree within 2.0 mV on VDD and 3.7 mV on VSS, the flow reading 0.2 and
-0.3 mV lower on average and up to 3.7 mV higher at the SRAM supply pins. That
-puts the flow 2.8% above the sign-off on VDD and 7.3% above on VSS with
-identical inputs. Modelling the feed points as pin boxes, as the sign-off
-does, changed nothing.
+sign-off's 0.401 ohm/sq, which lowers its drop by 5 to 7%. The other term lies
+in the two solvers, since their inputs are then identical. Pin by pin over all
+247,498 supply pins the two analyses agree within 2.0 mV on VDD and 3.7 mV on
+VSS, the flow reading 0.2 and 0.3 mV lower on average and up to 3.7 mV higher
+at the SRAM supply pins. That puts the flow's worst drop 2.8% above the
+sign-off's on VDD and 7.3% above on VSS. Modelling the feed points as pin
+boxes, as the sign-off does, changed nothing.
 
-The 7% with M8 and M9 near zero came from the same power passing through the
+The 7% with M8 and M9 near zero came from the flow's power passing through the
 rails at the west core edge. There the first VDD strap on M7 stood 8.1 um in
-from the edge, so the rails west of it were fed from one end. Along the row
-at y = 89.91 um that run's drop rose from 12.7 mV at x = 10 um, under the
-strap, to 39.9 mV at x = 4.4 um. The same stretch is the worst VDD point in
-both analyses at the sign-off's power, with 4 of the 8.6 mV along the last
-8 um of rail (row y = 49.95 um). VSS has the same gap on the east edge, with
-its last strap 7.2 um in.
+from the edge, so the rails west of it were fed from one end. Along the row at
+y = 89.91 um that run's drop rose from 12.7 mV at x = 10 um, under the strap,
+to 39.9 mV at x = 4.4 um. The same stretch is the worst VDD point in both
+analyses at the sign-off's power, with 4 of the 8.6 mV along the last 8 um of
+rail (row y = 49.95 um). VSS has the same gap on the east edge, with its last
+strap 7.2 um in.
 
 Fix
 ===
