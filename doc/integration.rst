@@ -453,7 +453,9 @@ Abstract
 
 Nothing below M8 is open to a router above the block, and M8 and M9 are
 obstructed as well, so the top cannot route across the block. It joins the
-supply pins from above through V9, as given under Power hook-up. Every
+supply pins from above through V9, as given under Power hook-up. Note that
+the M9 obstruction covers the supply pins too. A top that drops V9 onto
+them from the pad layer has not been tried with this abstract. Every
 signal pin is a 0.084 um stub at the outline on the layer of its edge.
 ``scripts/check_abstract.py`` compares the outline and each pin with the
 routed DEF, requires the supply pins on M9 and measures the obstructed area

@@ -239,5 +239,7 @@ Not checked
   targets rerun on it unchanged.
 - Flat timing with the block's port nets joined to the top's drivers.
 - Any timer other than the router and OpenSTA.
+- A top's grid joined to the supply pins through the abstract, whose M9
+  obstruction covers the pins.
 - The models under a slew at ``clk`` other than zero. The top's clock port
   has no driver in both sessions.
