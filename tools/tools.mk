@@ -21,3 +21,8 @@ export NUM_CORES = $(TOOL_THREADS)
 # only its exit 0, a proof, passes
 EQUIV_BUDGET_S = 300
 EQUIVALENCE = tools/equiv.sh $(SYNTH_HINTS) $(EQUIV_BUDGET_S)
+
+# proof that a mutant of the RTL changes no output: eqcheck of the mutant's
+# netlist against the mutated and the original RTL
+MUTANT_PROOF_BUDGET_S = 600
+MUTANT_PROOF = tools/mutant_proof.sh $(MUTANT_PROOF_BUDGET_S)
