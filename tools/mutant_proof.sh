@@ -26,13 +26,13 @@ test_pin=test_en
 resets="{rst_n: 0}"
 case $mutant in
     metric_cce_enable)
-        # survivor 103, 'advance & phase[8]' stuck at 1 in the load enable of metric_cce alone
+        # 'advance & phase[8]' stuck at 1 in the load enable of metric_cce alone
         file=rtl/pdcch_lane_ctrl.sv
         from='      metric_cce <= set_data.cce;\n'
         to='    end\n    if (set_data.valid & set_data.last) begin\n      metric_cce <= set_data.cce;\n'
         ;;
     metric_load_enable)
-        # the same stuck-at on the enable that metric_scaled shares with metric_cce
+        # survivor 103, the same stuck-at on the enable that metric_scaled and metric_cce share
         file=rtl/pdcch_lane_ctrl.sv
         from='if (advance & phase[8] & set_data.valid & set_data.last) begin'
         to="if (1'b1 & set_data.valid & set_data.last) begin"
