@@ -57,3 +57,20 @@ own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shi
 # everything from a clean checkout to GDS, the whole sign-off, the own checks
 # and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC)
 signoff: signoff-run own-checks handoff
+
+# The two control mutants that the bench leaves change no output by the
+# reasoning of runs/r06_mutants.rst. These targets try to prove it, with the
+# equivalence checker and with a miter of the lane control. Neither is in CI,
+# since neither has decided the drawn mutants yet.
+SURVIVING_MUTANTS = metric_load_enable sum_valid
+MITER_SECONDS ?= 900
+
+.PHONY: mutant-proofs mutant-miters
+mutant-proofs: build/rtl_files.f
+	status=0; for mutant in $(SURVIVING_MUTANTS); do \
+	    $(MUTANT_PROOF) $$mutant build/mutant_proofs/$$mutant -- $(RTL_FILES) || status=1; done; exit $$status
+
+mutant-miters:
+	status=0; for mutant in $(SURVIVING_MUTANTS); do \
+	    $(PYTHON) scripts/mutant_miter.py $$mutant --work build/miter/$$mutant --seconds $(MITER_SECONDS) \
+	    || status=1; done; exit $$status

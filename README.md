@@ -105,9 +105,10 @@ Open:
 - the placed cell count (75,187) is well above the plan's 52,000, mostly
   because each lane and the ranker are larger than estimated
   (`runs/one_lane_layout.rst`); the locked limit of 104,000 holds;
-- two control mutants survive (`runs/r04_signoff.rst`): the metric-CCE load
-  enable and the lane's `sum_valid`, both stuck at 1, change no output any
-  run shows;
+- two control mutants survive: the metric load enable of the lane control
+  and the lane's `sum_valid`, both stuck at 1. By the reasoning of
+  `runs/r06_mutants.rst` neither can change an output, but no proof has
+  decided them yet (`make mutant-proofs`, `make mutant-miters`);
 - the strong-correlation whitening test of the model is a listed expected
   failure: above a noise correlation of about 0.9 the integer Cholesky term
   loses accuracy (`tests/test_model.py`);
