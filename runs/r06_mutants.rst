@@ -116,7 +116,7 @@ then decides whether the miter's output can rise.
      - output asserted in frame 169 (230 s)
    * - shared enable stuck, mutant 103
      - 7,919 and 1,065
-     - undecided at 900 s
+     - undecided at 900 s and again at 1,500 s
    * - ``sum_valid`` stuck, mutant 105
      - 7,919, and 5,503 after the faster merge (``&scorr``)
      - the script's merge unfinished after 17 minutes; by hand with the faster merge, undecided at 600 s (frame 13)
