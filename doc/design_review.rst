@@ -114,8 +114,19 @@ Second review
      - An AXI reset cancels a start that has not been accepted, including the core's pending flag.
      - ``axi_reset`` (one CORESET active and another pending)
 
+Checked and found sound: the raw-macro map (no lane conflict for 1 to 3 lanes,
+240 of 256 words), the macro capacities, the four-cycle turnaround, the port
+budgets against the mean clock arrival, the SRAM read and write setup paths and
+the edge pin counts.
+
 Implementation review
 =====================
+
+After the first sign-off at RTL freeze (commit 41079ac) the README, the run
+records, the documents, the constraints, the flow scripts and the two layout
+pictures were read again, without running the flow. Findings 5 and 6 changed
+the RTL after the freeze, each in commits of its own that name the reason.
+The closure run that covers the rest is ``runs/r10_closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -127,12 +138,42 @@ Implementation review
      - fix
      - covered by
    * - 1
+     - The core was 1.6:1 but the die, which integration sees, was 208.656 x 132.03 um (1.580:1), since the 2.16 um margin was equal on all four sides.
+     - high
+     - The north margin is two rows, so the die is 208.656 x 130.41 um, exactly 1.6:1 and 27,211 um2; the core, the macro row, the tracks and the grid are unchanged. The floorplan check measures the die's aspect ratio.
+     - ``scripts/check_floorplan.py`` (failed on the old die at 1.580), r09, r10
+   * - 2
+     - Hold repair put 5,054 buffers into the block, 3,795 of them on scan links, because the chains were stitched by location and neighbours hung on different clock leaves.
+     - medium
+     - The chains are restitched after the tree by clock leaf, 16 chains of unchanged length; hold repair aims 18 ps above the hold uncertainty.
+     - r09 (5,587 scan-link buffers fall to 1,165 on one netlist and margin), scan shift on the routed netlist, r10
+   * - 3
+     - The flow's drop analysis read 10.1% and 14.7% against the sign-off's 1.27% and 2.21%.
+     - medium
+     - The cause is the power and supply that the flow takes (vectorless at the slow corner, 127 mW at 0.63 V, against the workload's 60.7 mW at 0.70 V). On the sign-off's terms the two agree within 0.24 mV on VDD and 1.1 mV on VSS. The rails beyond the last M7 strap at the west and east core edges were fed from one end, so each edge got one more strap.
+     - ``make ir-compare``, r07; sign-off ``ir`` in r10
+   * - 4
+     - Two control mutants survived: the metric-CCE load enable of the lane control and the lane's ``sum_valid``, both stuck at 1.
+     - medium
+     - None in the design. Neither mutant can change an output: the early metric loads repeat the values of the launch load, and the extra shifts of lane 0's LLR word come only after its write. A miter of the lane control proved the narrower form that sticks the ``metric_cce`` enable alone; the equivalence checker (600 s) and the miter (1,500 s) left both drawn mutants undecided, so they stay listed survivors. The closure run drew other control mutants and only ``sum_valid`` survived (19 of 20).
+     - r06 (a probe over four bench runs, the proof attempts), ``make mutant-proofs``, ``make mutant-miters``; still open
+   * - 5
      - The DMRS pilot index counted from the CORESET's first RB, which is right only for CORESET 0. A UE-specific CORESET at CRB 48 was descrambled with the wrong part of each sequence, serving and neighbor alike, and no N_ID or c_init set by software can shift it (TS 38.211, section 7.4.1.3.2).
      - high
-     - ``CORESET2`` holds ``start_crb`` and ``coreset_zero``; the Gold generator advances its prepared states by 6 ``start_crb`` steps before each symbol. Gapped frequency allocations stay unsupported.
+     - ``CORESET2`` holds ``start_crb`` and ``coreset_zero``; the Gold generator advances its prepared states by 6 ``start_crb`` steps before each symbol. Frequency allocations with gaps stay unsupported, a listed limitation.
      - model tests against the standard's reference point; ``small`` and ``dmrs`` (CRB 48, last RB at CRB 274, a 255-RB jump over 6-RB symbols, CORESET 0 with ``start_crb`` 48)
-
-Checked and found sound: the raw-macro map (no lane conflict for 1 to 3 lanes,
-240 of 256 words), the macro capacities, the four-cycle turnaround, the port
-budgets against the mean clock arrival, the SRAM read and write setup paths and
-the edge pin counts.
+   * - 6
+     - Whitening lost its accuracy above a noise correlation of about 0.9, because t = r11 - \|u\|^2 was formed from a u rounded to the table root. The model's test of it was an expected failure.
+     - high
+     - The second row of W is formed from the exact determinant, D = r00 r11 - \|R10\|^2, on the shared multipliers. The worst whitening error at correlations 0.9, 0.98 and 0.999 fell from 0.599, 37.2 and 230,881 to 0.048, 0.046 and 0.049.
+     - ``test_solver_whitens_strong_correlation`` (now strict) and ``test_solver_whitening_error_at_fixed_correlation``, the solver's unit bench, r05
+   * - 7
+     - The specification and the README still gave the first estimate of about 52,000 cells.
+     - low
+     - The specification's Units section gives the planned size with one lane, about 65,000 synthesized and 75,000 placed cells, and each unit against its first estimate with the reason.
+     - ``doc/plan.rst``, README
+   * - 8
+     - ``axi_clk`` was declared as ``clk`` divided by two, with a 50% duty cycle, while the gate passes one ``clk`` pulse in two.
+     - low
+     - The functional constraints declare ``-edges {1 2 5}``, and the hand-off constraints are written from them. No register or latch acts on the falling edge of ``axi_clk``, as the specification's Clocking section states.
+     - sign-off ``sdc``, ``clocks`` and ``slack`` in r10
