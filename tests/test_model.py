@@ -718,7 +718,7 @@ def case_coresets(words):
 def test_cases_cover_neighbor_flags_and_low_exponents():
     mixed = set()
     negative = set()
-    for name in sorted(os.listdir(CASE_DIR)):
+    for name in sorted(name for name in os.listdir(CASE_DIR) if name.endswith(".hex")):
         for cfg, samples, masks in case_coresets(read_case(os.path.join(CASE_DIR, name))):
             every = (1 << cfg.n_cce) - 1
             if any(cfg.nbr_en[n] and 0 < masks[n] < every for n in range(2)):

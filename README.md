@@ -6,50 +6,47 @@ CORESET from the FFT, estimates the serving-cell channel and the interference
 of every CCE, whitens and demodulates every data RE into 6-bit QPSK LLRs, ranks
 up to 44 configured candidates by post-whitening SINR and hands the best 16 to
 the shared polar decoder. The block has seven SRAM macros and about 65,000
-standard cells with one demodulator lane.
+synthesized and 74,000 placed standard cells with one demodulator lane.
 
-![routed block by unit, with macros, M9 straps and assumed bumps](doc/images/layout.png)
+<img src="doc/images/layout.png" width="500" alt="routed block by unit, with macros, M9 straps and assumed bumps">
 
-The routed block, with cells coloured by their top-level unit, the seven SRAM
-macros, the M9 supply straps and the bump pads assumed for the drop analysis
-(`make picture`, drawn from the layout of the full pass's second sign-off run,
-`runs/full_pass.rst`). Cells that synthesis or repair named anew take the unit
-of the nearest register they feed.
+The routed block of the release run, with cells coloured by their top-level
+unit, the seven SRAM macros, the M9 supply straps and the bump pads assumed
+for the drop analysis (`make picture`).
 
-**Status: SIGNOFF PASS** at commit 41079ac, from a clean clone (run record
-`runs/r04_signoff.rst`), with the project's own checks passing on the same
-build. The RTL is frozen at that commit (see below). `make signoff` rebuilds
-everything from a clean checkout, runs the sign-off and the own checks, and
-writes the hand-off views to `build/flow/handoff/`: abstract LEF, Liberty
-timing models at SS and FF, netlist, SPEF and the SDC of both modes, each read
-back and checked (`make handoff`). `make handoff-check` times a test top with
-the models and flat (`runs/r08_handoff_models.rst`).
+**Status: SIGNOFF PASS, release 1.0.** The release run (`runs/r10_release.rst`)
+is `make signoff` on a clean clone of commit RELEASE_COMMIT, tagged `v1.0`: the
+whole sign-off gave SIGNOFF PASS, every own check passed on the same build, and
+`make handoff` wrote and checked the hand-off views there. The README's figures
+come from that run unless a row names another.
 
 ## Targets and results
 
-Figures come from the sign-off run of commit 41079ac (`runs/r04_signoff.rst`,
-figures also in `runs/signoff.csv`) unless the row names another run.
-
-| target | limit | measured |
+| target | limit | measured (release run) |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +19.3 ps |
-| hold at FF | >= 0 | +11.6 ps |
-| AXI clock, generated from `clk` | 1.887 ns | met in the same run |
-| scan shift at 200 MHz | setup and hold >= 0 | +2,582 ps setup, +11.6 ps hold |
+| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +41.6 ps |
+| hold at FF | >= 0 | +15.7 ps |
+| AXI clock, `clk` gated one pulse in two | 1.887 ns | met in the same run |
+| scan shift at 200 MHz | setup and hold >= 0 | +2,553 ps setup, +15.8 ps hold |
 | uncertainty, OCV | 28 ps setup, 8 ps hold, 5% | in the SDC; sign-off `sdc` passes |
-| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 18.3 ps |
-| static IR drop | <= 3% per rail | 2.21% (VSS), 1.27% (VDD), bumps assumed 50 um apart |
-| SLVT share | <= 28% of cells | 7.64% (`scripts/check_vt.py`) |
-| utilization by the plan's definition | 56% | 56.60% (`scripts/check_floorplan.py`) |
-| outline | rectangle 1.6:1 | core 204.336 x 127.71 um, die 208.656 x 132.03 um |
+| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 20.6 ps |
+| static IR drop | <= 3% per rail | 2.22% (VSS), 1.38% (VDD), bumps assumed 50 um apart |
+| SLVT share | <= 28% of cells | 13.70% (`scripts/check_vt.py`) |
+| utilization by the plan's definition | 56% +- 1 | 56.85% (`scripts/check_floorplan.py`) |
+| die | 1.6:1, at most 27,549 um2 | 208.656 x 130.41 um, 1.6000, 27,211 um2 |
 | signal layers | M1 to M7, power M8 and M9 | sign-off `routing` passes |
-| slice registers after placement and tree | within 2 um of slot | 0.00 um (2,878 registers) |
+| slice registers after placement and tree | within 2 um of slot | 0.00 um (2,899 registers) |
 | turnaround, result to next header | <= 4 cycles | 3 cycles |
 | `demod_cycles - 1728 / lanes` | <= 36 cycles | -298 (worst 1,430 cycles, one lane) |
-| placed standard cells | about 52,000 planned | 75,187 placed (64,501 synthesized) |
+| placed standard cells | about 65,000 synthesized, 75,000 placed (plan with one lane) | 65,005 synthesized, 74,055 placed |
 | DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules; LVS passes |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4%, 98.2%; 100% and 90% |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.5%; 100% and 95% |
+| power, workload at TT | reported | 60.9 mW, 47.0 mW of it in the SRAMs (estimate) |
 
+The DRC deck checks a sample of the die's 294 windows of about 10 um on each
+run. On the release layout eight further draws (`--seed`) checked
+DRC_WINDOWS of the 294 windows with no marker outside the stock rules;
+DRC_UNCHECKED windows have never been checked (`runs/r10_release.rst`).
 
 ## Test command
 
@@ -59,18 +56,38 @@ make check
 
 This is what CI runs (`.ci/run`): the model's self-tests, a check that the
 committed bench cases regenerate byte for byte, `signoff run` for lock, design
-and bench, mutants, the four-state reset check, the flow through global
-placement with its constraint, macro and supply checks, the equivalence check
-of the placed netlist against the RTL, the floorplan and scan check, and
+and bench, mutants and coverage, the four-state reset check, the flow through
+global placement with its constraint, macro and supply checks, the equivalence
+check of the placed netlist against the RTL, the floorplan and scan check, and
 `signoff run --early` on the placed layout.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the
+sign-off, the own checks (four-state reset check, scan shift through every
+chain on the routed netlist and its seeded failure, floorplan and slot checks
+on the placed and routed layouts, SLVT share) and writes the hand-off views,
+then times a test top with the models and flat (`make handoff-check`).
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst` with their versions and the steps each one runs, OpenROAD
-(placement picture), KLayout with its Python module (GDS merge, layout
-picture), Verilator, and Python 3 with NumPy and pytest.
+(placement picture, hand-off SDC), OpenSTA (`sta`, hand-off SDC read-back),
+KLayout with its Python module (GDS merge, layout picture, DRC window count),
+Yosys with ABC (mutant miter), Verilator, and Python 3 with NumPy and pytest.
+
+## Hand-off
+
+`make handoff` writes to `build/flow/handoff/`: the GDS that sign-off
+passed, an abstract LEF (pins on their edges, supply pins on M9, every layer
+up to M9 obstructed), Liberty timing models at SS and FF, each written in a
+session of its own, the netlist and SPEF, and the SDC of both modes with the
+port budgets written out as numbers. Each view is read back and checked
+against the block's ports and nets. `doc/integration.rst` covers the ports
+and their budgets, the clocks and the `axi_clk_en` phase, the resets, the
+power hook-up, the views, the slice placement script, and the figures that
+rest on the abstract SRAM views or the assumed feed points (section "SRAM
+models and estimates").
 
 ## Contents
 
@@ -78,66 +95,66 @@ picture), Verilator, and Python 3 with NumPy and pytest.
 |---|---|
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes, design review, case-file format |
 | `rtl/` | the RTL, one module per file |
-| `model/` | bit-exact reference model and the generator of the bench cases |
-| `tb/` | top-level testbench, unit benches, macro simulation models, four-state reset check |
+| `model/` | bit-exact reference model, the generator of the bench cases, the whitening-error survey |
+| `tb/` | top-level testbench, unit benches, macro simulation models, four-state reset check, scan shift bench |
 | `tests/` | model self-tests and the generated bench cases |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | one Tcl script per layout stage, driven by `flow/flow.mk` |
-| `tools/` | the tool command lines, synthesis script and tool notes |
-| `scripts/` | floorplan and scan check, generators |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `flow/` | one Tcl script per layout stage, driven by `flow/flow.mk`, and the hand-off scripts |
+| `tools/` | the tool command lines, synthesis script, mutant proof and tool notes |
+| `scripts/` | floorplan, scan, abstract and DRC-window scripts, generators |
+| `signoff/` | sign-off configuration, locked limits |
 | `runs/` | run table and records |
 
 ## Closed and open
 
-RTL freeze: commit 41079ac, with the outline die 208.656 x 132.03 um
-(27,549 um2), core 204.336 x 127.71 um, derived at 56% utilization by the
-plan's definition (9,684 um2 of cells beside 8,788 um2 of macros; 56.60% on
-the frozen RTL). From here on an RTL change needs a reason from a report, a
-review or a failing test, and CI runs coverage with the mutants.
+RTL freeze was declared at commit 41079ac with the outline, and the die was
+then made 1.6:1 at 208.656 x 130.41 um. Two RTL changes followed with their
+reasons: the DMRS reference point (TS 38.211, section 7.4.1.3.2) and the
+exact-determinant whitening (a failing model test). Both are listed in
+`doc/design_review.rst`, section Implementation review.
 
 Closed:
 
 - specification, interface, integration notes and design review in `doc/`;
-- bit-exact model and 33 generated bench cases;
-- RTL with one demodulator lane (the first synthesis, `runs/r01_first_synthesis.rst`,
-  put two lanes at 84,000 cells and one nearest the planned 52,000);
-- ten bench runs, mutants and coverage;
-- flow from synthesis to GDS with scan chains, clock tree, routing and fill;
-- the whole sign-off and the own checks (four-state reset check, scan shift
-  through every chain on the routed netlist, utilization and floorplan, SLVT
-  share, slot displacement).
+- bit-exact model, 37 generated bench cases and 11 bench runs;
+- RTL with one demodulator lane (`runs/r01_first_synthesis.rst`);
+- the DMRS pilots count from common RB 0 (`start_crb` in CORESET2), or from
+  the CORESET's first RB when `coreset_zero` is set for CORESET 0;
+- whitening error at most 0.05 up to a noise correlation of 0.999
+  (`runs/r05_whitening.rst`);
+- a 1.6:1 die, and scan chains restitched by clock leaf after the tree, with
+  3,283 hold buffers in the block against 5,054 at 41079ac (806 on scan links
+  against 3,795; `runs/r09_die_scan_restitch.rst`);
+- the flow's drop analysis agrees with the sign-off's on the same power,
+  supply and feed points (`make ir-compare`, `runs/r07_ir_compare.rst`);
+- hand-off views, with the timing models within 6.4 ps of flat timing at every
+  port of a test top (`runs/r08_handoff_models.rst`);
+- the whole sign-off and the own checks, from a clean clone (release run).
 
 Open:
 
-- the placed cell count (75,187) is well above the plan's 52,000, mostly
-  because each lane and the ranker are larger than estimated
-  (`runs/one_lane_layout.rst`); the locked limit of 104,000 holds;
-- two control mutants survive (`runs/r04_signoff.rst`): the metric-CCE load
-  enable and the lane's `sum_valid`, both stuck at 1, change no output any
-  run shows;
-- the solver's exact-determinant arithmetic, which keeps the whitening error
-  below 0.05 up to a noise correlation of 0.999 (`runs/r05_whitening.rst`),
-  has been through synthesis, the bench, coverage and mutants but not through
-  layout or the whole sign-off, so the figures above are from the RTL before
-  it;
-- the DMRS pilot index counts from the CORESET's first RB, so a CORESET that
-  does not start at common RB 0 needs its own scrambling set-up
-  (`doc/plan.rst`, DMRS sequence);
-- figures at the SRAM pins, macro power and the IR drop rest on typical-only
-  abstract SRAM views and assumed bump sites, so they are estimates
-  (`doc/integration.rst`);
-- the DRC deck ran on 59 of the die's 294 windows;
-- the timing models agree with flat timing of a test top within 6.4 ps at
-  every port, but carry no derate, so a top must derate the block's instance
-  with the block's 5%; they are optimistic by up to 3.8 ps of input setup and
-  4.9 ps of hold at a register that captures an output, part of which may be
-  an error of the flat timing itself (`runs/r08_handoff_models.rst`);
-- in shift mode, a plain OpenSTA session gives no clock to registers behind
-  the clock gates and so times only 168 of the 840 port times of the hand-off
+- two control mutants of the lane change no output by reasoning
+  (`runs/r06_mutants.rst`) but are not proved so: the metric-CCE load enable
+  and lane 0's `sum_valid`, both stuck at 1. The equivalence checker and a
+  miter left both undecided. The release run drew only the second, 19 of 20
+  control mutants caught;
+- a CORESET whose frequency allocation has gaps between its 6-RB groups is
+  not supported (`doc/interface.rst`, Limitations);
+- figures at the SRAM pins, the SRAM clock advance, macro power, the IR drop
+  and the hold buffers at SRAM inputs rest on typical-only abstract SRAM views
+  and assumed bump sites, so they are estimates (`doc/integration.rst`);
+- DRC_UNCHECKED of the die's 294 DRC windows have not been checked by the deck;
+- the timing models carry no derate, so a top must derate the block's
+  instance with the block's 5%; they are optimistic by up to 3.8 ps of input
+  setup and 4.9 ps of hold at a register that captures an output, part of
+  which may be an error of the flat timing itself
+  (`runs/r08_handoff_models.rst`). They were compared on the routed block of
+  commit 150b6a9 (the r04 layout); the release run rebuilt them and ran the
+  same comparison on the release layout;
+- in shift mode a plain OpenSTA session gives no clock to registers behind
+  the clock gates, so it times only 168 of the 840 port times of the hand-off
   SDC;
-- the figures above come from `make gds`, the sign-off run with `--record` and
-  `make own-checks` on one clean clone; `make handoff` and
-  `make handoff-check` ran on the routed block of commit 150b6a9, which equals
-  r04's (`runs/r09_die_scan_restitch.rst`), not on the present main.
-
+- the abstract LEF obstructs M9 over the supply pins as well; no top has yet
+  joined the block's supplies through it;
+- the functional hold buffers (2,430) did not fall with the restitch; most
+  lie on paths into the ranker and were not traced further.
