@@ -100,3 +100,23 @@ The records beside this file give the paths, the diagnosis and the fix.
      - not run
      - not run
      - r08_handoff_models.rst
+   * - 1.6:1 die, chains restitched by clock leaf, hold margin 18 ps
+     - 150b6a9 (RTL of r04)
+     - GDS, sign-off slack
+     - +31.4
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 20,366
+     - r09_die_scan_restitch.rst
+   * - closure at the 1.6:1 die, DMRS and whitening RTL, edge straps
+     - ccc0054
+     - GDS, whole sign-off, own checks
+     - +41.6
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 20,671
+     - r10_release.rst

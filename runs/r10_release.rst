@@ -1,0 +1,124 @@
+=============================================
+r10: closure at the 1.6:1 die and release 1.0
+=============================================
+
+This record has two parts. The closure runs took the block, with the RTL
+changes of r05 (whitening) and the DMRS reference point, the die and scan
+changes of r09 and the edge straps of r07, through the whole sign-off in the
+working build. The release run repeated everything from a clean clone of the
+release commit, tagged ``v1.0``.
+
+Closure runs
+============
+
+At commit ccc0054 (the grid change of r07 merged) the flow ran from synthesis
+to GDS in 3 min 40 s at 8 threads, and ``signoff run
+signoff/kokopo_pdcch.toml -j 8`` in 18.5 minutes. Every check passed but
+``record``, whose figures were still those of r04::
+
+   PASS  slack        36 of 36 items passed, 370 s
+           note: paths that touch fakeram7_128x64, fakeram_256x128 are estimates: the timing views are typical only
+   PASS  drc          3 of 3 items passed, 979 s
+           note: the deck ran on 59 of the die's 294 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 1015 s
+   PASS  mutants      2 of 2 items passed, 1102 s
+           note: survivor 105 (control): rtl/pdcch_lane.sv:533: '&x_product_valid' stuck at 1, in the logic of u_lanes.g_lane[0].u_lane.sum_valid
+   FAIL  record       16 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.041575, recorded as 0.019343 (within 0.0189)
+           fail wire_length_um: 5.1105e+05, recorded as 4.9937e+05 (within 9.99e+03)
+   SIGNOFF FAIL kokopo_pdcch (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A run of the checks that give the recorded figures (``--only bench,size,
+placement,routing,power,slack,exceptions,constrained,goals --record``) on the
+same build wrote them to ``runs/signoff.csv``. ``make own-checks`` passed on
+the same build: the four-state reset check, the floorplan check on the placed
+and the routed layout, the SLVT share, the scan shift through all 16 chains on
+the routed netlist and its seeded failure (a moved scan input fails one
+chain).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 41079ac (r04)
+     - closure layout
+   * - setup slack, SS (ps)
+     - +19.3
+     - +41.6
+   * - hold slack, FF (ps)
+     - +11.6
+     - +15.7
+   * - shift mode, setup / hold (ps)
+     - +2,582 / +11.6
+     - +2,553 / +15.8
+   * - die (um)
+     - 208.656 x 132.03 (1.580)
+     - 208.656 x 130.41 (1.600)
+   * - synthesized / placed cells
+     - 64,501 / 75,187
+     - 65,005 / 74,055
+   * - hold buffers (scan link, SRAM input, functional)
+     - 5,054 (3,795, 10, 1,249)
+     - 3,283 (806, 47, 2,430)
+   * - static IR drop, VDD / VSS
+     - 1.27% / 2.21%
+     - 1.38% / 2.22%
+   * - power at TT, workload
+     - 60.7 mW
+     - 60.9 mW
+   * - clock latency / skew (ps)
+     - 253 / 30.7
+     - 254 / 48.3
+   * - port skew (ps)
+     - 18.3
+     - 20.6
+   * - SLVT share
+     - 7.64%
+     - 13.70%
+   * - utilization by the plan's definition
+     - 56.60%
+     - 56.85%
+   * - coverage, lines / branches
+     - 98.4% / 98.2%
+     - 98.7% / 98.5%
+   * - mutants, all / control
+     - 100% / 90%
+     - 100% / 95%
+
+The hold buffers come from ``flow/hold_buffers.tcl`` on the routed database.
+The scan-link buffers fell by four fifths; the functional ones rose, mostly on
+paths into the ranker, which was not traced further. The clock skew of the
+registers rose from 30.7 to 48.3 ps with the new netlist; the port skew, which
+the sign-off bounds, stayed within its limits (20.6 ps of 47.2 ps).
+
+DRC windows
+===========
+
+Each drc run checks 59 of the die's 294 windows. Eight more runs of the drc
+check with ``--seed 1`` to ``--seed 8`` (each with its own ``--out``) ran on
+the routed GDS of the closure layout, which is byte for byte the release
+run's (sha256 0172ddb7...). Every run passed with no marker outside the stock
+rules. ``scripts/drc_windows.py`` placed each run's clips in the window grid:
+
+.. code-block:: text
+
+   build/signoff/full2/drc: 59 windows, 59 not checked before, 59 in all
+   build/signoff/drc_seed1/drc: 59 windows, 40 not checked before, 99 in all
+   build/signoff/drc_seed2/drc: 59 windows, 30 not checked before, 129 in all
+   build/signoff/drc_seed3/drc: 59 windows, 22 not checked before, 151 in all
+   build/signoff/drc_seed4/drc: 59 windows, 13 not checked before, 164 in all
+   build/signoff/drc_seed5/drc: 59 windows, 10 not checked before, 174 in all
+   build/signoff/drc_seed6/drc: 59 windows, 11 not checked before, 185 in all
+   build/signoff/drc_seed7/drc: 59 windows, 7 not checked before, 192 in all
+   build/signoff/drc_seed8/drc: 59 windows, 4 not checked before, 196 in all
+   distinct windows checked: 196 of 294 (66.7%), 98 unchecked
+
+The draws are not uniform (uniform draws of 59 would have covered about 255
+windows in nine runs), so further seeds add few windows. 98 windows have not
+been checked by the deck.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of commit fd9da0c with an empty HOME passed in
+8 min 7 s.
