@@ -590,9 +590,15 @@ The first synthesis with one lane and clock gating gave 9,684 um2 of cells
 (LEF area, before the scan swap) beside 8,788 um2 of macros. At 56% the core
 holds 9,684 / 0.56 + 8,788 = 26,081 um2, which at 1.6:1 with the long side
 east-west is 204.3 x 127.7 um. In whole sites (0.054 um) and rows (0.27 um)
-the core is 3,784 sites by 473 rows, 204.336 x 127.71 um, with a 2.16 um margin
-to the die on every side. Hold buffers, the clock tree and repair must fit in
-the 44% that is left.
+the core is 3,784 sites by 473 rows, 204.336 x 127.71 um. Hold buffers, the
+clock tree and repair must fit in the 44% that is left.
+
+The die is 1.6:1 as well, 208.656 x 130.41 um (27,211 um2). The west, east
+and south margins are 2.16 um (40 sites, 8 rows), because the macro row
+stands on the core's south edge and the macros' M4 pins meet the routing
+tracks only where they sit a whole multiple of 2.16 um above the die corner.
+The north margin is two rows (0.54 um), which is enough for the pins on M5
+along that edge.
 
 The six 256x128 macros stand along the south edge in data-flow order, 84 um
 tall, which leaves a north band of about 43 um. Their pins are on their west

@@ -194,7 +194,7 @@ signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
 # each corner, netlist, parasitics and constraints
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_MODES = func shift
-HANDOFF_FILES = $(foreach file,$(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib \
+HANDOFF_FILES = $(foreach file,$(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib \
     $(DESIGN_NAME).spef $(DESIGN_NAME).v $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc), \
     $(HANDOFF_DIR)/$(file))
 HANDOFF_RUN = /usr/bin/time -v -o $(LOG_DIR)/handoff_$(1)$(2).time env HANDOFF_VIEW=$(1) \
@@ -226,6 +226,12 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: flow/handoff.tcl $(FLOW_BUILD)/final.odb \
 	rm -f $@
 	$(call HANDOFF_RUN,$*)
 	test -s $@
+
+# the GDS that sign-off reads
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+	cmp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FLOW_BUILD)/final.v
 	mkdir -p $(@D)
