@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-kokopo-pdcch is a flat hard block of 208.656 x 132.03 um on ASAP7. The modem
+kokopo-pdcch is a flat hard block of 208.656 x 130.41 um on ASAP7. The modem
 places four of them, one per downlink carrier. Each takes one clock, two
 synchronous resets and one supply pair, and shows its FFT stream on the west
 edge, the polar decoder ports on the east edge and the AXI4-Lite slave,
@@ -11,11 +11,12 @@ the block, and its supply mesh takes M8 and M9. This note gives what the chip
 top must provide and marks the figures that rest on assumed SRAM models or
 assumed bumps.
 
-Figures name the run that made them. Most come from the sign-off of the RTL
-freeze (``runs/r04_signoff.rst``, commit 41079ac). Some per-pin and
-per-instance figures were read from the reports of the second whole sign-off
-run of the full pass (``runs/full_pass.rst``), whose totals equal those of
-r04.
+Figures name the run that made them. Most come from the whole sign-off run of
+the closure layout at commit ccc0054 (``runs/r10_release.rst``, Closure
+runs), called r10 below. Per-pin and per-instance figures were read from the
+reports of that run and from the flow's reports and routed DEF of the same
+layout. The few figures that still come from earlier layouts name their
+run.
 
 Clocks
 ======
@@ -75,8 +76,7 @@ its falling edge, so a top that declares it as ``clk`` divided by two times
 the same paths.
 
 Clock insertion delay inside the block, as the mean arrival at the
-registers from the ``clk`` pin (full pass, second sign-off run, whose
-253 ps at SS is also r04's):
+registers from the ``clk`` pin (r10):
 
 .. list-table::
    :header-rows: 1
@@ -85,18 +85,18 @@ registers from the ``clk`` pin (full pass, second sign-off run, whose
      - ``clk`` (ps)
      - ``axi_clk`` (ps)
    * - SS, 0.63 V, 100 C
-     - 252.1
-     - 253.4
+     - 246.7
+     - 254.0
    * - TT
-     - 184.7
-     - 186.6
+     - 181.0
+     - 184.9
    * - FF
-     - 146.0
-     - 148.7
+     - 143.8
+     - 145.9
 
-The skew over all registers is 30.7 ps, and the registers at the ports lie
-within 18.3 ps of the mean at SS (r04). Those on ``clk`` alone lie within
-12.1 ps (full pass, second sign-off run).
+The skew over all registers is 48.3 ps at SS (r10). The registers at the
+ports lie within 20.6 ps of their clock's mean on ``clk`` and within
+10.0 ps on ``axi_clk`` (r10, SS).
 
 Resets
 ======
@@ -144,13 +144,13 @@ either reset may be applied alone. The core has left reset when bit 5 of
 ``STATUS`` reads 0, and the AXI ready signals rise in the first ``axi_clk``
 cycle after the reset has passed its register stages.
 
-The four-state reset check (``make reset-xcheck``, passed in r04) starts from
-unknown register contents, holds both resets low for 40 ``clk`` cycles and
-then finds no unknown control output. Every bench run also begins with 40
-``clk`` cycles of both resets, and the bench test ``reset_len`` applies both
-for the minimum 16 ``clk`` cycles at many points of a running CORESET. A
-power-up reset of only 16 cycles from unknown contents has not been
-simulated.
+The four-state reset check (``make reset-xcheck``, passed in r04 and again on
+the closure build of r10) starts from unknown register contents, holds both
+resets low for 40 ``clk`` cycles and then finds no unknown control output.
+Every bench run also begins with 40 ``clk`` cycles of both resets, and the
+bench test ``reset_len`` applies both for the minimum 16 ``clk`` cycles at
+many points of a running CORESET. A power-up reset of only 16 cycles from
+unknown contents has not been simulated.
 
 ``scan_en`` must be held low in functional mode. It opens every clock gate,
 ``u_axi_clk_gate`` included.
@@ -206,7 +206,7 @@ it. Every input is modelled as driven by a BUFx2_ASAP7_75t_L.
      - 10
 
 Every output comes straight from a flop. The worst output slack by
-interface, setup at SS and hold at FF (full pass, second sign-off run):
+interface, setup at SS and hold at FF (r10):
 
 .. list-table::
    :header-rows: 1
@@ -215,17 +215,17 @@ interface, setup at SS and hold at FF (full pass, second sign-off run):
      - setup (ps)
      - hold (ps)
    * - FFT stream (``fft_ready``)
-     - +289.1
-     - +88.3
-   * - polar decoder
-     - +189.3 (``dec_req_valid``)
-     - +65.7 (``dec_llr_data``)
-   * - AXI4-Lite
-     - +744.8 (``s_axi_rdata``)
-     - +50.0 (``s_axi_rdata``)
-   * - scan
-     - +261.4
-     - +48.0
+     - +277.5
+     - +91.8
+   * - polar decoder (``dec_req_data``)
+     - +191.5
+     - +69.3
+   * - AXI4-Lite (``s_axi_rdata``)
+     - +785.8
+     - +54.8
+   * - scan (``scan_out``)
+     - +226.7
+     - +45.7
 
 Polar decoder
 =============
@@ -264,9 +264,13 @@ grid.
      - ``VSS`` at y = 4.86 + 10.8 k, ``VDD`` at y = 10.26 + 10.8 k
 
 Each net thus has a strap every 10.8 um on M9, and the two nets alternate
-5.4 um apart. Below the mesh the block has narrow M7 straps at the same
-pitch, M5 straps every 2.4 um over the macros for their M4 supply pins, and
-followpin rails on M1 and M2. None of these is a pin.
+5.4 um apart (routed DEF of r10). Below the mesh the block has narrow M7
+straps at the same pitch, M5 straps every 2.4 um over the macros for their M4
+supply pins, and followpin rails on M1 and M2. Two more M7 straps feed the
+ends of the rails at the core's edges, one for ``VDD`` 1 um inside the west
+edge (x = 3.16 um) and one for ``VSS`` 1 um inside the east edge
+(x = 205.496 um), as ``runs/r07_ir_compare.rst`` explains. None of these is
+a pin.
 
 The sign-off's static drop analysis needs feed points, and the chip's bumps
 were not known, so we assumed them. Each rail has bump sites on a square
@@ -276,7 +280,9 @@ fill the die evenly. A bump is a 16 um pad, modelled as points every 2 um
 along the M9 straps of its net under the pad. ``flow/bump_sources.py``
 writes these points from the routed DEF (``make power-sources``) into the
 ``[power]`` table of the sign-off configuration, and the flow's own analysis
-uses the same points.
+uses the same points. The sites below are those of the closure layout,
+0.81 um south of those of the earlier die, because they follow the die
+centre.
 
 .. list-table::
    :header-rows: 1
@@ -289,29 +295,44 @@ uses the same points.
    * - ``VDD``
      - 12
      - 29.328, 79.328, 129.328, 179.328
-     - 16.015, 66.015, 116.015
+     - 15.205, 65.205, 115.205
      - 144
    * - ``VSS``
      - 10
      - 4.328, 54.328, 104.328, 154.328, 204.328
-     - 41.015, 91.015
+     - 40.205, 90.205
      - 96
 
 .. image:: images/layout.png
    :width: 700
    :alt: routed block with its units, macros, M9 straps and assumed bumps
 
-The routed block drawn by ``make picture`` from the layout that the full
-pass's second sign-off run judged. Cells are coloured by their top-level
-unit, and a cell that synthesis or repair named anew takes the unit of the
-nearest register it feeds. The outlined squares are the assumed bump pads.
+The routed block drawn by ``make picture`` from the closure layout (r10).
+Cells are coloured by their top-level unit, and a cell that synthesis or
+repair named anew takes the unit of the nearest register it feeds. The
+outlined squares are the assumed bump pads.
 
-With these feeds the drop is 1.27% on ``VDD`` and 2.21% on ``VSS``, against
-the block's limit of 3% (r04). The worst ``VSS`` point, 15.5 mV, lies on the
-whitening macro (full pass, second sign-off run). A chip whose bumps are
-further apart or shifted from these sites must repeat the analysis. The 3%
-covers the block's own grid from the M9 straps down, so the package and the
-chip grid above need a share of their own.
+With these feeds the drop is 1.38% on ``VDD`` and 2.22% on ``VSS``, against
+the block's limit of 3% (r10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - place (um)
+   * - ``VDD``
+     - 9.63 mV, 1.38%
+     - the clock buffer of raw SRAM 1 (``g_raw[1].u_raw.u_mem_clock_hook``),
+       at (99.846, 51.03)
+   * - ``VSS``
+     - 15.6 mV, 2.22%
+     - the supply pin of the whitening SRAM (``u_wht.u_mem``), at
+       (89.826, 118.416)
+
+A chip whose bumps are further apart or shifted from these sites must
+repeat the analysis. The 3% covers the block's own grid from the M9 straps
+down, so the package and the chip grid above need a share of their own.
 
 SRAM models and estimates
 =========================
@@ -340,48 +361,51 @@ real memory views and its own bump map.
      - typical abstract Liberty
      - the macros' Liberty
    * - SRAM clock advance
-     - clock pins 34 to 43 ps ahead of the registers' mean arrival (aim 40 ps)
+     - clock pins 15 to 41 ps ahead of the registers' mean arrival (aim 40 ps)
      - the 50 ps hold above
-     - clock-tree report of the full pass's layout
+     - clock-tree report of the closure layout (r10)
    * - worst slack into SRAM inputs
-     - setup +470.6 ps (SS), hold +17.2 ps (FF)
+     - setup +493.4 ps (SS), hold +19.3 ps (FF)
      - typical abstract Liberty
-     - full pass, second sign-off run
+     - r10
    * - worst slack from SRAM read data
-     - setup +651.6 ps (SS), hold +65.7 ps (SS)
+     - setup +668.9 ps (SS), hold +76.1 ps (SS)
      - typical abstract Liberty
-     - full pass, second sign-off run
+     - r10
    * - hold buffers at SRAM inputs
-     - 10 of the 901 SRAM input pins have one each
+     - 47, on 44 of the 901 SRAM input pins
      - the 50 ps hold and the clock advance
-     - routed DEF of the full pass's second sign-off run
+     - routed DEF of the closure layout (r10)
    * - macro power at TT
-     - 47.0 mW of the block's 60.7 mW
+     - 47.0 mW of the block's 60.9 mW
      - specification's allowance and typical abstract Liberty
-     - r04, split from the full pass's second sign-off run
+     - r10
    * - static IR drop
-     - 1.27% ``VDD``, 2.21% ``VSS``
+     - 1.38% ``VDD``, 2.22% ``VSS``
      - assumed bumps and macro power
-     - r04
+     - r10
 
 The SRAM clock pins are taken off ``clk`` while the tree is built and then
 each gets a BUFx12 of its own on the tree net that brings its pin nearest
 40 ps ahead of the registers' mean arrival (``flow/cts.tcl``). Without that
-advance, the 50 ps hold at the SRAM inputs would cost a chain of hold
-buffers on most of the 901 inputs. The advance takes 40 ps from the setup
-margin into the macros and gives 40 ps to the read paths, and both keep
-hundreds of picoseconds. On the routed layout the pins arrive at 218.1 to
-226.9 ps against a register mean of 261.0 ps, at the slow corner as the
-flow estimates it after the tree. Hold repair at the fast corner keeps a
-margin of 15 ps. Of the block's 5,054 hold buffers only 10 sit at SRAM
-inputs, counted by tracing each input back to its register in the routed
-DEF. If the real memories need more hold at FF than the 50 ps of the
-abstract view, the 17.2 ps margin into the SRAM inputs is the first to go.
+advance, the 50 ps hold at the SRAM inputs would cost a chain of hold buffers
+on most of the 901 inputs. The advance takes 40 ps from the setup margin into
+the macros and gives 40 ps to the read paths, and both keep hundreds of
+picoseconds. On the closure layout the pins arrive at 213.5 to 238.8 ps
+against a register mean of 254.2 ps, at the slow corner as the flow estimates
+it after the tree. Five of the seven pins are 34 to 41 ps ahead, the pin of
+LLR bank 1 is 28.1 ps ahead and that of raw SRAM 1 only 15.4 ps. Why those
+two fell short was not traced. Hold repair at the fast corner keeps a margin
+of 18 ps. Of the block's 3,283 hold buffers 47 sit at SRAM inputs, by
+``flow/hold_buffers.tcl`` on the routed database. Tracing each SRAM input
+back through its buffers in the routed DEF gives the same 47, on 44 of the
+901 pins. If the real memories need more hold at FF than the 50 ps of the
+abstract view, the 19.3 ps margin into the SRAM inputs is the first to go.
 
 Sign-off adds the specification's allowance of 4 mW for each 256x128 macro
 and 2 mW for the 128x64 macro to each macro's own Liberty power. We checked
-this in the second sign-off run of the full pass. Its power table gives each
-macro about 3.0 mW from its Liberty (almost all of it the clock pin's
+this in the sign-off run of the closure layout (r10). Its power table gives
+each macro about 3.0 mW from its Liberty (almost all of it the clock pin's
 energy at 1.06 GHz), and its drop analysis loads each 256x128 macro with
 7.0 mW and the 128x64 macro with 5.0 mW, so the drop counts both parts.
 
@@ -391,29 +415,36 @@ energy at 1.06 GHz), and its drop analysis loads each 256x128 macro with
    * - power at TT on the bench workload
      - mW
    * - standard cells
-     - 13.7
+     - 14.0
    * - macros, their own Liberty power
      - 21.0
    * - macros, the specification's allowance (6 x 4 + 2)
      - 26.0
-   * - total (r04)
-     - 60.7
+   * - total (r10)
+     - 60.9
 
 Activity comes from a simulation without cell delays, so glitch power is
-left out. The flow's own drop analysis at the slow corner, on 127 mW of
-vectorless power, reads 10.1% on ``VDD`` and 14.7% on ``VSS``. It disagrees
-with the sign-off's by a factor of six to eight, which has not been
-explained (``runs/full_pass.rst``), so we use it only as a relative figure.
+left out. The flow's own drop analysis at the slow corner, on 158 mW of
+vectorless power, reads 9.96% on ``VDD`` and 8.48% on ``VSS`` on the closure
+layout. The difference from the sign-off's lies in the power, as
+``runs/r07_ir_compare.rst`` shows. The vectorless analysis gives the
+standard cells 137 mW where the workload gives them 14.0 mW, and it runs at
+0.63 V where the sign-off runs at 0.70 V. Given the sign-off's power per
+instance and supply on the layout of r07, the flow's analysis read within 3%
+of the sign-off's worst drop on ``VDD`` and within 8% on ``VSS``. We
+therefore use the flow's own figure only as a relative one.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of the routed block to
 ``build/flow/handoff/`` and reads each one back. ``make handoff-check`` then
-times a test top with the timing models and again flat. Both were run on the
-routed block of commit 150b6a9, whose die is 208.656 x 132.03 um
-(``runs/r08_handoff_models.rst``). They read every name from the layout, so
-a later layout needs no change to them.
+times a test top with the timing models and again flat. Both were first run
+on the routed block of commit 150b6a9, whose die is 208.656 x 132.03 um
+(``runs/r08_handoff_models.rst``), and then unchanged on the closure layout
+of r10 (``runs/r10_release.rst``, Hand-off views on the closure layout),
+where both passed. They read every name from the layout, so a later layout
+needs no change to them. Figures below name the layout they come from.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +472,8 @@ a later layout needs no change to them.
    * - parasitics
      - ``kokopo_pdcch.spef``
      - one extraction with the platform's rules, for every corner
-     - every driver with a load annotated (155 outputs without a load are
-       left out)
+     - every driver with a load annotated (202 outputs without a load are
+       left out on the closure layout, 155 in r08)
    * - constraints
      - ``kokopo_pdcch_func.sdc``, ``kokopo_pdcch_shift.sdc``
      - plain SDC of each mode with the port budgets resolved
@@ -477,20 +508,8 @@ underated, a top reads the block's outputs about 5% early for setup and
 
 The clock tree arcs give the block's insertion delay, which the top's tree
 must balance against its own registers. At zero slew at ``clk`` and without
-derate, they are as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - earliest register (ps)
-     - latest register (ps)
-   * - SS
-     - 134.8
-     - 239.3
-   * - FF
-     - 88.2
-     - 148.1
+derate, they are the model's clock latency in the table below, from the
+earliest to the latest register.
 
 ``s_axi_bresp`` and ``s_axi_rresp`` are tied to OKAY (0) by tie cells
 through output buffers, so no path reaches them and the model has no arc.
@@ -498,13 +517,59 @@ Each of the four pins carries ``function : "0"`` instead, and a timer takes
 it as a constant. ``make handoff`` finds the tied outputs by tracing the
 netlist and checks the function in both models.
 
-In r08 the models agreed with flat timing of the test top within 6.4 ps at
-every port at both corners. The model is optimistic by up to 3.8 ps of
-input setup and by up to 4.9 ps of hold at a top register that captures an
-output, and a top should keep that margin. The flat figures have an error of
-their own of the same size, since the parasitics read under the block's
-instance lose the wire of each net that crosses the block's edge, the clock
-included.
+The models agreed with flat timing of the test top within 6.4 ps at every
+port at both corners in r08, and within 6.1 ps on the closure layout
+(``scan_out[5]``, late clock-to-output at SS). The worst figures over all
+ports are as follows, counted from the ``clk`` edge at the top's clock port.
+The clock latency is the model's clock tree arc against the latest and
+earliest arrival over the block's registers flat, with the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps), model / flat
+     - SS, closure layout
+     - SS, r08
+     - FF, closure layout
+     - FF, r08
+   * - input setup needed
+     - 217.4 / 221.3
+     - 187.2 / 190.9
+     - 104.0 / 107.8
+     - 88.3 / 91.9
+   * - input hold needed
+     - 140.2 / 135.2
+     - 149.8 / 145.0
+     - 100.6 / 97.8
+     - 104.8 / 101.0
+   * - clock-to-output, late
+     - 459.6 / 453.8
+     - 466.8 / 461.3
+     - 241.9 / 236.5
+     - 247.0 / 241.8
+   * - clock-to-output, early
+     - 298.1 / 294.1
+     - 298.9 / 295.1
+     - 164.6 / 160.6
+     - 167.4 / 163.5
+   * - clock latency, late
+     - 253.9 / 261.6
+     - 239.3 / 246.4
+     - 148.2 / 150.7
+     - 148.1 / 150.8
+   * - clock latency, early
+     - 133.3 / 122.6
+     - 134.8 / 124.2
+     - 87.4 / 79.1
+     - 88.2 / 80.0
+
+On the closure layout the model is optimistic by up to 3.9 ps of input
+setup (``rst_n`` at SS, ``s_axi_wdata[3]`` at FF) and by up to 4.3 ps of hold
+at a top register that captures an output (``scan_out[5]``), where r08 gave
+3.8 and 4.9 ps. A top should keep 5 ps of margin for both. The flat figures
+have an error of their own of the same size, since the parasitics read under
+the block's instance lose the wire of each net that crosses the block's edge,
+the clock included.
 
 Constraints
 -----------
@@ -514,7 +579,8 @@ resolves the sign-off helper as sign-off does, and needs no other file. Each
 port delay names the register whose clock pin it counts from, the one
 nearest the mean clock arrival at SS, so the budget follows the clock tree
 at every corner. At FF the helper itself would pick another register, which
-moves the port times by up to 4.6 ps.
+moves the port times by up to 3.9 ps on the closure layout (``scan_in[9]``
+and ``scan_out[9]`` in function mode) and by up to 4.6 ps in r08.
 
 A timer must honour ``-reference_pin``. Timers differ in the clock arrival
 they take at the reference pin for an output delay. OpenSTA, as used by
@@ -524,9 +590,9 @@ budgets 34 ps tighter.
 
 In shift mode ``scan_en`` holds the test enable of every clock gate high.
 OpenSTA then passes no clock edge through the gates, so a plain OpenSTA
-session times only 168 of the 840 port times of the shift SDC, those of
-ports whose registers are not gated. A top that times shift mode in OpenSTA
-must take that into account.
+session times only 154 of the 840 port times of the shift SDC on the closure
+layout (168 in r08), those of ports whose registers are not gated. A top that
+times shift mode in OpenSTA must take that into account.
 
 Placement script
 ================
@@ -571,8 +637,9 @@ On a derivative the stage lists at the top of the script are what changes.
 Each stage is a list of patterns of register names, as synthesis keeps them
 (``name[bit]``, with any suffix after ``$`` dropped). A pattern that finds
 no register is reported as a warning, and a stage that finds none stops the
-script, so a renamed register shows there. The present RTL gives one such
-warning, for ``*reg_gain``. The number of lanes comes from the instance
+script, so a renamed register shows there. On the closure layout the RTL
+gives two such warnings, for ``*reg_gain`` in the lanes and ``*y_value`` in
+the solver. The number of lanes comes from the instance
 names. Each lane first measures the width its columns need, so a lane that
 would reach the LLR pin channel stops the script before its cells move.
 
