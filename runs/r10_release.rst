@@ -117,6 +117,85 @@ The draws are not uniform (uniform draws of 59 would have covered about 255
 windows in nine runs), so further seeds add few windows. 98 windows have not
 been checked by the deck.
 
+Hand-off views on the closure layout
+====================================
+
+``make handoff`` and ``make handoff-check`` ran on the closure layout in the
+working build, with no change for the new die, at 8 threads in about
+11 minutes. Both passed.
+The abstract has the new outline of 208.656 x 130.41 um with the same 421
+signal pins and 19 M9 straps for each supply net. The parasitics leave out
+202 outputs without a load (155 in r08). Both hand-off SDC files read back
+with all 420 ports. A plain OpenSTA session finds a path for 822 of the 840
+port times in function mode and for 154 in shift mode (168 in r08), and the
+helper's own choice of reference register at FF moves them by up to 3.9 ps
+(``scan_in[9]``, function mode). The GDS joined the hand-off views after this
+run, so its folder holds none. The timing models against flat timing of the
+test top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS model
+     - SS flat
+     - SS difference
+     - FF model
+     - FF flat
+     - FF difference
+   * - input setup needed, worst
+     - 217.4
+     - 221.3
+     - -3.9
+     - 104.0
+     - 107.8
+     - -3.9
+   * - input hold needed, worst
+     - 140.2
+     - 135.2
+     - +5.0
+     - 100.6
+     - 97.8
+     - +2.8
+   * - clock-to-output, late, worst
+     - 459.6
+     - 453.8
+     - +5.8
+     - 241.9
+     - 236.5
+     - +5.4
+   * - clock-to-output, early, worst
+     - 298.1
+     - 294.1
+     - +4.0
+     - 164.6
+     - 160.6
+     - +4.0
+   * - clock latency, late
+     - 253.9
+     - 261.6
+     - -7.7
+     - 148.2
+     - 150.7
+     - -2.5
+   * - clock latency, early
+     - 133.3
+     - 122.6
+     - +10.6
+     - 87.4
+     - 79.1
+     - +8.3
+
+No single port differs by more than 6.1 ps (``scan_out[5]``, late
+clock-to-output at SS), against 6.4 ps in r08, and the four tied outputs
+are constants at the top with the model and flat. The model's late clock
+latency at SS rose from 239.3 to 253.9 ps with the new tree, in step with
+the flat figure (246.4 to 261.6 ps).
+
+.. code-block:: text
+
+   PASS  models within 10.0 ps of flat timing at every port, at both corners
+
 CI
 ==
 
