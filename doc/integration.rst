@@ -585,7 +585,7 @@ and ``scan_out[9]`` in function mode) and by up to 4.6 ps in r08.
 A timer must honour ``-reference_pin``. Timers differ in the clock arrival
 they take at the reference pin for an output delay. OpenSTA, as used by
 sign-off, takes the late arrival for a setup check, while the router takes
-the early one and adds common-path credit, which at SS made its output
+the early one and adds common-path credit, which at SS in r08 made its output
 budgets 34 ps tighter.
 
 In shift mode ``scan_en`` holds the test enable of every clock gate high.
