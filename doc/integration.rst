@@ -453,6 +453,11 @@ needs no change to them. Figures below name the layout they come from.
      - file
      - contents
      - checked by
+   * - layout
+     - ``kokopo_pdcch.gds``
+     - the GDS that sign-off read, with the kit's cells merged; the SRAM
+       macros are empty cells, since the kit has no layout for them
+     - compared byte for byte with the sign-off's GDS in ``make handoff``
    * - abstract
      - ``kokopo_pdcch.lef``
      - outline, 421 signal pins (68 west and 208 east on M4, 145 north on
