@@ -120,3 +120,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,671
      - r10_release.rst
+   * - release 1.0 from a clean clone
+     - fdd6b68 (v1.0)
+     - GDS, SIGNOFF PASS, release bars, own checks, hand-off
+     - +41.6
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 20,671
+     - r10_release.rst

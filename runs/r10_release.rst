@@ -96,8 +96,9 @@ DRC windows
 
 Each drc run checks 59 of the die's 294 windows. Eight more runs of the drc
 check with ``--seed 1`` to ``--seed 8`` (each with its own ``--out``) ran on
-the routed GDS of the closure layout, which is byte for byte the release
-run's (sha256 0172ddb7...). Every run passed with no marker outside the stock
+the routed GDS of the closure layout. Its DEF is byte for byte the release
+run's, and KLayout's layout comparison finds no difference between the two
+GDS files, which differ only in their time stamps. Every run passed with no marker outside the stock
 rules. ``scripts/drc_windows.py`` placed each run's clips in the window grid:
 
 .. code-block:: text
@@ -195,6 +196,57 @@ the flat figure (246.4 to 261.6 ps).
 .. code-block:: text
 
    PASS  models within 10.0 ps of flat timing at every port, at both corners
+
+Release run
+===========
+
+Commit fdd6b68 was cloned into an empty folder under /var/cache, and ``make
+signoff`` ran there from nothing: synthesis and the flow to GDS (about 5
+minutes, 3.5 of them in the tree stage), ``signoff run`` (20 minutes), the
+own checks and the hand-off views with their check. It ended with exit 0
+after 37 min 57 s at 8 threads. The commit is tagged ``v1.0``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 314 s
+   PASS  drc          3 of 3 items passed, 1061 s
+           note: the deck ran on 59 of the die's 294 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 1086 s
+   PASS  mutants      2 of 2 items passed, 1201 s
+           note: survivor 105 (control): rtl/pdcch_lane.sv:533: '&x_product_valid' stuck at 1, in the logic of u_lanes.g_lane[0].u_lane.sum_valid
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_demod_cycles=1430 bench_demod_lanes=1 bench_turnaround_cycles=3 synth_cells=65005 die_area_um2=27211 core_area_um2=26096 cell_area_um2=11769 wire_length_um=5.1105e+05 power_mw=60.936 period_ns=0.943 setup_slack_ns=0.041575 hold_slack_ns=0.015692 timed_endpoints=60876 exceptions=2 excepted_endpoints=0 demod_fixed_cycles=-298
+   SIGNOFF PASS kokopo_pdcch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare in that folder, since the locked files
+lie beside the working repository only. Once they were made visible beside
+the clone, ``signoff run --only lock`` passed (2 of 2). The own checks on the
+same build:
+
+.. code-block:: text
+
+   RESET XCHECK PASS
+   PASS  die outline: die 208.656 x 130.410 um, aspect 1.6000; ...
+   PASS  scan: 14440 scan flops and 573 clock gates with SE on scan_en, 16 chains from scan_in to scan_out of 902 to 903 flops
+   PASS  slots: 2899 slice registers, at most 0.00 um from their slots (limit 2.0)
+   floorplan check passed
+   PASS  vt_mix: SLVT 13.70% of 74055 logic cells (L 10587, R 53319, SL 10149, SRAM 0); limit 28.0%
+   SCAN SHIFT PASS
+   ERROR: tb/scan_shift_tb.sv:172: SCAN SHIFT FAIL: 1 of 16 chains        (the seeded fault, as it should)
+   PASS  abstract: outline, 421 signal pins, supply pins and obstructions
+   PASS  models within 10.0 ps of flat timing at every port, at both corners
+
+The hand-off views, with the GDS, lie in the clone's ``build/flow/handoff/``,
+and the model-against-flat table equals the one above to the last digit.
+Every figure equals that of the closure runs, and the DEF is byte for byte
+the same.
+
+On the same build ``signoff run signoff/kokopo_pdcch.toml --release -j 8``
+took 19 min 57 s and gave::
+
+   SIGNOFF PASS kokopo_pdcch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was open for the release bars.
 
 CI
 ==

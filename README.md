@@ -10,18 +10,20 @@ synthesized and 74,000 placed standard cells with one demodulator lane.
 
 <img src="doc/images/layout.png" width="500" alt="routed block by unit, with macros, M9 straps and assumed bumps">
 
-The routed block of the closure runs, with cells coloured by their top-level
+The routed block of the release run, with cells coloured by their top-level
 unit, the seven SRAM macros, the M9 supply straps and the bump pads assumed
 for the drop analysis (`make picture`).
 
-**Status: SIGNOFF PASS** on the closure layout, with every own check passing
-on the same build (`runs/r10_release.rst`, closure runs at commit ccc0054,
-figures recorded in `runs/signoff.csv`). The release run, `make signoff` on a
-clean clone of the commit tagged `v1.0`, is the second part of that record.
+**Status: SIGNOFF PASS, release 1.0.** The release run is `make signoff` on
+a clean clone of commit fdd6b68, tagged `v1.0` (`runs/r10_release.rst`). The
+whole sign-off gave SIGNOFF PASS, every own check passed on the same build,
+`make handoff` and `make handoff-check` wrote and checked the hand-off views
+there, and `signoff run --release` on that build passed too. The figures below
+come from that run, and equal those of the closure runs before it.
 
 ## Targets and results
 
-| target | limit | measured (closure runs, r10) |
+| target | limit | measured (release run, fdd6b68) |
 |---|---|---|
 | core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +41.6 ps |
 | hold at FF | >= 0 | +15.7 ps |
@@ -43,7 +45,7 @@ clean clone of the commit tagged `v1.0`, is the second part of that record.
 | power, workload at TT | reported | 60.9 mW, 47.0 mW of it in the SRAMs (estimate) |
 
 The DRC deck checks a sample of the die's 294 windows of about 10 um on each
-run. On the closure layout eight further draws (`--seed`) checked
+run. On the release layout eight further draws (`--seed`) checked
 196 of the 294 windows with no marker outside the stock rules;
 98 windows have never been checked (`runs/r10_release.rst`).
 
@@ -126,16 +128,18 @@ Closed:
   against 3,795; `runs/r09_die_scan_restitch.rst`);
 - the flow's drop analysis agrees with the sign-off's on the same power,
   supply and feed points (`make ir-compare`, `runs/r07_ir_compare.rst`);
-- hand-off views, with the timing models within 6.4 ps of flat timing at every
-  port of a test top (`runs/r08_handoff_models.rst`);
-- the whole sign-off and the own checks on the closure layout (r10).
+- hand-off views, with the timing models within 6.1 ps of flat timing at every
+  port of a test top on the release layout (`runs/r10_release.rst`; first
+  compared in `runs/r08_handoff_models.rst`);
+- the whole sign-off, the release bars and the own checks, from a clean clone
+  of the release commit (r10).
 
 Open:
 
 - two control mutants of the lane change no output by reasoning
   (`runs/r06_mutants.rst`) but are not proved so: the metric-CCE load enable
   and lane 0's `sum_valid`, both stuck at 1. The equivalence checker and a
-  miter left both undecided. The closure run drew only the second, 19 of 20
+  miter left both undecided. The release run drew only the second, 19 of 20
   control mutants caught;
 - a CORESET whose frequency allocation has gaps between its 6-RB groups is
   not supported (`doc/interface.rst`, Limitations);
@@ -144,13 +148,12 @@ Open:
   and assumed bump sites, so they are estimates (`doc/integration.rst`);
 - 98 of the die's 294 DRC windows have not been checked by the deck;
 - the timing models carry no derate, so a top must derate the block's
-  instance with the block's 5%; they are optimistic by up to 3.8 ps of input
-  setup and 4.9 ps of hold at a register that captures an output, part of
-  which may be an error of the flat timing itself
-  (`runs/r08_handoff_models.rst`, on the routed block of commit 150b6a9,
-  the r04 layout; `make signoff` repeats the comparison on its own layout);
+  instance with the block's 5%; on the release layout they are optimistic by
+  up to 3.9 ps of input setup and 4.9 ps of hold at a register that captures
+  an output, part of which may be an error of the flat timing itself
+  (`runs/r10_release.rst`, `runs/r08_handoff_models.rst`);
 - in shift mode a plain OpenSTA session gives no clock to registers behind
-  the clock gates, so it times only 168 of the 840 port times of the hand-off
+  the clock gates, so it times only 154 of the 840 port times of the hand-off
   SDC;
 - the abstract LEF obstructs M9 over the supply pins as well; no top has yet
   joined the block's supplies through it;
