@@ -251,5 +251,6 @@ Nothing was open for the release bars.
 CI
 ==
 
-``.ci/run`` on a fresh clone of commit fd9da0c with an empty HOME passed in
-8 min 7 s.
+``.ci/run`` on a fresh clone with an empty HOME passed in 8 min 7 s at
+commit fd9da0c and in 7 min 27 s at commit 88a32cc, after the release
+record.
