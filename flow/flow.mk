@@ -337,10 +337,11 @@ signoff-early: early
 # Routed block for the README: cells by unit, macros, M9 straps and the
 # assumed bumps. PICTURE_DEF may name a copy of another build's DEF.
 PICTURE_DEF ?= $(FLOW_BUILD)/final.def
+PICTURE_FILE ?= doc/images/layout.png
 .PHONY: picture layout-picture
 picture: $(PICTURE_DEF) flow/layout_picture.py
-	mkdir -p doc/images
-	$(PYTHON_EXE) flow/layout_picture.py --def $(PICTURE_DEF) --out doc/images/layout.png \
+	mkdir -p $(dir $(PICTURE_FILE))
+	$(PYTHON_EXE) flow/layout_picture.py --def $(PICTURE_DEF) --out $(PICTURE_FILE) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-	test $$(stat -c %s doc/images/layout.png) -lt 300000
+	test $$(stat -c %s $(PICTURE_FILE)) -lt 300000
 layout-picture: picture

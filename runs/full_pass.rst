@@ -32,9 +32,12 @@ synthesis to GDS and the sign-off 17 minutes.
    * - sign-off, every check
      - 16 min 46 s
 
-.. image:: ../doc/images/layout.png
+.. image:: ../doc/images/r04_layout.png
    :width: 480
    :alt: routed block
+
+The routed block, drawn by the picture script of that time
+(``flow/layout_picture.tcl``, since replaced by ``flow/layout_picture.py``).
 
 Clock tree
 ==========

@@ -7,7 +7,7 @@ synthesized again with clock gating on its register banks, and the layout
 was taken through detailed placement on a new outline. The tool steps and
 their options are described in ``tools/README.rst``.
 
-.. image:: ../doc/images/placement.png
+.. image:: ../doc/images/one_lane_placement.png
    :width: 480
    :alt: placed block with one lane, registers coloured by unit
 

@@ -83,11 +83,12 @@ CCE number stuck at 1, and the lane's ``sum_valid`` stuck at 1. Both only add
 loads of registers whose value is the same, or unused, when the enable is
 low, and no bench run shows them. They are listed as open in the README.
 
-.. image:: ../doc/images/layout.png
+.. image:: ../doc/images/r04_layout.png
    :width: 480
    :alt: routed block of commit 41079ac's flow
 
-The routed block (picture from ``make layout-picture``).
+The routed block (picture from ``make layout-picture`` of that commit, whose
+``flow/layout_picture.tcl`` has since been replaced by ``flow/layout_picture.py``).
 
 What went unchecked: the DRC deck ran on 59 of 294 windows; slack, skew and
 power at the SRAM pins rest on typical-only abstract views; the drop assumes

@@ -112,6 +112,16 @@ passed: every one of the 16 chains (900 or 901 flops) shifted its pattern
 through, 1,025 bits matched on each. Shift-mode hold at FF was +9.1 ps there
 (the same path class as in function mode) and +16.0 ps with the 18 ps margin.
 
+Layout
+======
+
+The routed block of the run with the 18 ps margin (commit 1039155), drawn by
+``make picture PICTURE_DEF=... PICTURE_FILE=doc/images/r09_layout.png``:
+
+.. image:: ../doc/images/r09_layout.png
+   :width: 600
+   :alt: routed block on the 1.6:1 die, cells by unit
+
 Not run here
 ============
 

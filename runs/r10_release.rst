@@ -8,6 +8,17 @@ changes of r09 and the edge straps of r07, through the whole sign-off in the
 working build. The release run repeated everything from a clean clone of the
 release commit, tagged ``v1.0``.
 
+.. image:: ../doc/images/layout.png
+   :width: 600
+   :alt: routed block of the release run, cells by unit, macros, M9 straps and assumed bumps
+
+The routed block of the closure and release runs (``make picture``), and its
+detailed placement (``make placement-picture``):
+
+.. image:: ../doc/images/placement.png
+   :width: 480
+   :alt: placed block of the release run, registers by unit
+
 Closure runs
 ============
 
