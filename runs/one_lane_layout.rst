@@ -1,6 +1,6 @@
-=========================================
+===========================================
 One lane: synthesis and layout to placement
-=========================================
+===========================================
 
 With one demodulator lane and the REG map in four stages, the block was
 synthesized again with clock gating on its register banks, and the layout

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 r04: whole sign-off from a clean clone, RTL freeze
-=================================================
+==================================================
 
 The RTL and scripts of commit 41079ac were cloned into a fresh folder and
 built from nothing: ``make gds`` (synthesis to GDS, about 4 minutes at 8
