@@ -1,6 +1,6 @@
-=====================
+======================
 kokopo-pdcch interface
-=====================
+======================
 
 This is what the block shows at its ports and registers. A bench that follows
 it needs nothing else, apart from the arithmetic in the specification

@@ -1,6 +1,6 @@
-=========================
+==========================
 kokopo-pdcch specification
-=========================
+==========================
 
 kokopo-pdcch is the PDCCH blind-decoding front end of one NR downlink carrier.
 It takes the resource elements (REs) of one CORESET from the FFT, estimates the
