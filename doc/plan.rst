@@ -345,7 +345,7 @@ mantissa m and an exponent e with 1/sqrt(x) about m 2^-e:
    idx 56-63: 17438 17285 17137 16992 16851 16714 16579 16448
 
 The whitening matrix is W = L^-1 for the Cholesky factor R = L L^H of the
-loaded covariance. With the determinant D = r00 r11 - |R10|^2 it is
+loaded covariance. With the determinant D = r00 r11 - \|R10\|^2 it is
 
 ``W = [[1, 0], [-R10 / sqrt(D), r00 / sqrt(D)]] / sqrt(r00)``
 
