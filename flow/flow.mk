@@ -99,7 +99,9 @@ $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/slices.odb
 $(FLOW_BUILD)/scan_chains.odb: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/scan_chains.odb
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb
-STAGE_SOURCES_cts = flow/scan_restitch.tcl flow/hold_buffers.tcl
+STAGE_SOURCES_global_place = flow/power.tcl $(POWER_VCD)
+STAGE_SOURCES_cts = flow/scan_restitch.tcl flow/hold_buffers.tcl flow/power.tcl $(POWER_VCD)
+STAGE_SOURCES_global_route = flow/power.tcl $(POWER_VCD)
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
 
@@ -113,11 +115,21 @@ export GRT_ADJUST_UPPER ?= 0.1
 # covers the step from the flow's parasitics to sign-off's extraction
 export HOLD_MARGIN_PS ?= 18
 
+# clock tree: slew aim at the registers and skew limit (ps)
+export CTS_MAX_SLEW_PS ?= 40
+export CTS_MAX_SKEW_PS ?= 30
+
+# port activity of the workload for the repairs' power price, and that price
+export POWER_VCD ?=
+export AREA_PER_POWER ?= 1
+$(foreach stage,global_place cts global_route,$(FLOW_BUILD)/$(stage).odb): $(POWER_VCD)
+
 # detailed routing stops with what is left after this time (s)
 export DROUTE_TIME_LIMIT_S ?= 5400
 
 FLOW_SETTINGS = $(TOOL_THREADS) $(DONT_USE_CELLS) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) \
-    $(GRT_ADJUST_UPPER) $(HOLD_MARGIN_PS) $(DROUTE_TIME_LIMIT_S)
+    $(GRT_ADJUST_UPPER) $(HOLD_MARGIN_PS) $(DROUTE_TIME_LIMIT_S) $(CTS_MAX_SLEW_PS) $(CTS_MAX_SKEW_PS) \
+    $(AREA_PER_POWER)
 $(FLOW_BUILD)/%.sig: FORCE
 	$(call signature,flow/$*.tcl $(FLOW_SCRIPTS) $(STAGE_SOURCES_$*),$(FLOW_SETTINGS))
 
