@@ -10,10 +10,14 @@ JOBS ?= 8
 -include tools/scan.mk
 -include flow/flow.mk
 
-.PHONY: check model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
+.PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 
 # everything CI runs (coverage joined the mutants at RTL freeze)
-check: model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early
+check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early
+
+# every repository file that the README, doc/ and runs/ name exists
+doc-paths:
+	$(PYTHON) scripts/check_doc_paths.py
 
 # reference model self-tests
 model-test:

@@ -126,7 +126,8 @@ After the first sign-off at RTL freeze (commit 41079ac) the README, the run
 records, the documents, the constraints, the flow scripts and the two layout
 pictures were read again, without running the flow. Findings 5 and 6 changed
 the RTL after the freeze, each in commits of its own that name the reason.
-The closure run that covers the rest is ``runs/r10_closure.rst``.
+The closure and release runs that cover the rest are recorded in
+``runs/r10_release.rst``.
 
 .. list-table::
    :header-rows: 1

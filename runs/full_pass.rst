@@ -36,8 +36,8 @@ synthesis to GDS and the sign-off 17 minutes.
    :width: 480
    :alt: routed block
 
-The routed block, drawn by the picture script of that time
-(``flow/layout_picture.tcl``, since replaced by ``flow/layout_picture.py``).
+The routed block, drawn by the Tcl picture script of that time, which
+``flow/layout_picture.py`` has since replaced.
 
 Clock tree
 ==========

@@ -88,7 +88,7 @@ low, and no bench run shows them. They are listed as open in the README.
    :alt: routed block of commit 41079ac's flow
 
 The routed block (picture from ``make layout-picture`` of that commit, whose
-``flow/layout_picture.tcl`` has since been replaced by ``flow/layout_picture.py``).
+Tcl picture script ``flow/layout_picture.py`` has since replaced).
 
 What went unchecked: the DRC deck ran on 59 of 294 windows; slack, skew and
 power at the SRAM pins rest on typical-only abstract views; the drop assumes
