@@ -122,7 +122,7 @@ export CTS_MAX_SKEW_PS ?= 30
 # port activity of the workload for the repairs' power price, and that price
 export POWER_VCD ?=
 export AREA_PER_POWER ?= 1
-$(foreach stage,global_place cts global_route,$(FLOW_BUILD)/$(stage).odb): $(POWER_VCD)
+$(foreach stage,global_place cts global_route,$(FLOW_BUILD)/$(stage).sig): $(POWER_VCD)
 
 # detailed routing stops with what is left after this time (s)
 export DROUTE_TIME_LIMIT_S ?= 5400
