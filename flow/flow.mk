@@ -49,7 +49,7 @@ RTL_FILES = $(filter rtl/%,$(shell cat $(RTL_FILE_LIST) 2>/dev/null))
 
 # layout
 PLACE_STAGES = floorplan macros tapcell pdn pins scan slices global_place scan_chains detail_place
-ROUTE_STAGES = cts global_route detail_route
+ROUTE_STAGES = cts global_route detail_route route_eco
 STAGES = $(PLACE_STAGES) $(ROUTE_STAGES)
 STAGE_DBS = $(foreach stage,$(STAGES),$(FLOW_BUILD)/$(stage).odb)
 FLOW_SCRIPTS = flow/open.tcl flow/corners.tcl $(SDC_FILE)
@@ -104,6 +104,8 @@ STAGE_SOURCES_cts = flow/scan_restitch.tcl flow/hold_buffers.tcl flow/power.tcl 
 STAGE_SOURCES_global_route = flow/power.tcl $(POWER_VCD)
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb
+$(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/detail_route.odb
+STAGE_SOURCES_route_eco = flow/power.tcl $(POWER_VCD)
 
 # global-route capacity kept back by layer (share)
 export GRT_ADJUST_M2 ?= 0.4
@@ -122,13 +124,20 @@ export CTS_MAX_SKEW_PS ?= 30
 # port activity of the workload for the repairs' power price, and that price
 export POWER_VCD ?=
 export AREA_PER_POWER ?= 1
-$(foreach stage,global_place cts global_route,$(FLOW_BUILD)/$(stage).sig): $(POWER_VCD)
+$(foreach stage,global_place cts global_route route_eco,$(FLOW_BUILD)/$(stage).sig): $(POWER_VCD)
+
+# routed ECO: setup and hold aims on the flow's extraction (ps), and whether
+# setup slack beyond the aim goes to area and power
+export ECO_SETUP_MARGIN_PS ?= 5
+export ECO_HOLD_MARGIN_PS ?= 5
+export ECO_RECOVER ?= 0
 
 # detailed routing stops with what is left after this time (s)
 export DROUTE_TIME_LIMIT_S ?= 5400
 
 FLOW_SETTINGS = $(TOOL_THREADS) $(DONT_USE_CELLS) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) \
     $(GRT_ADJUST_UPPER) $(HOLD_MARGIN_PS) $(DROUTE_TIME_LIMIT_S) $(CTS_MAX_SLEW_PS) $(CTS_MAX_SKEW_PS) \
+    $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_RECOVER) \
     $(AREA_PER_POWER)
 $(FLOW_BUILD)/%.sig: FORCE
 	$(call signature,flow/$*.tcl $(FLOW_SCRIPTS) $(STAGE_SOURCES_$*),$(FLOW_SETTINGS))
@@ -153,7 +162,7 @@ power-sources: $(FLOW_BUILD)/detail_place.def flow/bump_sources.py
 
 # fill cells and the files that sign-off reads
 FINAL_FILES = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
-$(FINAL_FILES) &: $(FLOW_BUILD)/filler.sig $(FLOW_BUILD)/detail_route.odb $(BUMP_FILES)
+$(FINAL_FILES) &: $(FLOW_BUILD)/filler.sig $(FLOW_BUILD)/route_eco.odb $(BUMP_FILES)
 	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	rm -f $(FINAL_FILES)
 	/usr/bin/time -v -o $(LOG_DIR)/filler.time $(PLACE_ROUTE) -log $(LOG_DIR)/filler.log flow/filler.tcl
