@@ -366,3 +366,17 @@ picture: $(PICTURE_DEF) flow/layout_picture.py
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 	test $$(stat -c %s $(PICTURE_FILE)) -lt 300000
 layout-picture: picture
+
+# Endpoint slacks of the flow's extraction against a sign-off run of the same
+# layout, near the limit: the measured ground for the routed ECO's margins
+CORRELATION_SIGNOFF ?= build/signoff/full
+CORRELATION_DIR = $(FLOW_BUILD)/correlation
+.PHONY: correlation
+correlation: $(FLOW_BUILD)/final.odb flow/correlation.tcl scripts/correlation.py
+	mkdir -p $(CORRELATION_DIR) $(LOG_DIR)
+	for corner in slow fast; do \
+	    CORRELATION_CORNER=$$corner CORRELATION_DB=$(FLOW_BUILD)/final.odb CORRELATION_OUT=$(CORRELATION_DIR)/$$corner.tsv \
+	        $(PLACE_ROUTE) -log $(LOG_DIR)/correlation_$$corner.log flow/correlation.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/correlation.py --flow-slow $(CORRELATION_DIR)/slow.tsv --flow-fast $(CORRELATION_DIR)/fast.tsv \
+	    --signoff $(CORRELATION_SIGNOFF) | tee $(REPORTS_DIR)/correlation.txt
