@@ -265,3 +265,30 @@ CI
 ``.ci/run`` on a fresh clone with an empty HOME passed in 8 min 7 s at
 commit fd9da0c and in 7 min 27 s at commit 88a32cc, after the release
 record.
+
+Control-mutant figure
+=====================
+
+A later clean-clone ``make signoff`` of commit 5a824a6, the same RTL, found
+18 of 20 control mutants caught (90%), with mutant 103 (the metric-CCE load
+enable stuck at 1, ``rtl/pdcch_lane_ctrl.sv`` line 457) a survivor beside
+105. This record gave 19 of 20 and said the release run drew only 105, which
+was wrong: 103 was drawn in both runs. The release run's ``mutants.csv``
+still holds the answer::
+
+   103,control,equivalent,,"rtl/pdcch_lane_ctrl.sv:457: 'advance & phase[8]' stuck at 1 ..."
+   105,control,survived,,"rtl/pdcch_lane.sv:533: '&x_product_valid' stuck at 1 ..."
+
+The sign-off tries to prove each surviving mutant equivalent with a short
+sequential proof under a CPU limit of 20 s, and leaves an equivalent mutant
+out of the figure. The proof of 103 finished in the release run (12.3 s of
+wall time between its command and its log) and again in a rerun of the check
+alone on this machine (``--only mutants``, 8.4 s, 103 equivalent, 105
+survived). The proof of 105 never finishes. Where the proof of 103 runs out
+of time, as on the machine of the later run, 103 counts as a survivor.
+
+The control figure is therefore 95% (19 of 20) where the proof of 103
+finishes and 90% (18 of 20) where it does not; both are above the 70% limit.
+Mutant 103 stays a listed survivor either way, since a finished proof under a
+time limit on one machine does not close it: the equivalence checker's proof
+of it (r06) is still undecided, and no bench run can show it.

@@ -139,8 +139,10 @@ Open:
 - two control mutants of the lane change no output by reasoning
   (`runs/r06_mutants.rst`) but are not proved so: the metric-CCE load enable
   and lane 0's `sum_valid`, both stuck at 1. The equivalence checker and a
-  miter left both undecided. The release run drew only the second, 19 of 20
-  control mutants caught;
+  miter left both undecided. The sign-off's own short proof finds the first
+  equivalent when it finishes within its time limit, as in the release run,
+  so the control figure is 95% (19 of 20) or 90% (18 of 20) by machine
+  (`runs/r10_release.rst`, Control-mutant figure);
 - a CORESET whose frequency allocation has gaps between its 6-RB groups is
   not supported (`doc/interface.rst`, Limitations);
 - figures at the SRAM pins, the SRAM clock advance, macro power, the IR drop
