@@ -124,6 +124,7 @@ export CTS_MAX_SKEW_PS ?= 30
 # port activity of the workload for the repairs' power price, and that price
 export POWER_VCD ?=
 export AREA_PER_POWER ?= 1
+export SPEND_SLACK ?= 0
 $(foreach stage,global_place cts global_route route_eco,$(FLOW_BUILD)/$(stage).sig): $(POWER_VCD)
 
 # routed ECO: setup and hold aims on the flow's extraction (ps), and whether
@@ -138,7 +139,7 @@ export DROUTE_TIME_LIMIT_S ?= 5400
 FLOW_SETTINGS = $(TOOL_THREADS) $(DONT_USE_CELLS) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) \
     $(GRT_ADJUST_UPPER) $(HOLD_MARGIN_PS) $(DROUTE_TIME_LIMIT_S) $(CTS_MAX_SLEW_PS) $(CTS_MAX_SKEW_PS) \
     $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_RECOVER) \
-    $(AREA_PER_POWER)
+    $(AREA_PER_POWER) $(SPEND_SLACK)
 $(FLOW_BUILD)/%.sig: FORCE
 	$(call signature,flow/$*.tcl $(FLOW_SCRIPTS) $(STAGE_SOURCES_$*),$(FLOW_SETTINGS))
 
