@@ -138,6 +138,60 @@ def routing_layers(path):
     return names
 
 
+def spacing_rules(path, layer):
+    """Plain SPACING values and the PARALLELRUNLENGTH table of one layer, in nm
+    and unrounded, since the table's steps sit just below round widths:
+    (spacings, lengths, [(width, [spacing by length])])."""
+    with open(path) as handle:
+        text = handle.read()
+    block = re.search(rf"^LAYER {re.escape(layer)}\s*$(.*?)^END {re.escape(layer)}\s*$", text, re.M | re.S)
+    if not block:
+        raise Unparsed(f"{path}: no layer {layer}")
+    body = re.sub(r"#[^\n]*", "", re.sub(r'"[^"]*"', "", block.group(1)))
+    spacings = [float(value) * 1000 for value in re.findall(rf"^\s*SPACING ({NUMBER}) ;", body, re.M)]
+    lengths, rows = [], []
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
+    if table:
+        words = table.group(1).split()
+        if "WIDTH" not in words:
+            raise Unparsed(f"{path}: spacing table of {layer} has no WIDTH row")
+        lengths = [float(word) * 1000 for word in words[:words.index("WIDTH")]]
+        for row in " ".join(words[words.index("WIDTH"):]).split("WIDTH")[1:]:
+            values = [float(word) * 1000 for word in row.split()]
+            if len(values) != len(lengths) + 1:
+                raise Unparsed(f"{path}: spacing table row of {layer}: WIDTH {row.strip()}")
+            rows.append((values[0], values[1:]))
+    if not spacings and not rows:
+        raise Unparsed(f"{path}: layer {layer} has no SPACING and no spacing table")
+    return spacings, lengths, rows
+
+
+def required_spacing(rules, width, length):
+    """Spacing that the layer asks for between shapes of the given larger width
+    and parallel run length, in nm. A table entry applies above its width and length."""
+    spacings, lengths, rows = rules
+    needed = max(spacings, default=0)
+    for row_width, values in rows:
+        if width > row_width or row_width == 0:
+            for row_length, value in zip(lengths, values):
+                if length > row_length or row_length == 0:
+                    needed = max(needed, value)
+    return needed
+
+
+def clearance(pin, other):
+    """Overlap area, gap and parallel run length of two rectangles, in nm."""
+    along_x = min(pin[2], other[2]) - max(pin[0], other[0])
+    along_y = min(pin[3], other[3]) - max(pin[1], other[1])
+    if along_x > 0 and along_y > 0:
+        return along_x * along_y, 0, 0
+    if along_x <= 0 and along_y <= 0:
+        return 0, (along_x * along_x + along_y * along_y) ** 0.5, 0
+    if along_x <= 0:
+        return 0, -along_x, along_y
+    return 0, -along_y, along_x
+
+
 def uncovered_area(rects, width, height):
     """Area of the outline (0, 0, width, height) that no rectangle covers, in nm2."""
     edges = sorted({0, width} | {min(max(x, 0), width) for r in rects for x in (r[0], r[2])})
@@ -155,6 +209,10 @@ def uncovered_area(rects, width, height):
         free += max(0, height - reached)
         open_area += free * (right - left)
     return open_area
+
+
+def um_rect(shape):
+    return " ".join(f"{value / 1000:g}" for value in shape)
 
 
 def side(shape, width, height):
@@ -223,6 +281,36 @@ def main():
             faults.append(f"supply pin {name}: its shapes differ from the layout's")
         print(f"supply pin {name}: {len(shapes)} shapes on {args.supply_layer}")
 
+    # supply pins clear of the obstructions of their layer by its spacing
+    supply_shapes = [(name, layer, shape) for name, (use, shapes) in lef_pins.items()
+                     if use in ("POWER", "GROUND") for layer, shape in shapes]
+    rules = {}
+    try:
+        for layer in sorted({layer for _, layer, _ in supply_shapes}):
+            rules[layer] = spacing_rules(args.tech_lef, layer)
+    except (Unparsed, OSError) as error:
+        sys.exit(f"FAIL  abstract: cannot read {error}")
+    nearest = {}
+    for name, layer, pin in supply_shapes:
+        for obstruction_layer, obstruction in obstructions:
+            if obstruction_layer != layer:
+                continue
+            area, gap, length = clearance(pin, obstruction)
+            wider = max(min(pin[2] - pin[0], pin[3] - pin[1]),
+                        min(obstruction[2] - obstruction[0], obstruction[3] - obstruction[1]))
+            needed = required_spacing(rules[layer], wider, length)
+            where = f"{name} shape {um_rect(pin)} and obstruction {um_rect(obstruction)} on {layer}"
+            if area > 0:
+                faults.append(f"{where} overlap")
+            elif gap < needed:
+                faults.append(f"{where} are {gap / 1000:.3f} um apart, {needed / 1000:.3f} um needed")
+            else:
+                nearest[layer] = min(nearest.get(layer, gap), gap)
+    for layer in sorted({layer for _, layer, _ in supply_shapes}):
+        count = sum(1 for _, shape_layer, _ in supply_shapes if shape_layer == layer)
+        distance = f"{nearest[layer] / 1000:.3f} um" if layer in nearest else "none clear of them"
+        print(f"supply pins on {layer}: {count} shapes, nearest obstruction of the layer: {distance}")
+
     # obstructions: every layer below the open ones covered over the outline
     if args.open_from not in layers:
         sys.exit(f"FAIL  abstract: {args.open_from} is no routing layer of {args.tech_lef}")
@@ -242,7 +330,7 @@ def main():
         print(f"FAIL  {fault}")
     if faults:
         sys.exit(1)
-    print(f"PASS  abstract: outline, {len(lef_signals)} signal pins, supply pins and obstructions")
+    print(f"PASS  abstract: outline, {len(lef_signals)} signal pins, supply pins clear of obstruction, obstructions")
 
 
 if __name__ == "__main__":
