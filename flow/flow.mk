@@ -262,7 +262,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/hando
 	done
 
 # read back: every view against the block, and the abstract against the
-# routed DEF (outline, pins, supplies on M9, nothing open below M8)
+# routed DEF (outline, pins, supplies on M9 and clear of its obstruction,
+# nothing open below M8)
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) scripts/check_abstract.py $(FLOW_BUILD)/final.def
 	$(call HANDOFF_RUN,check)

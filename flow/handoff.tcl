@@ -27,7 +27,100 @@ proc fail {message} {
 
 # abstract
 if {$view eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+    set lef $handoff/$top.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # The writer obstructs every occupied layer over the whole outline, the
+    # supply straps on M9 included, and a top cannot land on a covered pin.
+    # M9 is therefore obstructed only between the straps, in full-height
+    # columns that keep the spacing a strap needs from wide metal.
+    set supply_layer M9
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set layer [[[ord::get_db] getTech] findLayer $supply_layer]
+    set pins {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $supply_layer} continue
+                if {[$box getDX] >= [$box getDY]} {
+                    fail "[$term getName] pin on $supply_layer is not a vertical strap: [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                }
+                lappend pins [list [$term getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {![llength $pins]} {
+        fail "no supply pin on $supply_layer"
+    }
+
+    # The columns run past the straps' ends, so nothing else of the block
+    # may lie on the layer.
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    if {[[$via getTopLayer] getName] ne $supply_layer} continue
+                } elseif {[[$box getTechLayer] getName] ne $supply_layer} {
+                    continue
+                }
+                set inside 0
+                foreach pin $pins {
+                    lassign $pin name x1 y1 x2 y2
+                    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    fail "[$net getName] has a shape on $supply_layer outside its pins: [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                }
+            }
+        }
+    }
+
+    # free columns, merged where they meet
+    set columns {}
+    set clearance 0
+    foreach pin [lsort -integer -index 1 $pins] {
+        lassign $pin name x1 y1 x2 y2
+        set spacing [$layer getSpacing [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        set clearance [expr {max($clearance, $spacing)}]
+        set left [expr {$x1 - $spacing}]
+        set right [expr {$x2 + $spacing}]
+        if {[llength $columns] && $left <= [lindex $columns end 1]} {
+            lset columns end 1 [expr {max($right, [lindex $columns end 1])}]
+        } else {
+            lappend columns [list $left $right]
+        }
+    }
+    set rects {}
+    set x [$die xMin]
+    foreach column [concat $columns [list [list [$die xMax] [$die xMax]]]] {
+        lassign $column left right
+        if {$left > $x} {
+            lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [expr {$x - [$die xMin]}]] 0 \
+                [ord::dbu_to_microns [expr {$left - [$die xMin]}]] [ord::dbu_to_microns [$die dy]]]
+        }
+        set x [expr {max($x, $right)}]
+    }
+
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    set pattern "\n    LAYER $supply_layer ;\n(     RECT \[^\n\]*\n)+"
+    if {[regexp -all $pattern $text] != 1} {
+        fail "$top.lef: not exactly one obstruction on $supply_layer"
+    }
+    regsub $pattern $text "\n    LAYER $supply_layer ;\n[join $rects \n]\n" text
+    set file [open $lef w]
+    puts -nonewline $file $text
+    close $file
+    puts "$top.lef: $supply_layer obstructed in [llength $rects] rectangles between [llength $pins] supply straps,\
+        [ord::dbu_to_microns $clearance] um clear of each"
 }
 
 # parasitics
