@@ -271,7 +271,9 @@ handoff: $(HANDOFF_FILES) scripts/check_abstract.py $(FLOW_BUILD)/final.def
 	    --tech-lef $(TECH_LEF) --open-from M8 --supply-layer M9
 
 # The models against flat timing of a test top with a register on every
-# port of the block, one session a view and corner
+# port of the block, one session a view and corner, then the same top
+# floorplanned with the block's abstract under a power grid that must reach
+# every supply pin of the block
 HANDOFF_TOP = tests/cases/handoff_top.v
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
 HANDOFF_TOP_RUN = env HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_TOP_VIEW=$(1) HANDOFF_CORNER=$(2) \
@@ -285,13 +287,16 @@ handoff-check: $(HANDOFF_FILES) $(HANDOFF_TOP) flow/handoff_models.tcl scripts/h
     scripts/handoff_models_table.py
 	python3 scripts/handoff_top.py --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --out $(HANDOFF_TOP) --check
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	rm -f $(HANDOFF_CHECK_DIR)/*.tsv
+	rm -f $(HANDOFF_CHECK_DIR)/*.tsv $(HANDOFF_CHECK_DIR)/power_drc.rpt
 	for view in model flat; do \
 	    for corner in slow fast; do \
 	        $(call HANDOFF_TOP_RUN,$${view},$${corner}) > /dev/null || { tail -3 $(LOG_DIR)/handoff_top_$${view}_$$corner.log; exit 1; }; \
 	    done; \
 	done
 	python3 scripts/handoff_models_table.py --dir $(HANDOFF_CHECK_DIR)
+	log=$(LOG_DIR)/handoff_top_power_slow.log; \
+	$(call HANDOFF_TOP_RUN,power,slow) > /dev/null || { grep '^power grid\|^FAIL\|^handoff models' $$log || tail -3 $$log; exit 1; }; \
+	grep '^power grid\|^PASS' $$log
 
 place: detail_place
 
