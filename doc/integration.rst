@@ -241,8 +241,9 @@ Power hook-up
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (TT).
 Its supply pins are its M9 straps. The chip joins its ``VDD`` and ``VSS`` to
-them from above, through V9 from bumps on the pad layer or from its own
-grid.
+them with M9 straps of its own grid laid along them, or from above through
+V9 from bumps on the pad layer. The abstract leaves each strap free on M9
+(Hand-off views, Abstract).
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +440,16 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed block to
 ``build/flow/handoff/`` and reads each one back. ``make handoff-check`` then
-times a test top with the timing models and again flat. Both were first run
-on the routed block of commit 150b6a9, whose die is 208.656 x 132.03 um
+times a test top with the timing models and again flat, and powers the same
+top through the block's supply pins. Both were first run on the routed
+block of commit 150b6a9, whose die is 208.656 x 132.03 um
 (``runs/r08_handoff_models.rst``), and then unchanged on the closure layout
 of r10 (``runs/r10_release.rst``, Hand-off views on the closure layout),
-where both passed. They read every name from the layout, so a later layout
-needs no change to them. Figures below name the layout they come from.
+where both passed. The free M9 columns of the abstract and the powered test
+top followed on the release layout, where both targets passed again
+(``runs/r11_abstract_power.rst``, called r11 below). They read every name
+from the layout, so a later layout needs no change to them. Figures below
+name the layout they come from.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +467,9 @@ needs no change to them. Figures below name the layout they come from.
      - ``kokopo_pdcch.lef``
      - outline, 421 signal pins (68 west and 208 east on M4, 145 north on
        M5), ``VDD`` and ``VSS`` as their 19 M9 straps each, obstructions on
-       M1 to M9 over the whole outline
-     - ``scripts/check_abstract.py`` against the routed DEF
+       M1 to M8 over the whole outline and on M9 between the straps
+     - ``scripts/check_abstract.py`` against the routed DEF, and the
+       powered test top in ``make handoff-check``
    * - timing models
      - ``kokopo_pdcch_slow.lib`` (SS), ``kokopo_pdcch_fast.lib`` (FF)
      - one cell: setup and hold at each input and clock-to-output at each
@@ -487,16 +493,46 @@ needs no change to them. Figures below name the layout they come from.
 Abstract
 --------
 
-Nothing below M8 is open to a router above the block, and M8 and M9 are
-obstructed as well, so the top cannot route across the block. It joins the
-supply pins from above through V9, as given under Power hook-up. Note that
-the M9 obstruction covers the supply pins too. A top that drops V9 onto
-them from the pad layer has not been tried with this abstract. Every
-signal pin is a 0.084 um stub at the outline on the layer of its edge.
-``scripts/check_abstract.py`` compares the outline and each pin with the
-routed DEF, requires the supply pins on M9 and measures the obstructed area
-of each layer from M1 to M7. It failed, as it should, on an abstract without
-its M3 obstruction, with one pin moved 1 um inward and with ``VDD`` on M8.
+Nothing up to M8 is open to a router above the block. On M9 the
+obstruction stands only between the supply straps. Each strap lies in a free
+column 3.6 um wide, its own 1.6 um with 1.0 um on either side, which runs
+over the whole height of the block and so past the straps' ends at
+y = 2.151 and 129.879 um. The 1.0 um is the spacing that the technology's M9
+spacing table asks between a strap of this width and a wide shape beside
+it. Between two neighbouring straps 1.8 um stay obstructed, and M9 is
+obstructed over 34.4% of the outline (r11). A top can thus lay an M9 strap
+of the same net and width along each column, across the block from edge to
+edge, or drop V9 onto the straps from above. A signal of the top cannot
+cross the block, since each column holds a supply pin. The writer
+(``flow/handoff.tcl``) stops if the block has any M9 shape outside its
+supply pins, because the columns would hide it.
+
+For example, the test top of ``make handoff-check`` places the block from
+its abstract at (21.6, 21.6) um, two strap pitches inside a die of
+251.856 x 173.61 um. Its grid has M8 and M9 straps 1.6 um wide at the
+block's pitch of 10.8 um, ``VSS`` first and ``VDD`` 5.4 um beside it, lined
+up with the block's straps, and M8 to M9 vias outside the block. The grid
+generator stops every strap at the block, so the session joins each cut M9
+strap across the block where the strap keeps 1.0 um from the block's M9
+obstruction. In r11 this joined 38 straps, one on each supply strap of the
+block, and left the two straps beside the block's west and east edges cut.
+The check then requires every supply pin shape of the block to lie under a
+shape of its own net's top grid, joined to the rest of that grid by metal
+or vias, and the router's rule check of the whole top to report nothing.
+It passed with all 38 pin shapes and no fault. With the abstract of
+release 1.0, whose M9 obstruction covered the whole outline, no strap could
+be joined across the block and the check named all 38 pin shapes. V9 from
+a pad layer has not been tried.
+
+Every signal pin is a 0.084 um stub at the outline on the layer of its
+edge, under the obstruction of that layer. ``scripts/check_abstract.py``
+compares the outline and each pin with the routed DEF, requires the supply
+pins on M9, requires each supply pin shape to keep its layer's spacing from
+every obstruction on that layer, and measures the obstructed area of each
+layer from M1 to M7. It failed, as it should, on an abstract without its M3
+obstruction, with one pin moved 1 um inward, with ``VDD`` on M8, with the
+M9 obstruction 0.5 um from one strap, and on the abstract of release 1.0,
+where it named each of the 38 supply straps under the M9 obstruction.
 
 Timing models
 -------------
