@@ -345,3 +345,39 @@ picture: $(PICTURE_DEF) flow/layout_picture.py
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 	test $$(stat -c %s $(PICTURE_FILE)) -lt 300000
 layout-picture: picture
+
+# Standard-cell power of a routed layout on the workload at TT, split by part
+# of the design, with the clock gating, the hold buffers and the clock skew
+# behind it. It reads a whole sign-off run of that layout.
+BREAKDOWN_SIGNOFF ?= build/signoff/full
+BREAKDOWN_LAYOUT ?= build/flow
+BREAKDOWN_DIR ?= $(BREAKDOWN_LAYOUT)/power_breakdown
+BREAKDOWN_CLOCK ?= clk
+# the slow corner's own extraction where the run has one, else the typical
+BREAKDOWN_SPEF ?= $(firstword $(wildcard $(BREAKDOWN_SIGNOFF)/parasitics/SS.spef) \
+    $(BREAKDOWN_SIGNOFF)/parasitics/TT.spef)
+TYPICAL_LIBS = $(foreach vt,$(VT_NAMES), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+    $(sort $(wildcard $(BREAKDOWN_SIGNOFF)/power/macro*.lib))
+BREAKDOWN_RUN = env BREAKDOWN_SIGNOFF=$(BREAKDOWN_SIGNOFF) BREAKDOWN_DIR=$(BREAKDOWN_DIR) \
+    BREAKDOWN_CLOCK=$(BREAKDOWN_CLOCK) BREAKDOWN_SPEF=$(BREAKDOWN_SPEF) BREAKDOWN_LIBS="$(TYPICAL_LIBS)" \
+    openroad -threads 4 -no_splash -no_init -exit
+
+.PHONY: power-breakdown
+power-breakdown: flow/power_breakdown.tcl flow/clock_skew.tcl scripts/power_breakdown.py
+	for file in power/instances.tsv power/ports.sdc activity/activity.tcl layout/final.odb parasitics/TT.spef; do \
+	    test -s $(BREAKDOWN_SIGNOFF)/$$file || { echo "power-breakdown: no $(BREAKDOWN_SIGNOFF)/$$file"; exit 1; }; done
+	test -s $(BREAKDOWN_SPEF) || { echo "power-breakdown: no $(BREAKDOWN_SPEF)"; exit 1; }
+	mkdir -p $(BREAKDOWN_DIR)
+	rm -f $(BREAKDOWN_DIR)/*.tsv $(BREAKDOWN_DIR)/*.log $(BREAKDOWN_DIR)/report.txt
+	$(BREAKDOWN_RUN) flow/power_breakdown.tcl > $(BREAKDOWN_DIR)/power.log 2>&1 \
+	    && grep -q '^power written' $(BREAKDOWN_DIR)/power.log || { tail -5 $(BREAKDOWN_DIR)/power.log; exit 1; }
+	echo "slow corner with $(BREAKDOWN_SPEF)"
+	$(BREAKDOWN_RUN) flow/clock_skew.tcl > $(BREAKDOWN_DIR)/skew.log 2>&1 \
+	    && grep -q '^hold paths' $(BREAKDOWN_DIR)/skew.log || { tail -5 $(BREAKDOWN_DIR)/skew.log; exit 1; }
+	$(PYTHON_EXE) scripts/power_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --layout $(BREAKDOWN_LAYOUT) \
+	    --dir $(BREAKDOWN_DIR) --clock $(BREAKDOWN_CLOCK) | tee $(BREAKDOWN_DIR)/report.txt
