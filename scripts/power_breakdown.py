@@ -301,9 +301,19 @@ def report_power(design, parts, worst):
 
 def report_tree(design):
     buffers = [name for name, row in design.tree.items() if row["role"] == "buffer"]
+    loads = collections.defaultdict(collections.Counter)
+    for name, row in design.tree.items():
+        loads[row["parent"]][row["role"]] += 1
     kinds = collections.defaultdict(lambda: [0, 0.0])
     for name in buffers:
-        where = "hook" if name.endswith("clock_hook") else ("behind a gate" if design.gate_of(name) else "ahead of the gates")
+        if name.endswith("clock_hook"):
+            where = "SRAM hook"
+        elif design.gate_of(name):
+            where = "behind a gate"
+        elif loads[name]["buffer"]:
+            where = "ahead of the gates, driving buffers"
+        else:
+            where = "ahead of the gates, leaf: " + " and ".join(sorted(role + "s" for role in loads[name]))
         kinds[where][0] += 1
         kinds[where][1] += design.power[name][1] + design.power[name][2]
     rows = [[where, count, mw(power)] for where, (count, power) in sorted(kinds.items())]
