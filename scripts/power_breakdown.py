@@ -382,10 +382,10 @@ def report_gating(design, registers):
     rows = []
     for low, high, label in bands:
         chosen = [gate for gate in gates.values() if low <= gate["effective"] < high]
-        rows.append([label, len(chosen), sum(len(g["registers"]) for g in chosen),
+        rows.append([label, len(chosen), sum(len(g["registers"]) for g in chosen), mw(sum(g["gate_power"] for g in chosen)),
                      mw(sum(g["clock_pins"] for g in chosen)), mw(sum(g["rest"] for g in chosen))])
     table("Clock gates by the share of clock cycles that they pass (power in mW)",
-          ["enabled", "gates", "registers", "clock pins", "registers rest"], rows)
+          ["enabled", "gates", "registers", "gates", "clock pins", "registers rest"], rows)
 
     def change(name):
         return design.output_rate(name) / design.cycles
