@@ -120,6 +120,7 @@ export HOLD_MARGIN_PS ?= 18
 # clock tree: slew aim at the registers and skew limit (ps)
 export CTS_MAX_SLEW_PS ?= 40
 export CTS_MAX_SKEW_PS ?= 30
+export SRAM_CLOCK_LEAD_PS ?= 40
 
 # port activity of the workload for the repairs' power price, and that price
 export POWER_VCD ?=
@@ -137,7 +138,7 @@ export ECO_RECOVER ?= 0
 export DROUTE_TIME_LIMIT_S ?= 5400
 
 FLOW_SETTINGS = $(TOOL_THREADS) $(DONT_USE_CELLS) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) \
-    $(GRT_ADJUST_UPPER) $(HOLD_MARGIN_PS) $(DROUTE_TIME_LIMIT_S) $(CTS_MAX_SLEW_PS) $(CTS_MAX_SKEW_PS) \
+    $(GRT_ADJUST_UPPER) $(HOLD_MARGIN_PS) $(DROUTE_TIME_LIMIT_S) $(CTS_MAX_SLEW_PS) $(CTS_MAX_SKEW_PS) $(SRAM_CLOCK_LEAD_PS) \
     $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_RECOVER) \
     $(AREA_PER_POWER) $(SPEND_SLACK)
 $(FLOW_BUILD)/%.sig: FORCE
