@@ -26,3 +26,8 @@ EQUIVALENCE = tools/equiv.sh $(SYNTH_HINTS) $(EQUIV_BUDGET_S)
 # netlist against the mutated and the original RTL
 MUTANT_PROOF_BUDGET_S = 600
 MUTANT_PROOF = tools/mutant_proof.sh $(MUTANT_PROOF_BUDGET_S)
+
+# proof that the RTL keeps the ports of a release: eqcheck of the RTL,
+# synthesized at one top, against the release's RTL, with the reset named
+RELEASE_EQUIV_BUDGET_S = 900
+RELEASE_EQUIVALENCE = tools/release_equiv.sh $(RELEASE_EQUIV_BUDGET_S)
