@@ -79,3 +79,23 @@ mutant-miters:
 	status=0; for mutant in $(SURVIVING_MUTANTS); do \
 	    $(PYTHON) scripts/mutant_miter.py $$mutant --work build/miter/$$mutant --seconds $(MITER_SECONDS) \
 	    || status=1; done; exit $$status
+
+# The synthesized netlist against the RTL, and the RTL against that of release
+# 1.0 at the ports of the block or of single units (RELEASE_TOPS), for a change
+# after the freeze that must keep every port the same. Neither is in CI; the
+# placed netlist's check (equiv) is.
+RELEASE_COMMIT ?= fdd6b68
+RELEASE_DIR = build/release
+RELEASE_TOPS ?= $(DESIGN_NAME)
+
+.PHONY: equiv-synth equiv-release
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $< build/equiv_synth -- $(RTL_FILES)
+
+equiv-release: build/rtl_files.f
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/rtl
+	for file in $(RTL_FILES); do git show $(RELEASE_COMMIT):$$file > $(RELEASE_DIR)/$$file; done
+	status=0; for top in $(RELEASE_TOPS); do \
+	    $(RELEASE_EQUIVALENCE) $$top build/equiv_release/$$top $(RELEASE_DIR)/rtl -- $(RTL_FILES) || status=1; done; \
+	    exit $$status
