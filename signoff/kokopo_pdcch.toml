@@ -78,3 +78,16 @@ reason = "every AXI4-Lite response is OKAY, as the interface specifies"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words; the byte offset of an address is ignored, as the interface specifies"
+
+# The gates of release 1.1 open the clock of these registers only at reset and
+# in the cycles of their load condition, so the hold arm of that condition never
+# runs in functional mode. The next-state logic was kept as in release 1.0.
+[[coverage.exclude]]
+module = "pdcch_ctrl"
+text = ["end else if (accept) begin"]
+reason = "cfg and count_accepted are clocked only at reset or accept, so the arm without accept is never taken"
+
+[[coverage.exclude]]
+module = "pdcch_solver"
+text = ["end else if (phase[10]) begin"]
+reason = "the neighbor masks are clocked only at reset, go or phase 10, so the arm without phase 10 is never taken"
