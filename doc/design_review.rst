@@ -127,7 +127,12 @@ records, the documents, the constraints, the flow scripts and the two layout
 pictures were read again, without running the flow. Findings 5 and 6 changed
 the RTL after the freeze, each in commits of its own that name the reason.
 The closure and release runs that cover the rest are recorded in
-``runs/r10_release.rst``.
+``runs/r10_release.rst``. Findings 9 to 11 come from the workload power of
+release 1.0 and put clock gates on register groups that hold in nearly every
+cycle, one commit for each unit, with every register value unchanged
+(``runs/r14_clock_gates.rst``). The Gold generator's ``product`` and
+``product_id`` (30 bits, 36 uW) stay ungated, since no enable of a few gates
+covers every cycle in which they change.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +183,18 @@ The closure and release runs that cover the rest are recorded in
      - low
      - The functional constraints declare ``-edges {1 2 5}``, and the hand-off constraints are written from them. No register or latch acts on the falling edge of ``axi_clk``, as the specification's Clocking section states.
      - sign-off ``sdc``, ``clocks`` and ``slack`` in r10
+   * - 9
+     - Sign-off's workload power at TT on release 1.0: the control unit's ``cfg`` (134 bits, 168 uW) and ``count_accepted`` and ``status`` (14 bits, part of 24 uW) were clocked in nearly every cycle, with Q toggling on under 0.01% of clock edges.
+     - low
+     - ``cfg`` and ``count_accepted`` sit behind a clock gate that is open at reset or accept, ``status`` behind one that is open at reset or when its next value differs. The next-state logic is unchanged.
+     - bench, coverage and mutants; the unit proved equal to release 1.0 at its ports after a reset (r14)
+   * - 10
+     - Sign-off's workload power at TT on release 1.0: the solver's ``nbr0_mask`` and ``nbr1_mask`` (64 bits, 78 uW) were clocked in nearly every cycle while they held.
+     - low
+     - One clock gate, open at reset, ``go`` and phase 10.
+     - bench, coverage and mutants; the solver proved equal to release 1.0 at its ports after a reset (r14)
+   * - 11
+     - Sign-off's workload power at TT on release 1.0: the ranker's membership mask (192 bits, 244 uW), ``arrived`` and ``processed`` (64 bits, 76 uW), the lists' ``entry_valid`` (32 bits, 38 uW) and ``next_cce`` (5 bits) were clocked in nearly every cycle while they held.
+     - low
+     - Six clock gates, each open at reset and in the cycles in which its group can change. The next-state logic is unchanged.
+     - bench, coverage and mutants; the issue, scoring and list modules each proved equal to release 1.0 after a reset, the whole ranker and the block undecided (r14)

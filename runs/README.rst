@@ -130,3 +130,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,671
      - r10_release.rst
+   * - clock gates for held registers (release 1.1)
+     - b89bc77
+     - synthesis, equivalence with 1.0 by unit
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18,424 (synthesis, Liberty)
+     - r14_clock_gates.rst

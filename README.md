@@ -111,7 +111,10 @@ models and estimates").
 RTL freeze was declared at commit 41079ac with the outline, and the die was
 then made 1.6:1 at 208.656 x 130.41 um. Two RTL changes followed with their
 reasons: the DMRS reference point (TS 38.211, section 7.4.1.3.2) and the
-exact-determinant whitening (a failing model test). Both are listed in
+exact-determinant whitening (a failing model test). After release 1.0, clock
+gates were put on register groups that the workload power found clocked
+while they hold, with every register value unchanged
+(`runs/r14_clock_gates.rst`); that RTL has no layout yet. All are listed in
 `doc/design_review.rst`, section Implementation review.
 
 Closed:
