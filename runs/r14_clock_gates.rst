@@ -90,8 +90,9 @@ against 1.0 does not allow.
 Bench, coverage and mutants
 ===========================
 
-``make signoff-function`` (lock, design and bench, 4 jobs) passed with 14 of
-14 bench items, ``bench_demod_cycles`` 1,430 and a turnaround of 3 cycles, as
+The figures of this section come from runs on commit e16dcfd, the RTL of
+b89bc77 with the coverage exclusions below. ``make signoff-function`` (lock,
+design and bench, 4 jobs) passed with 14 of 14 bench items, ``bench_demod_cycles`` 1,430 and a turnaround of 3 cycles, as
 in 1.0. The ranker, solver and register unit benches passed too. The
 register bench leaves the control unit's new ``test_en`` unconnected, which
 the simulator reads as 0.
@@ -104,7 +105,8 @@ edge only when the condition or the reset holds, so in functional mode the
 arms can never run. They are excluded in the sign-off configuration with
 that reason (4 points in ``pdcch_ctrl``, and 4 in ``pdcch_solver``, where the
 text also matches the covered ``mul_a1`` select of phase 10, which
-lowers the figure). With the exclusions the figures are those of the table.
+lowers the figure). With the exclusions the figures are those of the table. Of the 20 control
+mutants, 18 were caught, and 4 more were proved equivalent and replaced.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +186,11 @@ copy of the netlist, where 1.0's unit lacks it (control and issue).
 Not run
 =======
 
-* ``signoff run --only rtl,structure,equiv``: these checks compare the final
-  netlist of a layout, and no layout was built for this change.
+* ``signoff run --only rtl,structure,equiv --out build/signoff/rtl`` was
+  started on the synthesized netlist and could not run. Each check stopped
+  with ``files.def: there is no file build/flow/final.def``, because these
+  checks compare the final netlist of a layout, and no layout was built for
+  this change.
 * Layout, timing and the workload power of the gated design. The enables of
   ``next_cce`` and the issue mask add a compare or the mask's OR tree in
   front of a gate's enable, so their setup at the layout is unchecked, and
