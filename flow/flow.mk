@@ -113,18 +113,23 @@ export GRT_ADJUST_M3 ?= 0.3
 export GRT_ADJUST_M4 ?= 0.2
 export GRT_ADJUST_UPPER ?= 0.1
 
-# hold repair aims this far above the SDC's hold uncertainty (ps), which
-# covers the step from the flow's parasitics to sign-off's extraction
-export HOLD_MARGIN_PS ?= 18
+# Hold repair at the tree and at global route aims this far above the SDC's
+# hold uncertainty (ps). The routed ECO repairs what is left on extracted
+# wires, so the early repair keeps no margin.
+export HOLD_MARGIN_PS ?= 0
 
-# clock tree: slew aim at the registers and skew limit (ps)
-export CTS_MAX_SLEW_PS ?= 40
+# Clock tree: slew aim at the registers and skew limit (ps). A 60 ps aim lets
+# each leaf drive more registers, which took about a quarter of the tree's
+# buffers out.
+export CTS_MAX_SLEW_PS ?= 60
 export CTS_MAX_SKEW_PS ?= 30
 export SRAM_CLOCK_LEAD_PS ?= 40
 
-# port activity of the workload for the repairs' power price, and that price
-export POWER_VCD ?=
-export AREA_PER_POWER ?= 1
+# Port activity of the workload for the repairs' power price, and that price
+# (share of area that 1% of power is worth). From 2 on, placement also lines
+# registers up along their clock.
+export POWER_VCD ?= $(WORKLOAD_VCD)
+export AREA_PER_POWER ?= 2
 export SPEND_SLACK ?= 0
 $(foreach stage,global_place cts global_route route_eco,$(FLOW_BUILD)/$(stage).sig): $(POWER_VCD)
 
