@@ -261,6 +261,23 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/hando
 	    grep '^largest\|^$@ at ' $$log; \
 	done
 
+# One register behind an ICG in plain sta, one variant a session: the gate's
+# arcs from CLK to GCLK as the timer keeps them, the clock edges at the
+# register and the port paths. Two variants read a copy of the kit's
+# sequential cells, changed, in ICG_CASE_DIR.
+ICG_CASE_DIR = build/icg_case
+ICG_CASE_VARIANTS = se0 se1 se1_tie ena1 se1_no_gating_attributes se1_no_when se1_generated_clock se1_logic_dc
+.PHONY: icg-case
+icg-case: tests/cases/icg_case.v tests/cases/icg_case.sdc tests/cases/icg_case.tcl
+	mkdir -p $(ICG_CASE_DIR)
+	for variant in $(ICG_CASE_VARIANTS); do \
+	    log=$(ICG_CASE_DIR)/$$variant.log; \
+	    ICG_CASE_VARIANT=$$variant ICG_CASE_LIB_DIR=$(LIB_DIR) ICG_CASE_DIR=$(ICG_CASE_DIR) \
+	        sta -no_splash -exit tests/cases/icg_case.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
+	    grep -q '^  u_reg -> q: ' $$log || { cat $$log; exit 1; }; \
+	    grep -v '^Warning' $$log; \
+	done
+
 # read back: every view against the block, and the abstract against the
 # routed DEF (outline, pins, supplies on M9, nothing open below M8)
 .PHONY: handoff
