@@ -28,9 +28,32 @@ foreach lib $libs {
 }
 read_def $results/final.def
 read_spef $handoff/$top.spef
+
+# Shift mode holds the test pin (SE) of every clock gate at 1. The gate's
+# rising edge from CLK to GCLK lies only in its unconditional arc, which
+# OpenSTA drops as soon as the condition of one of its falling arcs holds,
+# so the registers behind the gate would get no rising edge. We declare the
+# test pins don't-care instead, before the helper picks the reference
+# registers. The timer then keeps every arc of the gate, so the mode loses
+# no path. It warns once a pin (STA-1521).
+set gates [get_cells -filter "ref_name =~ ICG*"]
+if {$mode eq "shift"} {
+    set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+}
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# no gate left open by a constant
+set held {}
+foreach pin [get_pins -of_objects $gates -filter "lib_pin_name == SE || lib_pin_name == ENA"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held [get_full_name $pin]
+    }
+}
+if {[llength $held]} {
+    fail "[llength $held] test or enable pins of clock gates held at 1, where OpenSTA passes no rising edge ([lindex $held 0], ...)"
+}
 write_port_times $handoff/${top}_${mode}_$corner.ports [sta::scenes]
 
 # The slow corner's session writes the file, as plain SDC without the

@@ -119,6 +119,7 @@ set largest {input 0.0 output 0.0}
 set worst {}
 set timed 0
 set count 0
+set untimed {}
 set handle [open $times]
 while {[gets $handle line] >= 0} {
     lassign [split $line \t] name direction at side time
@@ -130,7 +131,10 @@ while {[gets $handle line] >= 0} {
         fail "$name $side: $reference in the layout session, $time read back"
     }
     incr count
-    if {$time eq "none"} continue
+    if {$time eq "none"} {
+        dict set untimed $name $direction
+        continue
+    }
     incr timed
     set gap [expr {$time - $reference}]
     if {abs($gap) >= abs([dict get $largest $direction])} {
@@ -148,11 +152,40 @@ if {$count != [dict size $expected]} {
 if {$timed == 0} {
     fail "no port has a path"
 }
+
+# Every port time must have a path, except at a port that no path can
+# reach: an input that reaches no timing endpoint (unloaded, or held by case
+# analysis) and an output that only a constant drives.
+proc reaches_nothing {name direction} {
+    set port [get_ports $name]
+    if {$direction eq "input"} {
+        return [expr {[llength [get_fanout -from $port -endpoints_only -flat]] == 0}]
+    }
+    set starts [lsort -unique [lmap start [get_fanin -to $port -startpoints_only -flat] { get_full_name $start }]]
+    return [expr {$starts eq [list $name]}]
+}
+set unreached {}
+set missing {}
+dict for {name direction} $untimed {
+    if {[reaches_nothing $name $direction]} {
+        lappend unreached $name
+    } else {
+        lappend missing $name
+    }
+}
+if {[llength $missing]} {
+    fail "[llength $missing] ports reach a timing endpoint but have a port time without a path\
+        ([join [lrange $missing 0 4] {, }][expr {[llength $missing] > 5 ? ", ..." : ""}])"
+}
 foreach direction {input output} {
     if {[dict exists $worst $direction]} {
         puts [format "largest %s difference at %s: %+.3f (%s)" $direction $corner \
             [dict get $largest $direction] [dict get $worst $direction]]
     }
 }
+set others ""
+if {[llength $unreached]} {
+    set others ", the others at the [llength $unreached] ports that no path reaches ([join $unreached {, }])"
+}
 puts "$constraints at $corner: $ports ports with -max and -min delays read back unchanged,\
-    $timed of $count port times with a path"
+    $timed of $count port times with a path$others"
