@@ -482,7 +482,8 @@ needs no change to them. Figures below name the layout they come from.
    * - constraints
      - ``kokopo_pdcch_func.sdc``, ``kokopo_pdcch_shift.sdc``
      - plain SDC of each mode with the port budgets resolved
-     - read back in ``sta`` at SS and FF
+     - read back in ``sta`` at SS and FF, where every port that a path can
+       reach must have one
 
 Abstract
 --------
@@ -593,11 +594,35 @@ sign-off, takes the late arrival for a setup check, while the router takes
 the early one and adds common-path credit, which at SS in r08 made its output
 budgets 34 ps tighter.
 
-In shift mode ``scan_en`` holds the test enable of every clock gate high.
-OpenSTA then passes no clock edge through the gates, so a plain OpenSTA
-session times only 154 of the 840 port times of the shift SDC on the closure
-layout (168 in r08), those of ports whose registers are not gated. A top that
-times shift mode in OpenSTA must take that into account.
+In shift mode ``scan_en`` holds the test pin (SE) of every clock gate at 1,
+so each gate passes every ``clk`` edge and all registers run on ``clk``.
+OpenSTA needs help to see this. In the kit's ICG cells the rising edge from
+``CLK`` to ``GCLK`` lies only in an arc without a condition, beside two
+falling arcs with ``when`` conditions, and OpenSTA drops the unconditional
+arc as soon as one of those conditions holds. With SE or ENA at 1, the
+registers behind a gate then get no rising edge. The shift SDC therefore
+declares the test pins of the block's 573 gates don't-care
+(``set_logic_dc``) beside ``set_case_analysis 1`` on ``scan_en``. The
+timer then keeps every arc of the gates, and it warns once for each of
+these pins that the constraint differs from the propagated 1.
+
+With these lines a plain OpenSTA session gives every register the same
+rising-edge arrival as in function mode at SS, and it times 822 of the 840
+port times of either mode at SS and FF (``runs/r12_shift_sdc.rst``, on the
+closure layout). The other 18 belong to nine ports that no path can reach.
+These are ``scan_en``, which is held by case analysis, the two low address
+bits of each AXI address channel (``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]``), which the block does not use, and the tied
+``s_axi_bresp`` and ``s_axi_rresp``. Before the change the shift SDC gave
+only 154 port times a path (168 in r08).
+
+The lines hold only for the block's own instances. A top that times the
+block flat in shift mode with OpenSTA must apply them under the block's
+instance path, and it loses the rising edge in the same way at any gate of
+its own whose test or enable pin it holds at 1. A generated clock on
+``GCLK`` is no substitute, because OpenSTA then finds the path without the
+clock insertion delay up to the gate. The timing models are written in
+function mode and are not affected.
 
 Placement script
 ================

@@ -239,10 +239,13 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FLOW_BUILD)/final.v
 	grep -q '^module $(DESIGN_NAME)\b' $@
 
 # Constraints of each mode with the port budgets resolved on the layout and
-# written as plain SDC, then read back in a plain timer at each corner. The
-# router would take a reference register behind a clock gate whose test
-# enable is held high in shift mode, which OpenSTA leaves unclocked (every
-# port then unconstrained), so OpenROAD resolves them, as sign-off does.
+# written as plain SDC, then read back in a plain timer at each corner.
+# OpenROAD resolves them, as sign-off does, because the router takes
+# another clock arrival at an output delay's reference pin. With scan_en at
+# 1 every clock gate passes clk, but OpenSTA drops the gate's rising arc
+# when its test pin is held at 1, so the shift SDC declares those pins
+# don't-care. The read-back fails on a port time without a path at any
+# port that a path can reach.
 HANDOFF_SDC_RUN = openroad -threads $(TOOL_THREADS) -no_splash -exit flow/handoff_sdc.tcl
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/handoff_sdc.tcl flow/port_times.tcl \
     flow/handoff_sdc_check.tcl $(FLOW_BUILD)/final.def $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(HANDOFF_DIR)/$(DESIGN_NAME).v
