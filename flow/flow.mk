@@ -267,10 +267,13 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FLOW_BUILD)/final.v
 	grep -q '^module $(DESIGN_NAME)\b' $@
 
 # Constraints of each mode with the port budgets resolved on the layout and
-# written as plain SDC, then read back in a plain timer at each corner. The
-# router would take a reference register behind a clock gate whose test
-# enable is held high in shift mode, which OpenSTA leaves unclocked (every
-# port then unconstrained), so OpenROAD resolves them, as sign-off does.
+# written as plain SDC, then read back in a plain timer at each corner.
+# OpenROAD resolves them, as sign-off does, because the router takes
+# another clock arrival at an output delay's reference pin. With scan_en at
+# 1 every clock gate passes clk, but OpenSTA drops the gate's rising arc
+# when its test pin is held at 1, so the shift SDC declares those pins
+# don't-care. The read-back fails on a port time without a path at any
+# port that a path can reach.
 HANDOFF_SDC_RUN = openroad -threads $(TOOL_THREADS) -no_splash -exit flow/handoff_sdc.tcl
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/handoff_sdc.tcl flow/port_times.tcl \
     flow/handoff_sdc_check.tcl $(FLOW_BUILD)/final.def $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(HANDOFF_DIR)/$(DESIGN_NAME).v
@@ -287,6 +290,23 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/hando
 	    HANDOFF_MODE=$* HANDOFF_CORNER=$$corner sta -no_splash -exit flow/handoff_sdc_check.tcl > $$log 2>&1 \
 	        && grep -q '^$@ at '$$corner': ' $$log || { tail -5 $$log; rm -f $@; exit 1; }; \
 	    grep '^largest\|^$@ at ' $$log; \
+	done
+
+# One register behind an ICG in plain sta, one variant a session: the gate's
+# arcs from CLK to GCLK as the timer keeps them, the clock edges at the
+# register and the port paths. Two variants read a copy of the kit's
+# sequential cells, changed, in ICG_CASE_DIR.
+ICG_CASE_DIR = build/icg_case
+ICG_CASE_VARIANTS = se0 se1 se1_tie ena1 se1_no_gating_attributes se1_no_when se1_generated_clock se1_logic_dc
+.PHONY: icg-case
+icg-case: tests/cases/icg_case.v tests/cases/icg_case.sdc tests/cases/icg_case.tcl
+	mkdir -p $(ICG_CASE_DIR)
+	for variant in $(ICG_CASE_VARIANTS); do \
+	    log=$(ICG_CASE_DIR)/$$variant.log; \
+	    ICG_CASE_VARIANT=$$variant ICG_CASE_LIB_DIR=$(LIB_DIR) ICG_CASE_DIR=$(ICG_CASE_DIR) \
+	        sta -no_splash -exit tests/cases/icg_case.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
+	    grep -q '^  u_reg -> q: ' $$log || { cat $$log; exit 1; }; \
+	    grep -v '^Warning' $$log; \
 	done
 
 # read back: every view against the block, and the abstract against the
