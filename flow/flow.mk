@@ -122,7 +122,7 @@ export HOLD_MARGIN_PS ?= 0
 # each leaf drive more registers, which took about a quarter of the tree's
 # buffers out.
 export CTS_MAX_SLEW_PS ?= 60
-export CTS_MAX_SKEW_PS ?= 30
+export CTS_MAX_SKEW_PS ?= 40
 export SRAM_CLOCK_LEAD_PS ?= 40
 
 # Port activity of the workload for the repairs' power price, and that price
