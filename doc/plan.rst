@@ -581,6 +581,62 @@ freeze) hold their enable in a latch that is open while the clock is low, but
 their timing model checks the enable against the rising edge only, so the
 short high phase moves no timed edge.
 
+Timing closure
+==============
+
+The layout is closed on the flow's own extraction, which differs a little
+from sign-off's. We measured the difference on the release 1.0 layout with
+``make correlation``, which times every endpoint on the flow's extraction at
+each corner and compares it with the sign-off run of the same layout. Near
+the limit the flow reads as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - endpoints
+     - flow minus sign-off, mean
+     - least
+     - 99th percentile
+     - most
+   * - setup at SS, within 100 ps
+     - 143
+     - -10.4 ps
+     - -18.6 ps
+     - -2.7 ps
+     - -2.6 ps
+   * - hold at FF, within 30 ps
+     - 10,674
+     - +0.6 ps
+     - -2.5 ps
+     - +2.7 ps
+     - +4.8 ps
+
+So the flow is pessimistic on setup at every near-critical endpoint and
+optimistic on hold by at most 4.8 ps. The routed ECO (``flow/route_eco.tcl``)
+repairs hold to 5 ps on that extraction, the largest optimism rounded up, so
+that sign-off reads every repaired endpoint at 0 ps or better. It keeps
+5 ps of setup as well. Setup shows no optimism, but the same wire model
+decides both checks, and an ECO changes the mix of nets on the worst paths,
+so we keep the hold figure as the setup margin too. The sign-off target for
+setup at SS is therefore at least 5 ps.
+
+Hold repair at the tree and at global route keeps no margin
+(``HOLD_MARGIN_PS`` = 0). It only has to leave routing with few hold misses,
+because the ECO repairs the rest on extracted wires. At release 1.0 that
+repair aimed 18 ps above the uncertainty on placement parasitics, and
+sign-off then found 15.7 ps of hold slack.
+
+The repairs price the power of the workload test (the bench's workload run,
+whose port activity ``make workload-vcd`` writes). With a price of 2% of
+area for 1% of power, placement also lines registers up along their clock,
+which shortens the tree. The tree aims at a 60 ps slew at the registers, so a
+leaf drives more registers. The SRAMs' clock hooks lead the registers' mean
+arrival by 40 ps, which needs fewer hold buffers at their inputs than a
+hook at or after the mean arrival (1,399 at a lead of 40 ps, 2,687 at 0 ps,
+3,901 at -20 ps, on one netlist), while their read paths keep over 600 ps of
+setup slack.
+
 Floorplan
 =========
 
