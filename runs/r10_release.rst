@@ -6,7 +6,9 @@ This record has two parts. The closure runs took the block, with the RTL
 changes of r05 (whitening) and the DMRS reference point, the die and scan
 changes of r09 and the edge straps of r07, through the whole sign-off in the
 working build. The release run repeated everything from a clean clone of the
-release commit, tagged ``v1.0``.
+release commit. Release 1.0 is commit fdd6b68; a tag ``v1.0`` named it in the
+working repository only, since a clone of the landed repository holds no
+tags.
 
 .. image:: ../doc/images/layout.png
    :width: 600
@@ -215,7 +217,7 @@ Commit fdd6b68 was cloned into an empty folder under /var/cache, and ``make
 signoff`` ran there from nothing: synthesis and the flow to GDS (about 5
 minutes, 3.5 of them in the tree stage), ``signoff run`` (20 minutes), the
 own checks and the hand-off views with their check. It ended with exit 0
-after 37 min 57 s at 8 threads. The commit is tagged ``v1.0``.
+after 37 min 57 s at 8 threads.
 
 .. code-block:: text
 

@@ -7,7 +7,7 @@ block's own supply straps included, so a top could land neither a strap nor
 V9 on them. These runs cut the M9 obstruction back to the space between the
 straps and gave the test top of ``make handoff-check`` a power grid that
 must reach every supply pin of the block. They used the routed block of the
-release run (r10, ``v1.0``), which was not changed, at 4 threads from commit
+release run (r10, commit fdd6b68), which was not changed, at 4 threads from commit
 c0993e6.
 
 Reusing the release layout

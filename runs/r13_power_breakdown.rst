@@ -3,7 +3,7 @@ r13: where the release layout's standard-cell power goes
 ========================================================
 
 We split the 13.97 mW that the sign-off gives the standard cells of the
-release 1.0 layout (tag ``v1.0``, the sign-off run of r10) on the workload at
+release 1.0 layout (commit fdd6b68, the sign-off run of r10) on the workload at
 TT. ``make power-breakdown`` reads a whole sign-off run and the layout folder
 (``BREAKDOWN_SIGNOFF``, default ``build/signoff/full``, and
 ``BREAKDOWN_LAYOUT``, default ``build/flow``), so it can be rerun unchanged on
