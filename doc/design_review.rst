@@ -198,3 +198,51 @@ covers every cycle in which they change.
      - low
      - Six clock gates, each open at reset and in the cycles in which its group can change. The next-state logic is unchanged.
      - bench, coverage and mutants; the issue, scoring and list modules each proved equal to release 1.0 after a reset, the whole ranker and the block undecided (r14)
+
+Release review
+==============
+
+Release 1.0 (commit fdd6b68) was read as a chip integrator would receive it,
+with one clean-clone ``make signoff`` of commit 5a824a6. Finding 5 opened the
+power recovery of release 1.1 (``runs/r13_power_breakdown.rst``,
+``runs/r15_power_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The abstract's M9 obstruction covered the block's own 38 supply straps, so a top's power router could not land a strap or a via on them.
+     - high
+     - M9 is obstructed only between the straps, with each strap's column free and 1 um clear. The test top of ``make handoff-check`` lays an M8/M9 grid that lands on every strap.
+     - ``scripts/check_abstract.py`` (failed on the 1.0 abstract, 38 pins named), the test top's pin check (failed on the 1.0 abstract and on a grid with a strap left out), r11
+   * - 2
+     - In plain OpenSTA the shift-mode hand-off SDC gave a path to 154 of 840 port times. An ICG whose SE or ENA is held at 1 loses its rising edge there, since its unconditional arc is dropped once a conditional one holds.
+     - medium
+     - The shift-mode hand-off SDC declares the gates' test pins don't-care (``set_logic_dc``), and 822 port times have a path in both modes. The other 18 reach no endpoint or are tied.
+     - ``make icg-case`` (the smallest case), the read-back check (failed on the 1.0 SDC), r12
+   * - 3
+     - The README said "tagged v1.0", but a clone of the repository holds no tags.
+     - low
+     - The README has a Releases table that names each release by its commit, and each release record names its commit.
+     - README, r10, r16
+   * - 4
+     - The design review named a run record that does not exist, and two records named a removed script.
+     - low
+     - The paths are corrected. ``make check`` fails on a named repository file that does not exist.
+     - ``scripts/check_doc_paths.py`` (found these three)
+   * - 5
+     - The functional hold buffers rose from 1,249 to 2,430 and the register skew from 30.7 to 48.3 ps, untraced.
+     - medium
+     - Traced: the ungated registers alone spread over 44.7 ps, 1,000 functional buffers covered the SRAMs' 50 ps hold, and 235 same-leaf endpoints were padded only by the 18 ps margin. Hold repair before routing keeps no margin, a routed ECO repairs to 5 ps on extracted wires, the repairs price the workload power and the tree aims at a 60 ps slew.
+     - r13, r15, r16
+   * - 6
+     - The control-mutant figure was 95% in the release run and 90% in a later one of the same RTL.
+     - low
+     - None in the design: the sign-off proves mutant 103 equivalent only when its short proof finishes within its time limit. The README and r10 give both figures with the reason. Mutant 103 stays a listed survivor.
+     - r10 (section Control-mutant figure), a rerun of the mutants check

@@ -396,8 +396,11 @@ picoseconds. On the closure layout the pins arrive at 213.5 to 238.8 ps
 against a register mean of 254.2 ps, at the slow corner as the flow estimates
 it after the tree. Five of the seven pins are 34 to 41 ps ahead, the pin of
 LLR bank 1 is 28.1 ps ahead and that of raw SRAM 1 only 15.4 ps. Why those
-two fell short was not traced. Hold repair at the fast corner keeps a margin
-of 18 ps. Of the block's 3,283 hold buffers 47 sit at SRAM inputs, by
+two fell short was not traced. In release 1.0 hold repair at the fast corner
+kept a margin of 18 ps. Release 1.1 keeps the same 40 ps lead, repairs hold
+with no margin before routing and to 5 ps on extracted wires after it
+(``doc/plan.rst``, Timing closure); the figures of this section are release
+1.0's. Of its 3,283 hold buffers 47 sit at SRAM inputs, by
 ``flow/hold_buffers.tcl`` on the routed database. Tracing each SRAM input
 back through its buffers in the routed DEF gives the same 47, on 44 of the
 901 pins. If the real memories need more hold at FF than the 50 ps of the

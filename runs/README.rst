@@ -121,7 +121,7 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 20,671
      - r10_release.rst
    * - release 1.0 from a clean clone
-     - fdd6b68 (v1.0)
+     - fdd6b68 (release 1.0)
      - GDS, SIGNOFF PASS, release bars, own checks, hand-off
      - +41.6
      - 0
@@ -130,6 +130,36 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,671
      - r10_release.rst
+   * - supply pins free on M9, powered test top
+     - fdd6b68 (release 1.0)
+     - hand-off views, test top with power grid
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r11_abstract_power.rst
+   * - shift-mode hand-off SDC, clock-gate test pins don't-care
+     - fdd6b68 (release 1.0)
+     - hand-off SDC of both modes, read back at SS and FF
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r12_shift_sdc.rst
+   * - power breakdown of the release layout on the workload (TT)
+     - fdd6b68 (release 1.0)
+     - analysis of the release sign-off run: standard cells 13.98 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,671
+     - r13_power_breakdown.rst
    * - clock gates for held registers (release 1.1)
      - b89bc77
      - synthesis, equivalence with 1.0 by unit
@@ -140,3 +170,23 @@ The records beside this file give the paths, the diagnosis and the fix.
      - not run
      - 18,424 (synthesis, Liberty)
      - r14_clock_gates.rst
+   * - power recovery settings (runs x1 to x12, g0, y1 to y3)
+     - 1.0 RTL; f8dd27f
+     - GDS, sign-off power (g0 also slack, clocks, equivalence)
+     - +17.9 (g0)
+     - 0
+     - +7.6 (g0)
+     - 0
+     - not run
+     - 20,525 (g0)
+     - r15_power_recovery.rst
+   * - release 1.1 from a clean clone
+     - e5ced94 (release 1.1)
+     - RELEASE_STAGE
+     - RELEASE_WNS
+     - 0
+     - RELEASE_HOLD
+     - 0
+     - 0
+     - RELEASE_AREA
+     - r16_release_1_1.rst

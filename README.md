@@ -80,8 +80,8 @@ Yosys with ABC (mutant miter), Verilator, and Python 3 with NumPy and pytest.
 ## Hand-off
 
 `make handoff` writes to `build/flow/handoff/`: the GDS that sign-off
-passed, an abstract LEF (pins on their edges, supply pins on M9, every layer
-up to M9 obstructed), Liberty timing models at SS and FF, each written in a
+passed, an abstract LEF (pins on their edges, supply pins on M9, M1 to M8
+obstructed and M9 only between the supply straps), Liberty timing models at SS and FF, each written in a
 session of its own, the netlist and SPEF, and the SDC of both modes with the
 port budgets written out as numbers. Each view is read back and checked
 against the block's ports and nets. `doc/integration.rst` covers the ports
@@ -157,10 +157,8 @@ Open:
   up to 3.9 ps of input setup and 4.9 ps of hold at a register that captures
   an output, part of which may be an error of the flat timing itself
   (`runs/r10_release.rst`, `runs/r08_handoff_models.rst`);
-- in shift mode a plain OpenSTA session gives no clock to registers behind
-  the clock gates, so it times only 154 of the 840 port times of the hand-off
-  SDC;
-- the abstract LEF obstructs M9 over the supply pins as well; no top has yet
-  joined the block's supplies through it;
-- the functional hold buffers (2,430) did not fall with the restitch; most
-  lie on paths into the ranker and were not traced further.
+- a top that times the block flat in shift mode in plain OpenSTA must declare
+  the clock gates' test pins don't-care, as the hand-off SDC does, or the gated
+  registers lose their clock there (`runs/r12_shift_sdc.rst`);
+- the top grid of the hand-off check passed the router's rule check only; no
+  DRC deck, LVS or drop analysis has run on a top (`runs/r11_abstract_power.rst`).
