@@ -182,11 +182,11 @@ The records beside this file give the paths, the diagnosis and the fix.
      - r15_power_recovery.rst
    * - release 1.1 from a clean clone
      - e5ced94 (release 1.1)
-     - RELEASE_STAGE
-     - RELEASE_WNS
+     - GDS, SIGNOFF PASS, own checks, hand-off
+     - +15.5
      - 0
-     - RELEASE_HOLD
+     - +9.9
      - 0
      - 0
-     - RELEASE_AREA
+     - 20,473
      - r16_release_1_1.rst

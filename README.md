@@ -14,40 +14,63 @@ The routed block of the release run, with cells coloured by their top-level
 unit, the seven SRAM macros, the M9 supply straps and the bump pads assumed
 for the drop analysis (`make picture`).
 
-**Status: SIGNOFF PASS, release 1.0.** The release run is `make signoff` on
-a clean clone of commit fdd6b68, tagged `v1.0` (`runs/r10_release.rst`). The
-whole sign-off gave SIGNOFF PASS, every own check passed on the same build,
+**Status: SIGNOFF PASS, release 1.1.** The release run is `make signoff` on
+a clean clone of commit e5ced94 (`runs/r16_release_1_1.rst`). The whole
+sign-off gave SIGNOFF PASS, every own check passed on the same build, and
 `make handoff` and `make handoff-check` wrote and checked the hand-off views
-there, and `signoff run --release` on that build passed too. The figures below
-come from that run, and equal those of the closure runs before it.
+there. Release 1.1 is the block's first power recovery, at the same clock,
+outline and limits: standard-cell power on the workload fell from 13.98 to
+12.19 mW. Release 1.0 (commit fdd6b68) stays buildable from its commit.
+
+## Releases
+
+| release | commit | date | run record | verdict |
+|---|---|---|---|---|
+| 1.0 | fdd6b68 | 2026-12-23 | `runs/r10_release.rst` | SIGNOFF PASS (28 checks; lock and `--release` in runs of their own) |
+| 1.1 | e5ced94 | 2026-12-23 | `runs/r16_release_1_1.rst` | SIGNOFF PASS |
+
+A release is named by its commit. Tags, where a working repository has them,
+are a convenience only, since a clone holds none.
 
 ## Targets and results
 
-| target | limit | measured (release run, fdd6b68) |
-|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +41.6 ps |
-| hold at FF | >= 0 | +15.7 ps |
-| AXI clock, `clk` gated one pulse in two | 1.887 ns | met in the same run |
-| scan shift at 200 MHz | setup and hold >= 0 | +2,553 ps setup, +15.8 ps hold |
-| uncertainty, OCV | 28 ps setup, 8 ps hold, 5% | in the SDC; sign-off `sdc` passes |
-| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 20.6 ps |
-| static IR drop | <= 3% per rail | 2.22% (VSS), 1.38% (VDD), bumps assumed 50 um apart |
-| SLVT share | <= 28% of cells | 13.70% (`scripts/check_vt.py`) |
-| utilization by the plan's definition | 56% +- 1 | 56.85% (`scripts/check_floorplan.py`) |
-| die | 1.6:1, at most 27,549 um2 | 208.656 x 130.41 um, 1.6000, 27,211 um2 |
-| signal layers | M1 to M7, power M8 and M9 | sign-off `routing` passes |
-| slice registers after placement and tree | within 2 um of slot | 0.00 um (2,899 registers) |
-| turnaround, result to next header | <= 4 cycles | 3 cycles |
-| `demod_cycles - 1728 / lanes` | <= 36 cycles | -298 (worst 1,430 cycles, one lane) |
-| placed standard cells | about 65,000 synthesized, 75,000 placed (plan with one lane) | 65,005 synthesized, 74,055 placed |
-| DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules; LVS passes |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.5%; 100% and 95% |
-| power, workload at TT | reported | 60.9 mW, 47.0 mW of it in the SRAMs (estimate) |
+| target | limit | release 1.1 (e5ced94) | release 1.0 (fdd6b68) |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +15.5 ps | +41.6 ps |
+| hold at FF | >= 0 | +9.9 ps | +15.7 ps |
+| AXI clock, `clk` gated one pulse in two | 1.887 ns | met in the same run | met |
+| scan shift at 200 MHz | setup and hold >= 0 | +2,552 ps setup, +9.9 ps hold | +2,553 ps, +15.8 ps |
+| uncertainty, OCV | 28 ps setup, 8 ps hold, 5% | in the SDC; sign-off `sdc` passes | same |
+| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 20.1 ps | 20.6 ps |
+| static IR drop | <= 3% per rail | 2.19% (VSS), 1.09% (VDD), bumps assumed 50 um apart | 2.22%, 1.38% |
+| SLVT share | <= 28% of cells | 2.02% (`scripts/check_vt.py`) | 13.70% |
+| utilization by the plan's definition | 56% +- 1 | 56.76% (`scripts/check_floorplan.py`) | 56.85% |
+| die | 1.6:1, at most 27,549 um2 | 208.656 x 130.41 um, 1.6000, 27,211 um2 | same |
+| signal layers | M1 to M7, power M8 and M9 | sign-off `routing` passes | same |
+| slice registers after placement and tree | within 2 um of slot | 0.00 um (2,899 registers) | 0.00 um |
+| turnaround, result to next header | <= 4 cycles | 3 cycles | 3 |
+| `demod_cycles - 1728 / lanes` | <= 36 cycles | -298 (worst 1430 cycles, one lane) | -298 |
+| placed standard cells | about 65,000 synthesized, 75,000 placed (plan with one lane) | 65,107 synthesized, 72,846 placed | 65,005, 74,055 |
+| DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules; LVS passes | same |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.5%; 100% and 90% | 98.7%, 98.5%; 100% and 95% |
+| power, workload at TT | reported | 59.1 mW, 46.9 mW of it in the SRAMs (estimate) | 60.9 mW, 47.0 mW |
+
+Targets of release 1.1 itself (the power recovery):
+
+| figure | 1.0 | 1.1 target | 1.1 |
+|---|---|---|---|
+| every target of the specification | SIGNOFF PASS | SIGNOFF PASS and every own check | SIGNOFF PASS, every own check passed |
+| standard-cell power on the workload at TT (clock + sequential + combinational) | 13.97 mW (3.67 + 5.13 + 5.17) | at most 12.57 mW | 12.19 mW (3.00 + 4.49 + 4.70), met |
+| hold buffers | 3,283 | at most 1,640, hold at FF >= 0 | 2,125, missed (see Open) |
+| placed standard cells, cell area | 74,055, 11,768.5 um2 | lower | 72,846, 11,570.7 um2 |
+| setup at SS | +41.6 ps | >= 5 ps, the correlation margin of `doc/plan.rst` (Timing closure) | +15.5 ps |
+| register clock skew | 48.3 ps | traced and reduced | 33.8 ps |
 
 The DRC deck checks a sample of the die's 294 windows of about 10 um on each
-run. On the release layout eight further draws (`--seed`) checked
-196 of the 294 windows with no marker outside the stock rules;
-98 windows have never been checked (`runs/r10_release.rst`).
+run. On the release 1.0 layout eight further draws (`--seed`) checked
+196 of the 294 windows with no marker outside the stock rules, and 98 windows
+have never been checked (`runs/r10_release.rst`). The 1.1 layout was checked
+on the release run's own draw only.
 
 ## Test command
 
@@ -135,10 +158,32 @@ Closed:
   port of a test top on the release layout (`runs/r10_release.rst`; first
   compared in `runs/r08_handoff_models.rst`);
 - the whole sign-off, the release bars and the own checks, from a clean clone
-  of the release commit (r10).
+  of the release commit (r10);
+- release 1.1, the power recovery (`runs/r15_power_recovery.rst`,
+  `runs/r16_release_1_1.rst`): the repairs price the workload's power, the
+  clock tree aims at a 60 ps slew with a 40 ps skew limit, hold is repaired on
+  extracted wires by a routed ECO with margins derived from the measured
+  difference to sign-off (`make correlation`), and nine RTL clock gates hold
+  505 register bits that the workload clocked while they held
+  (`runs/r14_clock_gates.rst`), after a breakdown of the 1.0 layout's power
+  (`make power-breakdown`, `runs/r13_power_breakdown.rst`);
+- the abstract leaves the supply straps free on M9, and the test top of
+  `make handoff-check` lands its grid on all 38 of them
+  (`runs/r11_abstract_power.rst`);
+- the shift-mode hand-off SDC times 822 of 840 port times in plain OpenSTA,
+  the same as function mode (`runs/r12_shift_sdc.rst`).
 
 Open:
 
+- the release target of at most 1,640 hold buffers is missed: 1.1 has
+  2,125. Three attempts were made (no early margin, a negative early margin
+  with the routed ECO, and tree settings), and the count is set by the skew
+  between clock-gate branches, where 823 functional endpoints lie
+  (`runs/r15_power_recovery.rst`);
+- the equivalence checker proves every changed module of 1.1 equal to 1.0's
+  after a reset, but the whole block and the whole ranker stay undecided
+  (`runs/r14_clock_gates.rst`); the Gold generator's product registers (30
+  bits) stay ungated;
 - two control mutants of the lane change no output by reasoning
   (`runs/r06_mutants.rst`) but are not proved so: the metric-CCE load enable
   and lane 0's `sum_valid`, both stuck at 1. The equivalence checker and a
