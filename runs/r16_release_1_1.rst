@@ -22,7 +22,7 @@ recorded figures of the same layout, which an earlier build of the same flow
 content gave (run y2 of r15, whose DEF and netlist are byte for byte the
 release run's). The clone was fast-forwarded to e5ced94 and ``make signoff``
 then found every layout stage up to date by content. The sign-off, with every
-check and the lock, took 16 min 20 s::
+check and the lock, took 16 min 20 s of that run::
 
    PASS  power        3 of 3 items passed, 574 s
    PASS  coverage     5 of 5 items passed, 665 s
@@ -49,7 +49,21 @@ The own checks passed on the same build::
    PASS  vt_mix: SLVT 2.02% of 72846 logic cells (L 12853, R 58524, SL 1469, SRAM 0); limit 28.0%
    SCAN SHIFT PASS
    ERROR: tb/scan_shift_tb.sv:172: SCAN SHIFT FAIL: 1 of 16 chains        (the seeded fault, as it should)
-HANDOFF_LINES
+   PASS  abstract: outline, 421 signal pins, supply pins clear of obstruction, obstructions
+   build/flow/handoff/kokopo_pdcch_shift.sdc at slow: 420 ports with -max and -min delays read back unchanged, 822 of 840 port times with a path, ...
+   PASS  models within 10.0 ps of flat timing at every port, at both corners
+   PASS  power: 38 block supply pin shapes (19 VDD, 19 VSS) on the top grid of their net, 0 rule check markers
+
+``make signoff`` took 27 min 26 s in all, with the own checks, ``make
+handoff`` and ``make handoff-check``, and ended with exit 0. The M9
+obstruction of the abstract covers 34.4% of the outline, and every supply
+strap is 1.0 um clear of it.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of commit b997c09 (the record's first draft)
+with an empty HOME passed in 6 min 30 s.
 
 Figures
 =======
