@@ -78,7 +78,8 @@ on the release run's own draw only.
 make check
 ```
 
-This is what CI runs (`.ci/run`): the model's self-tests, a check that the
+This is what CI runs (`.ci/run`): a check that every repository file the
+documents name exists, the model's self-tests, a check that the
 committed bench cases regenerate byte for byte, `signoff run` for lock, design
 and bench, mutants and coverage, the four-state reset check, the flow through
 global placement with its constraint, macro and supply checks, the equivalence
@@ -89,14 +90,17 @@ check of the placed netlist against the RTL, the floorplan and scan check, and
 sign-off, the own checks (four-state reset check, scan shift through every
 chain on the routed netlist and its seeded failure, floorplan and slot checks
 on the placed and routed layouts, SLVT share) and writes the hand-off views,
-then times a test top with the models and flat (`make handoff-check`).
+then times a test top with the models and flat and lays its power grid on the
+block's supply pins (`make handoff-check`). `make power-breakdown` splits a
+sign-off run's workload power by part of the design, and `make correlation`
+compares the flow's endpoint slacks with a sign-off run's.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst` with their versions and the steps each one runs, OpenROAD
-(placement picture, hand-off SDC), OpenSTA (`sta`, hand-off SDC read-back),
+(placement picture, hand-off SDC, power breakdown), OpenSTA (`sta`, hand-off SDC read-back),
 KLayout with its Python module (GDS merge, layout picture, DRC window count),
 Yosys with ABC (mutant miter), Verilator, and Python 3 with NumPy and pytest.
 
@@ -104,8 +108,8 @@ Yosys with ABC (mutant miter), Verilator, and Python 3 with NumPy and pytest.
 
 `make handoff` writes to `build/flow/handoff/`: the GDS that sign-off
 passed, an abstract LEF (pins on their edges, supply pins on M9, M1 to M8
-obstructed and M9 only between the supply straps), Liberty timing models at SS and FF, each written in a
-session of its own, the netlist and SPEF, and the SDC of both modes with the
+obstructed and M9 only between the supply straps), Liberty timing models at
+SS and FF, each written in a session of its own, the netlist and SPEF, and the SDC of both modes with the
 port budgets written out as numbers. Each view is read back and checked
 against the block's ports and nets. `doc/integration.rst` covers the ports
 and their budgets, the clocks and the `axi_clk_en` phase, the resets, the
