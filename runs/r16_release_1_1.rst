@@ -59,6 +59,11 @@ handoff`` and ``make handoff-check``, and ended with exit 0. The M9
 obstruction of the abstract covers 34.4% of the outline, and every supply
 strap is 1.0 um clear of it.
 
+On the same build ``signoff run signoff/kokopo_pdcch.toml --release -j 8``
+took 14 min 57 s and gave::
+
+   SIGNOFF PASS kokopo_pdcch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 CI
 ==
 
@@ -128,7 +133,7 @@ the RTL (``equiv``) passed.
 Not run
 =======
 
-``signoff run --release`` was not run on this build. No further DRC draws
+No further DRC draws
 were made on the 1.1 layout, so 59 of its 294 windows were checked by the
 deck. The correlation of the flow's extraction with sign-off was not
 measured again on the 1.1 layout.

@@ -18,7 +18,7 @@ for the drop analysis (`make picture`).
 a clean clone of commit e5ced94 (`runs/r16_release_1_1.rst`). The whole
 sign-off gave SIGNOFF PASS, every own check passed on the same build, and
 `make handoff` and `make handoff-check` wrote and checked the hand-off views
-there. Release 1.1 is the block's first power recovery, at the same clock,
+there, and `signoff run --release` on that build passed too. Release 1.1 is the block's first power recovery, at the same clock,
 outline and limits: standard-cell power on the workload fell from 13.98 to
 12.19 mW. Release 1.0 (commit fdd6b68) stays buildable from its commit.
 
@@ -27,7 +27,7 @@ outline and limits: standard-cell power on the workload fell from 13.98 to
 | release | commit | date | run record | verdict |
 |---|---|---|---|---|
 | 1.0 | fdd6b68 | 2026-12-23 | `runs/r10_release.rst` | SIGNOFF PASS (28 checks; lock and `--release` in runs of their own) |
-| 1.1 | e5ced94 | 2026-12-23 | `runs/r16_release_1_1.rst` | SIGNOFF PASS |
+| 1.1 | e5ced94 | 2026-12-23 | `runs/r16_release_1_1.rst` | SIGNOFF PASS (29 checks, lock included), `--release` passed |
 
 A release is named by its commit. Tags, where a working repository has them,
 are a convenience only, since a clone holds none.
