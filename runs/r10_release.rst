@@ -10,7 +10,7 @@ release commit. Release 1.0 is commit fdd6b68; a tag ``v1.0`` named it in the
 working repository only, since a clone of the landed repository holds no
 tags.
 
-.. image:: ../doc/images/layout.png
+.. image:: ../doc/images/r10_layout.png
    :width: 600
    :alt: routed block of the release run, cells by unit, macros, M9 straps and assumed bumps
 

@@ -10,6 +10,13 @@ TT. ``make power-breakdown`` reads a whole sign-off run and the layout folder
 a later layout. Here it ran with ``BREAKDOWN_SIGNOFF`` set to the release run
 at commit e77a244, in 3 min 2 s at 4 threads and 2.0 GB.
 
+.. image:: ../doc/images/r10_layout.png
+   :width: 600
+   :alt: routed block of release 1.0, cells by unit, macros, M9 straps and assumed bumps
+
+The release 1.0 layout that this breakdown reads (``make picture`` on the
+release run's DEF).
+
 Method
 ======
 

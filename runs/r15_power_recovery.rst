@@ -13,6 +13,13 @@ carry the clock gates of r14 (commit f8dd27f, settings on the make command
 line). Setup and hold are the flow's own figures on its extraction at the
 end of the flow (SS and FF), in ps. r13 decided where to look.
 
+.. image:: ../doc/images/r16_layout.png
+   :width: 600
+   :alt: routed block of run y2, the release 1.1 layout
+
+The routed block of run y2 (``make picture``), whose DEF is byte for byte
+that of the release run in r16.
+
 .. list-table::
    :header-rows: 1
 
