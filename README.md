@@ -34,7 +34,7 @@ are a convenience only, since a clone holds none.
 
 ## Targets and results
 
-| target | limit | release 1.1 (e5ced94) | release 1.0 (fdd6b68) |
+| target | limit | release 1.1 (commit e5ced94, run r16) | release 1.0 (commit fdd6b68, run r10) |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +15.5 ps | +41.6 ps |
 | hold at FF | >= 0 | +9.9 ps | +15.7 ps |
@@ -57,7 +57,7 @@ are a convenience only, since a clone holds none.
 
 Targets of release 1.1 itself (the power recovery):
 
-| figure | 1.0 | 1.1 target | 1.1 |
+| figure | 1.0 (fdd6b68, r10) | 1.1 target | 1.1 (e5ced94, r16) |
 |---|---|---|---|
 | every target of the specification | SIGNOFF PASS | SIGNOFF PASS and every own check | SIGNOFF PASS, every own check passed |
 | standard-cell power on the workload at TT (clock + sequential + combinational) | 13.97 mW (3.67 + 5.13 + 5.17) | at most 12.57 mW | 12.19 mW (3.00 + 4.49 + 4.70), met |
