@@ -68,7 +68,8 @@ CI
 ==
 
 ``.ci/run`` on a fresh clone of commit b997c09 (the record's first draft)
-with an empty HOME passed in 6 min 30 s.
+with an empty HOME passed in 6 min 30 s, and on commit c378532, after the
+README and record changes, in 6 min 39 s.
 
 Figures
 =======
