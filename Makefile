@@ -9,6 +9,7 @@ JOBS ?= 8
 -include tools/sim.mk
 -include tools/scan.mk
 -include flow/flow.mk
+-include eco/eco.mk
 
 .PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 

@@ -117,7 +117,9 @@ FFT stream
 ----------
 
 ``fft_ready`` is low while no CORESET is accepted, during a core reset and while
-the channel estimator prepares its sequences. After a start the block takes and
+the channel estimator prepares its sequences (up to about 95 cycles after the
+accept for a gapped CORESET, while it also reads the bitmap; a gap never
+lowers it within a CORESET). After a start the block takes and
 drops REs until one comes with ``fft_first``, and takes that one and the rest
 of the CORESET, 12 n_rb n_sym REs in all. ``fft_last`` on any other RE, or
 missing on the last, sets the ``stream_error`` flag. REs after the last are
@@ -187,7 +189,8 @@ Registers
 =========
 
 Addresses are byte addresses. Unlisted bits read 0. All reset values are 0
-except ``ID``.
+except ``ID``, ``CORESET3`` and ``CORESET4``, whose reset value is the all-ones
+bitmap of a contiguous CORESET.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +210,7 @@ except ``ID``.
    * - 0x008
      - FLAGS
      - W1C
-     - 0 start_overrun, 1 start_ignored, 2 stream_error, 3 tag_mismatch
+     - 0 start_overrun, 1 start_ignored, 2 stream_error, 3 tag_mismatch, 4 map_error
    * - 0x00C
      - COUNT
      - RO
@@ -252,6 +255,14 @@ except ``ID``.
      - NBR1_MASK
      - RO
      - neighbor 1 flags alike
+   * - 0x038
+     - CORESET3
+     - RW
+     - 12:0 frequencyDomainResources bits 44:32 (bit 12 the first group), reset 0x1FFF
+   * - 0x03C
+     - CORESET4
+     - RW
+     - 31:0 frequencyDomainResources bits 31:0, reset 0xFFFF_FFFF
    * - 0x100 + 4i
      - CAND i, i = 0 to 43
      - RW
@@ -265,6 +276,19 @@ controlResourceSetZero, whose pilots count from its own first RB, so that
 exceed 275. The reset value 0 counts the pilots from the CORESET's first RB,
 as for a CORESET at CRB 0. The rule and what the block does with a CORESET
 beyond CRB 274 are in the specification.
+
+CORESET3 and CORESET4 hold the CORESET's frequencyDomainResources bitmap
+(TS 38.331, ControlResourceSet), ``fdr[44:0]``, with ``fdr[44]`` (CORESET3
+bit 12) the first 6-RB group. They are copied with the rest of the
+configuration when a start is accepted. The reset value, all ones, and any
+CORESET with ``coreset_zero`` set give release 1.1's contiguous CORESET of
+n_rb RBs from ``start_crb``. Any other bitmap is a gapped CORESET:
+``start_crb`` is then the common RB of its first RB, the first RB of its first
+set group, each later set group lies 6 RBs further per group of the bitmap,
+and n_rb must be 6 times the number of set bits. If it is not, the block sets
+``map_error`` and demodulates the CORESET as the contiguous one of n_rb RBs
+from ``start_crb``; the CORESET still completes. The FFT stream carries only
+the CORESET's RBs, in increasing frequency, 12 n_rb n_sym REs as before.
 
 Start and done
 ==============

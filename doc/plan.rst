@@ -252,13 +252,46 @@ its last RB is at most CRB 274. The block does not check this, and a CORESET
 beyond it gives unspecified pilots, LLRs, scores and neighbor flags, but still
 completes. With ``coreset_zero`` set the block ignores ``start_crb``.
 
-The block takes the CORESET's RBs as one contiguous run. A
-frequencyDomainResources bitmap (TS 38.331, ControlResourceSet) with gaps
-between its 6-RB groups is not supported. Its pilot index jumps by 18 for each
-missing group between two RBs that follow each other in the stream. The Gold
-generator would have to skip 36 bits of c(n) for each missing group, up to
-hundreds of bits, in the 12 cycles between the two RBs, which would take a set
-of jump matrices for each of the four running registers.
+Frequency allocation
+--------------------
+
+From release 1.2 a CORESET's RBs may have gaps. frequencyDomainResources
+(TS 38.331, ControlResourceSet) is a 45-bit string; each bit is one group of
+6 RBs, the first (most significant) bit the group at the bitmap's origin, and
+the CORESET's RBs are the groups whose bit is 1. The block holds it as
+``fdr[44:0]``, bit 44 the first group (registers ``CORESET3`` and
+``CORESET4``). Group g (0 to 44) is ``fdr[44 - g]``.
+
+The REGs are numbered over the CORESET's own RBs (TS 38.211, section
+7.3.2.2), so a gap changes neither the stream, nor the REG numbers, the
+CCE-to-REG map, the interleaver or the candidate table: the FFT sends only the
+CORESET's RBs, in increasing frequency, and ``rb`` above counts them from 0.
+Only the pilot index sees the gap. The rules:
+
+* ``start_crb`` is, as in release 1.1, the common RB of the CORESET's first
+  RB, the first RB of the first set group f. Group g lies at common RB
+  ``start_crb + 6 (g - f)``. Software that takes the bitmap's origin from the
+  bandwidth part (6 ceil(N_BWP_start / 6), or rb-Offset) sets ``start_crb`` to
+  that origin plus 6 f.
+* Pilot p of the stream's RB rb, which lies in the set group g(rb), has the
+  index ``m = 3 (start_crb + 6 (g(rb) - f) + rb mod 6) + p``. After a gap of
+  z groups the index jumps by 18 z per symbol. The neighbor sequences follow
+  the same index.
+* The all-ones bitmap, the reset value, is the contiguous CORESET of release
+  1.1: n_rb RBs from ``start_crb``, whatever n_rb is. With ``coreset_zero``
+  set the bitmap is ignored likewise, since CORESET 0 is always contiguous.
+* Any other bitmap is a gapped allocation and must have exactly n_rb / 6 set
+  bits. If 6 times its number of set bits differs from n_rb, the block sets the
+  ``map_error`` flag (``FLAGS`` bit 4) once for that CORESET and demodulates it
+  as the contiguous CORESET of n_rb RBs from ``start_crb``, as it would with
+  the all-ones bitmap. The CORESET still completes.
+* The CORESET must lie in the carrier: its last RB, at ``start_crb + 6 (l - f)
+  + 5`` for the last set group l, is at most CRB 274. The block does not check
+  this, and a CORESET beyond it gives unspecified pilots, LLRs, scores and
+  neighbor flags, but still completes.
+
+The bitmap is copied with the rest of the configuration when the start is
+accepted; a write while a CORESET is in flight acts from the next start.
 
 The generator prepares the next symbol's states while the current one streams.
 For each N_ID it forms c_init, multiplies x2 by the constant matrix of the
@@ -272,6 +305,32 @@ lasts at least 72 cycles (6 RBs of 12 REs, at most one RE per cycle), so the
 states are ready at every symbol boundary. Only the first symbol's prepare
 delays ``fft_ready`` after a start, and the demodulation latency, measured from
 the last RE, and the turnaround do not change.
+
+At a gap the running registers jump, between two RBs and without a stall. A
+gap load copies the prepared states into the running registers at the last RE
+(subcarrier 11) of the last RB before the gap, as a symbol load does at a
+symbol's end; no pilot steps in that cycle. The states for it are made from the
+states of the previous load point, which the prepared registers still hold
+after the load: they advance by the distance ``6 (g_next - g_load)`` RBs in the
+same 96- and 6-step jumps, at most 264 RBs (16 + 8 = 24 cycles) for the widest
+span of 45 groups, and at most 27 cycles for any multiple of 6 below 270.
+After the last gap of a symbol the generator prepares the next symbol from
+c_init as before (at most 51 cycles). Every load point is at least one set
+group, 72 REs and so 72 cycles, after the previous one, so the states are
+always ready before they are needed and ``fft_ready`` never drops for a gap.
+
+The gap positions come from a walker that reads one bitmap group per cycle.
+At each start of a gapped CORESET it first counts the set bits and finds f
+(45 cycles), then walks from f to the first gap of the symbol (at most 44
+cycles). Only then, and once the first symbol's states are prepared, does
+``fft_ready`` rise: a gapped CORESET's first RE may be taken at most 95 cycles
+after the start is accepted, against about 40 for a contiguous one. Within a
+symbol the walker is always one gap ahead of the stream: when a load takes the
+gap it found, it walks on to the next one (at most 44 cycles, within the 72 of
+the set group in between), and at the end of a symbol's run it restarts at f
+for the next symbol. The contiguous CORESET (all-ones bitmap, ``coreset_zero``
+or ``map_error``) never starts the walker and keeps release 1.1's timing to the
+cycle.
 
 Channel estimator
 =================
