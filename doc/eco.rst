@@ -13,8 +13,8 @@ generator jumps, what it adds to the layout and where.
 Register change
 ===============
 
-* Two words in the register file: ``CORESET3`` (0x038, 13 bits) and
-  ``CORESET4`` (0x03C, 32 bits), reset to all ones, byte-writable like the
+* Two words in the register file: ``CORESET3`` (0x044, 13 bits) and
+  ``CORESET4`` (0x048, 32 bits), reset to all ones, byte-writable like the
   other configuration words, read back as written. Both sit behind one new
   clock gate whose enable is a committed write to either word. 45 flops.
 * ``fdr[44:0]`` joins the configuration record (``cfg_t``) and is copied with

@@ -255,11 +255,11 @@ bitmap of a contiguous CORESET.
      - NBR1_MASK
      - RO
      - neighbor 1 flags alike
-   * - 0x038
+   * - 0x044
      - CORESET3
      - RW
      - 12:0 frequencyDomainResources bits 44:32 (bit 12 the first group), reset 0x1FFF
-   * - 0x03C
+   * - 0x048
      - CORESET4
      - RW
      - 31:0 frequencyDomainResources bits 31:0, reset 0xFFFF_FFFF

@@ -35,3 +35,66 @@ eco-function: $(ECO_SOURCES)
 
 eco-mutants: $(ECO_SOURCES)
 	signoff run $(ECO_CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/eco_mutants
+
+# synthesis of the patched RTL by the base's script and settings
+ECO_SYNTH = $(ECO_BUILD)/synth.v
+ECO_REPORTS = $(ECO_BUILD)/reports
+ECO_LOGS = $(ECO_BUILD)/logs
+
+$(ECO_BUILD)/synth.sig: FORCE $(ECO_BUILD)/rtl_files.f
+	$(call signature,tools/synth.tcl $(SDC_FILE) $(ECO_BUILD)/rtl_files.f $(ECO_SOURCES),$(TOOL_THREADS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL))
+
+$(ECO_SYNTH): $(ECO_BUILD)/synth.sig
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $@
+	RTL_FILE_LIST=$(ECO_BUILD)/rtl_files.f SYNTH_NETLIST=$@ SYNTH_HINTS=$(ECO_BUILD)/synth_hints \
+	    REPORTS_DIR=$(ECO_REPORTS) $(SYNTHESIZE) > $(ECO_LOGS)/synth.log 2>&1
+	test -f $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+# The ECO layout: the patched netlist in the base layout's form, then the
+# ECO's stages on the release 1.1 database that make rebuilds (route_eco.odb,
+# before fill), then fill and GDS by the base flow's scripts in build/eco
+ECO_NETLIST = $(ECO_BUILD)/eco_input.v
+ECO_ENV = ECO_RESULTS=$(ECO_BUILD) ECO_NETLIST=$(ECO_NETLIST) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS)
+
+$(ECO_NETLIST): $(ECO_SYNTH) $(FLOW_BUILD)/final.v eco/prepare_netlist.py
+	$(PYTHON) eco/prepare_netlist.py --synth $(ECO_SYNTH) --layout $(FLOW_BUILD)/final.v \
+	    --out $@ --summary $(ECO_BUILD)/eco_input.json
+
+$(ECO_BUILD)/eco_place.sig: FORCE
+	$(call signature,eco/eco_place.tcl tools/eco_hooks.tcl $(FLOW_SCRIPTS),$(FLOW_SETTINGS))
+$(ECO_BUILD)/eco_route.sig: FORCE
+	$(call signature,eco/eco_route.tcl tools/eco_hooks.tcl $(FLOW_SCRIPTS),$(FLOW_SETTINGS))
+
+$(ECO_BUILD)/eco_place.odb: $(ECO_BUILD)/eco_place.sig $(ECO_NETLIST) $(FLOW_BUILD)/route_eco.odb
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $@
+	$(ECO_ENV) /usr/bin/time -v -o $(ECO_LOGS)/eco_place.time $(PLACE_ROUTE) -log $(ECO_LOGS)/eco_place.log eco/eco_place.tcl
+	test -f $@
+
+$(ECO_BUILD)/route_eco.odb: $(ECO_BUILD)/eco_route.sig $(ECO_BUILD)/eco_place.odb
+	rm -f $@
+	$(ECO_ENV) /usr/bin/time -v -o $(ECO_LOGS)/eco_route.time $(PLACE_ROUTE) -log $(ECO_LOGS)/eco_route.log eco/eco_route.tcl
+	test -f $@
+
+ECO_FINAL = $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v
+$(ECO_FINAL) &: $(ECO_BUILD)/route_eco.odb $(FLOW_BUILD)/filler.sig $(BUMP_FILES)
+	cp $(BUMP_FILES) $(ECO_BUILD)/
+	rm -f $(ECO_FINAL)
+	RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS) \
+	    $(PLACE_ROUTE) -log $(ECO_LOGS)/filler.log flow/filler.tcl
+	test -f $(ECO_BUILD)/final.odb -a -f $(ECO_BUILD)/final.def -a -f $(ECO_BUILD)/final.v
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py
+	rm -f $@
+	$(PYTHON_EXE) flow/stream_gds.py --def $< --top $(DESIGN_NAME) --out $@ \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --gds $(CELL_GDS) --allow-empty fakeram > $(ECO_LOGS)/gds.log 2>&1 || (cat $(ECO_LOGS)/gds.log; exit 1)
+
+.PHONY: eco eco-place eco-route
+eco-place: $(ECO_BUILD)/eco_place.odb
+eco-route: $(ECO_BUILD)/route_eco.odb
+eco: $(ECO_BUILD)/final.gds
