@@ -278,16 +278,21 @@ as for a CORESET at CRB 0. The rule and what the block does with a CORESET
 beyond CRB 274 are in the specification.
 
 CORESET3 and CORESET4 hold the CORESET's frequencyDomainResources bitmap
-(TS 38.331, ControlResourceSet), ``fdr[44:0]``, with ``fdr[44]`` (CORESET3
-bit 12) the first 6-RB group. They are copied with the rest of the
-configuration when a start is accepted. The reset value, all ones, and any
+(TS 38.331, ControlResourceSet) as ``fdr[44:0]``: CORESET3 bits 12:0 are
+``fdr[44:32]`` and CORESET4 bits 31:0 are ``fdr[31:0]``, and ``fdr[44]``
+(CORESET3 bit 12) is the bitmap's first, leftmost bit, the first 6-RB group.
+Addresses 0x038 to 0x040 still name no register. The reset value, all ones, and any
 CORESET with ``coreset_zero`` set give release 1.1's contiguous CORESET of
 n_rb RBs from ``start_crb``. Any other bitmap is a gapped CORESET:
 ``start_crb`` is then the common RB of its first RB, the first RB of its first
 set group, each later set group lies 6 RBs further per group of the bitmap,
 and n_rb must be 6 times the number of set bits. If it is not, the block sets
 ``map_error`` and demodulates the CORESET as the contiguous one of n_rb RBs
-from ``start_crb``; the CORESET still completes. The FFT stream carries only
+from ``start_crb``; the CORESET still completes. The two words are copied
+as they stand when the start is accepted, so a write to a start still pending
+acts from that start, and a later one from the next. The ``ID`` value
+is that of release 1.1: software can tell release 1.2 by the reset value of
+CORESET3, 0x1FFF, where release 1.1 reads 0. The FFT stream carries only
 the CORESET's RBs, in increasing frequency, 12 n_rb n_sym REs as before.
 
 Start and done

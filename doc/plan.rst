@@ -271,11 +271,11 @@ Only the pilot index sees the gap. The rules:
 * ``start_crb`` is, as in release 1.1, the common RB of the CORESET's first
   RB, the first RB of the first set group f. Group g lies at common RB
   ``start_crb + 6 (g - f)``. Software that takes the bitmap's origin from the
-  bandwidth part (6 ceil(N_BWP_start / 6), or rb-Offset) sets ``start_crb`` to
-  that origin plus 6 f.
+  bandwidth part (6 ceil(N_BWP_start / 6), plus rb-Offset where that is
+  configured) sets ``start_crb`` to that origin plus 6 f.
 * Pilot p of the stream's RB rb, which lies in the set group g(rb), has the
   index ``m = 3 (start_crb + 6 (g(rb) - f) + rb mod 6) + p``. After a gap of
-  z groups the index jumps by 18 z per symbol. The neighbor sequences follow
+  z groups the index jumps by 18 z at that gap, in every symbol. The neighbor sequences follow
   the same index.
 * The all-ones bitmap, the reset value, is the contiguous CORESET of release
   1.1: n_rb RBs from ``start_crb``, whatever n_rb is. With ``coreset_zero``
@@ -284,7 +284,12 @@ Only the pilot index sees the gap. The rules:
   bits. If 6 times its number of set bits differs from n_rb, the block sets the
   ``map_error`` flag (``FLAGS`` bit 4) once for that CORESET and demodulates it
   as the contiguous CORESET of n_rb RBs from ``start_crb``, as it would with
-  the all-ones bitmap. The CORESET still completes.
+  the all-ones bitmap. The CORESET still completes. The count is 6 bits and its
+  product with 6 is compared in 9 bits, so counts of 43 to 45 never match. The
+  flag's event leaves the channel estimator after the count, before the
+  CORESET's first RE is taken, and reaches ``FLAGS`` like ``stream_error``: a
+  core reset before then drops it, and an event owed during an AXI reset is
+  given after it.
 * The CORESET must lie in the carrier: its last RB, at ``start_crb + 6 (l - f)
   + 5`` for the last set group l, is at most CRB 274. The block does not check
   this, and a CORESET beyond it gives unspecified pilots, LLRs, scores and
@@ -311,26 +316,35 @@ gap load copies the prepared states into the running registers at the last RE
 (subcarrier 11) of the last RB before the gap, as a symbol load does at a
 symbol's end; no pilot steps in that cycle. The states for it are made from the
 states of the previous load point, which the prepared registers still hold
-after the load: they advance by the distance ``6 (g_next - g_load)`` RBs in the
-same 96- and 6-step jumps, at most 264 RBs (16 + 8 = 24 cycles) for the widest
-span of 45 groups, and at most 27 cycles for any multiple of 6 below 270.
-After the last gap of a symbol the generator prepares the next symbol from
-c_init as before (at most 51 cycles). Every load point is at least one set
-group, 72 REs and so 72 cycles, after the previous one, so the states are
-always ready before they are needed and ``fft_ready`` never drops for a gap.
+after the load. The load point is the first set group of a symbol or the first
+set group after a gap, g_load, and the next one is the first set group after
+the next gap, g_next. The states advance by ``6 (g_next - g_load)`` RBs, which
+counts the set groups of the run and the clear groups of the gap alike, in the
+same 96- and 6-step jumps. A distance of d RBs takes floor(d / 16) + (d mod
+16) cycles: 24 for the widest span (264 RBs), and at most 27 (222 and 252 RBs)
+for any multiple of 6 below 270. After the last gap of a symbol the generator
+prepares the next symbol from c_init as before (at most 51 cycles). Each task
+starts one cycle after the load that ends the previous one. Every load point is
+at least one set group, 72 REs and so 72 cycles, after the previous one, so
+the states are always ready before they are needed and ``fft_ready`` never
+drops for a gap.
 
 The gap positions come from a walker that reads one bitmap group per cycle.
-At each start of a gapped CORESET it first counts the set bits and finds f
-(45 cycles), then walks from f to the first gap of the symbol (at most 44
-cycles). Only then, and once the first symbol's states are prepared, does
-``fft_ready`` rise: a gapped CORESET's first RE may be taken at most 95 cycles
-after the start is accepted, against about 40 for a contiguous one. Within a
-symbol the walker is always one gap ahead of the stream: when a load takes the
-gap it found, it walks on to the next one (at most 44 cycles, within the 72 of
-the set group in between), and at the end of a symbol's run it restarts at f
-for the next symbol. The contiguous CORESET (all-ones bitmap, ``coreset_zero``
-or ``map_error``) never starts the walker and keeps release 1.1's timing to the
-cycle.
+At each start of a gapped CORESET it first counts the set bits and finds f (45
+cycles), compares the count with n_rb (one cycle), then walks from f to the
+first gap of the symbol or to the end of its run (at most 45 cycles). A run
+ends when its RBs reach n_rb, so clear groups after the last set group are
+never taken for a gap. Only then, and once the first symbol's states are
+prepared, does ``fft_ready`` rise: a gapped CORESET's first RE may be taken at
+most 95 cycles after the start is accepted, against about 40 for a contiguous
+one. Within a symbol the walker is always one gap ahead of the stream: when a
+load takes the gap it found, it walks on to the next one (at most 45 cycles,
+within the 72 of the set group in between), and at the end of a symbol's run
+it restarts at f for the next symbol. A CORESET with the all-ones bitmap or
+``coreset_zero`` never starts the walker and keeps release 1.1's stream timing
+to the cycle. A CORESET whose count disagrees with n_rb runs contiguous after
+the count and the check, so its first RE comes up to 47 cycles later than with
+the all-ones bitmap.
 
 Channel estimator
 =================

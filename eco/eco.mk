@@ -98,3 +98,9 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py
 eco-place: $(ECO_BUILD)/eco_place.odb
 eco-route: $(ECO_BUILD)/route_eco.odb
 eco: $(ECO_BUILD)/final.gds
+
+# the frozen comparison starts from the release 1.1 database before fill
+$(ECO_BUILD)/base_route_eco.def: $(FLOW_BUILD)/route_eco.odb eco/write_def.tcl
+	mkdir -p $(ECO_LOGS)
+	ECO_RESULTS=$(ECO_BUILD) $(PLACE_ROUTE) -log $(ECO_LOGS)/write_def.log eco/write_def.tcl
+	test -f $@
