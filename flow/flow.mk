@@ -220,13 +220,18 @@ signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
 
 # Hand-off views of the routed block for a top: abstract, timing models at
 # each corner, netlist, parasitics and constraints
-HANDOFF_DIR = $(FLOW_BUILD)/handoff
+# From release 1.2 the released layout is the ECO's; HANDOFF_SOURCE=build/flow
+# gives the views of release 1.1.
+HANDOFF_SOURCE ?= build/eco
+HANDOFF_LOGS = $(HANDOFF_SOURCE)/logs
+HANDOFF_ENV = RESULTS_DIR=$(HANDOFF_SOURCE) LOG_DIR=$(HANDOFF_LOGS)
+HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff
 HANDOFF_MODES = func shift
 HANDOFF_FILES = $(foreach file,$(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib \
     $(DESIGN_NAME).spef $(DESIGN_NAME).v $(foreach mode,$(HANDOFF_MODES),$(DESIGN_NAME)_$(mode).sdc), \
     $(HANDOFF_DIR)/$(file))
-HANDOFF_RUN = /usr/bin/time -v -o $(LOG_DIR)/handoff_$(1)$(2).time env HANDOFF_VIEW=$(1) \
-    $(PLACE_ROUTE) -log $(LOG_DIR)/handoff_$(1)$(2).log flow/handoff.tcl
+HANDOFF_RUN = /usr/bin/time -v -o $(HANDOFF_LOGS)/handoff_$(1)$(2).time env $(HANDOFF_ENV) HANDOFF_VIEW=$(1) \
+    $(PLACE_ROUTE) -log $(HANDOFF_LOGS)/handoff_$(1)$(2).log flow/handoff.tcl
 
 # The models are written without the input drivers, whose delay would
 # otherwise go into every arc.
@@ -236,32 +241,32 @@ $(MODEL_SDC_FILE): $(SDC_FILE)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: flow/handoff.tcl $(FLOW_BUILD)/final.odb
-	mkdir -p $(@D) $(LOG_DIR)
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: flow/handoff.tcl $(HANDOFF_SOURCE)/final.odb
+	mkdir -p $(@D) $(HANDOFF_LOGS)
 	rm -f $@
 	$(call HANDOFF_RUN,lef)
 	test -s $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).spef: flow/handoff.tcl $(FLOW_BUILD)/final.odb
-	mkdir -p $(@D) $(LOG_DIR)
+$(HANDOFF_DIR)/$(DESIGN_NAME).spef: flow/handoff.tcl $(HANDOFF_SOURCE)/final.odb
+	mkdir -p $(@D) $(HANDOFF_LOGS)
 	rm -f $@
 	$(call HANDOFF_RUN,spef)
 	test -s $@
 
 # one corner a session
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: flow/handoff.tcl $(FLOW_BUILD)/final.odb \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: flow/handoff.tcl $(HANDOFF_SOURCE)/final.odb \
     $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(MODEL_SDC_FILE)
 	rm -f $@
 	$(call HANDOFF_RUN,$*)
 	test -s $@
 
 # the GDS that sign-off reads
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FLOW_BUILD)/final.gds
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_SOURCE)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 	cmp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FLOW_BUILD)/final.v
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_SOURCE)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 	grep -q '^module $(DESIGN_NAME)\b' $@
@@ -274,20 +279,20 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FLOW_BUILD)/final.v
 # when its test pin is held at 1, so the shift SDC declares those pins
 # don't-care. The read-back fails on a port time without a path at any
 # port that a path can reach.
-HANDOFF_SDC_RUN = openroad -threads $(TOOL_THREADS) -no_splash -exit flow/handoff_sdc.tcl
+HANDOFF_SDC_RUN = env $(HANDOFF_ENV) openroad -threads $(TOOL_THREADS) -no_splash -exit flow/handoff_sdc.tcl
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/handoff_sdc.tcl flow/port_times.tcl \
-    flow/handoff_sdc_check.tcl $(FLOW_BUILD)/final.def $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	mkdir -p $(@D) $(LOG_DIR)
+    flow/handoff_sdc_check.tcl $(HANDOFF_SOURCE)/final.def $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	mkdir -p $(@D) $(HANDOFF_LOGS)
 	rm -f $@
 	for corner in slow fast; do \
-	    log=$(LOG_DIR)/handoff_sdc_$*_$$corner.log; \
+	    log=$(HANDOFF_LOGS)/handoff_sdc_$*_$$corner.log; \
 	    HANDOFF_MODE=$* HANDOFF_CORNER=$$corner HANDOFF_SDC_FILE=$< $(HANDOFF_SDC_RUN) > $$log 2>&1 \
 	        || { tail -5 $$log; exit 1; }; \
 	done
 	test -s $@
 	for corner in slow fast; do \
-	    log=$(LOG_DIR)/handoff_sdc_$*_$${corner}_check.log; \
-	    HANDOFF_MODE=$* HANDOFF_CORNER=$$corner sta -no_splash -exit flow/handoff_sdc_check.tcl > $$log 2>&1 \
+	    log=$(HANDOFF_LOGS)/handoff_sdc_$*_$${corner}_check.log; \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNER=$$corner sta -no_splash -exit flow/handoff_sdc_check.tcl > $$log 2>&1 \
 	        && grep -q '^$@ at '$$corner': ' $$log || { tail -5 $$log; rm -f $@; exit 1; }; \
 	    grep '^largest\|^$@ at ' $$log; \
 	done
@@ -313,9 +318,9 @@ icg-case: tests/cases/icg_case.v tests/cases/icg_case.sdc tests/cases/icg_case.t
 # routed DEF (outline, pins, supplies on M9 and clear of its obstruction,
 # nothing open below M8)
 .PHONY: handoff
-handoff: $(HANDOFF_FILES) scripts/check_abstract.py $(FLOW_BUILD)/final.def
+handoff: $(HANDOFF_FILES) scripts/check_abstract.py $(HANDOFF_SOURCE)/final.def
 	$(call HANDOFF_RUN,check)
-	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(FLOW_BUILD)/final.def \
+	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(HANDOFF_SOURCE)/final.def \
 	    --tech-lef $(TECH_LEF) --open-from M8 --supply-layer M9
 
 # The models against flat timing of a test top with a register on every
@@ -324,8 +329,8 @@ handoff: $(HANDOFF_FILES) scripts/check_abstract.py $(FLOW_BUILD)/final.def
 # every supply pin of the block
 HANDOFF_TOP = tests/cases/handoff_top.v
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
-HANDOFF_TOP_RUN = env HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_TOP_VIEW=$(1) HANDOFF_CORNER=$(2) \
-    $(PLACE_ROUTE) -log $(LOG_DIR)/handoff_top_$(1)_$(2).log flow/handoff_models.tcl
+HANDOFF_TOP_RUN = env $(HANDOFF_ENV) HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_TOP_VIEW=$(1) HANDOFF_CORNER=$(2) \
+    $(PLACE_ROUTE) -log $(HANDOFF_LOGS)/handoff_top_$(1)_$(2).log flow/handoff_models.tcl
 
 .PHONY: handoff-top handoff-check
 handoff-top: $(HANDOFF_DIR)/$(DESIGN_NAME).v
@@ -338,11 +343,11 @@ handoff-check: $(HANDOFF_FILES) $(HANDOFF_TOP) flow/handoff_models.tcl scripts/h
 	rm -f $(HANDOFF_CHECK_DIR)/*.tsv $(HANDOFF_CHECK_DIR)/power_drc.rpt
 	for view in model flat; do \
 	    for corner in slow fast; do \
-	        $(call HANDOFF_TOP_RUN,$${view},$${corner}) > /dev/null || { tail -3 $(LOG_DIR)/handoff_top_$${view}_$$corner.log; exit 1; }; \
+	        $(call HANDOFF_TOP_RUN,$${view},$${corner}) > /dev/null || { tail -3 $(HANDOFF_LOGS)/handoff_top_$${view}_$$corner.log; exit 1; }; \
 	    done; \
 	done
 	python3 scripts/handoff_models_table.py --dir $(HANDOFF_CHECK_DIR)
-	log=$(LOG_DIR)/handoff_top_power_slow.log; \
+	log=$(HANDOFF_LOGS)/handoff_top_power_slow.log; \
 	$(call HANDOFF_TOP_RUN,power,slow) > /dev/null || { grep '^power grid\|^FAIL\|^handoff models' $$log || tail -3 $$log; exit 1; }; \
 	grep '^power grid\|^PASS' $$log
 
