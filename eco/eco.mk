@@ -60,9 +60,9 @@ eco-synth: $(ECO_SYNTH)
 ECO_NETLIST = $(ECO_BUILD)/eco_input.v
 ECO_ENV = ECO_RESULTS=$(ECO_BUILD) ECO_NETLIST=$(ECO_NETLIST) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS)
 
-$(ECO_NETLIST): $(ECO_SYNTH) $(FLOW_BUILD)/final.v eco/prepare_netlist.py
+$(ECO_NETLIST): $(ECO_SYNTH) $(FLOW_BUILD)/final.v $(SYNTH_NETLIST) eco/prepare_netlist.py
 	$(PYTHON) eco/prepare_netlist.py --synth $(ECO_SYNTH) --layout $(FLOW_BUILD)/final.v \
-	    --out $@ --summary $(ECO_BUILD)/eco_input.json
+	    --base-synth $(SYNTH_NETLIST) --out $@ --summary $(ECO_BUILD)/eco_input.json
 
 $(ECO_BUILD)/eco_place.sig: FORCE
 	$(call signature,eco/eco_place.tcl tools/eco_hooks.tcl $(FLOW_SCRIPTS),$(FLOW_SETTINGS))
@@ -104,3 +104,40 @@ $(ECO_BUILD)/base_route_eco.def: $(FLOW_BUILD)/route_eco.odb eco/write_def.tcl
 	mkdir -p $(ECO_LOGS)
 	ECO_RESULTS=$(ECO_BUILD) $(PLACE_ROUTE) -log $(ECO_LOGS)/write_def.log eco/write_def.tcl
 	test -f $@
+
+# The committed [frozen] table must name exactly what the rebuilt ECO changes
+.PHONY: eco-except eco-except-check
+eco-except: $(ECO_BUILD)/base_route_eco.def $(ECO_BUILD)/final.def
+	$(PYTHON) eco/frozen_except.py --start $< --final $(ECO_BUILD)/final.def --out signoff/kokopo_pdcch_eco_frozen.toml
+
+eco-except-check: $(ECO_BUILD)/base_route_eco.def $(ECO_BUILD)/final.def
+	$(PYTHON) eco/frozen_except.py --start $< --final $(ECO_BUILD)/final.def --out signoff/kokopo_pdcch_eco_frozen.toml --check
+
+# the whole sign-off of the ECO layout (about 20 minutes, 30 GB: run no other
+# large job beside it)
+.PHONY: eco-signoff-run
+eco-signoff-run: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(ECO_NETLIST) $(ECO_BUILD)/base_route_eco.def eco-except-check
+	signoff run $(ECO_CONFIG) -j 8 --out build/signoff/eco
+
+# The own checks on the ECO: the reset x-check of the patched RTL, scan shift
+# through every chain of the ECO netlist with its seeded failure, floorplan
+# and slot checks and the SLVT share on the ECO layout
+.PHONY: eco-own-checks eco-reset-xcheck eco-check-floorplan eco-check-vt eco-scan-shift
+eco-reset-xcheck: $(ECO_BUILD)/rtl_files.f
+	mkdir -p $(ECO_BUILD)/checks
+	$(SIMULATE_4STATE) -f $(ECO_BUILD)/rtl_files.f $(ECO_SRC)/tb/reset_xcheck_tb.sv \
+	    --top reset_xcheck_tb > $(ECO_BUILD)/checks/reset_xcheck.log 2>&1
+	grep -q '^RESET XCHECK PASS$$' $(ECO_BUILD)/checks/reset_xcheck.log
+
+eco-check-floorplan: $(ECO_BUILD)/final.def $(ECO_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --netlist $(ECO_NETLIST) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow --slots $(REPORTS_DIR)/slots.tsv
+
+eco-check-vt: $(ECO_BUILD)/final.def
+	$(PYTHON) scripts/check_vt.py $(ECO_BUILD)/final.def
+
+eco-scan-shift: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def
+	$(MAKE) scan-shift scan-shift-faults SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_DEF=$(ECO_BUILD)/final.def \
+	    SCAN_BUILD=$(ECO_BUILD)/scan
+
+eco-own-checks: eco-reset-xcheck eco-check-floorplan eco-check-vt eco-scan-shift
