@@ -141,3 +141,9 @@ eco-scan-shift: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def
 	    SCAN_BUILD=$(ECO_BUILD)/scan
 
 eco-own-checks: eco-reset-xcheck eco-check-floorplan eco-check-vt eco-scan-shift
+
+# the README's picture: the ECO layout with the cells that the ECO added marked
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.def $(ECO_BUILD)/base_route_eco.def
+	$(MAKE) picture PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_FILE=doc/images/r17_layout.png \
+	    PICTURE_ARGS="--added-since $(ECO_BUILD)/base_route_eco.def"

@@ -401,7 +401,7 @@ PICTURE_FILE ?= doc/images/layout.png
 picture: $(PICTURE_DEF) flow/layout_picture.py
 	mkdir -p $(dir $(PICTURE_FILE))
 	$(PYTHON_EXE) flow/layout_picture.py --def $(PICTURE_DEF) --out $(PICTURE_FILE) \
-	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PICTURE_ARGS)
 	test $$(stat -c %s $(PICTURE_FILE)) -lt 300000
 layout-picture: picture
 

@@ -28,6 +28,7 @@ MACRO_FILL = 0x5A5A5A
 VDD_COLOR = 0xC00000
 VSS_COLOR = 0x0030C0
 TEXT_COLOR = 0x000000
+ADDED_COLOR = 0xFF00FF
 
 MACRO_NAMES = {
     "g_raw[0].u_raw.u_mem": "raw 0",
@@ -209,6 +210,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--added-since", help="earlier DEF of the same block: cells it lacks are marked")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -220,6 +222,7 @@ def main():
     units = seed_units(components, masters)
     seeded = len(units)
     spread_units(components, masters, nets, units)
+    earlier = set(read_def(args.added_since)[2]) if args.added_since else None
 
     um = def_units
     dbu = 1.0 / um
@@ -228,6 +231,7 @@ def main():
     regions = [db.Region() for _ in UNITS]
     macros = db.Region()
     labels = db.Region()
+    added = db.Region()
     counts = collections.Counter()
     unplaced = 0
     for instance, (master, x, y, orient) in components.items():
@@ -249,6 +253,9 @@ def main():
             continue
         regions[unit].insert(box)
         counts[unit] += 1
+        # added cells are drawn a little larger, to be seen at this scale
+        if earlier is not None and instance not in earlier:
+            added.insert(box.enlarged(round(0.4 * um), round(0.4 * um)))
     if unplaced > 0.01 * sum(counts.values()):
         sys.exit(f"{unplaced} cells belong to no unit")
 
@@ -280,6 +287,8 @@ def main():
     entries = [(name, color) for name, _, color in UNITS]
     entries += [("SRAM macro", MACRO_FILL), ("M9 VDD strap, assumed VDD bump", VDD_COLOR),
                 ("M9 VSS strap, assumed VSS bump", VSS_COLOR)]
+    if earlier is not None:
+        entries.append(("cell added by the ECO", ADDED_COLOR))
     for index, (name, color) in enumerate(entries):
         column, row = index % 2, index // 2
         x = die.left + column * column_width
@@ -298,6 +307,8 @@ def main():
     for index, region in enumerate(regions):
         shapes.append((region.merged(), UNITS[index][2], UNITS[index][2], 0, 0))
     shapes.append((macros, MACRO_FILL, 0xFFFFFF, 0, 1))
+    if earlier is not None:
+        shapes.append((added.merged(), ADDED_COLOR, 0x000000, 0, 1))
     for net, color in (("VDD", VDD_COLOR), ("VSS", VSS_COLOR)):
         shapes.append((straps[net], color, color, 1, 1))
         shapes.append((bumps[net], color, color, 1, 2))
@@ -340,6 +351,8 @@ def main():
           f"in a unit by their nets, {unplaced} in none")
     for index, (name, _, _) in enumerate(UNITS):
         print(f"  {name}: {counts[index]}")
+    if earlier is not None:
+        print(f"  added since {args.added_since}: {sum(1 for name in components if name not in earlier and not PHYSICAL.match(name))}")
     print(f"{args.out}: {args.width} x {height}")
 
 
