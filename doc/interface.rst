@@ -349,11 +349,3 @@ ready is high. ``fft_ready`` rises only after a start is accepted. The AXI ready
 signals rise in the first ``axi_clk`` cycle after the reset has passed the
 register stages.
 
-Limitations
-===========
-
-The CORESET's RBs must be contiguous. A frequencyDomainResources bitmap with
-gaps between its 6-RB groups (TS 38.331, ControlResourceSet) is not supported,
-because the pilot index would jump inside a symbol. Such a CORESET gives wrong
-pilots and LLRs and must not be configured. The reason is in the
-specification.

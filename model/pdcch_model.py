@@ -12,6 +12,9 @@ MAX_CAND = 44
 LIST_SIZE = 16
 GOLD_NC = 1600
 CARRIER_RB = 275
+GROUPS = 45
+GROUP_RB = 6
+FDR_ALL = (1 << GROUPS) - 1
 
 # register addresses
 REG_CORESET0 = 0x010
@@ -24,7 +27,12 @@ REG_DEMOD = 0x028
 REG_CORESET2 = 0x02C
 REG_NBR0_MASK = 0x030
 REG_NBR1_MASK = 0x034
+REG_CORESET3 = 0x044
+REG_CORESET4 = 0x048
 REG_CAND = 0x100
+
+# FLAGS bits
+FLAG_MAP_ERROR = 4
 
 RSQRT_TABLE = (
     32268, 31332, 30474, 29682, 28949, 28268, 27632, 27038,
@@ -94,6 +102,7 @@ class Config:
     candidates: list = field(default_factory=list)
     start_crb: int = 0
     coreset_zero: int = 0
+    fdr: int = FDR_ALL
 
     @property
     def n_reg(self):
@@ -112,14 +121,46 @@ class Config:
         """RBs between the DMRS reference point and the CORESET's first RB."""
         return 0 if self.coreset_zero else self.start_crb
 
+    @property
+    def set_groups(self):
+        """Set groups g (0 to 44) of frequencyDomainResources (TS 38.331, ControlResourceSet), bit fdr[44 - g]."""
+        return [g for g in range(GROUPS) if (self.fdr >> (GROUPS - 1 - g)) & 1]
+
+    @property
+    def map_error(self):
+        """A gapped bitmap whose set groups disagree with n_rb."""
+        if self.coreset_zero or self.fdr == FDR_ALL:
+            return False
+        return GROUP_RB * len(self.set_groups) != self.n_rb
+
+    @property
+    def gapped(self):
+        """Whether the pilots follow the bitmap rather than n_rb RBs from start_crb."""
+        return not self.coreset_zero and self.fdr != FDR_ALL and not self.map_error
+
+    def pilot_rb(self, rb):
+        """RB index of the pilot sequence for the stream's RB rb, rb + n_ref when contiguous."""
+        if not self.gapped:
+            return self.pilot_offset + rb
+        groups = self.set_groups
+        return self.start_crb + GROUP_RB * (groups[rb // GROUP_RB] - groups[0]) + rb % GROUP_RB
+
+    @property
+    def last_crb(self):
+        return self.pilot_rb(self.n_rb - 1) if self.n_rb else self.pilot_offset - 1
+
+    def flags(self):
+        """FLAGS bits that the CORESET raises of its own."""
+        return int(self.map_error) << FLAG_MAP_ERROR
+
     def table(self):
         """Candidate table entries 0 to n_cand - 1 as (first_cce, al_code)."""
         count = min(self.n_cand, MAX_CAND)
         return [self.candidates[i] for i in range(count)]
 
 
-def register_writes(cfg):
-    """AXI writes (address, data) that set up one CORESET."""
+def register_writes(cfg, bitmap=False):
+    """AXI writes (address, data) that set up one CORESET, with CORESET3 and CORESET4 if bitmap is set."""
     writes = [
         (REG_CORESET0, (cfg.n_rb & 0xFF) | (cfg.n_sym & 3) << 8 | (cfg.interleaved & 1) << 12
          | (cfg.bundle_size & 7) << 16 | (cfg.inter_size & 7) << 20),
@@ -131,6 +172,9 @@ def register_writes(cfg):
         (REG_DEMOD, (cfg.llr_shift & 0x3F) | (cfg.n_cand & 0x3F) << 8),
         (REG_CORESET2, (cfg.start_crb & 0x1FF) | (cfg.coreset_zero & 1) << 16),
     ]
+    if bitmap:
+        writes.append((REG_CORESET3, (cfg.fdr >> 32) & 0x1FFF))
+        writes.append((REG_CORESET4, cfg.fdr & 0xFFFFFFFF))
     for index, (first_cce, al_code) in enumerate(cfg.table()):
         writes.append((REG_CAND + 4 * index, (first_cce & 0x1F) | (al_code & 7) << 8))
     return writes
@@ -148,6 +192,7 @@ def config_from_writes(writes):
     solver = regs.get(REG_SOLVER, 0)
     demod = regs.get(REG_DEMOD, 0)
     core2 = regs.get(REG_CORESET2, 0)
+    fdr = (regs.get(REG_CORESET3, 0x1FFF) & 0x1FFF) << 32 | regs.get(REG_CORESET4, 0xFFFFFFFF) & 0xFFFFFFFF
     candidates = []
     for index in range(MAX_CAND):
         entry = regs.get(REG_CAND + 4 * index, 0)
@@ -160,7 +205,7 @@ def config_from_writes(writes):
         nbr_en=((nbr0 >> 16) & 1, (nbr1 >> 16) & 1), nbr_id=(nbr0 & 0xFFFF, nbr1 & 0xFFFF),
         diag_load=solver & 0xFFFF, nbr_thr=(solver >> 16) & 0xFF,
         llr_shift=demod & 0x3F, n_cand=(demod >> 8) & 0x3F, candidates=candidates,
-        start_crb=core2 & 0x1FF, coreset_zero=(core2 >> 16) & 1)
+        start_crb=core2 & 0x1FF, coreset_zero=(core2 >> 16) & 1, fdr=fdr)
 
 
 # stream
@@ -211,6 +256,15 @@ def pilot_bits(n_id, slot, symbol, n_rb, offset=0):
     return [(bits[2 * m], bits[2 * m + 1]) for m in range(first, first + 3 * n_rb)]
 
 
+def coreset_pilot_bits(cfg, n_id, symbol):
+    """Bits of the 3 n_rb pilots of one symbol, indexed by common RB (TS 38.211 section 7.4.1.3.2)."""
+    if not cfg.gapped:
+        return pilot_bits(n_id, cfg.slot, symbol, cfg.n_rb, cfg.pilot_offset)
+    positions = [cfg.pilot_rb(rb) for rb in range(cfg.n_rb)]
+    bits = gold_bits(c_init(n_id, cfg.slot, symbol), 6 * (positions[-1] + 1))
+    return [(bits[6 * crb + 2 * p], bits[6 * crb + 2 * p + 1]) for crb in positions for p in range(3)]
+
+
 def signs(bits):
     return 1 - 2 * bits[0], 1 - 2 * bits[1]
 
@@ -233,7 +287,7 @@ def config_legal(cfg):
     """
     if cfg.n_reg % 6 or not 6 <= cfg.n_rb <= 192 or not 1 <= cfg.n_sym <= 3 or cfg.n_reg > MAX_REG:
         return False
-    if not cfg.coreset_zero and cfg.start_crb + cfg.n_rb > CARRIER_RB:
+    if not cfg.coreset_zero and cfg.last_crb >= CARRIER_RB:
         return False
     if not cfg.interleaved:
         return cfg.bundle_size == 6
@@ -623,6 +677,7 @@ class CoresetResult:
     headers: list
     words: list
     nbr_masks: tuple
+    flags: int = 0
 
 
 def run_coreset(cfg, samples, pass_mask, bank=0, seq=0, gen=0):
@@ -632,9 +687,8 @@ def run_coreset(cfg, samples, pass_mask, bank=0, seq=0, gen=0):
     pilots = {}
     for sym in range(cfg.n_sym):
         symbol = cfg.first_sym + sym
-        offset = cfg.pilot_offset
-        serving = pilot_bits(cfg.serv_id, cfg.slot, symbol, n_rb, offset)
-        neighbors = [pilot_bits(cfg.nbr_id[n], cfg.slot, symbol, n_rb, offset) for n in range(2)]
+        serving = coreset_pilot_bits(cfg, cfg.serv_id, symbol)
+        neighbors = [coreset_pilot_bits(cfg, cfg.nbr_id[n], symbol) for n in range(2)]
         pilots[sym] = (serving, neighbors)
 
     # channel estimate and residuals per REG
@@ -695,4 +749,4 @@ def run_coreset(cfg, samples, pass_mask, bank=0, seq=0, gen=0):
         words.append([llr_bank[address] for address in addresses])
 
     return CoresetResult(regs, sums, whitening, lanes, metrics, llr_bank, scored, entries,
-                         issued, headers, words, tuple(masks))
+                         issued, headers, words, tuple(masks), cfg.flags())

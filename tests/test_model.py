@@ -136,6 +136,113 @@ def test_carrier_rule():
     assert not model.config_legal(model.Config(n_rb=192, start_crb=84))
 
 
+# gapped CORESETs
+
+def gapped_config(groups, n_rb, start_crb, n_sym=2, **settings):
+    return model.Config(n_rb=n_rb, n_sym=n_sym, first_sym=2, slot=7, serv_id=1234, nbr_en=(1, 1),
+                        nbr_id=(99, 54321), start_crb=start_crb, fdr=gen_cases.bitmap(groups), **settings)
+
+
+def check_crb_pilots(cfg, result, crbs):
+    """Pilots of every REG against the standard's, RB rb of the stream at common RB crbs[rb]."""
+    ids = (cfg.serv_id,) + tuple(cfg.nbr_id)
+    for sym in range(cfg.n_sym):
+        expected = [standard_pilot_bits(n_id, cfg.slot, cfg.first_sym + sym, 0, max(crbs) + 1) for n_id in ids]
+        for rb in range(cfg.n_rb):
+            record = result.regs[model.reg_of(rb, sym, cfg.n_sym)]
+            assert record.serv_bits == expected[0][crbs[rb]]
+            assert record.nbr_bits == [expected[1][crbs[rb]], expected[2][crbs[rb]]]
+
+
+def run_random(cfg, seed=3):
+    rng = random.Random(seed)
+    return model.run_coreset(cfg, [rng.getrandbits(64) for _ in range(cfg.n_re)], 0)
+
+
+def test_bitmap_layout():
+    assert gen_cases.bitmap([0]) == 1 << 44
+    assert gen_cases.bitmap([44]) == 1
+    assert gen_cases.bitmap(range(45)) == model.FDR_ALL
+    cfg = gapped_config((0, 7, 44), 18, 3)
+    assert cfg.set_groups == [0, 7, 44]
+
+
+@pytest.mark.parametrize("groups, start_crb", [((0, 1, 3, 4), 12), ((1, 2, 7, 8, 9, 43), 6), ((0, 44), 5),
+                                               ((40, 42, 44), 245), ((2, 3, 4, 20, 21, 22), 12)])
+def test_gapped_pilot_index(groups, start_crb):
+    cfg = gapped_config(groups, 6 * len(groups), start_crb)
+    assert cfg.gapped and not cfg.map_error and model.config_legal(cfg)
+    crbs = [start_crb + 6 * (g - groups[0]) + i for g in groups for i in range(6)]
+    assert [cfg.pilot_rb(rb) for rb in range(cfg.n_rb)] == crbs
+    result = run_random(cfg)
+    check_crb_pilots(cfg, result, crbs)
+    assert result.flags == 0
+
+
+def test_gap_jumps_18_per_group():
+    cfg = gapped_config((3, 4, 9), 18, 30, n_sym=1)
+    pairs = model.coreset_pilot_bits(cfg, 1234, 2)
+    bits = model.gold_bits(model.c_init(1234, 7, 2), 6 * 275)
+    # pilot index m after the gap of four groups is 18 * 4 above the contiguous one
+    for p in range(3):
+        m = 3 * (30 + 12) + p + 18 * 4
+        assert pairs[3 * 12 + p] == (bits[2 * m], bits[2 * m + 1])
+
+
+def test_contiguous_bitmap_without_gaps_matches_release_1_1():
+    cfg = gapped_config((4, 5, 6), 18, 200, n_sym=3)
+    plain = gapped_config((4, 5, 6), 18, 200, n_sym=3)
+    plain.fdr = model.FDR_ALL
+    assert cfg.gapped
+    assert run_random(cfg).llr_bank == run_random(plain).llr_bank
+
+
+@pytest.mark.parametrize("n_rb", [6, 10, 24, 192])
+def test_all_ones_is_contiguous_whatever_n_rb(n_rb):
+    cfg = model.Config(n_rb=n_rb, n_sym=1 if n_rb > 96 else 3, start_crb=40)
+    assert not cfg.gapped and not cfg.map_error and cfg.flags() == 0
+    assert [cfg.pilot_rb(rb) for rb in range(n_rb)] == [40 + rb for rb in range(n_rb)]
+
+
+@pytest.mark.parametrize("groups, n_rb", [((0, 2, 4), 24), ((), 12), ((1, 5), 10), (range(44), 24), ((3,), 12)])
+def test_map_error_runs_contiguous(groups, n_rb):
+    cfg = gapped_config(groups, n_rb, 30, n_sym=3 if n_rb == 10 else 1)
+    assert cfg.map_error and not cfg.gapped
+    assert cfg.flags() == 1 << model.FLAG_MAP_ERROR
+    result = run_random(cfg)
+    assert result.flags == 1 << model.FLAG_MAP_ERROR
+    check_crb_pilots(cfg, result, [30 + rb for rb in range(n_rb)])
+
+
+def test_coreset_zero_ignores_the_bitmap():
+    for groups in ((0, 5, 9, 20), (3, 4, 5)):
+        cfg = gapped_config(groups, 24, 48, n_sym=1, coreset_zero=1)
+        assert not cfg.gapped and not cfg.map_error and cfg.flags() == 0
+        check_crb_pilots(cfg, run_random(cfg), list(range(24)))
+
+
+def test_gapped_carrier_rule():
+    assert model.config_legal(gapped_config((0, 44), 12, 5))
+    assert not model.config_legal(gapped_config((0, 44), 12, 6))
+    assert model.config_legal(gapped_config((40, 42, 44), 18, 245))
+    assert not model.config_legal(gapped_config((40, 42, 44), 18, 246))
+    # a map_error CORESET is held to the contiguous rule
+    assert model.config_legal(gapped_config((0, 44), 10, 265, n_sym=3))
+
+
+def test_bitmap_register_round_trip():
+    cfg = gapped_config((0, 12, 13, 31, 32, 44), 36, 4, n_cand=44,
+                         candidates=[(i % 32, i % 8) for i in range(44)])
+    writes = model.register_writes(cfg, bitmap=True)
+    assert (model.REG_CORESET3, model.REG_CORESET4) == (0x044, 0x048)
+    # groups 0 and 12 in CORESET3 bits 12 and 0, groups 13, 31, 32 and 44 in CORESET4 bits 31, 13, 12 and 0
+    assert (model.REG_CORESET3, 0x1001) in writes
+    assert (model.REG_CORESET4, 1 << 31 | 1 << 13 | 1 << 12 | 1) in writes
+    assert model.config_from_writes(writes) == cfg
+    assert model.config_from_writes(model.register_writes(cfg)).fdr == model.FDR_ALL
+    assert len(model.register_writes(cfg, bitmap=True)) == len(model.register_writes(cfg)) + 2
+
+
 # reciprocal square root
 
 def test_rsqrt_table_formula():
@@ -666,13 +773,19 @@ def test_case_files_are_well_formed():
         total += os.path.getsize(path)
         words = read_case(path)
         assert all(0 <= w < 1 << 32 for w in words)
-        assert words[0] == gen_cases.MAGIC
+        assert words[0] in (gen_cases.MAGIC, gen_cases.MAGIC_BITMAP)
+        assert (words[0] == gen_cases.MAGIC_BITMAP) == name.startswith("gap_")
         count = words[1]
         position = 2
         for k in range(count):
             writes = words[position + 1:position + 1 + 2 * words[position]]
             position += 1 + 2 * words[position]
             cfg = model.config_from_writes(list(zip(writes[0::2], writes[1::2])))
+            addresses = writes[0::2]
+            assert (model.REG_CORESET4 in addresses) == (words[0] == gen_cases.MAGIC_BITMAP)
+            assert len(addresses) <= 60
+            if name.startswith("gap_"):
+                assert model.config_legal(cfg)
             assert words[position] == 12 * cfg.n_rb * cfg.n_sym
             position += 1 + 2 * words[position]
             assert words[position + 1] < 1 << 12
@@ -690,6 +803,9 @@ def test_case_files_are_well_formed():
             position += 2
             assert words[position] == (1 if cfg.n_reg == 192 else 0)
             position += 1
+            if words[0] == gen_cases.MAGIC_BITMAP:
+                assert words[position] == cfg.flags()
+                position += 1
         assert words[position] == gen_cases.END
         assert position == len(words) - 1
     assert total < 6 * 1024 * 1024
@@ -697,6 +813,7 @@ def test_case_files_are_well_formed():
 
 def case_coresets(words):
     """(config, samples, neighbor masks) of every CORESET of a case file."""
+    trailer = 4 if words[0] == gen_cases.MAGIC_BITMAP else 3
     position = 2
     coresets = []
     for _ in range(words[1]):
@@ -711,7 +828,7 @@ def case_coresets(words):
         for _ in range(issued):
             position += 3 + 4 * words[position + 2]
         coresets.append((cfg, samples, (words[position], words[position + 1])))
-        position += 3
+        position += trailer
     return coresets
 
 
@@ -723,11 +840,11 @@ def test_cases_cover_neighbor_flags_and_low_exponents():
             every = (1 << cfg.n_cce) - 1
             if any(cfg.nbr_en[n] and 0 < masks[n] < every for n in range(2)):
                 mixed.add(name.split("_")[0])
-            if name.startswith("small_"):
+            if name.startswith(("small_", "gap_")):
                 result = model.run_coreset(cfg, samples, 0)
                 assert result.nbr_masks == masks
                 exponents = [w.exponent for w in result.whitening]
                 if min(exponents) < 15 and 2 * min(exponents) + cfg.llr_shift - 32 < 0:
                     negative.add(name)
-    assert mixed == {"small", "full"}
+    assert mixed == {"small", "full", "gap"}
     assert negative
