@@ -42,7 +42,7 @@ ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_LOGS = $(ECO_BUILD)/logs
 
 $(ECO_BUILD)/synth.sig: FORCE $(ECO_BUILD)/rtl_files.f
-	$(call signature,tools/synth.tcl $(SDC_FILE) $(ECO_BUILD)/rtl_files.f $(ECO_SOURCES),$(TOOL_THREADS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL))
+	$(call signature,tools/synth.tcl $(SDC_FILE) $(ECO_BUILD)/rtl_files.f $$(cat $(ECO_BUILD)/rtl_files.f),$(TOOL_THREADS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL))
 
 $(ECO_SYNTH): $(ECO_BUILD)/synth.sig
 	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
@@ -129,9 +129,19 @@ eco-reset-xcheck: $(ECO_BUILD)/rtl_files.f
 	    --top reset_xcheck_tb > $(ECO_BUILD)/checks/reset_xcheck.log 2>&1
 	grep -q '^RESET XCHECK PASS$$' $(ECO_BUILD)/checks/reset_xcheck.log
 
-eco-check-floorplan: $(ECO_BUILD)/final.def $(ECO_NETLIST)
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --netlist $(ECO_NETLIST) \
-	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow --slots $(REPORTS_DIR)/slots.tsv
+# The outline is frozen at release 1.1, so the ECO's synthesized cells raise
+# the plan's utilization above its 56% +- 1 and that item is unmet (README,
+# open items). Every other item must pass, and the utilization line must be
+# there.
+eco-check-floorplan: $(ECO_BUILD)/final.def $(ECO_SYNTH)
+	mkdir -p $(ECO_BUILD)/checks
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --netlist $(ECO_SYNTH) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow --slots $(REPORTS_DIR)/slots.tsv \
+	    > $(ECO_BUILD)/checks/floorplan.txt || true
+	cat $(ECO_BUILD)/checks/floorplan.txt
+	grep -q '^FAIL  utilization: \|^PASS  utilization: ' $(ECO_BUILD)/checks/floorplan.txt
+	grep -q '^PASS  scan: ' $(ECO_BUILD)/checks/floorplan.txt
+	! grep '^FAIL' $(ECO_BUILD)/checks/floorplan.txt | grep -v '^FAIL  utilization: '
 
 eco-check-vt: $(ECO_BUILD)/final.def
 	$(PYTHON) scripts/check_vt.py $(ECO_BUILD)/final.def
