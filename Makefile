@@ -13,8 +13,9 @@ JOBS ?= 8
 
 .PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 
-# everything CI runs (coverage joined the mutants at RTL freeze)
-check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early
+# everything CI runs (coverage joined the mutants at RTL freeze; the ECO's mutants
+# and coverage are left to make signoff)
+check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early eco-function
 
 # every repository file that the README, doc/ and runs/ name exists
 doc-paths:
@@ -59,10 +60,11 @@ check-final-floorplan: build/flow/final.def $(SYNTH_NETLIST)
 
 own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shift scan-shift-faults
 
-# everything from a clean checkout to GDS, the whole sign-off, the own checks
-# and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC of
-# both modes), with the models timed against flat timing
-signoff: signoff-run own-checks handoff handoff-check
+# everything from a clean checkout to GDS, the whole sign-off of release 1.1's
+# layout and of the release 1.2 ECO on it, the own checks on both, and the
+# hand-off views of the released layout (LEF, Liberty at SS and FF, netlist,
+# SPEF, SDC of both modes), with the models timed against flat timing
+signoff: signoff-run own-checks eco-signoff-run eco-own-checks handoff handoff-check
 
 # The two control mutants that the bench leaves change no output by the
 # reasoning of runs/r06_mutants.rst. These targets try to prove it, with the

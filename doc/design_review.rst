@@ -246,3 +246,122 @@ power recovery of release 1.1 (``runs/r13_power_breakdown.rst``,
      - low
      - None in the design: the sign-off proves mutant 103 equivalent only when its short proof finishes within its time limit. The README and r10 give both figures with the reason. Mutant 103 stays a listed survivor.
      - r10 (section Control-mutant figure), a rerun of the mutants check
+
+Release 1.1 review
+==================
+
+Release 1.1 (commit e5ced94) was read as a chip integrator would receive it,
+and one clean-clone ``make signoff`` of commit 722442c (same RTL and flow)
+repeated every figure of the release column. Its ``build/flow/final.def`` had
+sha256 0ce8adc9...a595, which ``make`` rebuilds at release 1.2 (r17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Sign-off's netlist-to-RTL proof rested 264 of 44,467 compare points on random cycles at release 1.1 (``u_chest.u_gold.product[10..12]`` and what they feed), where release 1.0 proved every point.
+     - medium
+     - Cause found, no flow step to avoid. The Gold generator's product logic in the 1.1 layout is the synthesized cone (252 cells) with two repair buffers; the layout's repair did not rebuild it. Flat synthesis gives this cone a different structure in each run of the same script (the 1.0 RTL synthesized again: 257 cells with 37 full adders; 1.1: 252 with 36), though ``pdcch_gold.sv``, the synthesis script and the constraints did not change from 1.0 to 1.1, so the proof's success on the product depends on the structure that synthesis happens to give. The ECO keeps the base layout's logic outside the patched registers' cones, so it can neither restore nor lose that proof. The ECO's ``equiv`` and ``rtl`` results name their unproved points in r17.
+     - r17
+   * - 2
+     - The README's "Closed and open" said that the clock-gated RTL "has no layout yet", while release 1.1 is that layout.
+     - low
+     - Sentence removed.
+     - README
+   * - 3
+     - The README and r16 called the release run a clean clone of e5ced94, while r16 also says the clone was made and built at 2fa2ed3 and fast-forwarded to e5ced94.
+     - low
+     - The README says exactly that, and names the clean-clone repeat of 722442c with equal figures.
+     - README
+   * - 4
+     - The hold-buffer target of release 1.1 (1,640) stays missed at 2,125. The three attempts moved margins and tree settings; the cause the record names, the skew between clock-gate branches with 823 functional endpoints between them, was not attacked.
+     - medium
+     - None in release 1.2, which changes no clock-tree setting. The README lists the cause as named but not attacked; balancing the gate branches is later work.
+     - README (open items)
+
+ECO review
+==========
+
+The ECO plan of release 1.2 (``doc/eco.rst``, with the new text of
+doc/plan.rst, "Frequency allocation") was reviewed before the RTL patch by a
+reviewer who saw only the requirements, the plan and the ECO plan, and worked
+the failing cases below through it by hand. The bench runs named in the last
+column are parts of the bench patch's ``+test=gaps`` run (``+gap=NAME`` runs
+one part), each with its case file in ``tests/cases/``, for example
+``tests/cases/gap_reset.hex``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Gap distance. The plan's first text advanced the states by the clear groups of a gap alone, while the prepared states stand at the previous load point, so the jump must count the set groups of the run as well.
+     - high
+     - The specification gives the distance as ``6 (g_next - g_load)`` RBs, run and gap together, with the jump times of the widest span (264 RBs, 24 cycles).
+     - gap_one, gap_alternate, gap_wide, gap_span
+   * - 2
+     - Bitmap reset. ``CORESET3`` and ``CORESET4`` sit behind a clock gate whose enable was only a committed write, so the reset value of all ones would never be clocked in.
+     - high
+     - The gate's enable includes the reset, as for every gated register group of release 1.1.
+     - the register part of ``+test=gaps`` (reset values 0x1FFF and all ones, byte strobes, an AXI reset restoring all ones), the reset x-check on the patched RTL
+   * - 3
+     - Core reset during a jump. A walker or a jump counter left running after a core reset would load stale states into the next CORESET.
+     - high
+     - The walker, the gap buffer and the jump counters are reset with the core, and the walker starts only at an accepted start.
+     - gap_reset: a core reset at 7 points from a jump's start to just after its end, each followed by an AXI write and read in the first cycle after the reset and a full rerun
+   * - 4
+     - ``map_error`` from the core to ``FLAGS``. A level set in the channel estimator would be lost or doubled across a core or AXI reset.
+     - medium
+     - The flag travels as a toggle with its own owed and wait stage in the control unit, like ``stream_error``, and the specification says when a reset drops it.
+     - gap_map_error
+   * - 5
+     - Trailing clear groups. With the last group absent the walker would take the clear groups after the last set group for a gap and prepare a jump that no RB needs.
+     - medium
+     - A run ends when its RB count reaches n_rb; clear groups after it are never a gap.
+     - gap_ends
+   * - 6
+     - Longest jump against the RE rate, at the widest span with ``start_crb`` near 274.
+     - medium
+     - None needed. A distance below 270 RBs takes at most 27 jump cycles, a c_init prepare at most 51, and load points lie at least 72 cycles apart, so ``fft_ready`` never drops for a gap. The first RE of a gapped CORESET may come up to 95 cycles after the accept (specified).
+     - gap_span (groups 0 and 44, ending at CRB 274), the gapped sustained workload, and the bench's monitor that ``fft_ready`` never drops inside a CORESET
+   * - 7
+     - Bitmap written while a CORESET is in flight.
+     - medium
+     - The bitmap is part of the configuration record and is copied at accept, so a write acts from the next start.
+     - gap_inflight (writes during the count and during the REs, and while the next start is pending)
+   * - 8
+     - CORESET 0 with a bitmap written.
+     - low
+     - ``coreset_zero`` ignores the bitmap, since CORESET 0 is always contiguous.
+     - gap_coreset0
+   * - 9
+     - Neighbor sequences across a gap.
+     - medium
+     - The three x2 states of the generator advance together in every jump, so both neighbor sequences follow the serving cell's index.
+     - gap_neighbors
+   * - 10
+     - Identification. Software cannot tell release 1.2 from 1.1 by ``ID``, which the locked bench reads as 0x4B50_0001.
+     - low
+     - ``ID`` stays, since the locked bench reads it. Software tells release 1.2 by ``CORESET3``, which reads 0x1FFF after reset where release 1.1 answers an unmapped address.
+     - the register part of ``+test=gaps``
+   * - 11
+     - Room on the frozen layout beside the channel estimator and the register file.
+     - low
+     - None needed: placement utilization is 56.8%, and the ECO places its cells legally with every existing cell locked.
+     - r17 (cells moved, largest displacement)
+   * - 12
+     - Synthesis of the whole patched RTL gives other logic in units the patch does not touch, because flat synthesis fills don't-care logic differently in each run.
+     - medium
+     - The ECO netlist is the base layout netlist with the cones of the patched units' registers from the new synthesis, and nothing else changes.
+     - sign-off ``equiv`` and ``rtl`` on the ECO (r17)

@@ -236,6 +236,33 @@ port outputs come from flops at the east edge, and the ready inputs go
 straight to those flops' enables, so the decoder must meet the 470 ps input
 budget on ``dec_req_ready`` and ``dec_llr_ready``.
 
+Gapped CORESETs
+===============
+
+From release 1.2 a CORESET may have gaps between its 6-RB groups. Software
+writes the CORESET's frequencyDomainResources bitmap to ``CORESET3`` (0x044,
+its first 13 bits) and ``CORESET4`` (0x048, the other 32) before the start,
+and ``start_crb`` as the common RB of the first set group. n_rb stays the
+CORESET's RB count, 6 times the number of set bits, and the FFT sends only
+the CORESET's REs, as before. doc/interface.rst gives the fields and
+doc/plan.rst (Frequency allocation) the rules.
+
+Both words reset to all ones, which is the contiguous CORESET of release
+1.1, so software that never writes them sees release 1.1's behaviour to the
+cycle. Software that writes a gapped bitmap for one CORESET must write all
+ones again for a later contiguous one, because the bitmap is kept, not
+cleared, after a CORESET. A bitmap whose set bits disagree with n_rb raises
+``map_error`` (``FLAGS`` bit 4), and the CORESET then runs as the contiguous
+one of n_rb RBs. ``ID`` is unchanged; a driver tells release 1.2 from 1.1 by
+``CORESET3``, which reads 0x1FFF after reset where release 1.1 reads 0.
+
+The first RE of a gapped CORESET may be taken up to 95 cycles after the start
+is accepted, against about 40 for a contiguous one, while the block counts
+and walks the bitmap; ``fft_ready`` then stays high through the gaps. Ports,
+pins, outline, supply straps and clock tree are those of release 1.1, so a
+top that holds release 1.1 takes release 1.2 with new views and no change of
+its floorplan.
+
 Power hook-up
 =============
 

@@ -83,13 +83,17 @@ documents name exists, the model's self-tests, a check that the
 committed bench cases regenerate byte for byte, `signoff run` for lock, design
 and bench, mutants and coverage, the four-state reset check, the flow through
 global placement with its constraint, macro and supply checks, the equivalence
-check of the placed netlist against the RTL, the floorplan and scan check, and
-`signoff run --early` on the placed layout.
+check of the placed netlist against the RTL, the floorplan and scan check,
+`signoff run --early` on the placed layout, and the ECO's lock, design and
+bench on the patched RTL (`make eco-function`). The ECO's mutants and coverage
+take longer and are left to `make signoff`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the
-sign-off, the own checks (four-state reset check, scan shift through every
-chain on the routed netlist and its seeded failure, floorplan and slot checks
-on the placed and routed layouts, SLVT share) and writes the hand-off views,
+`make signoff` rebuilds everything from a clean checkout to GDS, the release
+1.1 layout and then the release 1.2 ECO on it (`make eco`), runs the sign-off
+of both (`signoff/kokopo_pdcch.toml`, `signoff/kokopo_pdcch_eco.toml`), the
+own checks on both (four-state reset check, scan shift through every chain on
+the routed netlist and its seeded failure, floorplan and slot checks, SLVT
+share) and writes the hand-off views of the released ECO layout,
 then times a test top with the models and flat and lays its power grid on the
 block's supply pins (`make handoff-check`). `make power-breakdown` splits a
 sign-off run's workload power by part of the design, and `make correlation`
@@ -141,13 +145,18 @@ reasons: the DMRS reference point (TS 38.211, section 7.4.1.3.2) and the
 exact-determinant whitening (a failing model test). After release 1.0, clock
 gates were put on register groups that the workload power found clocked
 while they hold, with every register value unchanged
-(`runs/r14_clock_gates.rst`); that RTL has no layout yet. All are listed in
-`doc/design_review.rst`, section Implementation review.
+(`runs/r14_clock_gates.rst`), and release 1.1 is their layout. All are listed
+in `doc/design_review.rst`, section Implementation review. Release 1.2 adds
+CORESETs with a gapped frequency allocation as a functional ECO on the
+release 1.1 layout: the RTL and bench changes are patches in `eco/`, applied
+to copies under `build/eco/`, and `rtl/` and `tb/` stay those of release 1.1
+(`doc/eco.rst`, `runs/r17_release_1_2.rst`).
 
 Closed:
 
 - specification, interface, integration notes and design review in `doc/`;
-- bit-exact model, 37 generated bench cases and 11 bench runs;
+- bit-exact model, 50 generated bench cases (37 of release 1.1, 13 for gapped
+  CORESETs), 11 bench runs of release 1.1 and the ECO's `+test=gaps` run;
 - RTL with one demodulator lane (`runs/r01_first_synthesis.rst`);
 - the DMRS pilots count from common RB 0 (`start_crb` in CORESET2), or from
   the CORESET's first RB when `coreset_zero` is set for CORESET 0;
@@ -179,11 +188,12 @@ Closed:
 
 Open:
 
-- the release target of at most 1,640 hold buffers is missed: 1.1 has
+- the release 1.1 target of at most 1,640 hold buffers is missed: 1.1 has
   2,125. Three attempts were made (no early margin, a negative early margin
-  with the routed ECO, and tree settings), and the count is set by the skew
-  between clock-gate branches, where 823 functional endpoints lie
-  (`runs/r15_power_recovery.rst`);
+  with the routed ECO, and tree settings). The cause is named but not yet
+  attacked: the skew between clock-gate branches, where 823 functional
+  endpoints lie (`runs/r15_power_recovery.rst`). Balancing the gate branches
+  is later work, and release 1.2 changes no tree setting;
 - the equivalence checker proves every changed module of 1.1 equal to 1.0's
   after a reset, but the whole block and the whole ranker stay undecided
   (`runs/r14_clock_gates.rst`); the Gold generator's product registers (30
@@ -195,8 +205,9 @@ Open:
   equivalent when it finishes within its time limit, as in the release run,
   so the control figure is 95% (19 of 20) or 90% (18 of 20) by machine
   (`runs/r10_release.rst`, Control-mutant figure);
-- a CORESET whose frequency allocation has gaps between its 6-RB groups is
-  not supported (`doc/interface.rst`, Limitations);
+- with an irregular FFT source, `fft_ready` drops for one cycle just before a
+  CORESET's last RE (release 1.1 behaviour, seen by the gapped bench's
+  monitor), and the interface does not list that case;
 - figures at the SRAM pins, the SRAM clock advance, macro power, the IR drop
   and the hold buffers at SRAM inputs rest on typical-only abstract SRAM views
   and assumed bump sites, so they are estimates (`doc/integration.rst`);
