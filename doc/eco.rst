@@ -15,8 +15,9 @@ Register change
 
 * Two words in the register file: ``CORESET3`` (0x044, 13 bits) and
   ``CORESET4`` (0x048, 32 bits), reset to all ones, byte-writable like the
-  other configuration words, read back as written. Both sit behind one new
-  clock gate whose enable is a committed write to either word. 45 flops.
+  other configuration words, read back as written. Their registers are
+  written only on a committed write to the word or at reset, and synthesis
+  puts them behind clock gates whose enable includes the reset. 45 flops.
 * ``fdr[44:0]`` joins the configuration record (``cfg_t``) and is copied with
   the rest of it when a start is accepted, behind the existing clock gate of
   the configuration copy in the control unit. 45 flops.
@@ -75,7 +76,7 @@ of release 1.1 does not clock them.
 Cells and place
 ===============
 
-The estimate before the patch: about 150 flops and 400 to 500 logic cells
+The estimate before the patch was about 150 flops and 400 to 500 logic cells
 (the 45-to-1 multiplexer, comparators of 8 and 9 bits, the count and
 distance adders, the register file's write merge and read multiplexer, and
 the control unit's copy), under 1% of the 72,846 placed cells. On the
@@ -88,6 +89,12 @@ register file and the copy beside the control unit. Placement utilization is
 places the new cells legally with every existing cell locked, and fill moves
 only where a new cell needs room.
 
+The ECO as built adds 176 registers and 14 clock gates, with 6 copies of
+gates that drive more than 12 registers or registers more than 20 um apart,
+and the netlist update keeps all but 44 of the 76,779 cells of the routed
+database. With the cone logic, the isolation buffers at base drivers and the
+repair's buffers, 1,194 cells are added in all (``runs/r17_release_1_2.rst``).
+
 The ECO
 =======
 
@@ -95,12 +102,15 @@ The ECO
   ``pdcch_ctrl``, ``pdcch_chest`` and ``pdcch_gold``; ``eco/bench.patch``
   adds the gapped runs to the bench. ``make`` applies both to copies under
   ``build/eco/`` and never to ``rtl/`` or ``tb/``.
-* The patched RTL is synthesized by the same script as the base. The router's
-  netlist update takes the release 1.1 routed database to the new netlist,
-  keeping every cell that still serves, and places the new cells. New flops
-  are made scan flops and stitched into the nearest chains; their clocks come
-  from the nearest leaf of their clock's existing tree, through the new
-  gates. Then legal placement with all other cells locked, incremental global
+* The patched RTL is synthesized by the same script as the base. The netlist
+  that the layout is taken to is the base layout's own netlist, in which the
+  registers and gates of the patched units take their cones from the new
+  synthesis (``eco/prepare_netlist.py``). The router's netlist update takes the
+  release 1.1 routed database to it, keeping every cell that still serves,
+  and places the new cells. New flops are made scan flops and stitched into
+  the nearest chains in runs by clock, with the chains kept balanced; their
+  clocks come from the nearest leaf of their kind on the existing tree, at
+  most four new pins on a leaf, through the new gates. Then legal placement with all other cells locked, incremental global
   and detailed routing of the touched nets, the timing ECO on extracted
   wires with the margins of doc/plan.rst (Timing closure), fill and GDS.
 * Its own sign-off configuration compares the result with the release 1.1
