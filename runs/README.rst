@@ -190,3 +190,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,473
      - r16_release_1_1.rst
+   * - release 1.2, gapped-CORESET ECO on the 1.1 layout, from a clean clone
+     - 8058dad (release 1.2; RTL by patch)
+     - ECO to GDS, SIGNOFF PASS of base and ECO, own checks, hand-off
+     - +26.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 20,520
+     - r17_release_1_2.rst

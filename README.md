@@ -5,22 +5,27 @@ downlink carrier, hardened flat on ASAP7 at 1.06 GHz. It takes the REs of one
 CORESET from the FFT, estimates the serving-cell channel and the interference
 of every CCE, whitens and demodulates every data RE into 6-bit QPSK LLRs, ranks
 up to 44 configured candidates by post-whitening SINR and hands the best 16 to
-the shared polar decoder. The block has seven SRAM macros and about 65,000
-synthesized and 74,000 placed standard cells with one demodulator lane.
+the shared polar decoder. CORESETs may have a gapped frequency allocation.
+The block has seven SRAM macros and about 65,000 synthesized and 74,000
+placed standard cells with one demodulator lane.
 
-<img src="doc/images/layout.png" width="500" alt="routed block by unit, with macros, M9 straps and assumed bumps">
+<img src="doc/images/r17_layout.png" width="500" alt="routed block of release 1.2 by unit, with macros, M9 straps, assumed bumps and the cells added by the ECO">
 
-The routed block of the release run, with cells coloured by their top-level
-unit, the seven SRAM macros, the M9 supply straps and the bump pads assumed
-for the drop analysis (`make picture`).
+The routed block of release 1.2, with cells coloured by their top-level
+unit, the seven SRAM macros, the M9 supply straps, the bump pads assumed for
+the drop analysis, and in magenta the 1,194 cells that the ECO added to the
+release 1.1 layout (`make eco-picture`).
 
-**Status: SIGNOFF PASS, release 1.1.** The release run is `make signoff` on
-a clean clone of commit e5ced94 (`runs/r16_release_1_1.rst`). The whole
-sign-off gave SIGNOFF PASS, every own check passed on the same build, and
-`make handoff` and `make handoff-check` wrote and checked the hand-off views
-there, and `signoff run --release` on that build passed too. Release 1.1 is the block's first power recovery, at the same clock,
-outline and limits: standard-cell power on the workload fell from 13.98 to
-12.19 mW. Release 1.0 (commit fdd6b68) stays buildable from its commit.
+**Status: SIGNOFF PASS, release 1.2.** Release 1.2 adds CORESETs whose
+frequencyDomainResources bitmap has gaps (TS 38.331, ControlResourceSet) as
+a functional ECO on the routed release 1.1 database. The release run is
+`make signoff` on a clean clone of commit 8058dad (`runs/r17_release_1_2.rst`):
+it rebuilt the release 1.1 layout with the same `final.def` as before, and
+the ECO on it, and ran the sign-off of both, the own checks on both and the
+hand-off views of the ECO layout. Release 1.1 (commit e5ced94) stays
+buildable and signed off from the same checkout: its RTL, bench, constraints
+and layout stages are unchanged, and the ECO's RTL and bench changes are
+patches in `eco/`.
 
 ## Releases
 
@@ -28,49 +33,71 @@ outline and limits: standard-cell power on the workload fell from 13.98 to
 |---|---|---|---|---|
 | 1.0 | fdd6b68 | 2026-12-23 | `runs/r10_release.rst` | SIGNOFF PASS (28 checks; lock and `--release` in runs of their own) |
 | 1.1 | e5ced94 | 2026-12-23 | `runs/r16_release_1_1.rst` | SIGNOFF PASS (29 checks, lock included), `--release` passed |
+| 1.2 | 8058dad | 2026-12-23 | `runs/r17_release_1_2.rst` | SIGNOFF PASS of the base (29 checks) and of the ECO (30 checks, `[frozen]` included) |
+
+Release 1.1's release run was made on a clone built at commit 2fa2ed3 and
+fast-forwarded to e5ced94, which adds only the recorded figures
+(`runs/r16_release_1_1.rst`). A clean-clone `make signoff` of commit 722442c,
+with the same RTL and flow, repeated every figure of release 1.1, and the
+release 1.2 run repeated them again on the rebuilt base.
 
 A release is named by its commit. Tags, where a working repository has them,
 are a convenience only, since a clone holds none.
 
 ## Targets and results
 
-| target | limit | release 1.1 (commit e5ced94, run r16) | release 1.0 (commit fdd6b68, run r10) |
+| target | limit | release 1.2 (commit 8058dad, run r17) | release 1.1 (commit e5ced94, run r16) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +15.5 ps | +41.6 ps |
-| hold at FF | >= 0 | +9.9 ps | +15.7 ps |
+| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +26.8 ps | +15.5 ps |
+| hold at FF | >= 0 | +6.5 ps | +9.9 ps |
 | AXI clock, `clk` gated one pulse in two | 1.887 ns | met in the same run | met |
-| scan shift at 200 MHz | setup and hold >= 0 | +2,552 ps setup, +9.9 ps hold | +2,553 ps, +15.8 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | +2,519 ps setup, +6.5 ps hold | +2,552 ps, +9.9 ps |
 | uncertainty, OCV | 28 ps setup, 8 ps hold, 5% | in the SDC; sign-off `sdc` passes | same |
-| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 20.1 ps | 20.6 ps |
-| static IR drop | <= 3% per rail | 2.19% (VSS), 1.09% (VDD), bumps assumed 50 um apart | 2.22%, 1.38% |
-| SLVT share | <= 28% of cells | 2.02% (`scripts/check_vt.py`) | 13.70% |
-| utilization by the plan's definition | 56% +- 1 | 56.76% (`scripts/check_floorplan.py`) | 56.85% |
+| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 29.1 ps | 20.1 ps |
+| static IR drop | <= 3% per rail | 2.19% (VSS), bumps assumed 50 um apart | 2.19%, 1.09% |
+| SLVT share | <= 28% of cells | 2.16% (`scripts/check_vt.py`) | 2.02% |
+| utilization by the plan's definition | 56% +- 1 | 57.47% on the frozen outline, unmet (see Open) | 56.76% |
 | die | 1.6:1, at most 27,549 um2 | 208.656 x 130.41 um, 1.6000, 27,211 um2 | same |
 | signal layers | M1 to M7, power M8 and M9 | sign-off `routing` passes | same |
 | slice registers after placement and tree | within 2 um of slot | 0.00 um (2,899 registers) | 0.00 um |
 | turnaround, result to next header | <= 4 cycles | 3 cycles | 3 |
-| `demod_cycles - 1728 / lanes` | <= 36 cycles | -298 (worst 1430 cycles, one lane) | -298 |
-| placed standard cells | about 65,000 synthesized, 75,000 placed (plan with one lane) | 65,107 synthesized, 72,846 placed | 65,005, 74,055 |
+| `demod_cycles - 1728 / lanes` | <= 36 cycles | -298 (worst 1,430 cycles; gapped workload 1,059) | -298 |
+| placed standard cells | about 65,000 synthesized, 75,000 placed (plan with one lane) | 65,631 synthesized, 74,042 placed | 65,107, 72,846 |
 | DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules; LVS passes | same |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.5%; 100% and 90% | 98.7%, 98.5%; 100% and 95% |
-| power, workload at TT | reported | 59.1 mW, 46.9 mW of it in the SRAMs (estimate) | 60.9 mW, 47.0 mW |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.6%; 100% and 90% | 98.7%, 98.5%; 100% and 90% |
+| power, workload at TT | reported | 59.2 mW, 46.9 mW of it in the SRAMs (estimate) | 59.1 mW, 46.9 mW |
 
-Targets of release 1.1 itself (the power recovery):
+Targets of release 1.2 itself (the gapped-CORESET ECO):
+
+| figure | 1.1 (e5ced94, r16) | 1.2 target | 1.2 (8058dad, r17) |
+|---|---|---|---|
+| gapped CORESETs | unsupported | every gapped run of the bench patch bit-exact; limitation removed | `+test=gaps` passes on the RTL and in sign-off's gate-level runs; limitation removed |
+| release 1.1's locked bench | passes | passes unchanged on the ECO RTL and netlist | all 11 runs pass on both |
+| sign-off | SIGNOFF PASS | base and ECO SIGNOFF PASS, every own check on the ECO layout | both SIGNOFF PASS; own checks pass except the utilization item (see Open) |
+| base database | r16's | `final.def` sha256 0ce8adc9...a595 | rebuilt by `make`, same sha256 |
+| `[frozen]` | - | ports, pins, pin order, outline, placement, clock tree pass | all pass; `except` names the 44 removed cells and the 196 added registers and gates |
+| cells moved | - | 0 outside `except` | 0 |
+| nets rerouted | - | at most 3% of the signal nets | 2,898, 3.7% of 77,818 nets, missed (see Open) |
+| setup at SS, hold at FF | +15.5 ps, +9.9 ps | setup >= 5 ps, hold >= 0 | +26.8 ps, +6.5 ps |
+| equivalence | `equiv` passes | `equiv` of the ECO netlist passes; `rtl` unproved points counted and explained | `equiv` proves every point; `rtl` rests 490 of 44,995 points on random cycles (r17) |
+| coverage, mutants on the patched RTL | 98.7/98.5%, 100/90% | the specification's bars | 98.7/98.6%, 100/90%; the two survivors of 1.1 |
+| standard-cell power, workload at TT | 12.19 mW | at most 12.43 mW | 12.29 mW |
+| demodulation, turnaround | -298, 3 | the locked goals, gapped workload too | -298, 3; gapped workload 1,059 cycles, 3 |
+
+Targets of release 1.1 (the power recovery), for reference:
 
 | figure | 1.0 (fdd6b68, r10) | 1.1 target | 1.1 (e5ced94, r16) |
 |---|---|---|---|
-| every target of the specification | SIGNOFF PASS | SIGNOFF PASS and every own check | SIGNOFF PASS, every own check passed |
-| standard-cell power on the workload at TT (clock + sequential + combinational) | 13.97 mW (3.67 + 5.13 + 5.17) | at most 12.57 mW | 12.19 mW (3.00 + 4.49 + 4.70), met |
+| standard-cell power on the workload at TT | 13.97 mW | at most 12.57 mW | 12.19 mW, met |
 | hold buffers | 3,283 | at most 1,640, hold at FF >= 0 | 2,125, missed (see Open) |
-| placed standard cells, cell area | 74,055, 11,768.5 um2 | lower | 72,846, 11,570.7 um2 |
-| setup at SS | +41.6 ps | >= 5 ps, the correlation margin of `doc/plan.rst` (Timing closure) | +15.5 ps |
+| setup at SS | +41.6 ps | >= 5 ps | +15.5 ps |
 | register clock skew | 48.3 ps | traced and reduced | 33.8 ps |
 
 The DRC deck checks a sample of the die's 294 windows of about 10 um on each
 run. On the release 1.0 layout eight further draws (`--seed`) checked
 196 of the 294 windows with no marker outside the stock rules, and 98 windows
-have never been checked (`runs/r10_release.rst`). The 1.1 layout was checked
-on the release run's own draw only.
+have never been checked (`runs/r10_release.rst`). The 1.1 and 1.2 layouts
+were checked on the release runs' own draws only.
 
 ## Test command
 
@@ -185,8 +212,30 @@ Closed:
   (`runs/r11_abstract_power.rst`);
 - the shift-mode hand-off SDC times 822 of 840 port times in plain OpenSTA,
   the same as function mode (`runs/r12_shift_sdc.rst`).
+- release 1.2, CORESETs with a gapped frequency allocation as a functional
+  ECO on the release 1.1 layout (`doc/eco.rst`, `runs/r17_release_1_2.rst`):
+  the specification in `doc/plan.rst` (Frequency allocation), registers
+  `CORESET3` and `CORESET4` and the `map_error` flag in `doc/interface.rst`,
+  a bench patch with every gapped case bit-exact against the model, both
+  sign-offs passed from a clean clone, and the ECO reviewed before the patch
+  (`doc/design_review.rst`, ECO review).
 
 Open:
+
+- release 1.2 reroutes 2,898 nets, 3.7% of the layout's, against a target of
+  3%: the router reroutes about 1,200 untouched nets around the changed
+  ones, and the balanced scan stitching added about 400; rerouting with no
+  global layer adjustments changed more (`runs/r17_release_1_2.rst`);
+- on the frozen outline the ECO's synthesized cells put the plan's
+  utilization at 57.47%, above its 56% +- 1; the own floorplan check lets only
+  that item fail on the ECO layout;
+- the ECO's new registers raise the register clock skew from 33.8 to 62.3 ps;
+  sign-off's clock checks pass;
+- sign-off's `rtl` check rests 490 of 44,995 compare points of the ECO on
+  random cycles, 392 of them in units whose logic is the release 1.1 layout's
+  cell for cell (r17); release 1.1 rested 264, the Gold generator's product,
+  whose structure flat synthesis changes from run to run
+  (`doc/design_review.rst`, Release 1.1 review);
 
 - the release 1.1 target of at most 1,640 hold buffers is missed: 1.1 has
   2,125. Three attempts were made (no early margin, a negative early margin
