@@ -176,6 +176,18 @@ area than the base's (9,946 against 9,825 um2), which moves the plan's
 figure from 56.76% to 57.47%. ``make eco-check-floorplan`` lets only that
 item fail, and says so.
 
+The hand-off views were written from the ECO layout (``build/eco/handoff``)
+and checked::
+
+   PASS  abstract: outline, 421 signal pins, supply pins clear of obstruction, obstructions
+   build/eco/handoff/kokopo_pdcch_shift.sdc at slow: 420 ports with -max and -min delays read back unchanged, 822 of 840 port times with a path, ...
+   PASS  models within 10.0 ps of flat timing at every port, at both corners
+   PASS  power: 38 block supply pin shapes (19 VDD, 19 VSS) on the top grid of their net, 0 rule check markers
+
+``make signoff`` took 113 min 43 s in all and ended with exit 0. A CI run of
+``.ci/run`` on a fresh clone of 8058dad with an empty HOME, at low priority
+beside the release run, passed in 18 min 13 s.
+
 Figures
 =======
 
