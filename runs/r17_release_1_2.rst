@@ -186,7 +186,8 @@ and checked::
 
 ``make signoff`` took 113 min 43 s in all and ended with exit 0. A CI run of
 ``.ci/run`` on a fresh clone of 8058dad with an empty HOME, at low priority
-beside the release run, passed in 18 min 13 s.
+beside the release run, passed in 18 min 13 s, and on a fresh clone of
+commit 60f73d4, alone, in 20 min 26 s.
 
 Figures
 =======
