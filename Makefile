@@ -10,6 +10,7 @@ JOBS ?= 8
 -include tools/scan.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/release13.mk
 
 .PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 

@@ -12,6 +12,8 @@ from pathlib import Path
 
 UTILIZATION_TARGET = 56.0
 UTILIZATION_TOLERANCE = 1.0
+FROZEN_UTILIZATION_MAX = 60.0
+SPARE_PREFIX = "spare_"
 MIN_HALO_UM = 1.0
 MIN_CHANNEL_UM = 4.0
 MAX_SLOT_DISTANCE_UM = 2.0
@@ -183,7 +185,7 @@ def macro_boxes(layout, sizes, classes):
     return boxes
 
 
-def check_utilization(report, layout, cells, sizes, classes, macros):
+def check_utilization(report, layout, cells, sizes, classes, macros, frozen_base):
     missing = sorted({c for c in cells if c not in sizes})
     if missing:
         raise Failure(f"netlist cells without LEF size: {missing[:5]}")
@@ -192,9 +194,18 @@ def check_utilization(report, layout, cells, sizes, classes, macros):
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in macros.values())
     free = (x1 - x0) * (y1 - y0) - macro_area
     utilization = 100.0 * cell_area / free
-    report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% ({cell_area:.0f} um2 of synthesized cells over {free:.0f} um2 free of "
-                 f"{(x1 - x0):.2f} x {(y1 - y0):.2f} um core; target {UTILIZATION_TARGET}% +- {UTILIZATION_TOLERANCE})")
+    detail = (f"{utilization:.2f}% ({cell_area:.0f} um2 of synthesized cells over {free:.0f} um2 free of "
+              f"{(x1 - x0):.2f} x {(y1 - y0):.2f} um core")
+    if frozen_base is None:
+        report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                     f"{detail}; target {UTILIZATION_TARGET}% +- {UTILIZATION_TOLERANCE})")
+    else:
+        report.check("utilization", utilization <= FROZEN_UTILIZATION_MAX,
+                     f"{detail}; on the frozen outline, base {frozen_base:.2f}%, at most {FROZEN_UTILIZATION_MAX}%)")
+    spares = [c["master"] for n, c in layout["components"].items() if n.startswith(SPARE_PREFIX)]
+    spare_area = sum(sizes[m][0] * sizes[m][1] for m in spares)
+    print(f"INFO  spare and tie cells: {len(spares)}, {spare_area:.1f} um2, "
+          f"{100.0 * spare_area / free:.2f}% of the free core, not counted above")
     aspect = (x1 - x0) / (y1 - y0)
     report.check("outline", abs(aspect - 1.6) <= 0.02, f"core aspect {aspect:.3f} (east-west over north-south), target 1.6")
 
@@ -344,7 +355,8 @@ def net_graph(layout, directions):
 def check_scan(report, layout, directions, stitched):
     comps = layout["components"]
     plain = [n for n, c in comps.items() if re.match(r"DFF[HL]Q", c["master"])]
-    scan = {n for n, c in comps.items() if re.match(r"SDF[HL]x", c["master"])}
+    spare_flops = {n for n, c in comps.items() if re.match(r"SDF[HL]x", c["master"]) and n.startswith(SPARE_PREFIX)}
+    scan = {n for n, c in comps.items() if re.match(r"SDF[HL]x", c["master"])} - spare_flops
     gates = {n for n, c in comps.items() if re.match(r"ICGx", c["master"])}
     pin_net, drivers, outputs = net_graph(layout, directions)
     problems = []
@@ -443,6 +455,15 @@ def check_scan(report, layout, directions, stitched):
             problems.append(f"{len(linked)} SI pins already linked before stitching")
         detail = (f"{len(scan)} scan flops and {len(gates)} clock gates with SE on scan_en; "
                   "chains not judged (before stitching)")
+    # spare flops stay off the chains and the tree, every input on a tie net
+    for name in sorted(spare_flops):
+        for pin in ("CLK", "D", "SE", "SI"):
+            net = pin_net.get((name, pin))
+            if net is None or not net.startswith(SPARE_PREFIX):
+                problems.append(f"spare flop {name} has {pin} on {net}, not on a tie net")
+                break
+    if spare_flops:
+        detail += f"; {len(spare_flops)} spare flops counted apart, tied off the chains and the tree"
     report.check("scan", not problems, detail + ("; " + "; ".join(problems[:6]) if problems else ""))
 
 
@@ -513,6 +534,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--slots", help="slots of the slice registers, as the slice stage wrote them")
+    parser.add_argument("--frozen-outline", type=float, metavar="BASE_PERCENT",
+                        help="the layout is an ECO on the frozen outline of a base with this utilization")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the chains are not stitched yet: check the swap and the enable only")
     args = parser.parse_args()
@@ -523,7 +546,7 @@ def main():
         layout = read_def(args.def_file)
         cells = netlist_cells(args.netlist)
         macros = macro_boxes(layout, sizes, classes)
-        check_utilization(report, layout, cells, sizes, classes, macros)
+        check_utilization(report, layout, cells, sizes, classes, macros, args.frozen_outline)
         check_keepouts(report, layout, sizes, classes, macros)
         check_macro_row(report, layout, macros)
         check_pins(report, layout)

@@ -1,0 +1,146 @@
+# Release 1.3: spare cells in the release 1.2 layout (the spare base), and a
+# metal-only ECO on it that changes fft_ready at a CORESET's last RE. Each
+# stage is redone when the content of its scripts or inputs changes.
+
+SPARES_BUILD ?= build/spares
+SPARES_REPORTS = $(SPARES_BUILD)/reports
+SPARES_LOGS = $(SPARES_BUILD)/logs
+SPARES_CONFIG = signoff/kokopo_pdcch_spares.toml
+LEF_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Held-wire routing of a stage's listed nets: DIR/held.def from a patched DEF
+# and DIR/route_nets.txt, on the given layers, with every other net's wiring
+# kept (eco/held_route.tcl)
+define held_route
+	mkdir -p $(2)/reports $(2)/logs
+	rm -f $(2)/held.def
+	HELD_ROUTE_DEF=$(1) HELD_ROUTE_NETS=$(2)/route_nets.txt HELD_ROUTE_LAYERS=$(3) \
+	    HELD_ROUTE_DRC=$(2)/reports/held_route_drc.rpt HELD_ROUTE_OUT=$(2)/held_scratch.def \
+	    $(PLACE_ROUTE) -log $(2)/logs/held_route.log eco/held_route.tcl
+	! grep -q 'violation type' $(2)/reports/held_route_drc.rpt
+	$(PYTHON) eco/held_route.py --patched $(1) --routed $(2)/held_scratch.def --nets $(2)/route_nets.txt \
+	    --out $(2)/held.def
+	rm -f $(2)/held_scratch.def
+endef
+
+# a routed stage's DEF as its database, then fill (none where the rows are
+# full), the final views and the routed timing, and the GDS
+define finish
+	ECO_DEF=$(1)/held.def ECO_DB=$(1)/route_eco.odb $(PLACE_ROUTE) -log $(1)/logs/read_def.log eco/read_def.tcl
+	cp $(BUMP_FILES) $(1)/
+	rm -f $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.gds
+	RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports LOG_DIR=$(1)/logs $(PLACE_ROUTE) -log $(1)/logs/filler.log flow/filler.tcl
+	$(PYTHON_EXE) flow/stream_gds.py --def $(1)/final.def --top $(DESIGN_NAME) --out $(1)/final.gds \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
+	    --gds $(CELL_GDS) --allow-empty fakeram > $(1)/logs/gds.log 2>&1 || (cat $(1)/logs/gds.log; exit 1)
+	test -f $(1)/final.def -a -f $(1)/final.v -a -f $(1)/final.gds
+endef
+
+# the start of the spare base: release 1.2's routed database before fill,
+# also the start of its [frozen] comparison
+$(SPARES_BUILD)/base_route_eco.def: $(ECO_BUILD)/route_eco.odb eco/write_def.tcl
+	mkdir -p $(SPARES_LOGS)
+	RESULTS_DIR=$(ECO_BUILD) ECO_RESULTS=$(SPARES_BUILD) $(PLACE_ROUTE) -log $(SPARES_LOGS)/write_def.log eco/write_def.tcl
+	test -f $@
+
+$(SPARES_BUILD)/plan.sig: FORCE
+	$(call signature,eco/spare_plan.py,)
+$(SPARES_BUILD)/clusters.tsv: $(SPARES_BUILD)/plan.sig $(SPARES_BUILD)/base_route_eco.def
+	$(PYTHON) eco/spare_plan.py --def $(SPARES_BUILD)/base_route_eco.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out $@
+
+# spares and ties on free sites, with the tie nets to route
+SPARES_PLACED = $(SPARES_BUILD)/spares_placed
+$(SPARES_BUILD)/place.sig: FORCE
+	$(call signature,eco/spares_place.tcl flow/open.tcl,$(TOOL_THREADS))
+$(SPARES_PLACED).def $(SPARES_PLACED).v $(SPARES_BUILD)/route_nets.txt &: $(SPARES_BUILD)/place.sig \
+    $(SPARES_BUILD)/clusters.tsv $(ECO_BUILD)/route_eco.odb
+	rm -f $(SPARES_PLACED).def
+	SPARE_START=$(ECO_BUILD)/route_eco.odb SPARE_PLAN=$(SPARES_BUILD)/clusters.tsv \
+	    SPARE_NETS=$(SPARES_BUILD)/route_nets.txt SPARE_PLACED=$(SPARES_PLACED) \
+	    $(PLACE_ROUTE) -log $(SPARES_LOGS)/spares_place.log eco/spares_place.tcl
+	test -f $(SPARES_PLACED).def
+
+# the tie nets are local and route on M2 to M4
+$(SPARES_BUILD)/route.sig: FORCE
+	$(call signature,eco/held_route.tcl eco/held_route.py eco/read_def.tcl flow/open.tcl flow/filler.tcl \
+	    flow/corners.tcl flow/stream_gds.py,$(TOOL_THREADS) M2-M4)
+SPARES_FINAL = $(SPARES_BUILD)/final.odb $(SPARES_BUILD)/final.def $(SPARES_BUILD)/final.v $(SPARES_BUILD)/final.gds
+$(SPARES_FINAL) &: $(SPARES_BUILD)/route.sig $(SPARES_PLACED).def $(SPARES_BUILD)/route_nets.txt $(BUMP_FILES)
+	$(call held_route,$(SPARES_PLACED).def,$(SPARES_BUILD),M2-M4)
+	$(call finish,$(SPARES_BUILD))
+
+.PHONY: spares
+spares: $(SPARES_BUILD)/final.gds
+
+# The metal-only ECO on the spare base
+METAL_BUILD ?= build/metal
+METAL_REPORTS = $(METAL_BUILD)/reports
+METAL_LOGS = $(METAL_BUILD)/logs
+METAL_CONFIG = signoff/kokopo_pdcch_metal.toml
+METAL_PATCHED = $(METAL_BUILD)/metal_patched
+
+$(METAL_BUILD)/edit.sig: FORCE
+	$(call signature,eco/metal_edit.tcl flow/open.tcl,$(TOOL_THREADS))
+$(METAL_PATCHED).def $(METAL_PATCHED).v $(METAL_BUILD)/route_nets.txt &: $(METAL_BUILD)/edit.sig \
+    $(SPARES_BUILD)/final.odb
+	mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
+	rm -f $(METAL_PATCHED).def
+	METAL_START=$(SPARES_BUILD)/final.odb METAL_NETS=$(METAL_BUILD)/route_nets.txt METAL_PATCHED=$(METAL_PATCHED) \
+	    $(PLACE_ROUTE) -log $(METAL_LOGS)/metal_edit.log eco/metal_edit.tcl
+	test -f $(METAL_PATCHED).def
+
+# The four nets keep the wires they have and the router completes them on
+# M2 to M7, which keeps M8 and M9 as they are. Limited to M2 to M4, the
+# router takes away the wires that two of the nets have above M4.
+$(METAL_BUILD)/route.sig: FORCE
+	$(call signature,eco/held_route.tcl eco/held_route.py eco/read_def.tcl flow/open.tcl flow/filler.tcl \
+	    flow/corners.tcl flow/stream_gds.py,$(TOOL_THREADS) M2-M7)
+METAL_FINAL = $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.v $(METAL_BUILD)/final.gds
+$(METAL_FINAL) &: $(METAL_BUILD)/route.sig $(METAL_PATCHED).def $(METAL_BUILD)/route_nets.txt $(BUMP_FILES)
+	$(call held_route,$(METAL_PATCHED).def,$(METAL_BUILD),M2-M7)
+	$(call finish,$(METAL_BUILD))
+
+.PHONY: metal
+metal: $(METAL_BUILD)/final.gds
+
+# own checks of both stages: every other net keeps its wiring, and the spare
+# rules hold
+.PHONY: spares-held-check metal-held-check spares-check metal-spares-check
+spares-held-check: $(SPARES_BUILD)/final.def $(SPARES_BUILD)/base_route_eco.def
+	$(PYTHON) eco/held_check.py --start $(SPARES_BUILD)/base_route_eco.def --final $(SPARES_BUILD)/final.def \
+	    --routed $(SPARES_BUILD)/route_nets.txt
+
+metal-held-check: $(METAL_BUILD)/final.def $(SPARES_BUILD)/final.def
+	$(PYTHON) eco/held_check.py --start $(SPARES_BUILD)/final.def --final $(METAL_BUILD)/final.def \
+	    --routed $(METAL_BUILD)/route_nets.txt
+
+spares-check: $(SPARES_BUILD)/final.def
+	$(PYTHON) scripts/check_spares.py --def $< --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+metal-spares-check: $(METAL_BUILD)/final.def
+	$(PYTHON) scripts/check_spares.py --def $< --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# The release 1.3 RTL and bench: release 1.2's patches and this release's,
+# applied to copies under build/eco13/src, never to rtl/ or tb/
+ECO13_BUILD = build/eco13
+ECO13_SRC = $(ECO13_BUILD)/src
+ECO13_PATCHES = eco/rtl.patch eco/bench.patch eco/rtl_1_3.patch eco/bench_1_3.patch
+ECO13_SOURCES = $(ECO13_SRC)/sources.sig
+ECO13_DESIGN = eco/design_1_3.json
+
+.PHONY: eco13-sources
+eco13-sources: $(ECO13_SOURCES)
+
+$(ECO13_BUILD)/sources.sig: FORCE
+	$(call signature,$(ECO13_PATCHES) rtl/*.sv tb/*.sv tb/macros/*.sv,)
+
+$(ECO13_SOURCES): $(ECO13_BUILD)/sources.sig
+	rm -rf $(ECO13_SRC)
+	mkdir -p $(ECO13_SRC)
+	cp -r rtl tb $(ECO13_SRC)/
+	for patch in $(ECO13_PATCHES); do patch -d $(ECO13_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	cp $< $@
+
+$(ECO13_BUILD)/rtl_files.f: $(ECO13_DESIGN) $(ECO13_SOURCES)
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO13_DESIGN)'))['files']))" > $@
+	ls $(ECO13_SRC)/tb/macros/*.sv >> $@
