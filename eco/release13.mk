@@ -144,3 +144,48 @@ $(ECO13_SOURCES): $(ECO13_BUILD)/sources.sig
 $(ECO13_BUILD)/rtl_files.f: $(ECO13_DESIGN) $(ECO13_SOURCES)
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO13_DESIGN)'))['files']))" > $@
 	ls $(ECO13_SRC)/tb/macros/*.sv >> $@
+
+# Release 1.1 and 1.2 rebuilt exactly
+.PHONY: released-layouts-check
+released-layouts-check: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds \
+    $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds
+	$(PYTHON) scripts/check_released.py --sums eco/released_layouts.txt
+
+# The whole sign-off of each release 1.3 layout
+.PHONY: spares-signoff-run metal-signoff-run
+spares-signoff-run: $(SPARES_FINAL) $(SPARES_PLACED).v $(SPARES_BUILD)/base_route_eco.def $(ECO_SOURCES)
+	signoff run $(SPARES_CONFIG) -j 8 --out build/signoff/spares
+
+metal-signoff-run: $(METAL_FINAL) $(METAL_PATCHED).v $(SPARES_FINAL) $(ECO13_SOURCES)
+	signoff run $(METAL_CONFIG) -j 8 --out build/signoff/metal
+
+# Own checks of a release 1.3 layout in DIR: floorplan, scan and slots on the
+# frozen outline (its utilization against the base's 56.76%), the SLVT share,
+# the spare rules, held wiring, and scan shift through every chain with its
+# seeded failures
+BASE_UTILIZATION = 56.76
+define layout_checks
+	mkdir -p $(1)/checks
+	$(PYTHON) scripts/check_floorplan.py --def $(1)/final.def --netlist $(ECO_SYNTH) \
+	    --lef $(LEF_FILES) --flow flow --slots $(REPORTS_DIR)/slots.tsv --frozen-outline $(BASE_UTILIZATION) \
+	    | tee $(1)/checks/floorplan.txt
+	$(PYTHON) scripts/check_vt.py $(1)/final.def | tee $(1)/checks/vt.txt
+	$(PYTHON) scripts/check_spares.py --def $(1)/final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) | tee $(1)/checks/spares.txt
+	$(PYTHON) eco/held_check.py --start $(2) --final $(1)/final.def --routed $(1)/route_nets.txt \
+	    | tee $(1)/checks/held.txt
+	$(MAKE) scan-shift scan-shift-faults SCAN_NETLIST=$(1)/final.v SCAN_DEF=$(1)/final.def SCAN_BUILD=$(1)/scan
+endef
+
+.PHONY: spares-own-checks metal-own-checks eco13-reset-xcheck
+spares-own-checks: $(SPARES_FINAL) $(SPARES_BUILD)/base_route_eco.def $(ECO_SYNTH) eco-reset-xcheck
+	$(call layout_checks,$(SPARES_BUILD),$(SPARES_BUILD)/base_route_eco.def)
+
+# the reset x-check of the release 1.3 RTL
+eco13-reset-xcheck: $(ECO13_BUILD)/rtl_files.f
+	mkdir -p $(ECO13_BUILD)/checks
+	$(SIMULATE_4STATE) -f $(ECO13_BUILD)/rtl_files.f $(ECO13_SRC)/tb/reset_xcheck_tb.sv \
+	    --top reset_xcheck_tb > $(ECO13_BUILD)/checks/reset_xcheck.log 2>&1
+	grep -q '^RESET XCHECK PASS$$' $(ECO13_BUILD)/checks/reset_xcheck.log
+
+metal-own-checks: $(METAL_FINAL) $(SPARES_FINAL) $(ECO_SYNTH) eco13-reset-xcheck
+	$(call layout_checks,$(METAL_BUILD),$(SPARES_BUILD)/final.def)

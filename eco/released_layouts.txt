@@ -1,0 +1,9 @@
+# Released layouts that make must rebuild exactly: sha256 of the DEF and the
+# netlist, and of the GDS with its write times set to zero
+# (scripts/gds_digest.py), since a GDS carries the time it was written
+release-1.1 build/flow/final.def 0ce8adc91981451d7820b0f8a187af0513207975bbf9160ed83779b95751a595
+release-1.1 build/flow/final.v c0c91f80b05f98ace6a060d9c868c52eb3d516ebd6ff7cf0d8adc298413bc850
+release-1.1 build/flow/final.gds d2f632e02438ba7b72dd932a13ec7ca82b61df888e9f236d0bfafabb616e396e
+release-1.2 build/eco/final.def 162230260517ef3793eae861103c70988446480c2686c0ced5ad17d3d581a38d
+release-1.2 build/eco/final.v 472c939f7954fdf558e0b0de2c05246005b54e3cec992789c882fe28b65393de
+release-1.2 build/eco/final.gds 3bfb81608d3e1b87a09a4d39277e248795bce91df99e854c7401be9c8174be05
