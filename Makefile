@@ -14,9 +14,10 @@ JOBS ?= 8
 
 .PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 
-# everything CI runs (coverage joined the mutants at RTL freeze; the ECO's mutants
-# and coverage are left to make signoff)
-check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early eco-function
+# everything CI runs (coverage joined the mutants at RTL freeze); for release
+# 1.3 the lock, design and bench of its RTL, whose bench holds release 1.2's
+# runs too. The ECOs' mutants and coverage are left to make signoff.
+check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early metal-function
 
 # every repository file that the README, doc/ and runs/ name exists
 doc-paths:
@@ -61,11 +62,20 @@ check-final-floorplan: build/flow/final.def $(SYNTH_NETLIST)
 
 own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shift scan-shift-faults
 
-# everything from a clean checkout to GDS, the whole sign-off of release 1.1's
-# layout and of the release 1.2 ECO on it, the own checks on both, and the
-# hand-off views of the released layout (LEF, Liberty at SS and FF, netlist,
-# SPEF, SDC of both modes), with the models timed against flat timing
-signoff: signoff-run own-checks eco-signoff-run eco-own-checks handoff handoff-check
+# Everything from a clean checkout to GDS: release 1.1's layout, release
+# 1.2's ECO on it, the spare base and the metal ECO of release 1.3. Releases
+# 1.1 and 1.2 are judged by the sums of their rebuilt layouts; the two layouts
+# of release 1.3 get the whole sign-off and the own checks, the own
+# equivalence check proves the netlists of 1.2 and 1.3 against their RTL,
+# and the hand-off views of the released layout (LEF, Liberty at SS and FF,
+# netlist, SPEF, SDC of both modes) are written and the models timed against
+# flat timing. signoff-1.1 and signoff-1.2 sign off the earlier releases.
+signoff: released-layouts-check spares-signoff-run spares-own-checks metal-signoff-run metal-own-checks \
+    eco-equiv handoff handoff-check
+
+.PHONY: signoff-1.1 signoff-1.2
+signoff-1.1: signoff-run own-checks
+signoff-1.2: eco-signoff-run eco-own-checks
 
 # The two control mutants that the bench leaves change no output by the
 # reasoning of runs/r06_mutants.rst. These targets try to prove it, with the

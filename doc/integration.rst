@@ -263,6 +263,39 @@ pins, outline, supply straps and clock tree are those of release 1.1, so a
 top that holds release 1.1 takes release 1.2 with new views and no change of
 its floorplan.
 
+FFT flow control
+================
+
+From release 1.3 ``fft_ready`` stays high until a CORESET's last RE has been
+accepted and is low in the cycle after that transfer, whatever the pattern of
+``fft_valid``. An FFT that pauses just before the last RE now finds
+``fft_ready`` still high, where releases up to 1.2 lowered it every other
+cycle while the last RE was owed and not offered, and so held that RE a
+cycle longer than the block needed. An FFT that offers an RE in every cycle
+sees no change. ``fft_valid`` now also reaches the ``fft_ready`` register
+through a few gates, within its 380 ps input budget, so the FFT side must
+meet that budget on ``fft_valid`` as it already does on the data. Ports,
+pins, outline, supply straps and clock tree are release 1.2's, so a top that
+holds release 1.2 takes release 1.3 with new views and no change of its
+floorplan.
+
+Spare cells
+===========
+
+Release 1.3 is the tape-out base, with 73 clusters of spare cells for later
+metal-only fixes (doc/plan.rst, Spare cells). Each holds one ``SDFHx1``, one
+``XOR2x1``, one ``AOI21x1``, one ``OAI21x1``, two ``NAND2x1``, two
+``NOR2x1``, one ``AND2x2``, one ``OR2x2``, one ``BUFx2``, one ``BUFx4``, two
+``INVx1`` and one ``INVx4``, all RVT, with their inputs on the cluster's
+``TIEHIx1`` and ``TIELOx1``. ``get_cells spare_*`` finds them, and a spare is
+free while its inputs are on its cluster's tie nets
+(``spare_<cluster>_one`` and ``_zero``). The table gives each cluster's
+centre, the largest distance of one of its cells from that centre, and the
+spares that an ECO has used. It is written from the released layout by
+``make spare-table``.
+
+.. include:: spare_clusters.rst
+
 Power hook-up
 =============
 

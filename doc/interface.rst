@@ -11,7 +11,8 @@ Ports
 
 Every output comes straight from a flop. Every input is registered before it
 fans out, except ``dec_req_ready`` and ``dec_llr_ready``, which enable their
-channel's output registers directly.
+channel's output registers directly, and ``fft_valid``, which also reaches the
+``fft_ready`` register through a few gates within its 380 ps budget.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +123,13 @@ accept for a gapped CORESET, while it also reads the bitmap; a gap never
 lowers it within a CORESET). After a start the block takes and
 drops REs until one comes with ``fft_first``, and takes that one and the rest
 of the CORESET, 12 n_rb n_sym REs in all. ``fft_last`` on any other RE, or
-missing on the last, sets the ``stream_error`` flag. REs after the last are
-not taken until the next start.
+missing on the last, sets the ``stream_error`` flag. Once risen,
+``fft_ready`` stays high until the CORESET's last RE has been accepted at the
+port, whatever the pattern of ``fft_valid``, and is low in the cycle after
+that transfer, so no RE beyond the last is taken until the next start. Only a
+core reset, which abandons the CORESET, lowers it earlier. Releases up to 1.2
+instead held one RE in reserve: while the last RE was owed and not offered,
+``fft_ready`` alternated low and high.
 
 Candidate header
 ----------------

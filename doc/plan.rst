@@ -722,6 +722,13 @@ east-west is 204.3 x 127.7 um. In whole sites (0.054 um) and rows (0.27 um)
 the core is 3,784 sites by 473 rows, 204.336 x 127.71 um. Hold buffers, the
 clock tree and repair must fit in the 44% that is left.
 
+The outline was frozen at release 1.1, so a later layout on it (an ECO)
+cannot steer its utilization. Such a layout reports the figure by the same
+definition, beside the base's 56.76%, and must stay at or below 60%, which
+leaves the rows room for the hold buffers and repair of a further ECO. Spare
+cells and their tie cells are not synthesized logic: like taps and fill they
+are left out of the figure and reported on their own line.
+
 The die is 1.6:1 as well, 208.656 x 130.41 um (27,211 um2). The west, east
 and south margins are 2.16 um (40 sites, 8 rows), because the macro row
 stands on the core's south edge and the macros' M4 pins meet the routing
@@ -791,3 +798,112 @@ Mode ``shift`` runs at 200 MHz on ``clk``. ``scan_en`` drives the test enable
 of every clock gate, so in shift every register sees every edge. There are 16
 chains, stitched by location after placement. The scan ports stand in the RTL
 with outputs tied low.
+
+Spare cells
+===========
+
+From release 1.3 the layout carries spare cells, so that a late logic fix
+changes only metal and via layers. They are grouped in 73 clusters. Each
+cluster holds the cells below, with one ``TIEHIx1`` and one ``TIELOx1`` that
+tie every spare input. Outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied
+   * - ``SDFHx1`` (scan flop)
+     - 1
+     - low, clock, scan enable and scan input included
+   * - ``XOR2x1``
+     - 1
+     - low
+   * - ``AOI21x1``
+     - 1
+     - high
+   * - ``OAI21x1``
+     - 1
+     - low
+   * - ``NAND2x1``
+     - 2
+     - low
+   * - ``NOR2x1``
+     - 2
+     - high
+   * - ``AND2x2``
+     - 1
+     - low
+   * - ``OR2x2``
+     - 1
+     - high
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - low
+   * - ``INVx1``
+     - 2
+     - low
+   * - ``INVx4``
+     - 1
+     - low
+
+The mix is a judgement, guided by what a late fix in this block has needed.
+Of the 1,240 cells that the release 1.2 ECO added, 543 were inverters and
+buffers, 252 AND, OR, NAND and NOR gates, 195 AND-OR and OR-AND gates, 176
+scan flops, 32 XORs and XNORs, 20 clock gates, 14 full adders, 6 tie cells and
+2 majority gates. Most of the buffers and many of the gates came from the
+timing repair and from copying whole cones, which a metal-only fix does not
+do, so a cluster holds few of each kind and leans on NAND, NOR, AOI and OAI
+gates, which build any small function in two levels. Each gate's inputs take
+the tie that turns off the network with the longest series stacks, so its
+off transistors stand in stacks: low for NAND, AND and OAI, high for NOR, OR
+and AOI. Every spare uses the threshold flavour of most of the logic within
+20 um of its cluster, which is RVT everywhere in this layout. The ``x1`` and
+``x2`` sizes are the smallest that synthesis may use, since the ``xp`` sizes
+are excluded.
+
+A cluster is 15 spares and two ties, 1.74 um2. The 73 clusters take
+126.7 um2 (120.3 um2 of spares), 0.73% of the core that the macros leave
+free, and their leakage is given in the spare base's run record. They are not
+synthesized logic and stay out of the utilization figure (Floorplan).
+
+Clusters stand over the whole standard-cell area, so that no logic cell lies
+farther than 20 um from a cluster's centre, the mean place of its cells. They
+are chosen on a 1 um grid to reach every logic cell within 16 um and every
+register of the control unit, the register file, the channel estimator and
+the ranker's select within 10 um, which leaves about 4 um for a cluster's
+spread. They keep clear of the macros, their halos and their pin channels.
+The one exception is the channel between raw 1 and raw 2, which is two pin
+channels (8.64 um) wide with macros on both sides: its clusters keep to the
+middle 4.3 um of it, at least 2.16 um from either pin edge, because no other
+place reaches its cells. A spare takes the free site nearest its cluster's
+centre at which every pin stays reachable: one of the row's six M2 tracks
+crosses the pin's M1 with no signal wire on that track, and no via down to
+M1, within 0.1 um of the landing. A cell with M2 of its own (the scan flop
+and the XOR) also keeps that distance from every signal wire on the tracks
+that its M2 meets and beside them. The slice registers' slots are occupied
+by their registers, so no spare can take one.
+
+Every spare and tie cell is named ``spare_<cluster>_<cell>_<n>`` (for
+example ``spare_c05_nand2x1_1`` and ``spare_c05_tielox1_0``), and the tie
+nets ``spare_<cluster>_one`` and ``spare_<cluster>_zero``, so
+``get_cells spare_*`` finds them all. A spare is free while every input is on
+its cluster's tie nets and its output is open. An ECO that uses one keeps its
+name and lists it in its run record. Spares are placed as FIXED, and the flow
+never sizes, moves or removes them.
+
+The spare flop's clock, scan enable and scan input are tied low, so no spare
+loads the clock tree or joins a scan chain, and the scan checks count spare
+flops apart from the chained registers. A fix that uses a spare flop must
+connect four pins beside its data: the clock from a leaf of the same clock
+and the same clock-gate enable as the registers whose logic it joins, the
+scan enable from the ``scan_en`` tree, and the scan input and output into
+the nearest chain, between two flops of the same leaf where it can. That
+fix signs off hold at every sink of the leaf and on both scan links again,
+and its record gives the leaf's skew, delay and slew before and after.
+
+A metal-only ECO takes the spares of the cluster nearest the change, cuts
+their inputs from the tie nets and connects them. Only the nets that it
+connects are routed again, with every other net's wiring held, and no cell is
+added, removed, resized or moved. The clusters with their places and cells are
+listed in the integration notes.

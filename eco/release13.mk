@@ -187,5 +187,29 @@ eco13-reset-xcheck: $(ECO13_BUILD)/rtl_files.f
 	    --top reset_xcheck_tb > $(ECO13_BUILD)/checks/reset_xcheck.log 2>&1
 	grep -q '^RESET XCHECK PASS$$' $(ECO13_BUILD)/checks/reset_xcheck.log
 
-metal-own-checks: $(METAL_FINAL) $(SPARES_FINAL) $(ECO_SYNTH) eco13-reset-xcheck
+metal-own-checks: $(METAL_FINAL) $(SPARES_FINAL) $(ECO_SYNTH) eco13-reset-xcheck spare-table-check
 	$(call layout_checks,$(METAL_BUILD),$(SPARES_BUILD)/final.def)
+
+# lock, design and every bench run of the release 1.3 RTL, the gapped and
+# ready_last runs included
+.PHONY: metal-function metal-mutants
+metal-function: $(ECO13_SOURCES)
+	signoff run $(METAL_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/metal_function
+
+metal-mutants: $(ECO13_SOURCES)
+	signoff run $(METAL_CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/metal_mutants
+
+# the README's picture: the metal ECO's layout with the spare and tie cells
+# and the ECO's nets marked
+.PHONY: metal-picture
+metal-picture: $(METAL_BUILD)/final.def $(METAL_BUILD)/route_nets.txt
+	$(MAKE) picture PICTURE_DEF=$(METAL_BUILD)/final.def PICTURE_FILE=doc/images/r18_layout.png \
+	    PICTURE_ARGS="--nets $$(cat $(METAL_BUILD)/route_nets.txt | tr '\n' ' ') --nets-label 'net of the metal ECO'"
+
+# the integration notes' table of spare clusters, from the released layout
+.PHONY: spare-table spare-table-check
+spare-table: $(METAL_BUILD)/final.def
+	$(PYTHON) eco/spare_table.py --def $< --lef $(SC_LEF) --out doc/spare_clusters.rst
+
+spare-table-check: $(METAL_BUILD)/final.def
+	$(PYTHON) eco/spare_table.py --def $< --lef $(SC_LEF) --out doc/spare_clusters.rst --check

@@ -220,9 +220,9 @@ signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
 
 # Hand-off views of the routed block for a top: abstract, timing models at
 # each corner, netlist, parasitics and constraints
-# From release 1.2 the released layout is the ECO's; HANDOFF_SOURCE=build/flow
-# gives the views of release 1.1.
-HANDOFF_SOURCE ?= build/eco
+# From release 1.3 the released layout is the metal ECO's; HANDOFF_SOURCE
+# set to build/eco or build/flow gives the views of release 1.2 or 1.1.
+HANDOFF_SOURCE ?= build/metal
 HANDOFF_LOGS = $(HANDOFF_SOURCE)/logs
 HANDOFF_ENV = RESULTS_DIR=$(HANDOFF_SOURCE) LOG_DIR=$(HANDOFF_LOGS)
 HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff

@@ -29,6 +29,7 @@ VDD_COLOR = 0xC00000
 VSS_COLOR = 0x0030C0
 TEXT_COLOR = 0x000000
 ADDED_COLOR = 0xFF00FF
+NET_COLOR = 0x000000
 
 MACRO_NAMES = {
     "g_raw[0].u_raw.u_mem": "raw 0",
@@ -41,6 +42,8 @@ MACRO_NAMES = {
 }
 
 PHYSICAL = re.compile(r"^(FILLER|PHY_EDGE|TAP_|DECAP)")
+SPARE = re.compile(r"^spare_c\d+_")
+SPARE_COLOR = 0xFF00FF
 
 
 def read_lef(files):
@@ -83,6 +86,7 @@ def read_def(name):
     components = {}
     stripes = collections.defaultdict(list)
     nets = []
+    names = []
     section = None
     with open(name) as text:
         for line in text:
@@ -115,6 +119,7 @@ def read_def(name):
                 if line.startswith("    - "):
                     net = []
                     nets.append(net)
+                    names.append(line.split()[1].replace("\\", ""))
                     body = line.split("+", 1)[0]
                     net.extend(re.findall(r"\( (\S+) (\S+) \)", body))
                     if "+" in line or line.rstrip().endswith(";"):
@@ -128,6 +133,7 @@ def read_def(name):
         sys.exit("no DIEAREA in " + name)
     if not components or not nets:
         sys.exit("no components or nets in " + name)
+    read_def.names = names
     return die, units, components, stripes, nets
 
 
@@ -211,6 +217,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--added-since", help="earlier DEF of the same block: cells it lacks are marked")
+    parser.add_argument("--added-label", default="cell added by the ECO")
+    parser.add_argument("--nets", nargs="*", default=[], help="nets drawn as lines from their first cell to the others")
+    parser.add_argument("--nets-label", default="net of the ECO")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -222,6 +231,7 @@ def main():
     units = seed_units(components, masters)
     seeded = len(units)
     spread_units(components, masters, nets, units)
+    net_pins = dict(zip(read_def.names, nets))
     earlier = set(read_def(args.added_since)[2]) if args.added_since else None
 
     um = def_units
@@ -232,6 +242,7 @@ def main():
     macros = db.Region()
     labels = db.Region()
     added = db.Region()
+    spares = db.Region()
     counts = collections.Counter()
     unplaced = 0
     for instance, (master, x, y, orient) in components.items():
@@ -247,6 +258,10 @@ def main():
             labels += label.moved(db.Vector(center.x - label.bbox().width() // 2,
                                             center.y - label.bbox().height() // 2))
             continue
+        # spare and tie cells are drawn a little larger, to be seen at this scale
+        if SPARE.match(instance):
+            spares.insert(box.enlarged(round(0.4 * um), round(0.4 * um)))
+            continue
         unit = units.get(instance)
         if unit is None:
             unplaced += 1
@@ -258,6 +273,21 @@ def main():
             added.insert(box.enlarged(round(0.4 * um), round(0.4 * um)))
     if unplaced > 0.01 * sum(counts.values()):
         sys.exit(f"{unplaced} cells belong to no unit")
+
+    # the named nets, as lines from their first cell to each other cell
+    marked = db.Region()
+    for name in args.nets:
+        if name not in net_pins:
+            sys.exit(f"no net {name}")
+        centres = []
+        for instance, _ in net_pins[name]:
+            instance = instance.replace("\\", "")
+            if instance == "PIN" or instance not in components:
+                continue
+            master, x, y, orient = components[instance]
+            centres.append(cell_box(master, x, y, orient, masters, um).center())
+        for centre in centres[1:]:
+            marked.insert(db.Path([centres[0], centre], round(0.6 * um)).polygon())
 
     # supply straps on M9 and the assumed bumps
     straps = {"VDD": db.Region(), "VSS": db.Region()}
@@ -288,7 +318,11 @@ def main():
     entries += [("SRAM macro", MACRO_FILL), ("M9 VDD strap, assumed VDD bump", VDD_COLOR),
                 ("M9 VSS strap, assumed VSS bump", VSS_COLOR)]
     if earlier is not None:
-        entries.append(("cell added by the ECO", ADDED_COLOR))
+        entries.append((args.added_label, ADDED_COLOR))
+    if not spares.is_empty():
+        entries.append(("spare or tie cell", SPARE_COLOR))
+    if args.nets:
+        entries.append((args.nets_label, NET_COLOR))
     for index, (name, color) in enumerate(entries):
         column, row = index % 2, index // 2
         x = die.left + column * column_width
@@ -309,6 +343,10 @@ def main():
     shapes.append((macros, MACRO_FILL, 0xFFFFFF, 0, 1))
     if earlier is not None:
         shapes.append((added.merged(), ADDED_COLOR, 0x000000, 0, 1))
+    if not spares.is_empty():
+        shapes.append((spares.merged(), SPARE_COLOR, 0x000000, 0, 1))
+    if args.nets:
+        shapes.append((marked.merged(), NET_COLOR, NET_COLOR, 0, 1))
     for net, color in (("VDD", VDD_COLOR), ("VSS", VSS_COLOR)):
         shapes.append((straps[net], color, color, 1, 1))
         shapes.append((bumps[net], color, color, 1, 2))

@@ -1,0 +1,145 @@
+=========================================================
+Release 1.3: spare cells and a metal-only ``fft_ready`` fix
+=========================================================
+
+Release 1.3 puts spare cells into the routed release 1.2 layout and then
+makes its first fix with them alone. The spare base is the tape-out base: once
+its base layers are made, a later logic fix changes only metal and via layers.
+The spare cells are specified in doc/plan.rst (Spare cells). This document is
+the plan of both ECOs.
+
+Spare base
+==========
+
+The spares go in as an ECO on release 1.2's routed database before fill, as
+``make`` rebuilds it (``build/eco/route_eco.odb``):
+
+1. ``eco/spare_plan.py`` chooses the cluster centres from the layout.
+2. ``eco/spares_place.tcl`` creates each cluster's spares and tie cells on
+   free sites near its centre, with every other cell kept where it is, and
+   connects the spare inputs to the tie nets.
+3. The tie nets are routed with every other net's wiring held (below).
+4. Fill and GDS, as in the base flow.
+
+The netlist changes only by the spares, the tie cells and the tie nets, so
+the spare base's logic is release 1.2's. Its own sign-off configuration
+(``signoff/kokopo_pdcch_spares.toml``) compares it with release 1.2's
+database before fill, and names only the spares and ties under ``except``.
+
+Held-wire routing
+=================
+
+Release 1.2's ECO rerouted 2,898 nets, 3.7% of the signal nets, because the
+router rips up untouched neighbours to make room around changed ones. Both
+ECOs of release 1.3 route with ``eco/held_route.tcl`` instead. In a scratch
+session from the patched DEF, every net that is not to be routed becomes a
+special net whose wires and vias are copied shape for shape into special
+wiring, which the router treats as fixed. The listed nets are routed from
+scratch. ``eco/held_route.py`` then copies their new routes, and any via
+definitions that they need, into the patched DEF. Every other line of that
+DEF is left as it was, so no other net's wiring can change.
+
+The fix
+=======
+
+``fft_ready`` is registered, and until release 1.2 its next state held back
+one RE for a transfer that might be on its way:
+
+.. code-block:: systemverilog
+
+   fft_ready <= state_next == COLLECT && remaining_next > 12'(fft_ready);
+
+``remaining_next`` counts the REs still owed after the RE in the input
+register. With an irregular source, ``fft_valid`` low in the cycle before the
+last RE left ``remaining_next`` at 1 while no RE was on its way, so
+``fft_ready`` dropped for one cycle and the FFT held the last RE a cycle longer
+than needed. The transfer that is on its way is exactly ``fft_valid &
+fft_ready``, so the patch (``eco/rtl_1_3.patch``) holds back only that:
+
+.. code-block:: systemverilog
+
+   fft_ready <= state_next == COLLECT && remaining_next > 12'(fft_valid & fft_ready);
+
+``fft_ready`` now stays high until the last RE is accepted at the port and is
+low in the cycle after, so no RE beyond the last is taken. With a source that
+offers an RE in every cycle nothing changes. The leftover REs that the block
+drops before ``fft_first`` never meet a ``remaining_next`` of 1, since a
+CORESET has at least 72 REs. Nothing else at the ports changes.
+
+The netlist edit
+================
+
+In release 1.2's netlist the next state of ``u_chest.fft_ready`` reads the
+register's own output at one pin only: input ``A2`` of the ``OA211x2``
+``_096052_``. Its net ``net2919`` carries ``fft_ready`` itself, since it is
+the register's ``QN`` through the ``INVx1`` ``_083939_``. The OA211's output
+reaches the register through the ``INVx1`` ``_096053_`` and input ``B3`` of
+the ``OA331x1`` ``_107849_``, so the next state falls as ``fft_ready`` rises,
+as ``remaining_next > fft_ready`` does. Every other input of the 54-gate cone
+is independent of ``fft_ready``. Replacing that one input by
+``fft_valid & fft_ready`` therefore gives exactly the patched next state,
+whatever the polarity downstream, and the equivalence check proves it on the
+edited netlist before routing. ``fft_valid`` is available as ``net5316``, the
+output of its input buffer.
+
+The edit takes the ``AND2x2`` spare of the cluster nearest ``_096052_``
+(cluster c09 of the plan, about 4 um away) and changes connections only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - release 1.2 and the spare base
+     - release 1.3
+   * - spare ``AND2x2`` ``A``
+     - the cluster's low tie
+     - ``net5316`` (``fft_valid``)
+   * - spare ``AND2x2`` ``B``
+     - the cluster's low tie
+     - ``net2919`` (``fft_ready``)
+   * - spare ``AND2x2`` ``Y``
+     - open
+     - new net ``fft_take``
+   * - ``_096052_`` ``A2``
+     - ``net2919``
+     - ``fft_take``
+
+Four nets change: ``net5316`` and ``net2919`` each gain the spare's input
+(``net2919`` also loses ``A2``), ``fft_take`` is new, and the cluster's low
+tie net loses two loads. Only these four are routed again, and every other
+net's wiring is held. The four keep the wires they have: the router adds the
+new branches and takes away only the wire that now touches another net's
+pin. No cell is added, removed, resized or moved, and the tie and fill cells
+stay. ``net5316`` already runs on M7 from the west edge, and its new branch
+to the spare, 70 um east, takes M2 to M7. Routed on M2 to M4 alone, the four
+nets lose the wires that two of them have above M4, which changes those
+layers just the same. So the change needs M1 to M7 and their vias, and the
+sign-off's ``[frozen]`` table holds V7, M8, V8 and M9.
+
+The new path starts at the ``fft_valid`` port, whose budget is 380 ps of the
+943 ps cycle (west edge), runs through the input buffer, about 70 um of wire
+to the spare, the spare and the rest of the existing cone (``OA211x2``,
+``INVx1``, ``OA331x1``) into the register. We estimate the wire and the
+gates at about 150 ps at SS, which would leave over 300 ps. For hold the
+port is a new startpoint of this register. Its minimum input delay is 0 in
+both modes (``constraints/kokopo_pdcch_func.sdc``, FFT stream), as for the
+path from ``fft_valid`` into the input register, which already meets hold,
+and the new path has that path's start and over 70 um of wire and four gates
+more, so it is the easier of the two. In shift mode the same SDC lines apply
+and the register captures ``SI``. Timing is taken from the sign-off run of the
+layout (``signoff/kokopo_pdcch_metal.toml``), with the 5 ps setup margin of
+doc/plan.rst (Timing closure) and hold at 0 or better, and the run record
+gives this endpoint's slack at SS and FF in both modes.
+
+Proof
+=====
+
+Sign-off's ``equiv`` compares the metal ECO's routed netlist with the netlist
+that the edit produced, and its ``rtl`` check compares it with the patched
+RTL. The project's own equivalence check (``make eco-equiv``) proves that
+netlist equal to the patched RTL outright, and release 1.2's and the spare
+base's netlists equal to release 1.2's RTL. The testbench patch
+(``eco/bench_1_3.patch``) adds the run ``+test=ready_last``, in which an
+irregular source drives CORESETs and a monitor checks, in every CORESET,
+that ``fft_ready`` stays high until the last RE is accepted, that no RE
+beyond it is taken, and that the LLRs match the model bit for bit.
