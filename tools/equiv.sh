@@ -3,7 +3,8 @@
 # scan_out taken off both sides
 #
 # usage: tools/equiv.sh HINTS_DIR BUDGET_S NETLIST WORK_DIR -- RTL_FILES
-# LIB_FILES, DESIGN_NAME and NUM_CORES come from the make include.
+# LIB_FILES, DESIGN_NAME and NUM_CORES come from the make include, and
+# EQUIV_KEYS, if set, adds job lines separated by ';'.
 set -euo pipefail
 
 hints=$1
@@ -59,6 +60,11 @@ budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
+
+# further job lines from the caller, separated by ';'
+if [[ -n ${EQUIV_KEYS:-} ]]; then
+    tr ';' '\n' <<< "$EQUIV_KEYS" | sed 's/^ *//' >> "$work/job.yaml"
+fi
 
 cd "$work"
 status=0
