@@ -365,3 +365,155 @@ one part), each with its case file in ``tests/cases/``, for example
      - medium
      - The ECO netlist is the base layout netlist with the cones of the patched units' registers from the new synthesis, and nothing else changes.
      - sign-off ``equiv`` and ``rtl`` on the ECO (r17)
+
+Release 1.2 review
+==================
+
+Release 1.2 (commit 8058dad) was read as an integrator would receive it, and
+a clean-clone ``make signoff`` of commit 2012336 repeated it: both sign-offs
+passed, release 1.1's ``final.def`` had sha256 0ce8adc9...a595 and release
+1.2's 16223026...a38d, which ``make`` rebuilds at release 1.3
+(``eco/released_layouts.txt``). Run r18 is the release run of 1.3
+(``runs/r18_release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The ECO's changed logic was not proved against the patched RTL: ``equiv`` relates the ECO layout only to the netlist that the ECO built, and ``rtl`` is not a full proof. The project's own equivalence check was never run on an ECO netlist.
+     - medium
+     - ``make equiv-ecos`` runs it on the routed netlists of release 1.2, of the spare base (against 1.2's RTL) and of the metal ECO (against 1.3's), as part of ``make signoff``, and writes the points by unit with their causes. None is proved: the checker ends undecided (exit 2, "no relation between the registers was found"), because these netlists hold the logic of two synthesis runs (the base's in the units that the patch leaves alone, the ECO synthesis's in the patched cones) while the hints describe one run. 653 registers stay without partner, the first of them the split multiplier products of ``u_intf`` and of the lane. The ECO's synthesized netlist alone is proved in 28 s, and so is the base's routed netlist. The settings tried are listed in ``tools/README.rst`` (ECO netlists). On a copy with one gate's pins swapped the check also ends undecided, so on these netlists it cannot tell a fault from a missing proof. Open, listed in ``signoff/pending`` and the README.
+     - ``make equiv-ecos`` (r18)
+   * - 2
+     - The Release 1.1 review's row 1 and the README explained the ``rtl`` check's undecided points by the Gold generator's product, which the first names of the check's note suggested.
+     - medium
+     - Corrected from the check's ``points.txt`` (release 1.2's configuration, 262 of 44,995 points): ``u_intf`` ``low_half`` 53, ``high_half`` 49, ``sum_x`` 11; the lane's ``z_re`` 26 and ``z_im`` 30; the solver's two multipliers 77; the REG map sums 8; the Gold ``product`` 8. Every group is a product or a sum of products, and 254 of the 262 have no cell of the ECO's cones in their inputs, so they are release 1.1's layout logic. The check stops at a fixed conflict limit: ``patience = 10`` gave the same 262 points, and ``[[retimed]]`` can only move points onto random runs, so no setting decides them and the 1.3 configurations keep release 1.2's. The figure varies from run to run (r17 490; 262 and 263 in runs alone; 490 in a run that shared the machine with another sign-off).
+     - sign-off ``rtl`` of both 1.3 layouts (r18)
+   * - 3
+     - ``signoff run --release`` was not run on release 1.2.
+     - low
+     - Run on the released configuration of 1.3, the metal ECO's.
+     - r18
+   * - 4
+     - Release 1.2 rerouted 2,898 nets, 3.7% against 3%, after two attempts.
+     - medium
+     - Third attempt, on release 1.3's stages: held-wire routing (``eco/held_route.tcl``), in which every other net's wiring is fixed special wiring. The spare base reroutes only its 146 tie nets, and the metal ECO 4 nets, with 0 other nets changed (``eco/held_check.py``). Release 1.2's figure stays as recorded.
+     - ``make spares-own-checks`` and ``metal-own-checks``; sign-off ``[frozen]`` (r18)
+   * - 5
+     - The ECO's floorplan check failed its utilization item by design, since the requirement is a starting utilization on an outline that is now frozen.
+     - low
+     - The specification (Floorplan) now says that a layout on the frozen outline reports the figure beside the base's 56.76% and must stay at or below 60%, and that spare cells count apart. The floorplan check takes ``--frozen-outline``, and release 1.2's own check passes at 57.47%.
+     - ``make eco-own-checks``, ``spares-own-checks``, ``metal-own-checks``
+   * - 6
+     - Register clock skew rose from 33.8 to 62.3 ps at release 1.2, and the record did not name the sinks.
+     - low
+     - With the clock arrivals of ``flow/clock_skew.tcl`` on the metal ECO's sign-off extraction at SS, the earliest register is the release 1.2 ECO's ``u_chest.next_distance[0]`` (241.9 ps), alone on ``eco_clockgate_220``, a copy of a new clock gate placed beside it, 10 ps ahead of every other register. The latest are the base register file's ``u_regs.coreset1_q`` bits behind ``clockgate$_92`` (up to 310.9 ps). Without that one ECO register the spread is 59.1 ps, between base registers. Release 1.3 changes no clock net: the tree is frozen and the spare flops are tied off it, so the figure stays at 62.2 ps. The same table was not made for release 1.1.
+     - sign-off ``clocks`` and ``[frozen]`` clock_tree of both 1.3 layouts (r18)
+
+Release 1.3 ECO review
+======================
+
+The spare plan (doc/plan.rst, "Spare cells") and the ECO plan of release 1.3
+(``doc/eco_1_3.rst``) were reviewed together before the RTL patch by a
+reviewer who saw only the requirements, the plan, the interface specification
+and the ECO plan, and worked the cases below through them. The fixes went
+into those documents before the patch. Run r18 is the release run of 1.3
+(``runs/r18_release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Polarity of the edit. The ECO plan gave ``net2919`` as ``fft_ready`` and the cone after the OA211 as non-inverting, which contradicts ``remaining_next > fft_ready``. If ``A2`` carried ``~fft_ready``, the AND2 would compute ``fft_valid & ~fft_ready``.
+     - medium
+     - The plan now traces the polarity from the netlist: ``net2919`` is the register's ``QN`` through an inverter, and the OA211 reaches the register through an inverter and ``B3`` of the OA331. Sign-off's ``rtl`` check proves the metal ECO's next state of ``u_chest.fft_ready`` against the patched RTL (it is not among the 263 points that rest on random cycles); the project's own check leaves the whole netlist undecided (Release 1.2 review, row 1).
+     - sign-off ``rtl`` of the metal ECO; ``+test=ready_last`` on the RTL and in sign-off's gate-level runs (r18)
+   * - 2
+     - Hold of the new path. ``fft_valid`` becomes a new startpoint of the ``fft_ready`` register, and its hold depends on the minimum input delay, which the plan did not give.
+     - medium
+     - The ECO plan gives the minimum input delay (0 in both modes) and compares the new path with the existing one from ``fft_valid`` into the input register, which it contains. The run record gives this endpoint's slack at SS and FF in both modes.
+     - the metal ECO's sign-off ``slack`` (r18)
+   * - 3
+     - A spare flop hung on the nearest leaf can land on a leaf behind another clock gate, or of ``axi_clk``, and the held routing of that leaf changes the delay of every sink on it.
+     - medium
+     - The specification requires a leaf of the same clock and clock-gate enable as the logic that the flop joins, and hold sign-off at every sink of that leaf, with the leaf's skew, delay and slew in the fix's record.
+     - the later fix's sign-off; no fix of release 1.3 uses a spare flop
+   * - 4
+     - A spare flop linked into a chain with its scan enable still tied low captures D during shift and breaks the chain.
+     - medium
+     - The specification lists the four pins a fix must connect (clock, scan enable, scan input and output), and says the scan checks count a used spare flop as a chained register.
+     - the scan shift run on the later fix's netlist
+   * - 5
+     - The centre line of the double channel between raw 1 and raw 2 was given as 2.16 um from either pin edge, which for an 8.64 um channel is not its centre.
+     - low
+     - The specification gives the band: the middle 4.3 um of the channel, at least 2.16 um from either pin edge. ``scripts/check_spares.py`` checks it.
+     - ``make spares-check`` (r18)
+   * - 6
+     - The reach bar is on cluster centres, and nothing limits how far a spare lands from its centre.
+     - low
+     - ``scripts/check_spares.py`` also gives, for each spare kind, the farthest logic cell from a spare of that kind, and the largest spread of a cluster. The bar stays on the centres, and r18 gives both figures.
+     - ``make spares-check`` (r18)
+   * - 7
+     - The tie rule chose the leakier tie for AOI21 and OAI21: tied low, the AOI21's B pull-down is a single off device.
+     - low
+     - Ties swapped: AOI21 inputs high and OAI21 inputs low, so every off path of both gates runs through two devices in series.
+     - ``make spares-check`` checks each spare's tie
+   * - 8
+     - The classes of the release 1.2 ECO's cells covered 1,198 of 1,240, and the cluster mix does not follow their shares.
+     - low
+     - The specification lists all 1,240 by class and says that the mix is a judgement: most buffers and many gates came from timing repair and cone copies, which a metal-only fix does not make.
+     - doc/plan.rst
+   * - 9
+     - The plan gave no cluster count, area or leakage, and left spares out of the utilization figure although the 60% cap keeps room in the rows.
+     - low
+     - The specification gives 73 clusters and 126.7 um2, and the floorplan check prints the spares' area and share beside the figure. Their leakage is in r18.
+     - ``make spares-own-checks`` (r18)
+   * - 10
+     - A used spare keeps its name, so ``get_cells spare_*`` cannot tell it from a free one, and the tie names broke the naming pattern.
+     - low
+     - A spare is free exactly while its inputs are on its cluster's tie nets and its output is open; ``scripts/check_spares.py`` counts free and used spares by that rule and names the used ones. Ties are named ``spare_<cluster>_tiehix1_0`` and ``spare_<cluster>_tielox1_0``.
+     - ``make metal-spares-check`` (r18)
+   * - 11
+     - The interface specification says every input is registered before it fans out, but after the edit ``fft_valid`` also reaches the ``fft_ready`` register through gates.
+     - low
+     - ``fft_valid`` joins the listed exceptions, with its budget.
+     - doc/interface.rst
+   * - 12
+     - Release 1.2's ``fft_ready`` alternated low and high while the last RE was owed and not offered, not low for one cycle; and the new rule must name the core reset, which lowers ``fft_ready`` in mid-CORESET.
+     - low
+     - The interface specification describes both.
+     - ``+test=ready_last``, with a core reset in mid-CORESET, and the same run failing on release 1.2's RTL
+   * - 13
+     - An irregular source alone does not make sure that the exact edge cases occur.
+     - low
+     - The bench run drives the edge cases directly beside the random patterns, and is recorded failing on release 1.2's RTL.
+     - ``+test=ready_last`` (r18)
+
+Checked and found sound: the new next state is exact for ``fft_valid`` low in
+the cycle before the last RE, for the last RE offered late and for a source
+that offers an RE in every cycle, which gives release 1.2's stream cycle for
+cycle. In the 72-RE CORESET and the widest gapped one ``remaining_next`` never
+reaches 1 before ``fft_first``. A pending start cannot be accepted until the
+lanes have finished the previous CORESET, so the new term never meets a
+start. A core reset at the last transfer or in the cycle after finds
+``fft_ready`` already low. An extra RE is held by the sender until the next
+start and then dropped, or taken as the first RE if it carries
+``fft_first``. Setup of the new path at SS leaves about 530 ps for some
+150 ps of path. One cell and four nets is the smallest edit, since the
+transfer must be taken from the port in the same cycle. The double channel's
+exception is needed, since its cells are at least 33 um from any other
+standard-cell area. Not checked by the review: the tie nets' fanout against
+a limit (neither Liberty nor the SDC limits fanout, as sign-off notes) and
+how sign-off times the unclocked spare flops (r18).

@@ -78,8 +78,7 @@ the ``OA331x1`` ``_107849_``, so the next state falls as ``fft_ready`` rises,
 as ``remaining_next > fft_ready`` does. Every other input of the 54-gate cone
 is independent of ``fft_ready``. Replacing that one input by
 ``fft_valid & fft_ready`` therefore gives exactly the patched next state,
-whatever the polarity downstream, and the equivalence check proves it on the
-edited netlist before routing. ``fft_valid`` is available as ``net5316``, the
+whatever the polarity downstream, and the sign-off's ``rtl`` check compares the result with the patched RTL. ``fft_valid`` is available as ``net5316``, the
 output of its input buffer.
 
 The edit takes the ``AND2x2`` spare of the cluster nearest ``_096052_``
@@ -136,9 +135,11 @@ Proof
 
 Sign-off's ``equiv`` compares the metal ECO's routed netlist with the netlist
 that the edit produced, and its ``rtl`` check compares it with the patched
-RTL. The project's own equivalence check (``make eco-equiv``) proves that
-netlist equal to the patched RTL outright, and release 1.2's and the spare
-base's netlists equal to release 1.2's RTL. The testbench patch
+RTL. The project's own equivalence check (``make equiv-ecos``) compares
+that netlist with the patched RTL, and release 1.2's and the spare base's
+netlists with release 1.2's RTL. It decides none of the three, because each
+holds the logic of two synthesis runs (doc/design_review.rst, Release 1.2
+review). The testbench patch
 (``eco/bench_1_3.patch``) adds the run ``+test=ready_last``, in which an
 irregular source drives CORESETs and a monitor checks, in every CORESET,
 that ``fft_ready`` stays high until the last RE is accepted, that no RE

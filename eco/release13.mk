@@ -213,3 +213,25 @@ spare-table: $(METAL_BUILD)/final.def
 
 spare-table-check: $(METAL_BUILD)/final.def
 	$(PYTHON) eco/spare_table.py --def $< --lef $(SC_LEF) --out doc/spare_clusters.rst --check
+
+# The own equivalence check of the ECO netlists against their patched RTL:
+# release 1.2's routed netlist and the spare base's against release 1.2's
+# RTL, the metal ECO's against release 1.3's, three jobs side by side. A
+# netlist that holds the logic of two synthesis runs is left undecided by the
+# checker (exit 2, doc/design_review.rst, Release 1.2 review); that outcome is
+# a listed miss (signoff/pending) and is printed, and any other failure stops.
+EQUIV_ECOS_BUDGET_S ?= 900
+.PHONY: equiv-ecos
+equiv-ecos: $(ECO_BUILD)/final.v $(SPARES_BUILD)/final.v $(METAL_BUILD)/final.v \
+    $(ECO_BUILD)/rtl_files.f $(ECO13_BUILD)/rtl_files.f
+	$(MAKE) eco-equiv ECO_EQUIV_BUDGET_S=$(EQUIV_ECOS_BUDGET_S) > $(ECO_BUILD)/equiv.log 2>&1 & first=$$!; \
+	$(MAKE) eco-equiv ECO_EQUIV_BUDGET_S=$(EQUIV_ECOS_BUDGET_S) ECO_EQUIV_NETLIST=$(SPARES_BUILD)/final.v \
+	    ECO_EQUIV_DIR=$(SPARES_BUILD)/equiv > $(SPARES_BUILD)/equiv.log 2>&1 & second=$$!; \
+	$(MAKE) eco-equiv ECO_EQUIV_BUDGET_S=$(EQUIV_ECOS_BUDGET_S) ECO_EQUIV_NETLIST=$(METAL_BUILD)/final.v \
+	    ECO_EQUIV_FILES=$(ECO13_BUILD)/rtl_files.f ECO_EQUIV_DIR=$(METAL_BUILD)/equiv > $(METAL_BUILD)/equiv.log 2>&1 & third=$$!; \
+	status=0; \
+	for job in "$$first $(ECO_BUILD)" "$$second $(SPARES_BUILD)" "$$third $(METAL_BUILD)"; do \
+	    set -- $$job; code=0; wait $$1 || code=$$?; \
+	    head -3 $$2/equiv/summary.txt 2>/dev/null || { echo "$$2: no summary"; status=1; }; \
+	    if [ $$code -ne 0 ] && ! grep -q '$(ECO_EQUIV_UNDECIDED)' $$2/equiv/summary.txt 2>/dev/null; then status=1; fi; \
+	done; exit $$status
