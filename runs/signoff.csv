@@ -31,3 +31,35 @@ kokopo_pdcch_eco,setup_slack_ns,0.025983
 kokopo_pdcch_eco,synth_cells,78235
 kokopo_pdcch_eco,timed_endpoints,61638
 kokopo_pdcch_eco,wire_length_um,536463
+kokopo_pdcch_metal,bench_demod_cycles,1430
+kokopo_pdcch_metal,bench_demod_lanes,1
+kokopo_pdcch_metal,bench_turnaround_cycles,3
+kokopo_pdcch_metal,cell_area_um2,11858.8
+kokopo_pdcch_metal,core_area_um2,26095.8
+kokopo_pdcch_metal,demod_fixed_cycles,-298
+kokopo_pdcch_metal,die_area_um2,27210.8
+kokopo_pdcch_metal,excepted_endpoints,0
+kokopo_pdcch_metal,exceptions,2
+kokopo_pdcch_metal,hold_slack_ns,0.007351
+kokopo_pdcch_metal,period_ns,0.943
+kokopo_pdcch_metal,power_mw,59.2061
+kokopo_pdcch_metal,setup_slack_ns,0.026714
+kokopo_pdcch_metal,synth_cells,75283
+kokopo_pdcch_metal,timed_endpoints,61638
+kokopo_pdcch_metal,wire_length_um,542838
+kokopo_pdcch_spares,bench_demod_cycles,1430
+kokopo_pdcch_spares,bench_demod_lanes,1
+kokopo_pdcch_spares,bench_turnaround_cycles,3
+kokopo_pdcch_spares,cell_area_um2,11858.8
+kokopo_pdcch_spares,core_area_um2,26095.8
+kokopo_pdcch_spares,demod_fixed_cycles,-298
+kokopo_pdcch_spares,die_area_um2,27210.8
+kokopo_pdcch_spares,excepted_endpoints,0
+kokopo_pdcch_spares,exceptions,2
+kokopo_pdcch_spares,hold_slack_ns,0.005692
+kokopo_pdcch_spares,period_ns,0.943
+kokopo_pdcch_spares,power_mw,59.206
+kokopo_pdcch_spares,setup_slack_ns,0.026714
+kokopo_pdcch_spares,synth_cells,75283
+kokopo_pdcch_spares,timed_endpoints,61638
+kokopo_pdcch_spares,wire_length_um,542773
