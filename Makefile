@@ -72,7 +72,7 @@ own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shi
 # netlist, SPEF, SDC of both modes) are written and the models timed against
 # flat timing. signoff-1.1 and signoff-1.2 sign off the earlier releases.
 signoff: released-layouts-check spares-signoff-run spares-own-checks metal-signoff-run metal-own-checks \
-    eco-equiv handoff handoff-check
+    equiv-ecos handoff handoff-check
 
 .PHONY: signoff-1.1 signoff-1.2
 signoff-1.1: signoff-run own-checks
