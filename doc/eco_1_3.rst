@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 Release 1.3: spare cells and a metal-only ``fft_ready`` fix
-=========================================================
+===========================================================
 
 Release 1.3 puts spare cells into the routed release 1.2 layout and then
 makes its first fix with them alone. The spare base is the tape-out base: once

@@ -501,8 +501,10 @@ therefore use the flow's own figure only as a relative one.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed block to
-``build/flow/handoff/`` and reads each one back. ``make handoff-check`` then
+``make handoff`` writes the views of the released layout, from release 1.3
+the metal ECO's, to ``build/metal/handoff/`` and reads each one back
+(``HANDOFF_SOURCE=build/eco`` or ``build/flow`` writes those of release 1.2
+or 1.1). ``make handoff-check`` then
 times a test top with the timing models and again flat, and powers the same
 top through the block's supply pins. Both were first run on the routed
 block of commit 150b6a9, whose die is 208.656 x 132.03 um

@@ -200,3 +200,33 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,520
      - r17_release_1_2.rst
+   * - release 1.3, spare base and metal ECO, validation sign-offs
+     - 212317e (release 1.3 RTL by patch)
+     - spare base SIGNOFF PASS; metal ECO 28 checks passed, ``design`` failed (13 bench runs)
+     - +26.7
+     - 0
+     - +5.7, +7.4
+     - 0
+     - 0
+     - 20,647
+     - r18_release_1_3.rst
+   * - release 1.3, spare base and metal ECO on 1.2, from a clean clone
+     - 42db790 (RTL by patch)
+     - both ECOs to GDS, SIGNOFF PASS of both, own checks, ``--release``; stopped at the own equivalence target
+     - +26.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 20,647
+     - r18_release_1_3.rst
+   * - release 1.3 from a clean clone
+     - f47288a (release 1.3; RTL by patch)
+     - both ECOs to GDS, SIGNOFF PASS of both, own checks, own equivalence (undecided, listed), hand-off
+     - +26.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 20,647
+     - r18_release_1_3.rst

@@ -9,23 +9,29 @@ the shared polar decoder. CORESETs may have a gapped frequency allocation.
 The block has seven SRAM macros and about 65,000 synthesized and 74,000
 placed standard cells with one demodulator lane.
 
-<img src="doc/images/r17_layout.png" width="500" alt="routed block of release 1.2 by unit, with macros, M9 straps, assumed bumps and the cells added by the ECO">
+<img src="doc/images/r18_layout.png" width="500" alt="routed block of release 1.3 by unit, with macros, M9 straps, assumed bumps, the spare clusters and the metal ECO's nets">
 
-The routed block of release 1.2, with cells coloured by their top-level
+The routed block of release 1.3, with cells coloured by their top-level
 unit, the seven SRAM macros, the M9 supply straps, the bump pads assumed for
-the drop analysis, and in magenta the 1,194 cells that the ECO added to the
-release 1.1 layout (`make eco-picture`).
+the drop analysis, in magenta the 73 clusters of spare and tie cells, and in
+black the four nets of the metal-only ECO, drawn from their first cell to
+each other one (`make metal-picture`).
 
-**Status: SIGNOFF PASS, release 1.2.** Release 1.2 adds CORESETs whose
-frequencyDomainResources bitmap has gaps (TS 38.331, ControlResourceSet) as
-a functional ECO on the routed release 1.1 database. The release run is
-`make signoff` on a clean clone of commit 8058dad (`runs/r17_release_1_2.rst`):
-it rebuilt the release 1.1 layout with the same `final.def` as before, and
-the ECO on it, and ran the sign-off of both, the own checks on both and the
-hand-off views of the ECO layout. Release 1.1 (commit e5ced94) stays
-buildable and signed off from the same checkout: its RTL, bench, constraints
-and layout stages are unchanged, and the ECO's RTL and bench changes are
-patches in `eco/`.
+**Status: SIGNOFF PASS, release 1.3.** Release 1.3 is the tape-out base.
+It puts 73 clusters of spare cells into the routed release 1.2 layout as an
+ECO (the spare base), and then makes a first metal-only fix with them:
+`fft_ready` now stays high until a CORESET's last RE has been accepted, where
+release 1.2 dropped it before the last RE with an irregular FFT source. The
+fix changes connections and metal only, with no cell added, removed, resized
+or moved. The release run is `make signoff` on a clean clone of commit
+f47288a (`runs/r18_release_1_3.rst`). It rebuilt releases 1.1 and 1.2
+with the same layouts as before, judged by the sums of their DEF, netlist and
+GDS, and built the spare base and the metal ECO on them, with the whole
+sign-off and the own checks of both and the hand-off views of the metal ECO.
+Releases 1.1 (commit e5ced94) and 1.2 (commit 8058dad) stay buildable from
+the same checkout: `rtl/`, `tb/`, the constraints and the stages of both are
+unchanged, and the changes of 1.2 and 1.3 are patches and stages in `eco/`.
+`make signoff-1.1` and `make signoff-1.2` sign them off again.
 
 ## Releases
 
@@ -34,38 +40,68 @@ patches in `eco/`.
 | 1.0 | fdd6b68 | 2026-12-23 | `runs/r10_release.rst` | SIGNOFF PASS (28 checks; lock and `--release` in runs of their own) |
 | 1.1 | e5ced94 | 2026-12-23 | `runs/r16_release_1_1.rst` | SIGNOFF PASS (29 checks, lock included), `--release` passed |
 | 1.2 | 8058dad | 2026-12-23 | `runs/r17_release_1_2.rst` | SIGNOFF PASS of the base (29 checks) and of the ECO (30 checks, `[frozen]` included) |
+| 1.3 | f47288a | 2026-12-24 | `runs/r18_release_1_3.rst` | SIGNOFF PASS of the spare base and of the metal ECO (30 checks each, `[frozen]` and record included), `--release` passed |
 
 Release 1.1's release run was made on a clone built at commit 2fa2ed3 and
 fast-forwarded to e5ced94, which adds only the recorded figures
 (`runs/r16_release_1_1.rst`). A clean-clone `make signoff` of commit 722442c,
 with the same RTL and flow, repeated every figure of release 1.1, and the
-release 1.2 run repeated them again on the rebuilt base.
+release 1.2 and 1.3 runs rebuilt its layout again with the same sums. The
+release 1.3 run judged releases 1.1 and 1.2 by those sums alone, since their
+two sign-offs would have taken the run past three hours
+(`runs/r18_release_1_3.rst`).
+
+The first clean-clone run of release 1.3, of commit 42db790, passed both
+sign-offs and every own check and then stopped at a make target that f47288a
+renames; `signoff run --release` on the metal ECO ran beside it, on layouts
+that are the same files as those of f47288a (`runs/r18_release_1_3.rst`).
 
 A release is named by its commit. Tags, where a working repository has them,
 are a convenience only, since a clone holds none.
 
 ## Targets and results
 
-| target | limit | release 1.2 (commit 8058dad, run r17) | release 1.1 (commit e5ced94, run r16) |
+| target | limit | release 1.3, metal ECO (run r18) | release 1.2 (commit 8058dad, run r17) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +26.8 ps | +15.5 ps |
-| hold at FF | >= 0 | +6.5 ps | +9.9 ps |
+| core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +26.7 ps | +26.8 ps |
+| hold at FF | >= 0 | +7.4 ps | +6.5 ps |
 | AXI clock, `clk` gated one pulse in two | 1.887 ns | met in the same run | met |
-| scan shift at 200 MHz | setup and hold >= 0 | +2,519 ps setup, +6.5 ps hold | +2,552 ps, +9.9 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | +2,519 ps setup, +7.4 ps hold | +2,519 ps setup, +6.5 ps hold |
 | uncertainty, OCV | 28 ps setup, 8 ps hold, 5% | in the SDC; sign-off `sdc` passes | same |
-| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 29.1 ps | 20.1 ps |
-| static IR drop | <= 3% per rail | 2.19% (VSS), bumps assumed 50 um apart | 2.19%, 1.09% |
-| SLVT share | <= 28% of cells | 2.16% (`scripts/check_vt.py`) | 2.02% |
-| utilization by the plan's definition | 56% +- 1 | 57.47% on the frozen outline, unmet (see Open) | 56.76% |
+| port budgets (west 380, east 470, north 850 ps) | against the mean clock arrival | sign-off `sdc`, `clocks` pass; port skew 29.0 ps | 29.1 ps |
+| static IR drop | <= 3% per rail | 2.19%, bumps assumed 50 um apart | 2.19% |
+| SLVT share | <= 28% of cells | 2.13% of 75,283 cells, spares included (`scripts/check_vt.py`) | 2.16% |
+| utilization by the plan's definition | 56% +- 1; on the frozen outline at most 60% | 57.47%, spares apart (126.7 um2, 0.73% of the free core) | 57.47% |
 | die | 1.6:1, at most 27,549 um2 | 208.656 x 130.41 um, 1.6000, 27,211 um2 | same |
 | signal layers | M1 to M7, power M8 and M9 | sign-off `routing` passes | same |
 | slice registers after placement and tree | within 2 um of slot | 0.00 um (2,899 registers) | 0.00 um |
 | turnaround, result to next header | <= 4 cycles | 3 cycles | 3 |
 | `demod_cycles - 1728 / lanes` | <= 36 cycles | -298 (worst 1,430 cycles; gapped workload 1,059) | -298 |
-| placed standard cells | about 65,000 synthesized, 75,000 placed (plan with one lane) | 65,631 synthesized, 74,042 placed | 65,107, 72,846 |
+| placed standard cells | about 65,000 synthesized, 75,000 placed (plan with one lane) | 74,042 placed and 1,241 spare and tie cells | 65,631 synthesized, 74,042 placed |
 | DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules; LVS passes | same |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.6%; 100% and 90% | 98.7%, 98.5%; 100% and 90% |
-| power, workload at TT | reported | 59.2 mW, 46.9 mW of it in the SRAMs (estimate) | 59.1 mW, 46.9 mW |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.6%; 100% and 100% | 98.7%, 98.6%; 100% and 90% |
+| power, workload at TT | reported | 59.2 mW, 46.9 mW of it in the SRAMs (estimate) | 59.2 mW, 46.9 mW |
+
+Targets of release 1.3 itself (spare cells and the metal-only ECO):
+
+| figure | 1.2 (8058dad, r17) | 1.3 target | 1.3 (r18) |
+|---|---|---|---|
+| spare cells | none | the specification's mix and count; no logic cell farther than 20 um from a cluster | 73 clusters, 1,095 spares and 146 ties, 126.7 um2; farthest logic cell 16.3 um from a cluster's centre (`make spares-own-checks`) |
+| spare base, `[frozen]` | - | ports, pins, pin order, outline, placement, clock tree and logic pass; `except` names only spares and ties | all pass; `except = ["spare_*"]`, 1,241 cells added, 0 removed, resized or moved |
+| spare base, nets rerouted | - | the tie nets, and at most 0.5% of the other signal nets | the 146 tie nets, and 0 others |
+| `fft_ready` before the last RE, irregular source | drops | stays high until the last RE is accepted; bench run passes, LLRs bit-exact | `+test=ready_last` passes on the RTL and in sign-off's gate-level runs, fails on release 1.2's RTL |
+| metal ECO, cells | - | 0 added, removed, resized or moved; `base_layers` passes | 0, 0, 0, 0; `base_layers` passes; one spare `AND2x2` in use |
+| metal ECO, layers | - | M8, M9 and every layer that the change does not need held (`layers`) | V7, M8, V8 and M9 held; the change needs M1 to M7 (see Open) |
+| metal ECO, nets rerouted | - | only the nets that the patch connects, at most 20 | 4 |
+| setup at SS, hold at FF, both modes, each layout | +26.8 ps, +6.5 ps | setup >= 5 ps, hold >= 0 | spare base +26.7 ps, +5.7 ps; metal ECO +26.7 ps, +7.4 ps |
+| sign-off | base and ECO SIGNOFF PASS | SIGNOFF PASS of the spare base and of the metal ECO; every own check on both | both SIGNOFF PASS; every own check passes on both |
+| earlier layouts | rebuilt | 1.1 and 1.2 `final.def` sha256 as before | both `final.def` and `final.v` sums and GDS digests equal (`make released-layouts-check`) |
+| equivalence | `equiv` passes; `rtl` 490 on random cycles | `equiv` passes on both; the own equivalence check of 1.2's and 1.3's netlists; undecided points counted and explained | `equiv` passes on both layouts; the own check leaves all three ECO netlists undecided (see Open); `rtl` proves the metal ECO's `fft_ready` next state and rests 262 and 263 points on random cycles, described in the Release 1.2 review |
+| release 1.1 locked bench, 1.2 gaps run | pass | pass unchanged on the 1.3 RTL and netlist | all 12 runs pass on both |
+| coverage, mutants on the 1.3 RTL | 98.7/98.6%, 100/90% | the specification's bars | 98.7/98.6%, 100/100%: of the two survivors of 1.1, 104 was proved equivalent and 106 set aside by rule in that run |
+| standard-cell power, release 1.1 workload at TT | 12.29 mW | at most 12.43 mW, spares' leakage included | 12.29 mW; the spares leak 0.12 uW |
+| demodulation, turnaround | -298, 3 cycles | the locked goals | -298, 3 |
+| `signoff run --release` | not run | passes on the released configuration | SIGNOFF PASS on `signoff/kokopo_pdcch_metal.toml` (30 checks) |
 
 Targets of release 1.2 itself (the gapped-CORESET ECO):
 
@@ -111,18 +147,27 @@ committed bench cases regenerate byte for byte, `signoff run` for lock, design
 and bench, mutants and coverage, the four-state reset check, the flow through
 global placement with its constraint, macro and supply checks, the equivalence
 check of the placed netlist against the RTL, the floorplan and scan check,
-`signoff run --early` on the placed layout, and the ECO's lock, design and
-bench on the patched RTL (`make eco-function`). The ECO's mutants and coverage
-take longer and are left to `make signoff`.
+`signoff run --early` on the placed layout, and the lock, design and bench of
+the release 1.3 RTL (`make metal-function`), whose bench holds the runs of
+releases 1.1 and 1.2. CI leaves to `make signoff` every layout after global
+placement, the ECOs' mutants, coverage and gate-level runs, the own checks of
+the routed layouts and the own equivalence check of the ECO netlists.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, the release
-1.1 layout and then the release 1.2 ECO on it (`make eco`), runs the sign-off
-of both (`signoff/kokopo_pdcch.toml`, `signoff/kokopo_pdcch_eco.toml`), the
-own checks on both (four-state reset check, scan shift through every chain on
-the routed netlist and its seeded failure, floorplan and slot checks, SLVT
-share) and writes the hand-off views of the released ECO layout,
-then times a test top with the models and flat and lays its power grid on the
-block's supply pins (`make handoff-check`). `make power-breakdown` splits a
+`make signoff` rebuilds everything from a clean checkout to GDS: the release
+1.1 layout, the release 1.2 ECO on it (`make eco`), the spare base and the
+metal ECO (`make metal`). It compares the layouts of releases 1.1 and 1.2 with
+the sums of their release (`make released-layouts-check`), runs the whole
+sign-off of the spare base and of the metal ECO
+(`signoff/kokopo_pdcch_spares.toml`, `signoff/kokopo_pdcch_metal.toml`), the
+own checks on both (four-state reset check of their RTL, floorplan, scan and
+slot checks on the frozen outline, SLVT share, the spare rules, the held
+wiring, scan shift through every chain with its seeded failures), the own
+equivalence check of the three ECO netlists (`make equiv-ecos`), and writes
+the hand-off views of the released layout, the metal ECO's, then times a
+test top with the models and flat and lays its power grid on the block's
+supply pins (`make handoff-check`). `make signoff-1.1` and `make signoff-1.2`
+run the sign-off and own checks of the earlier releases, which together with
+the rest would take a run past three hours. `make power-breakdown` splits a
 sign-off run's workload power by part of the design, and `make correlation`
 compares the flow's endpoint slacks with a sign-off run's.
 
@@ -137,16 +182,18 @@ Yosys with ABC (mutant miter), Verilator, and Python 3 with NumPy and pytest.
 
 ## Hand-off
 
-`make handoff` writes to `build/flow/handoff/`: the GDS that sign-off
-passed, an abstract LEF (pins on their edges, supply pins on M9, M1 to M8
+`make handoff` writes to `build/metal/handoff/` (the released layout; with
+`HANDOFF_SOURCE=build/eco` or `build/flow` it writes release 1.2's or 1.1's):
+the GDS that sign-off passed, an abstract LEF (pins on their edges, supply pins on M9, M1 to M8
 obstructed and M9 only between the supply straps), Liberty timing models at
 SS and FF, each written in a session of its own, the netlist and SPEF, and the SDC of both modes with the
 port budgets written out as numbers. Each view is read back and checked
 against the block's ports and nets. `doc/integration.rst` covers the ports
 and their budgets, the clocks and the `axi_clk_en` phase, the resets, the
-power hook-up, the views, the slice placement script, and the figures that
-rest on the abstract SRAM views or the assumed feed points (section "SRAM
-models and estimates").
+power hook-up, the `fft_ready` behaviour of release 1.3, the spare clusters
+with their places for a later metal ECO, the views, the slice placement
+script, and the figures that rest on the abstract SRAM views or the assumed
+feed points (section "SRAM models and estimates").
 
 ## Contents
 
@@ -156,12 +203,13 @@ models and estimates").
 | `rtl/` | the RTL, one module per file |
 | `model/` | bit-exact reference model, the generator of the bench cases, the whitening-error survey |
 | `tb/` | top-level testbench, unit benches, macro simulation models, four-state reset check, scan shift bench |
+| `eco/` | the ECOs of releases 1.2 and 1.3: RTL and bench patches, stages, their make include and scripts |
 | `tests/` | model self-tests and the generated bench cases |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, driven by `flow/flow.mk`, and the hand-off scripts |
 | `tools/` | the tool command lines, synthesis script, mutant proof and tool notes |
 | `scripts/` | floorplan, scan, abstract and DRC-window scripts, generators |
-| `signoff/` | sign-off configuration, locked limits |
+| `signoff/` | sign-off configurations of the base and each ECO, locked limits, the list of open items (`pending`) |
 | `runs/` | run table and records |
 
 ## Closed and open
@@ -177,7 +225,10 @@ in `doc/design_review.rst`, section Implementation review. Release 1.2 adds
 CORESETs with a gapped frequency allocation as a functional ECO on the
 release 1.1 layout: the RTL and bench changes are patches in `eco/`, applied
 to copies under `build/eco/`, and `rtl/` and `tb/` stay those of release 1.1
-(`doc/eco.rst`, `runs/r17_release_1_2.rst`).
+(`doc/eco.rst`, `runs/r17_release_1_2.rst`). Release 1.3 adds spare cells as
+an ECO on the release 1.2 layout and a metal-only `fft_ready` fix on them,
+with its RTL and bench patches stacked on release 1.2's (`doc/eco_1_3.rst`,
+`runs/r18_release_1_3.rst`).
 
 Closed:
 
@@ -218,31 +269,61 @@ Closed:
   `CORESET3` and `CORESET4` and the `map_error` flag in `doc/interface.rst`,
   a bench patch with every gapped case bit-exact against the model, both
   sign-offs passed from a clean clone, and the ECO reviewed before the patch
-  (`doc/design_review.rst`, ECO review).
+  (`doc/design_review.rst`, ECO review);
+- release 1.3, the tape-out base (`doc/eco_1_3.rst`, `runs/r18_release_1_3.rst`):
+  73 spare clusters within 16.3 um of every logic cell, the specification of
+  spare cells and of the `fft_ready` rule, held-wire routing that reroutes no
+  untouched net (146 tie nets in the spare base, 4 nets in the metal ECO
+  against release 1.2's 2,898), a metal-only fix with no cell added, removed,
+  resized or moved, the `+test=ready_last` run with the review's edge cases,
+  both sign-offs passed from a clean clone, and the plans reviewed before the
+  patch (`doc/design_review.rst`, Release 1.3 ECO review);
+- the findings of the release 1.2 review (`doc/design_review.rst`, Release
+  1.2 review): the `rtl` check's undecided points described from its
+  `points.txt`, `--release` run on 1.3, the utilization rule for the frozen
+  outline (release 1.2's 57.47% now passes the own check), and the sinks that
+  set the register clock skew named.
 
 Open:
 
-- release 1.2 reroutes 2,898 nets, 3.7% of the layout's, against a target of
-  3%: the router reroutes about 1,200 untouched nets around the changed
-  ones, and the balanced scan stitching added about 400; rerouting with no
-  global layer adjustments changed more (`runs/r17_release_1_2.rst`);
-- on the frozen outline the ECO's synthesized cells put the plan's
-  utilization at 57.47%, above its 56% +- 1; the own floorplan check lets only
-  that item fail on the ECO layout;
-- the ECO's new registers raise the register clock skew from 33.8 to 62.3 ps;
-  sign-off's clock checks pass;
-- sign-off's `rtl` check rests 490 of 44,995 compare points of the ECO on
-  random cycles, 392 of them in units whose logic is the release 1.1 layout's
-  cell for cell (r17); release 1.1 rested 264, the Gold generator's product,
-  whose structure flat synthesis changes from run to run
-  (`doc/design_review.rst`, Release 1.1 review);
-
+- the own equivalence check leaves the routed netlists of release 1.2, the
+  spare base and the metal ECO undecided, with no point proved and none
+  differing: each holds the logic of two synthesis runs (the base's in the
+  units that a patch leaves alone, the ECO synthesis's in the patched cones),
+  and the hints describe one. On these netlists the check cannot tell a fault
+  from a missing proof. Sign-off's `equiv` proves each layout against the
+  netlist that it was taken to, and its `rtl` check proves the metal ECO's
+  `fft_ready` next state against the 1.3 RTL (`signoff/pending`,
+  `doc/design_review.rst`, Release 1.2 review);
+- sign-off's `rtl` check rests 262 to 490 of 44,995 points on random cycles,
+  varying from run to run: multiplier products and sums of products of
+  `u_intf`, the lane, the solver and the REG maps, and 8 Gold `product` bits,
+  254 of them release 1.1's layout logic; no configuration setting decides
+  them (`doc/design_review.rst`, Release 1.2 review);
+- the metal ECO holds V7, M8, V8 and M9 but changes M1 to M7: `fft_valid`'s
+  net already ran on M7, and its new branch to the spare, 70 um east, takes M5
+  to M7; routed on M2 to M4 alone, the changed nets lose their existing upper
+  wires instead (`runs/r18_release_1_3.rst`);
+- a spare flop of cluster c09 found no pin-reachable site nearer than 23 um
+  from its centre, so the farthest logic cell from a free spare flop is
+  25.3 um away, against 16.1 to 18.0 um for the other kinds; the bar on
+  cluster centres (16.3 um against 20) is met;
+- release 1.2 rerouted 2,898 nets, 3.7% against 3%; release 1.3's stages,
+  with held wiring, reroute none beyond the nets that they change, and 1.2's
+  figure stays as recorded;
+- the register clock skew of release 1.2 stays at 62.2 ps in release 1.3: one
+  register of the 1.2 ECO, behind a clock-gate copy of its own, is clocked
+  10 ps before every other register, and the base registers span 59 ps by the
+  project's own clock table (`doc/design_review.rst`, Release 1.2 review);
+- the sign-offs of releases 1.1 and 1.2 were not run in the release 1.3 run;
+  their layouts were judged by their sums, and `make signoff-1.1` and `make
+  signoff-1.2` run them;
 - the release 1.1 target of at most 1,640 hold buffers is missed: 1.1 has
   2,125. Three attempts were made (no early margin, a negative early margin
   with the routed ECO, and tree settings). The cause is named but not yet
   attacked: the skew between clock-gate branches, where 823 functional
   endpoints lie (`runs/r15_power_recovery.rst`). Balancing the gate branches
-  is later work, and release 1.2 changes no tree setting;
+  is later work, and releases 1.2 and 1.3 change no tree setting;
 - the equivalence checker proves every changed module of 1.1 equal to 1.0's
   after a reset, but the whole block and the whole ranker stay undecided
   (`runs/r14_clock_gates.rst`); the Gold generator's product registers (30
@@ -254,9 +335,6 @@ Open:
   equivalent when it finishes within its time limit, as in the release run,
   so the control figure is 95% (19 of 20) or 90% (18 of 20) by machine
   (`runs/r10_release.rst`, Control-mutant figure);
-- with an irregular FFT source, `fft_ready` drops for one cycle just before a
-  CORESET's last RE (release 1.1 behaviour, seen by the gapped bench's
-  monitor), and the interface does not list that case;
 - figures at the SRAM pins, the SRAM clock advance, macro power, the IR drop
   and the hold buffers at SRAM inputs rest on typical-only abstract SRAM views
   and assumed bump sites, so they are estimates (`doc/integration.rst`);
