@@ -220,14 +220,19 @@ spare-table-check: $(METAL_BUILD)/final.def
 # netlist that holds the logic of two synthesis runs is left undecided by the
 # checker (exit 2, doc/design_review.rst, Release 1.2 review); that outcome is
 # a listed miss (signoff/pending) and is printed, and any other failure stops.
+# The three jobs' makes take the netlists as built (-o), since side by side
+# they would rewrite the same stage signatures at once.
 EQUIV_ECOS_BUDGET_S ?= 900
+EQUIV_ECOS_MAKE = $(MAKE) eco-equiv ECO_EQUIV_BUDGET_S=$(EQUIV_ECOS_BUDGET_S) \
+    -o $(ECO_BUILD)/final.v -o $(SPARES_BUILD)/final.v -o $(METAL_BUILD)/final.v \
+    -o $(ECO_BUILD)/rtl_files.f -o $(ECO13_BUILD)/rtl_files.f
 .PHONY: equiv-ecos
 equiv-ecos: $(ECO_BUILD)/final.v $(SPARES_BUILD)/final.v $(METAL_BUILD)/final.v \
     $(ECO_BUILD)/rtl_files.f $(ECO13_BUILD)/rtl_files.f
-	$(MAKE) eco-equiv ECO_EQUIV_BUDGET_S=$(EQUIV_ECOS_BUDGET_S) > $(ECO_BUILD)/equiv.log 2>&1 & first=$$!; \
-	$(MAKE) eco-equiv ECO_EQUIV_BUDGET_S=$(EQUIV_ECOS_BUDGET_S) ECO_EQUIV_NETLIST=$(SPARES_BUILD)/final.v \
+	$(EQUIV_ECOS_MAKE) > $(ECO_BUILD)/equiv.log 2>&1 & first=$$!; \
+	$(EQUIV_ECOS_MAKE) ECO_EQUIV_NETLIST=$(SPARES_BUILD)/final.v \
 	    ECO_EQUIV_DIR=$(SPARES_BUILD)/equiv > $(SPARES_BUILD)/equiv.log 2>&1 & second=$$!; \
-	$(MAKE) eco-equiv ECO_EQUIV_BUDGET_S=$(EQUIV_ECOS_BUDGET_S) ECO_EQUIV_NETLIST=$(METAL_BUILD)/final.v \
+	$(EQUIV_ECOS_MAKE) ECO_EQUIV_NETLIST=$(METAL_BUILD)/final.v \
 	    ECO_EQUIV_FILES=$(ECO13_BUILD)/rtl_files.f ECO_EQUIV_DIR=$(METAL_BUILD)/equiv > $(METAL_BUILD)/equiv.log 2>&1 & third=$$!; \
 	status=0; \
 	for job in "$$first $(ECO_BUILD)" "$$second $(SPARES_BUILD)" "$$third $(METAL_BUILD)"; do \
