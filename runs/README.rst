@@ -221,7 +221,7 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 20,647
      - r18_release_1_3.rst
    * - release 1.3 from a clean clone
-     - f47288a (release 1.3; RTL by patch)
+     - f47288a, then 201fccd (release 1.3; RTL by patch)
      - both ECOs to GDS, SIGNOFF PASS of both, own checks, own equivalence (undecided, listed), hand-off
      - +26.7
      - 0

@@ -71,9 +71,37 @@ of ``net5316`` runs on M5 to M7, and V7, M8, V8 and M9 keep every shape.
 Release run
 ===========
 
-Release 1.3 is commit f47288a. Its release run is ``make signoff`` on a
-clean clone of it, next to the locked files, at 8 threads, with an empty build
-folder. RELEASE2_RESULT
+Release 1.3 is commit 201fccd. Its release run is ``make signoff`` on a
+clean clone of commit f47288a, next to the locked files, at 8 threads, with
+an empty build folder, started at 08:24. In 3,988 s it rebuilt every layout,
+compared releases 1.1 and 1.2 with their sums, gave SIGNOFF PASS of the spare
+base (30 checks) and of the metal ECO (30 checks) with the same figures and
+notes as the run of 42db790 below (262 and 263 ``rtl`` points on random
+cycles), passed the own checks of both, and then stopped at
+``equiv-ecos``: its three side-by-side makes rewrote the spare stage's
+signature at once, and the metal job's make stopped before its job
+(``mv: cannot stat 'build/spares/route.sig.new'``). The other two jobs ended
+undecided as listed. Commit 201fccd makes those makes take the built
+netlists as they are and changes nothing else. The clone was fast-forwarded
+to it, and ``make released-layouts-check spares-own-checks metal-own-checks
+equiv-ecos handoff handoff-check`` ran there in 1,588 s with exit 0: the sums of releases 1.1 and 1.2 again, every
+own check of both layouts, the own equivalence check with all three
+netlists undecided within the 900 s budget (listed), the hand-off views of
+the metal ECO read back, the models within 10.0 ps of flat timing at every
+port of the test top at both corners, and the test top's grid on all 38
+supply pin shapes of the block. ``make signoff`` thus took 3,988 s and
+1,588 s, about 93 minutes in all.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of 201fccd with an empty HOME passed in 622 s
+(10 min 22 s), and on commit 9929562 in 508 s.
+
+The layouts of 42db790, f47288a and 201fccd are the same files: the spare
+base's ``final.def`` has sha256 bb13c5de...a272 and the metal ECO's
+``final.def`` d4774ff7...172f and ``final.v`` e3f918b3...9715 in both clean
+clones.
 
 A first clean-clone run, of commit 42db790, stopped after 4,374 s with exit 2:
 the ``signoff`` target still named ``eco-equiv``, the check of release 1.2's
@@ -127,8 +155,7 @@ matching the layout.
 Beside that run, ``make metal`` was started in the same clone once the spare
 base existed, so that ``signoff run signoff/kokopo_pdcch_metal.toml
 --release -j 6`` could run next to the rest; ``make signoff`` then found the
-metal ECO built and went on. The layouts of 42db790 and f47288a are the same
-files (RELEASE2_SUMS). The release bars took 2,004 s and gave::
+metal ECO built and went on. The release bars took 2,004 s and gave::
 
    PASS  frozen       11 of 11 items passed, 234 s
    PASS  rtl          7 of 7 items passed, 1610 s

@@ -24,7 +24,8 @@ ECO (the spare base), and then makes a first metal-only fix with them:
 release 1.2 dropped it before the last RE with an irregular FFT source. The
 fix changes connections and metal only, with no cell added, removed, resized
 or moved. The release run is `make signoff` on a clean clone of commit
-f47288a (`runs/r18_release_1_3.rst`). It rebuilt releases 1.1 and 1.2
+f47288a, fast-forwarded to the release commit 201fccd for its last targets
+(`runs/r18_release_1_3.rst`). It rebuilt releases 1.1 and 1.2
 with the same layouts as before, judged by the sums of their DEF, netlist and
 GDS, and built the spare base and the metal ECO on them, with the whole
 sign-off and the own checks of both and the hand-off views of the metal ECO.
@@ -40,7 +41,7 @@ unchanged, and the changes of 1.2 and 1.3 are patches and stages in `eco/`.
 | 1.0 | fdd6b68 | 2026-12-23 | `runs/r10_release.rst` | SIGNOFF PASS (28 checks; lock and `--release` in runs of their own) |
 | 1.1 | e5ced94 | 2026-12-23 | `runs/r16_release_1_1.rst` | SIGNOFF PASS (29 checks, lock included), `--release` passed |
 | 1.2 | 8058dad | 2026-12-23 | `runs/r17_release_1_2.rst` | SIGNOFF PASS of the base (29 checks) and of the ECO (30 checks, `[frozen]` included) |
-| 1.3 | f47288a | 2026-12-24 | `runs/r18_release_1_3.rst` | SIGNOFF PASS of the spare base and of the metal ECO (30 checks each, `[frozen]` and record included), `--release` passed |
+| 1.3 | 201fccd | 2026-12-24 | `runs/r18_release_1_3.rst` | SIGNOFF PASS of the spare base and of the metal ECO (30 checks each, `[frozen]` and record included), `--release` passed |
 
 Release 1.1's release run was made on a clone built at commit 2fa2ed3 and
 fast-forwarded to e5ced94, which adds only the recorded figures
@@ -51,10 +52,15 @@ release 1.3 run judged releases 1.1 and 1.2 by those sums alone, since their
 two sign-offs would have taken the run past three hours
 (`runs/r18_release_1_3.rst`).
 
-The first clean-clone run of release 1.3, of commit 42db790, passed both
-sign-offs and every own check and then stopped at a make target that f47288a
-renames; `signoff run --release` on the metal ECO ran beside it, on layouts
-that are the same files as those of f47288a (`runs/r18_release_1_3.rst`).
+Release 1.3's release run was a clean-clone `make signoff` of commit
+f47288a. It rebuilt every layout, passed both sign-offs and every own check,
+and stopped at the own equivalence target, whose three side-by-side makes
+rewrote one stage signature at once. Commit 201fccd mends that target alone;
+the clone was fast-forwarded to it and the targets from the own checks on
+were run there. An earlier clean-clone run of commit 42db790, whose layouts
+are the same files, stopped at a make target that f47288a renames, and
+`signoff run --release` on the metal ECO ran beside it
+(`runs/r18_release_1_3.rst`).
 
 A release is named by its commit. Tags, where a working repository has them,
 are a convenience only, since a clone holds none.
