@@ -67,7 +67,7 @@ are a convenience only, since a clone holds none.
 
 ## Targets and results
 
-| target | limit | release 1.3, metal ECO (run r18) | release 1.2 (commit 8058dad, run r17) |
+| target | limit | release 1.3, metal ECO (commit 201fccd, run r18) | release 1.2 (commit 8058dad, run r17) |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 943 ps, setup slack >= 0 | +26.7 ps | +26.8 ps |
 | hold at FF | >= 0 | +7.4 ps | +6.5 ps |
@@ -90,7 +90,7 @@ are a convenience only, since a clone holds none.
 
 Targets of release 1.3 itself (spare cells and the metal-only ECO):
 
-| figure | 1.2 (8058dad, r17) | 1.3 target | 1.3 (r18) |
+| figure | 1.2 (8058dad, r17) | 1.3 target | 1.3 (201fccd, r18) |
 |---|---|---|---|
 | spare cells | none | the specification's mix and count; no logic cell farther than 20 um from a cluster | 73 clusters, 1,095 spares and 146 ties, 126.7 um2; farthest logic cell 16.3 um from a cluster's centre (`make spares-own-checks`) |
 | spare base, `[frozen]` | - | ports, pins, pin order, outline, placement, clock tree and logic pass; `except` names only spares and ties | all pass; `except = ["spare_*"]`, 1,241 cells added, 0 removed, resized or moved |
@@ -316,7 +316,7 @@ Open:
   cluster centres (16.3 um against 20) is met;
 - release 1.2 rerouted 2,898 nets, 3.7% against 3%; release 1.3's stages,
   with held wiring, reroute none beyond the nets that they change, and 1.2's
-  figure stays as recorded;
+  figure stays as recorded (`signoff/pending`);
 - the register clock skew of release 1.2 stays at 62.2 ps in release 1.3: one
   register of the 1.2 ECO, behind a clock-gate copy of its own, is clocked
   10 ps before every other register, and the base registers span 59 ps by the
@@ -329,7 +329,8 @@ Open:
   with the routed ECO, and tree settings). The cause is named but not yet
   attacked: the skew between clock-gate branches, where 823 functional
   endpoints lie (`runs/r15_power_recovery.rst`). Balancing the gate branches
-  is later work, and releases 1.2 and 1.3 change no tree setting;
+  is later work, and releases 1.2 and 1.3 change no tree setting
+  (`signoff/pending`);
 - the equivalence checker proves every changed module of 1.1 equal to 1.0's
   after a reset, but the whole block and the whole ranker stay undecided
   (`runs/r14_clock_gates.rst`); the Gold generator's product registers (30
