@@ -96,7 +96,8 @@ CI
 ==
 
 ``.ci/run`` on a fresh clone of 201fccd with an empty HOME passed in 622 s
-(10 min 22 s), and on commit 9929562 in 508 s.
+(10 min 22 s), on commit 9929562 in 508 s, and on defc328, which adds only
+records, README text and ``signoff/pending`` rows, in 521 s.
 
 The layouts of 42db790, f47288a and 201fccd are the same files: the spare
 base's ``final.def`` has sha256 bb13c5de...a272 and the metal ECO's
