@@ -11,6 +11,7 @@ JOBS ?= 8
 -include flow/flow.mk
 -include eco/eco.mk
 -include eco/release13.mk
+-include grade/grade.mk
 -include tools/eco_equiv.mk
 
 .PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff

@@ -146,13 +146,16 @@ FLOW_SETTINGS = $(TOOL_THREADS) $(DONT_USE_CELLS) $(GRT_ADJUST_M2) $(GRT_ADJUST_
     $(GRT_ADJUST_UPPER) $(HOLD_MARGIN_PS) $(DROUTE_TIME_LIMIT_S) $(CTS_MAX_SLEW_PS) $(CTS_MAX_SKEW_PS) $(SRAM_CLOCK_LEAD_PS) \
     $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_RECOVER) \
     $(AREA_PER_POWER) $(SPEND_SLACK)
+# A build may run a stage by a script of its own (STAGE_SCRIPT_stage), which
+# names the base script among its STAGE_SOURCES.
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
 $(FLOW_BUILD)/%.sig: FORCE
-	$(call signature,flow/$*.tcl $(FLOW_SCRIPTS) $(STAGE_SOURCES_$*),$(FLOW_SETTINGS))
+	$(call signature,$(call stage_script,$*) $(FLOW_SCRIPTS) $(STAGE_SOURCES_$*),$(FLOW_SETTINGS))
 
 $(STAGE_DBS): $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.sig
 	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	rm -f $@
-	/usr/bin/time -v -o $(LOG_DIR)/$*.time $(PLACE_ROUTE) -log $(LOG_DIR)/$*.log flow/$*.tcl
+	/usr/bin/time -v -o $(LOG_DIR)/$*.time $(PLACE_ROUTE) -log $(LOG_DIR)/$*.log $(call stage_script,$*)
 	test -f $@
 
 $(STAGES): %: $(FLOW_BUILD)/%.odb

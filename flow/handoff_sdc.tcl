@@ -37,7 +37,7 @@ read_spef $handoff/$top.spef
 # registers. The timer then keeps every arc of the gate, so the mode loses
 # no path. It warns once a pin (STA-1521).
 set gates [get_cells -filter "ref_name =~ ICG*"]
-if {$mode eq "shift"} {
+if {[string match *shift $mode]} {
     set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
 set ::clock_tree_built 1
