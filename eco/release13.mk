@@ -145,10 +145,10 @@ $(ECO13_BUILD)/rtl_files.f: $(ECO13_DESIGN) $(ECO13_SOURCES)
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO13_DESIGN)'))['files']))" > $@
 	ls $(ECO13_SRC)/tb/macros/*.sv >> $@
 
-# Release 1.1 and 1.2 rebuilt exactly
+# Releases 1.1, 1.2 and both layouts of 1.3 rebuilt exactly
 .PHONY: released-layouts-check
 released-layouts-check: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds \
-    $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds
+    $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(SPARES_FINAL) $(METAL_FINAL)
 	$(PYTHON) scripts/check_released.py --sums eco/released_layouts.txt
 
 # The whole sign-off of each release 1.3 layout

@@ -7,3 +7,9 @@ release-1.1 build/flow/final.gds d2f632e02438ba7b72dd932a13ec7ca82b61df888e9f236
 release-1.2 build/eco/final.def 162230260517ef3793eae861103c70988446480c2686c0ced5ad17d3d581a38d
 release-1.2 build/eco/final.v 472c939f7954fdf558e0b0de2c05246005b54e3cec992789c882fe28b65393de
 release-1.2 build/eco/final.gds 3bfb81608d3e1b87a09a4d39277e248795bce91df99e854c7401be9c8174be05
+release-1.3-spares build/spares/final.def bb13c5de6459101a6acc1ef0478a0068f68dd6b3b7d098a36aed6d6f0868a272
+release-1.3-spares build/spares/final.v 7c476868139d8e75343a52c62aeb14393aaa552ba2667e4f3356eec6b373f436
+release-1.3-spares build/spares/final.gds de9ea66370be4cdcc2a57fe3e36b39591971d6506bc39ee0004749bd6120a959
+release-1.3 build/metal/final.def d4774ff741983cb3ddd79c69baacd3086e17ee858ead2f9f87231f9e5870172f
+release-1.3 build/metal/final.v e3f918b351e5f96c69d16418b2b5c26d459fd70289157fa112fbdfa32e1b9715
+release-1.3 build/metal/final.gds 8464d64cce6d1a4d0712f8a9b412517c601cc171998881066a0f83bf9a4cff31
