@@ -112,8 +112,9 @@ pin. No cell is added, removed, resized or moved, and the tie and fill cells
 stay. ``net5316`` already runs on M7 from the west edge, and its new branch
 to the spare, 70 um east, takes M2 to M7. Routed on M2 to M4 alone, the four
 nets lose the wires that two of them have above M4, which changes those
-layers just the same. So the change needs M1 to M7 and their vias, and the
-sign-off's ``[frozen]`` table holds V7, M8, V8 and M9.
+layers just the same. So the change needs new masks for M2 to M7 and V1 to
+V6 (section Masks of the metal ECO), and the sign-off's ``[frozen]`` table
+holds V7, M8, V8 and M9.
 
 The new path starts at the ``fft_valid`` port, whose budget is 380 ps of the
 943 ps cycle (west edge), runs through the input buffer, about 70 um of wire
@@ -144,3 +145,125 @@ review). The testbench patch
 irregular source drives CORESETs and a monitor checks, in every CORESET,
 that ``fft_ready`` stays high until the last RE is accepted, that no RE
 beyond it is taken, and that the LLRs match the model bit for bit.
+
+Masks of the metal ECO
+======================
+
+A metal-only fix costs a new mask for every metal and via layer that carries
+a changed shape. ``scripts/gds_layer_diff.py`` compares two GDS streams flat,
+layer and datatype by layer and datatype, and names each layer from the
+platform's KLayout layer properties. For each layer it counts the shapes that
+are in one stream only and takes the XOR of the merged shapes, which is what
+the mask is made from. ``make -f Makefile -f eco/branch_route.mk metal-masks``
+writes the table for the released ECO against the spare base
+(``build/metal/reports/masks.txt``). These are its changed layers (run record
+r22, Masks of the metal ECO):
+
+.. csv-table::
+   :header: layer, shapes removed, shapes added, XOR polygons, XOR area (um2)
+
+   M1, 4, 5, 0, 0
+   V1, 4, 5, 9, 0.003
+   M2, 16, 21, 10, 0.048
+   V2, 5, 8, 13, 0.004
+   M3, 17, 38, 16, 0.183
+   V3, 5, 16, 21, 0.009
+   M4, 28, 42, 22, 0.960
+   V4, 12, 11, 23, 0.013
+   M5, 48, 49, 24, 0.318
+   V5, 12, 12, 24, 0.018
+   M6, 18, 40, 19, 1.923
+   V6, 0, 14, 14, 0.014
+   M7, 0, 21, 7, 0.252
+
+The M1 shapes that change are the first-metal landings of vias on cell pins,
+which lie inside the pins, so the M1 mask stays as it is. The released fix
+therefore needs 12 masks: M2 to M7 and V1 to V6. Every base layer and V7, M8,
+V8 and M9 are unchanged, as the ``[frozen]`` table requires.
+
+Branch routing
+==============
+
+Held-wire routing leaves the four nets' own wiring to the router, which
+moves it where it needs room. In the released ECO it kept all 31 routing elements
+of ``net5316``, but ``net2919`` kept 5 of 75 and the low tie net 145 of 159,
+so the new shapes reach M7 although the new branches alone need far less.
+Branch routing, the method for the next metal fix, keeps the wiring that still
+serves each changed net and routes only the new connections, on the fewest
+layers that route clean. ``make -f Makefile -f eco/branch_route.mk
+metal-branch`` rebuilds the release 1.3 edit this way in
+``build/metal_branch``:
+
+1. ``eco/metal_edit.tcl`` makes the same edit on the spare base.
+2. ``eco/branch_dump.tcl`` writes the pin shapes of every cell on the four
+   nets and the shapes of every via, and ``eco/branch_route.py plan``
+   compares each net's pins with the spare base's: pins kept, gained and
+   lost.
+3. Each net is cut back. The wiring that joins the kept pins is the union of
+   the shortest ways, element by element, from the first kept pin to each
+   other one. Any other piece that touches a lost pin is cut, with all that
+   hangs on it, and a kept segment that ran on into a cut piece ends at its
+   last neighbour. Pieces that touch no lost pin, such as patches, stay.
+4. ``eco/branch_route.tcl`` holds every other net as in held-wire routing,
+   and each changed net's kept wiring as fixed special wiring of that net. A
+   net that gains pins has its old pins taken off it for the session and a
+   block pin of wire width (the anchor) put on the point of its kept wiring
+   nearest to the new pins, so the router joins only the anchor and the new
+   pins. A new net is routed whole, and a net that only lost pins is held.
+5. The layer ranges M2-M3, M2-M4 and so on up to M2-M7 are tried in turn, and
+   the first whose session ends with no violation is taken.
+6. ``eco/branch_route.py splice`` writes the kept wiring's own DEF lines and
+   the new branches into the patched DEF, and fill and GDS follow as for the
+   released ECO.
+7. The target then runs the router's rule, wiring and antenna checks on the
+   whole block, ``branch_route.py check`` (every pin of the four nets joined,
+   no wire on a pin of another net, every kept element in place), the held
+   check of every other net, and the mask comparison with the spare base.
+
+The simpler ways were tried and fail (run record r22, Branch routing). With
+the old pins still on the net, the router routes every pin anew beside the
+kept wiring. With the kept wiring left to the router as the net's own wiring,
+the router moves it, and a layer limit below the net's highest wire has the
+net routed anew. The anchor sits
+on a point of a path or via, because a branch that joins a patch or runs
+along a wire touches it by overlap alone, which the router's wiring check
+counts as an open.
+
+For the ``fft_take`` edit the cut removes the stub of ``net2919`` to
+``_096052_`` ``A2`` (five elements up to its M4 junction) and the two landings
+of the low tie net on the AND2's inputs (four elements). The branches route on
+M2 and M3 in 75 um of wire with 83 vias. Most of it is the branch of
+``net5316``, 68 um and 68 vias in a staircase of short M2 and M3 pieces from
+the via above the pin of ``_096004_`` to the spare, 52 um away. Against the
+released ECO (run record r22, Branch routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - released metal ECO
+     - branch routing
+   * - changed layers
+     - M2 to M7, V1 to V6
+     - M2, M3, V1, V2
+   * - masks
+     - 12
+     - 4
+   * - wire and vias that the router drew
+     - 181 um, 155 vias
+     - 75 um, 83 vias
+   * - rule check, wiring faults, antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - ``fft_valid`` to ``fft_ready``, setup at SS and hold at FF (ps)
+     - 226.2, 53.1
+     - 192.5, 72.9
+   * - ``fft_ready`` to itself through the spare, setup and hold (ps)
+     - 528.5, 126.4
+     - 535.6, 124.0
+
+The long branch on the two lowest routing layers costs 34 ps of setup slack
+on the ``fft_valid`` path, which keeps far more than the 5 ps margin. The
+branch layout's netlist is the released one, byte for byte. The layout has
+not been through the sign-off, and the method has been run on this edit
+alone.
