@@ -11,6 +11,7 @@ JOBS ?= 8
 -include flow/flow.mk
 -include eco/eco.mk
 -include eco/release13.mk
+-include eco/branch_route.mk
 -include grade/grade.mk
 -include tools/eco_equiv.mk
 
@@ -18,8 +19,11 @@ JOBS ?= 8
 
 # everything CI runs (coverage joined the mutants at RTL freeze); for release
 # 1.3 the lock, design and bench of its RTL, whose bench holds release 1.2's
-# runs too. The ECOs' mutants and coverage are left to make signoff.
-check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early metal-function
+# runs too, and for the speed grade its lock, design, bench and flow through
+# global placement with the early sign-off. The ECOs' and the grade's mutants
+# and coverage are left to make signoff.
+check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early metal-function \
+    grade-check
 
 # every repository file that the README, doc/ and runs/ name exists
 doc-paths:
@@ -65,19 +69,22 @@ check-final-floorplan: build/flow/final.def $(SYNTH_NETLIST)
 own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shift scan-shift-faults
 
 # Everything from a clean checkout to GDS: release 1.1's layout, release
-# 1.2's ECO on it, the spare base and the metal ECO of release 1.3. Releases
-# 1.1 and 1.2 are judged by the sums of their rebuilt layouts; the two layouts
-# of release 1.3 get the whole sign-off and the own checks, the own
-# equivalence check proves the netlists of 1.2 and 1.3 against their RTL,
-# and the hand-off views of the released layout (LEF, Liberty at SS and FF,
-# netlist, SPEF, SDC of both modes) are written and the models timed against
-# flat timing. signoff-1.1 and signoff-1.2 sign off the earlier releases.
-signoff: released-layouts-check spares-signoff-run spares-own-checks metal-signoff-run metal-own-checks \
-    equiv-ecos handoff handoff-check
+# 1.2's ECO on it, the spare base and the metal ECO of release 1.3, and the
+# 1.2 GHz speed grade. Releases 1.1, 1.2 and the spare base are judged by the
+# sums of their rebuilt layouts. The metal ECO (the 1.06 GHz tape-out base)
+# and the grade each get the whole sign-off, one after the other since each
+# takes about 30 GB, and the own checks; the own equivalence checks run on
+# the ECO netlists and on the grade's routed netlist, and the hand-off views
+# of both (LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) are
+# written and the models timed against flat timing. signoff-1.1,
+# signoff-1.2 and signoff-spares sign off the earlier layouts.
+signoff: released-layouts-check metal-signoff-run metal-own-checks grade-signoff-run grade-own-checks \
+    equiv-ecos grade-equiv handoff handoff-check grade-handoff grade-handoff-check
 
-.PHONY: signoff-1.1 signoff-1.2
+.PHONY: signoff-1.1 signoff-1.2 signoff-spares
 signoff-1.1: signoff-run own-checks
 signoff-1.2: eco-signoff-run eco-own-checks
+signoff-spares: spares-signoff-run spares-own-checks
 
 # The two control mutants that the bench leaves change no output by the
 # reasoning of runs/r06_mutants.rst. These targets try to prove it, with the

@@ -517,3 +517,54 @@ exception is needed, since its cells are at least 33 um from any other
 standard-cell area. Not checked by the review: the tie nets' fanout against
 a limit (neither Liberty nor the SDC limits fanout, as sign-off notes) and
 how sign-off times the unclocked spare flops (r18).
+
+Speed grade review
+==================
+
+The speed grade's plan (doc/plan.rst, "Speed grade") and its constraints
+were reviewed before the grade's RTL change landed, by a reviewer who saw
+only the requirements, the specification with that section, the grade's
+limits and its constraints. The reviewer worked the cases below through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The spares are placed before routing, so nothing reserves the M2 tracks over an open spare output. In a crowded region the router may cover every track over a spare NAND2's ``Y``, and a later metal fix could not reach it without rerouting another net.
+     - medium
+     - Open. The base's reachability rule (a free M2 track over each pin, clear of signal wires and vias) is not yet applied to the grade's routed layout, and no obstruction keeps a track free. Listed in the README.
+     - not covered
+   * - 2
+     - Setup closure was shown only at placement (-5.1 ps), while the target is at least 5 ps at SS after routing, and the tree's skew can cost up to its 40 ps limit on a pair of registers.
+     - medium
+     - The record gives the tree, routed and sign-off slack of the grade.
+     - r23, r24
+   * - 3
+     - The Ranker section counts the select to the header as at most 4 cycles while the bench gives 3. By the section's count, one stage more would miss the goal.
+     - low
+     - The Speed grade section states the bench's count (from the cycle after the result is accepted) and that one more stage in that sequence reaches the limit of 4; the bench figures name their run.
+     - r19 (``make grade-function``)
+   * - 4
+     - The section described the grid as signals on M1 to M7 and power on M8 and M9, while the grid also has M1 and M2 rails and M7 straps, on which the drop depends.
+     - low
+     - The section refers to the Floorplan's grid, with the M7 pitch and the edge straps, and gives the drop's scaling at the grade's power (1.13, so a base drop under 2.65% keeps the grade within 3%).
+     - r24 (IR drop)
+
+Checked and found sound: the carry-select keeps every cycle, so
+demodulation stays at -298 fixed cycles against 36, and one stage more
+anywhere between the result and the header would still meet the 4-cycle
+turnaround while two would not. The candidate select is about 15 to 17
+levels, some 660 ps at SS with clock-to-output, setup, uncertainty and
+derate. The port budgets recompute from the shares to 336, 415 and 750 ps,
+and the mean-arrival reference leaves at most about 35 ps of OCV and offset
+against them. The SRAM clock lead's hold need (50 + 8 - 40 ps) does not
+depend on the period, and read paths keep over 490 ps. The carry-select
+shortens no path, since bit 0 stays one gate from the carry-save registers.
+Utilization has 561 um2 left under 60% on the frozen outline. The 40 ps skew
+target is 4.8% of the period.

@@ -98,6 +98,19 @@ The skew over all registers is 48.3 ps at SS (r10). The registers at the
 ports lie within 20.6 ps of their clock's mean on ``clk`` and within
 10.0 ps on ``axi_clk`` (r10, SS).
 
+In releases 1.2 and 1.3 the register clock skew is 62.2 ps at SS (r17,
+r18). It is set by one register of the release 1.2 ECO,
+``u_chest.next_distance[0]``, which sits behind a copy of a clock gate of its
+own (``eco_clockgate_220``) and is the earliest register of the tree; the
+latest are the ``u_regs.coreset1_q`` bits of the base. The skew costs margin
+only on that register's own paths, and those meet setup and hold in the
+release 1.3 sign-off (+26.7 ps at SS, +7.4 ps at FF over the whole block).
+No port register is involved, so the port timing that a top sees is that of
+r10. It stays on the tape-out base because moving that register's clock means
+a new clock-tree branch, which a metal-only release cannot add and release
+1.3's frozen clock tree forbids. The speed grade, laid out afresh, does not
+have it (see Speed grade below).
+
 Resets
 ======
 

@@ -907,3 +907,114 @@ their inputs from the tie nets and connects them. Only the nets that it
 connects are routed again, with every other net's wiring held, and no cell is
 added, removed, resized or moved. The clusters with their places and cells are
 listed in the integration notes.
+
+Speed grade
+===========
+
+Release 1.4 adds a second implementation of the release 1.3 function for the
+modem's higher grade, ``kokopo_pdcch_1200``, which runs ``clk`` at 1.2 GHz.
+Ports, macros, corners and the outline frozen at RTL freeze stay as they are.
+The grade is laid out from RTL with its own constraints, build folder and
+sign-off configuration, beside the 1.06 GHz tape-out base, which is built
+unchanged from the same checkout.
+
+Clocks and budgets
+------------------
+
+``clk`` has a period of 833 ps at SS (0.63 V, 100 C), and hold is checked at
+FF. ``axi_clk`` is still made by the clock gate from one ``clk`` pulse in two,
+so its period is 1,666 ps. Scan shift stays at 200 MHz. Uncertainty (28 ps
+setup, 8 ps hold) and the 5% OCV derate are those of the base.
+
+The neighbours of the block run at the same grade, so each port budget keeps
+its share of the period. The external delay is counted, as in the base, from
+the registers' mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - base
+     - share
+     - grade
+   * - FFT stream (``fft_*``)
+     - 380 of 943 ps
+     - 40.3%
+     - 336 of 833 ps
+   * - decoder (``dec_*``)
+     - 470 of 943 ps
+     - 49.8%
+     - 415 of 833 ps
+   * - AXI4-Lite and ``coreset_*``, on ``axi_clk``
+     - 850 of 1,887 ps
+     - 45.0%
+     - 750 of 1,666 ps
+   * - ``axi_clk_en``, ``rst_n``, scan ports
+     - 470 of 943 ps
+     - 49.8%
+     - 415 of 833 ps
+
+A port budget leaves the block the rest of the period after the first
+register's setup or before the last register's clock-to-output. At the FFT
+input that is 833 - 336 - 28 = 469 ps for the input path and the setup time
+of the capturing register (about 40 ps for ``SDFHx1`` at SS).
+
+Power and goals
+---------------
+
+The SRAMs are read and written on the same cycles of a CORESET at either
+grade, so their power scales with the clock: 4.00 mW x 1.2 / 1.06 = 4.53 mW
+for each 256x128 macro and 2.27 mW for the 128x64. The standard-cell ceiling
+of releases 1.2 and 1.3, 12.43 mW on release 1.1's workload at TT, scales the
+same way to 14.07 mW. Static IR drop stays at 3% at most on the base's grid
+(Floorplan), whose M7 straps repeat every 10.8 um under the M8 and M9 mesh,
+with one more strap at each of the west and east core edges. Signals route
+on M2 to M7. At the scaled power (about 43.5 mW with the standard cells at
+their ceiling, against 38.4 mW for the base) the drop scales by 1.13, so a
+base drop under 2.65% leaves the grade within 3%.
+
+The cycle goals do not change with the clock: ``demod_fixed_cycles`` at most
+36, the turnaround at most 4 cycles. The grade's RTL keeps every latency of
+release 1.3, so its bench gives the same 1,430 demodulation cycles (-298 fixed
+cycles) and a turnaround of 3 (run r19). The bench counts the turnaround from
+the cycle after the result is accepted, so the select's sequence in the Ranker
+section gives 3, and one stage more anywhere in that sequence would reach the
+limit of 4. A stage added in a lane costs one cycle of fill, which the
+demodulation goal can take many times over. The die stays at 208.656 x 130.41 um
+(27,211 um2 against the 27,549 um2 goal), and utilization by the definition
+above is held to 60% on it with the spare cells counted apart.
+
+RTL of the grade
+----------------
+
+The grade's RTL is release 1.3's RTL with one patch on top,
+``grade/rtl_1200.patch``. ``make`` applies the locked patches of releases 1.2
+and 1.3 and then this one to a copy under ``build/g1200/src``, because
+``rtl/`` must keep building the earlier releases exactly. A patch also shows
+each change of the grade on one page.
+
+At the first placement at 833 ps (run r19) the worst paths were the final
+adds of the Booth multipliers, a 32-bit add of the carry-save pair that
+synthesis had built as a chain of full adders. The patch adds the upper half
+for both values of the carry and picks one by the lower half's carry out. The
+product and its cycle are unchanged, so the function is bit-exact and no
+latency moves. Placed WNS went from -63.8 ps to -5.1 ps.
+
+Layout of the grade
+-------------------
+
+The grade runs the base flow's stage scripts with its own constraints
+(``constraints/kokopo_pdcch_1200_func.sdc`` and ``_shift.sdc``) in
+``build/g1200``, from ``grade/grade.mk``. The clock-tree stage is a script of
+its own, ``grade/cts.tcl``. It runs the base stage, then places the spare
+clusters, so that the spares stand in the layout before routing and every
+later repair sees them.
+
+The spare plan is the base's (73 clusters at most, every logic cell within
+16 um of a cluster's centre and the registers of the control, register, channel
+estimator and ranker issue units within 10 um). At this stage the rows still
+have room beside each centre, so a cluster's cells sit within a few microns of
+it, and every kind of spare lies within 20 um of every logic cell. The logic is
+locked while the spares are legalized, the spares are then fixed, and the
+repairs leave them and their tie nets alone. The spare flop's clock is tied
+low like its other inputs, and it belongs to no scan chain.

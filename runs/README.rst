@@ -230,3 +230,53 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,647
      - r18_release_1_3.rst
+   * - speed grade, release 1.3 RTL at 833 ps
+     - 3f3bcde's parent (release 1.3 RTL by patch)
+     - detailed placement
+     - -63.8
+     - -843.0
+     - not run
+     - not run
+     - not run
+     - 20,164
+     - r19_grade_placement.rst
+   * - speed grade, carry-select final add
+     - 3f3bcde
+     - detailed placement
+     - -5.1
+     - -7.5
+     - not run
+     - not run
+     - not run
+     - 20,185
+     - r19_grade_placement.rst
+   * - metal ECO masks, branch routing of the 1.3 fix
+     - ed904ad
+     - GDS of the branch-routed fix (not signed off)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 20,647
+     - r22_metal_masks.rst
+   * - speed grade, hold margin 0 ps before routing (flow's figures)
+     - 3f3bcde
+     - GDS, 2,082 hold buffers
+     - +10.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - not recorded
+     - r23_grade_clock.rst
+   * - speed grade, hold margin -1 ps before routing (flow's figures)
+     - 39f1e3f
+     - GDS, 727 hold buffers
+     - +6.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 20,647
+     - r23_grade_clock.rst
