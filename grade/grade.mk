@@ -99,9 +99,9 @@ grade-own-checks: grade grade-reset-xcheck
 GRADE_SIGNOFF = build/signoff/g1200
 .PHONY: grade-clock-branches
 grade-clock-branches: grade/clock_branches.tcl scripts/clock_branches.py
-	test -s $(GRADE_SIGNOFF)/layout/final.odb -a -s $(GRADE_SIGNOFF)/parasitics/SS.spef
+	test -s $(GRADE_BUILD)/final.odb -a -s $(GRADE_SIGNOFF)/parasitics/SS.spef
 	mkdir -p $(GRADE_BUILD)/clock
-	CLOCK_BRANCH_DB=$(GRADE_SIGNOFF)/layout/final.odb CLOCK_BRANCH_SPEF=$(GRADE_SIGNOFF)/parasitics/SS.spef \
+	CLOCK_BRANCH_DB=$(GRADE_BUILD)/final.odb CLOCK_BRANCH_SPEF=$(GRADE_SIGNOFF)/parasitics/SS.spef \
 	    CLOCK_BRANCH_OUT=$(GRADE_BUILD)/clock/branches.tsv SDC_FILE=$(GRADE_SDC) \
 	    $(PLACE_ROUTE) -log $(GRADE_BUILD)/clock/branches.log grade/clock_branches.tcl > /dev/null
 	grep -q '^clock branches written' $(GRADE_BUILD)/clock/branches.log
@@ -146,3 +146,12 @@ grade-equiv: grade
 	$(MAKE) eco-equiv -o $(GRADE_BUILD)/final.v -o $(GRADE_FILES) ECO_EQUIV_NETLIST=$(GRADE_BUILD)/final.v \
 	    ECO_EQUIV_FILES=$(GRADE_FILES) ECO_EQUIV_HINTS=$(GRADE_BUILD)/synth_hints \
 	    ECO_EQUIV_DIR=$(GRADE_BUILD)/equiv_final ECO_EQUIV_BUDGET_S=1800
+
+# Spare pins reachable on M2 in each routed layout with spares, by the rule
+# that placed release 1.3's spares. Not in make signoff: it fails on both
+# (signoff/pending, spare_access).
+.PHONY: spare-access-check
+spare-access-check:
+	status=0; for layout in $(SPARES_BUILD) $(METAL_BUILD) $(GRADE_BUILD); do \
+	    echo "$$layout:"; $(PYTHON) scripts/check_spare_access.py $$layout/final.def --lef $(TECH_LEF) $(SC_LEF) \
+	    | tail -4 || status=1; done; exit $$status
