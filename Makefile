@@ -14,6 +14,7 @@ JOBS ?= 8
 -include eco/branch_route.mk
 -include grade/grade.mk
 -include tools/eco_equiv.mk
+-include tools/netlist_equiv.mk
 
 .PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 
@@ -79,7 +80,7 @@ own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shi
 # written and the models timed against flat timing. signoff-1.1,
 # signoff-1.2 and signoff-spares sign off the earlier layouts.
 signoff: released-layouts-check metal-signoff-run metal-own-checks grade-signoff-run grade-own-checks \
-    equiv-ecos grade-equiv handoff handoff-check grade-handoff grade-handoff-check
+    equiv-ecos netlist-equiv grade-equiv handoff handoff-check grade-handoff grade-handoff-check
 
 .PHONY: signoff-1.1 signoff-1.2 signoff-spares
 signoff-1.1: signoff-run own-checks

@@ -20,6 +20,7 @@ STD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 HOLD = re.compile(r"^hold[0-9]+$")
+SPARE = re.compile(r"^spare_c[0-9]+_")
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
@@ -31,6 +32,7 @@ PARTS = [
     ("registers, rest", "registers"),
     ("combinational logic", "combinational"),
     ("hold buffers", "hold"),
+    ("spare and tie cells", "spare"),
 ]
 
 
@@ -212,6 +214,8 @@ def classify(design):
             parts[name] = "clock gates"
         elif role == "register":
             parts[name] = "register"
+        elif SPARE.match(name) and role in (None, "other"):
+            parts[name] = "spare and tie cells"
         elif SEQUENTIAL.match(cell):
             fail(f"sequential cell {name} of {cell} is not on the clock tree")
         elif HOLD.match(name):
