@@ -41,8 +41,13 @@ $(GRADE_FILES): $(GRADE_DESIGN) $(GRADE_SOURCES)
 # repair also pads endpoints that already meet hold, 1,271 of them at global
 # route in run r23, and the routed ECO repairs the rest on extracted wires.
 GRADE_HOLD_MARGIN_PS = -1
+
+# The repairs and placement price the workload's power at 3% of area for 1%
+# of power, where the base takes 2%: at 2% the grade's standard cells drew
+# 14.14 mW against their 14.07 mW ceiling, at 3% 14.06 mW (run r24).
+GRADE_AREA_PER_POWER = 3
 GRADE_SETTINGS = FLOW_BUILD=$(GRADE_BUILD) SDC_FILE=$(GRADE_SDC) RTL_FILE_LIST=$(GRADE_FILES) \
-    HOLD_MARGIN_PS=$(GRADE_HOLD_MARGIN_PS) \
+    HOLD_MARGIN_PS=$(GRADE_HOLD_MARGIN_PS) AREA_PER_POWER=$(GRADE_AREA_PER_POWER) \
     RTL_FILES="$$(grep -v -E '(^|/)tb/' $(GRADE_FILES) | tr '\n' ' ')" \
     STAGE_SCRIPT_cts=grade/cts.tcl \
     STAGE_SOURCES_cts="flow/cts.tcl grade/spares.tcl eco/spare_plan.py flow/scan_restitch.tcl flow/hold_buffers.tcl flow/power.tcl $(POWER_VCD)"

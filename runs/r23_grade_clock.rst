@@ -83,15 +83,27 @@ is left out.
      - 0
      - 2,082
      - +10.9 / +7.6
-   * - -1 ps (release setting)
+   * - -1 ps
      - 727 (112 scan, 25 SRAM, 590 functional)
      - 0
      - 0
      - 727
      - +6.9 / +5.4
+   * - -1 ps, power priced at 3% of area (release setting)
+     - 571 (82 scan, 5 SRAM, 484 functional)
+     - 0
+     - 925
+     - 1,496
+     - +8.8 / +10.7
 
-The routed ECO found no endpoint under its 5 ps hold aim in either run. The
-grade's hold and skew figures at sign-off are in r24.
+In the first two runs the routed ECO found no endpoint under its 5 ps hold
+aim. The release setting also prices the workload's power higher in
+placement and repair (r24, for the power target). The repair after the tree
+then left more endpoints close to the uncertainty, global route repaired
+none (its worst hold -0.1 ps, inside the 1 ps allowance), and the routed ECO
+put 925 buffers in to bring them to 5 ps on extracted wires. The total stays
+under the 1,640 target. The grade's hold and skew figures at sign-off are in
+r24.
 
 Not run: seeds of the tree builder, and a tree with a smaller skew limit.
 The same padding is likely behind part of release 1.1's 2,125 buffers, but
