@@ -538,8 +538,8 @@ limits and its constraints. The reviewer worked the cases below through them.
    * - 1
      - The spares are placed before routing, so nothing reserves the M2 tracks over an open spare output. In a crowded region the router may cover every track over a spare NAND2's ``Y``, and a later metal fix could not reach it without rerouting another net.
      - medium
-     - Open. The base's reachability rule (a free M2 track over each pin, clear of signal wires and vias) is not yet applied to the grade's routed layout, and no obstruction keeps a track free. Listed in the README.
-     - not covered
+     - Open. ``scripts/check_spare_access.py`` applies the base's reachability rule (a free M2 track over each pin, clear of signal wires and vias) to a routed layout: on the grade 102 of 1,125 open outputs fail, 93 of them the scan flops' and XORs' outputs, most by their own-M2 clearance. No obstruction keeps a track free yet. Release 1.3 shows 36, each covered only by its own cluster's tie wiring. Listed in ``signoff/pending``.
+     - ``make spare-access-check``
    * - 2
      - Setup closure was shown only at placement (-5.1 ps), while the target is at least 5 ps at SS after routing, and the tree's skew can cost up to its 40 ps limit on a pair of registers.
      - medium
@@ -568,3 +568,39 @@ depend on the period, and read paths keep over 490 ps. The carry-select
 shortens no path, since bit 0 stays one gate from the carry-save registers.
 Utilization has 561 um2 left under 60% on the frozen outline. The 40 ps skew
 target is 4.8% of the period.
+
+Release 1.3 review
+==================
+
+Release 1.3 was reviewed after its release. The findings and what was done
+about them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The tape-out base's GDS was checked by the DRC deck on its own draw of 59 of the die's 294 windows, and 98 windows had never been checked on any layout.
+     - medium
+     - DRC_WINDOWS_FIX
+     - DRC_WINDOWS_RUN
+   * - 2
+     - The own equivalence check leaves the routed netlists of release 1.2, the spare base and the metal ECO undecided, and every approach tried was a setting of the checker.
+     - medium
+     - Netlist against netlist in small steps (``make netlist-equiv``): the metal ECO against the spare base with the changed pin driven by the RTL's new term, the spare base against release 1.2, release 1.2's routed netlist against its ECO input, that against release 1.1's routed netlist outside the ECO's cones and against the ECO's synthesized netlist inside them, and both ends against their RTL. Every step is proved, and a seeded gate fault is found. Left: 30 gain-operand bits of the lane, which the two synthesis runs fill differently where the RTL's case leaves a choice, and the metal ECO's changed pin, for which no netlist of the 1.3 RTL is proved; the pending row keeps them.
+     - r21
+   * - 3
+     - The metal ECO changed shapes on M1 to M7, because the changed nets were rerouted whole.
+     - low
+     - ``scripts/gds_layer_diff.py`` counts the changed masks from the two GDS files: 12 (M2 to M7, V1 to V6), with M1 unchanged in geometry; recorded in ``doc/eco_1_3.rst`` and the integration notes. Branch routing (``eco/branch_route.mk``) keeps a changed net's wiring and routes only its new pins; the 1.3 fix rebuilt that way changes M2, M3, V1 and V2 only.
+     - r22 (``make metal-masks``, ``make metal-branch``)
+   * - 4
+     - Release 1.2's register clock skew of 62.2 ps stays in release 1.3, set by one ECO register on a clock-gate copy of its own.
+     - low
+     - The integration notes (Clocks) say what it costs and why it stays on the tape-out base. The speed grade's own tree has no such outlier.
+     - doc/integration.rst, r23

@@ -309,6 +309,16 @@ spares that an ECO has used. It is written from the released layout by
 
 .. include:: spare_clusters.rst
 
+The metal-only fix of release 1.3 changes shapes on M2 to M7 and V1 to V6,
+so it needs 12 new masks. Every base layer, M1 and V7 to M9 are those of the
+spare base. The count comes from a flat per-layer comparison of the two GDS
+files (``make metal-masks``, r22), not from the router's layer range; the M1
+shapes that differ are via landings inside cell pins and leave the M1 mask
+unchanged. A later metal fix can use branch routing (``make metal-branch``),
+which keeps each changed net's wiring and routes only its new pins. Rebuilt
+that way, the release 1.3 fix would change only M2, M3, V1 and V2. The
+released metal ECO stays the release 1.3 hand-off.
+
 Power hook-up
 =============
 
@@ -793,3 +803,78 @@ found from its y alone. It assumes that the macro row stands on the core's
 south edge with the lanes' gap between raw 3 and LLR 0, and that the
 solver's band lies above it. A slot is searched to the east within one
 column pitch, and a column with no free slot there stops the script.
+
+Speed grade
+===========
+
+``kokopo_pdcch_1200`` is the same block for the modem's 1.2 GHz grade: the
+same function, ports, pin places, macros, outline, supply pins and power
+mesh, laid out afresh with its own constraints (doc/plan.rst, Speed grade).
+A top uses the grade's views exactly as the base's, from
+``build/g1200/handoff/`` (``make grade-handoff``, checked by ``make
+grade-handoff-check``), with the grade's SDC of both modes
+(``kokopo_pdcch_1200_func.sdc``, ``kokopo_pdcch_1200_shift.sdc``). Figures
+below come from the grade's sign-off run, called r24.
+
+Clocks
+------
+
+``clk`` runs at 833 ps, and ``axi_clk`` is still made inside from one ``clk``
+pulse in two, so the top drives ``axi_clk_en`` at the same phase as for the
+base (Clocks). The block's insertion delay is shorter than the base's,
+because its tree is its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` (ps)
+     - ``axi_clk`` (ps)
+   * - SS, 0.63 V, 100 C
+     - 240.9
+     - 246.5
+   * - TT
+     - 177.0
+     - 178.5
+   * - FF
+     - 140.7
+     - 139.7
+
+The register clock skew is 32.2 ps at SS by sign-off and 37.0 ps by the
+project's clock table on sign-off's extraction (242.7 to 279.7 ps), and the
+port registers lie within 14.7 ps of their clock's mean.
+
+Port budgets
+------------
+
+Each budget keeps its share of the period, so the neighbours see the same
+shares as at 1.06 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block, of the period
+   * - ``fft_*``
+     - 336 of 833 ps
+   * - ``dec_*``
+     - 415 of 833 ps
+   * - ``s_axi_*``, ``coreset_*``, ``axi_aresetn``, on ``axi_clk``
+     - 750 of 1,666 ps
+   * - ``axi_clk_en``, ``rst_n``, scan
+     - 415 of 833 ps
+
+As for the base, the budgets count from the registers' mean clock arrival,
+and the hand-off SDC gives them as numbers on the grade's own tree.
+
+Power
+-----
+
+On release 1.1's workload at TT the standard cells draw 14.14 mW, the SRAMs
+are taken at 4.53 mW each for the 256x128 macros and 2.27 mW for the 128x64
+(estimates, scaled from the base with the clock), and the block draws
+67.1 mW in all (r24). The clock network is 6.6 mW of the standard cells'
+share. The static IR drop is 2.48% on the same assumed bumps as the base
+(Power hook-up), so a top feeds the grade exactly as the base. The grade
+carries 75 spare clusters of the same mix as the base, placed before
+routing (Spare cells); their table is not written for the grade.

@@ -1010,11 +1010,12 @@ its own, ``grade/cts.tcl``. It runs the base stage, then places the spare
 clusters, so that the spares stand in the layout before routing and every
 later repair sees them.
 
-The spare plan is the base's (73 clusters at most, every logic cell within
-16 um of a cluster's centre and the registers of the control, register, channel
-estimator and ranker issue units within 10 um). At this stage the rows still
-have room beside each centre, so a cluster's cells sit within a few microns of
-it, and every kind of spare lies within 20 um of every logic cell. The logic is
+The spare plan is the base's greedy cover (every logic cell within 16 um of a
+cluster's centre, and the registers of the control, register, channel
+estimator and ranker issue units within 10 um), which gives 75 clusters on the
+grade's layout. At this stage the rows still have room beside each centre, so
+a cluster's cells sit within 3.5 um of it, and every kind of spare lies within
+17.4 um of every logic cell (run r24). The logic is
 locked while the spares are legalized, the spares are then fixed, and the
 repairs leave them and their tie nets alone. The spare flop's clock is tied
 low like its other inputs, and it belongs to no scan chain.
