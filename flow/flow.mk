@@ -283,7 +283,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_SOURCE)/final.v
 # don't-care. The read-back fails on a port time without a path at any
 # port that a path can reach.
 HANDOFF_SDC_RUN = env $(HANDOFF_ENV) openroad -threads $(TOOL_THREADS) -no_splash -exit flow/handoff_sdc.tcl
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc flow/handoff_sdc.tcl flow/port_times.tcl \
+HANDOFF_SDC_PREFIX ?= constraints/$(DESIGN_NAME)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_SDC_PREFIX)_%.sdc flow/handoff_sdc.tcl flow/port_times.tcl \
     flow/handoff_sdc_check.tcl $(HANDOFF_SOURCE)/final.def $(HANDOFF_DIR)/$(DESIGN_NAME).spef $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	rm -f $@

@@ -119,7 +119,7 @@ grade-power-breakdown:
 
 # hand-off views of the grade, written and checked as for the base
 .PHONY: grade-handoff grade-handoff-check
-GRADE_HANDOFF = HANDOFF_SOURCE=$(GRADE_BUILD) HANDOFF_MODES="1200_func 1200_shift"
+GRADE_HANDOFF = HANDOFF_SOURCE=$(GRADE_BUILD) HANDOFF_SDC_PREFIX=constraints/$(GRADE)
 grade-handoff: grade
 	$(GRADE_MAKE) handoff $(GRADE_HANDOFF)
 

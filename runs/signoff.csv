@@ -15,6 +15,22 @@ kokopo_pdcch,setup_slack_ns,0.015481
 kokopo_pdcch,synth_cells,65107
 kokopo_pdcch,timed_endpoints,60894
 kokopo_pdcch,wire_length_um,519586
+kokopo_pdcch_1200,bench_demod_cycles,1430
+kokopo_pdcch_1200,bench_demod_lanes,1
+kokopo_pdcch_1200,bench_turnaround_cycles,3
+kokopo_pdcch_1200,cell_area_um2,11729.4
+kokopo_pdcch_1200,core_area_um2,26095.8
+kokopo_pdcch_1200,demod_fixed_cycles,-298
+kokopo_pdcch_1200,die_area_um2,27210.8
+kokopo_pdcch_1200,excepted_endpoints,0
+kokopo_pdcch_1200,exceptions,2
+kokopo_pdcch_1200,hold_slack_ns,0.010583
+kokopo_pdcch_1200,period_ns,0.833
+kokopo_pdcch_1200,power_mw,67.0651
+kokopo_pdcch_1200,setup_slack_ns,0.014879
+kokopo_pdcch_1200,synth_cells,64668
+kokopo_pdcch_1200,timed_endpoints,61626
+kokopo_pdcch_1200,wire_length_um,530824
 kokopo_pdcch_eco,bench_demod_cycles,1430
 kokopo_pdcch_eco,bench_demod_lanes,1
 kokopo_pdcch_eco,bench_turnaround_cycles,3
