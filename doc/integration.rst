@@ -831,18 +831,18 @@ because its tree is its own:
      - ``clk`` (ps)
      - ``axi_clk`` (ps)
    * - SS, 0.63 V, 100 C
-     - 240.9
-     - 246.5
+     - 245.8
+     - 247.0
    * - TT
-     - 177.0
-     - 178.5
+     - 180.1
+     - 179.1
    * - FF
-     - 140.7
-     - 139.7
+     - 142.5
+     - 140.4
 
-The register clock skew is 32.2 ps at SS by sign-off and 37.0 ps by the
-project's clock table on sign-off's extraction (242.7 to 279.7 ps), and the
-port registers lie within 14.7 ps of their clock's mean.
+The register clock skew is 32.5 ps at SS by sign-off and 34.5 ps by the
+project's clock table on sign-off's extraction (248.0 to 282.5 ps), and the
+port registers lie within 11.6 ps of their clock's mean.
 
 Port budgets
 ------------
@@ -870,7 +870,7 @@ and the hand-off SDC gives them as numbers on the grade's own tree.
 Power
 -----
 
-On release 1.1's workload at TT the standard cells draw 14.14 mW, the SRAMs
+On release 1.1's workload at TT the standard cells draw 14.06 mW, the SRAMs
 are taken at 4.53 mW each for the 256x128 macros and 2.27 mW for the 128x64
 (estimates, scaled from the base with the clock), and the block draws
 67.1 mW in all (r24). The clock network is 6.6 mW of the standard cells'

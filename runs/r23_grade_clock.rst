@@ -16,7 +16,9 @@ Branches of the tree
 clock passes last, or to the plain tree, and gives its arrival at SS;
 ``scripts/clock_branches.py`` summarizes the table. Both layouts below were
 read with the same placement estimate of the wires, so they compare like with
-like (sign-off's extraction of the grade is in r24).
+like. The grade's column is its layout with the hold setting below and the
+base's power price; sign-off's extraction of the released grade layout is in
+r24 (248.0 to 282.5 ps over the registers).
 
 .. list-table::
    :header-rows: 1
