@@ -280,3 +280,33 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,647
      - r23_grade_clock.rst
+   * - ECO netlists by netlist steps
+     - bc42164
+     - six netlist proofs and two RTL anchors (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r21_eco_equiv_steps.rst
+   * - speed grade, first sign-off
+     - 39f1e3f
+     - whole sign-off, 28 checks passed, ``record`` without rows; standard-cell power 14.14 mW over 14.07
+     - +10.8
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 20,647
+     - r24_grade_signoff.rst
+   * - speed grade, power priced at 3% (release setting)
+     - 2ac2dd1
+     - SIGNOFF PASS (28 checks, ``--record``), standard cells 14.06 mW
+     - +14.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 20,632
+     - r24_grade_signoff.rst

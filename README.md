@@ -1,7 +1,9 @@
 # kokopo-pdcch
 
 kokopo-pdcch is the interference-aware PDCCH blind-decoding front end of one NR
-downlink carrier, hardened flat on ASAP7 at 1.06 GHz. It takes the REs of one
+downlink carrier, hardened flat on ASAP7 in two speed grades: 1.06 GHz, the
+tape-out base of release 1.3, and 1.2 GHz, `kokopo_pdcch_1200` of release
+1.4, laid out afresh from the same function on the same outline. It takes the REs of one
 CORESET from the FFT, estimates the serving-cell channel and the interference
 of every CCE, whitens and demodulates every data RE into 6-bit QPSK LLRs, ranks
 up to 44 configured candidates by post-whitening SINR and hands the best 16 to
@@ -17,7 +19,17 @@ the drop analysis, in magenta the 73 clusters of spare and tie cells, and in
 black the four nets of the metal-only ECO, drawn from their first cell to
 each other one (`make metal-picture`).
 
-**Status: SIGNOFF PASS, release 1.3.** Release 1.3 is the tape-out base.
+**Status: 1.06 GHz, SIGNOFF PASS, release 1.3 (the tape-out base). 1.2 GHz,
+release 1.4 in progress: SIGNOFF PASS and `--release` of `kokopo_pdcch_1200` on
+the working build (`runs/r24_grade_signoff.rst`); the clean-clone release run
+of `make signoff` has not been made.** The speed grade's RTL is release 1.3's
+with one patch (`grade/rtl_1200.patch`, a carry-select final add in the Booth
+multipliers, same cycle and product), and its layout is built by the base's
+stage scripts with its own constraints, settings and clock-tree stage, which
+places the spare clusters before routing (`grade/grade.mk`, `doc/plan.rst`,
+Speed grade). Release 1.3 stays as it is and builds from the same checkout.
+
+Release 1.3 is the tape-out base.
 It puts 73 clusters of spare cells into the routed release 1.2 layout as an
 ECO (the spare base), and then makes a first metal-only fix with them:
 `fft_ready` now stays high until a CORESET's last RE has been accepted, where
@@ -42,6 +54,7 @@ unchanged, and the changes of 1.2 and 1.3 are patches and stages in `eco/`.
 | 1.1 | e5ced94 | 2026-12-23 | `runs/r16_release_1_1.rst` | SIGNOFF PASS (29 checks, lock included), `--release` passed |
 | 1.2 | 8058dad | 2026-12-23 | `runs/r17_release_1_2.rst` | SIGNOFF PASS of the base (29 checks) and of the ECO (30 checks, `[frozen]` included) |
 | 1.3 | 201fccd | 2026-12-24 | `runs/r18_release_1_3.rst` | SIGNOFF PASS of the spare base and of the metal ECO (30 checks each, `[frozen]` and record included), `--release` passed |
+| 1.4 (1.2 GHz grade) | not released | - | `runs/r24_grade_signoff.rst` | SIGNOFF PASS of `kokopo_pdcch_1200` (28 checks, recording run) and `--release` (29 checks, record included) on the working build at 2ac2dd1; no clean-clone release run yet |
 
 Release 1.1's release run was made on a clone built at commit 2fa2ed3 and
 fast-forwarded to e5ced94, which adds only the recorded figures
@@ -66,6 +79,34 @@ A release is named by its commit. Tags, where a working repository has them,
 are a convenience only, since a clone holds none.
 
 ## Targets and results
+
+Both grades side by side. The grade's figures come from its sign-off run
+r24 and its own checks (`make grade-own-checks`); release 1.3's from r18.
+
+| target | 1.2 GHz grade limit | 1.2 GHz grade (r24) | 1.06 GHz, release 1.3 (r18) |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 833 ps (943 for 1.3), setup >= 0 | +14.9 ps | +26.7 ps |
+| hold at FF, both modes | >= 0 | +10.6 ps | +7.4 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | +2,541 ps setup, +10.6 ps hold | +2,519 ps |
+| port budgets | 336, 415, 750 of 1,666 ps (380, 470, 850 for 1.3) | sign-off `sdc`, `clocks` pass; port skew 11.6 ps | 29.0 ps |
+| register clock skew, project's clock table at SS | at most 40 ps (grade) | 34.5 ps (sign-off 32.5 ps) | 62.2 ps |
+| hold buffers | at most 1,640 | 1,496 (341 scan link, 7 SRAM input, 1,148 functional) | 2,125 (release 1.1's layout) |
+| standard-cell power, release 1.1 workload at TT | at most 14.07 mW (12.43 for 1.3) | 14.06 mW | 12.29 mW |
+| whole block at TT | reported | 67.1 mW (SRAMs by the scaled estimates) | 59.2 mW |
+| static IR drop | <= 3% | 2.48% | 2.19% |
+| SLVT share | <= 28% of cells | 3.61% of 73,523 cells | 2.13% |
+| utilization on the frozen outline | at most 60%, spares apart | 56.79% | 57.47% |
+| die | at most 27,549 um2 | 208.656 x 130.41 um, 27,211 um2 | same |
+| signal layers | M1 to M7, power M8 and M9 | sign-off `routing` passes | same |
+| slice registers after placement and tree | within 2 um of slot | 0.00 um | 0.00 um |
+| spare cells | the specification's mix, every kind within 20 um of every logic cell | 75 clusters placed before routing, every kind within 17.4 um | 73 clusters in the routed layout, spare flop 25.3 um |
+| turnaround, demodulation | at most 4 cycles, `demod_fixed_cycles` at most 36 | 3, -298 | 3, -298 |
+| coverage, mutants | 90%, 85% and 70% | 98.7%, 98.6%; 100% and 95% | 98.7%, 98.6%; 100% and 100% |
+| own equivalence check, routed netlist | proved, or undecided points listed | proved, 15,763 points (`make grade-equiv`) | by netlist steps, 30 bits and one pin left (see Open) |
+| DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules; LVS passes | same |
+| `signoff run --release` | passes | SIGNOFF PASS, 29 checks (r24) | SIGNOFF PASS |
+
+The release 1.3 tables below keep the base's own targets.
 
 | target | limit | release 1.3, metal ECO (commit 201fccd, run r18) | release 1.2 (commit 8058dad, run r17) |
 |---|---|---|---|
@@ -153,27 +194,36 @@ committed bench cases regenerate byte for byte, `signoff run` for lock, design
 and bench, mutants and coverage, the four-state reset check, the flow through
 global placement with its constraint, macro and supply checks, the equivalence
 check of the placed netlist against the RTL, the floorplan and scan check,
-`signoff run --early` on the placed layout, and the lock, design and bench of
+`signoff run --early` on the placed layout, the lock, design and bench of
 the release 1.3 RTL (`make metal-function`), whose bench holds the runs of
-releases 1.1 and 1.2. CI leaves to `make signoff` every layout after global
-placement, the ECOs' mutants, coverage and gate-level runs, the own checks of
-the routed layouts and the own equivalence check of the ECO netlists.
+releases 1.1 and 1.2, and for the speed grade (`make grade-check`) the lock,
+design and bench of its RTL, its flow through global placement and scan
+stitching with the same constraint, macro, supply and floorplan checks, the
+stitched netlist proved against its RTL and `signoff run --early`. CI leaves
+to `make signoff` every layout after global placement, the ECOs' and the
+grade's mutants, coverage and gate-level runs, the own checks of the routed
+layouts and the own equivalence checks of the routed netlists.
 
 `make signoff` rebuilds everything from a clean checkout to GDS: the release
 1.1 layout, the release 1.2 ECO on it (`make eco`), the spare base and the
-metal ECO (`make metal`). It compares the layouts of releases 1.1 and 1.2 with
-the sums of their release (`make released-layouts-check`), runs the whole
-sign-off of the spare base and of the metal ECO
-(`signoff/kokopo_pdcch_spares.toml`, `signoff/kokopo_pdcch_metal.toml`), the
-own checks on both (four-state reset check of their RTL, floorplan, scan and
-slot checks on the frozen outline, SLVT share, the spare rules, the held
-wiring, scan shift through every chain with its seeded failures), the own
-equivalence check of the three ECO netlists (`make equiv-ecos`), and writes
-the hand-off views of the released layout, the metal ECO's, then times a
-test top with the models and flat and lays its power grid on the block's
-supply pins (`make handoff-check`). `make signoff-1.1` and `make signoff-1.2`
-run the sign-off and own checks of the earlier releases, which together with
-the rest would take a run past three hours. `make power-breakdown` splits a
+metal ECO (`make metal`), and the speed grade (`make grade`). It compares
+the layouts of releases 1.1, 1.2 and the spare base with the sums of their
+release (`make released-layouts-check`, which checks the metal ECO's sums
+too), runs the whole sign-off of the metal ECO and then of the grade
+(`signoff/kokopo_pdcch_metal.toml`, `signoff/kokopo_pdcch_1200.toml`; each
+takes about 30 GB, so one after the other), the own checks on both
+(four-state reset check of their RTL, floorplan, scan and slot checks on the
+frozen outline, SLVT share, the spare rules, the held wiring of the metal ECO,
+scan shift through every chain with its seeded failures), the own
+equivalence checks (`make equiv-ecos`, `make netlist-equiv` and `make
+grade-equiv`), and writes the hand-off views of both, then times a test top
+with the models and flat and lays its power grid on the block's supply pins
+(`make handoff-check`, `make grade-handoff-check`). `make signoff-1.1`,
+`make signoff-1.2` and `make signoff-spares` run the sign-off and own checks
+of the earlier layouts, which together with the rest would take a run past
+three hours. `make metal-masks` counts the masks of the metal ECO, and
+`make spare-access-check` holds the spares' pins to the placement rule of
+release 1.3. `make power-breakdown` splits a
 sign-off run's workload power by part of the design, and `make correlation`
 compares the flow's endpoint slacks with a sign-off run's.
 
@@ -209,9 +259,10 @@ feed points (section "SRAM models and estimates").
 | `rtl/` | the RTL, one module per file |
 | `model/` | bit-exact reference model, the generator of the bench cases, the whitening-error survey |
 | `tb/` | top-level testbench, unit benches, macro simulation models, four-state reset check, scan shift bench |
-| `eco/` | the ECOs of releases 1.2 and 1.3: RTL and bench patches, stages, their make include and scripts |
+| `eco/` | the ECOs of releases 1.2 and 1.3: RTL and bench patches, stages, their make include and scripts; branch routing |
+| `grade/` | the 1.2 GHz speed grade: make include, RTL patch, design file, clock-tree stage with the spares, clock-branch table |
 | `tests/` | model self-tests and the generated bench cases |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func` and `shift`, of the base and of the speed grade |
 | `flow/` | one Tcl script per layout stage, driven by `flow/flow.mk`, and the hand-off scripts |
 | `tools/` | the tool command lines, synthesis script, mutant proof and tool notes |
 | `scripts/` | floorplan, scan, abstract and DRC-window scripts, generators |
@@ -290,26 +341,51 @@ Closed:
   outline (release 1.2's 57.47% now passes the own check), and the sinks that
   set the register clock skew named.
 
+- release 1.4's speed grade so far (`doc/plan.rst`, Speed grade; runs r19,
+  r23, r24): the grade's constraints, configuration and design file, one RTL
+  patch that took placed WNS at 833 ps from -63.8 to -5.1 ps, the grade's
+  flow with spares placed before routing, 727 hold buffers, SIGNOFF PASS and
+  `--release` on the working build, its routed netlist proved equal to its
+  RTL, and the plan reviewed before the RTL change landed
+  (`doc/design_review.rst`, Speed grade review);
+- the findings of the release 1.3 review (`doc/design_review.rst`, Release
+  1.3 review): the metal ECO's masks counted from the GDS (12, M2 to M7 and V1
+  to V6) and branch routing for the next metal fix (r22), the ECO netlists
+  proved by netlist steps (r21), the 1.3 skew explained in the integration
+  notes.
+
 Open:
 
+- release 1.4 has no clean-clone release run: `make signoff` now builds every
+  layout, judges 1.1, 1.2 and the spare base by their sums and signs off the
+  metal ECO and the grade one after the other (about two and a half hours),
+  and it has not been run from a clean clone of the release commit; the
+  grade's sign-off and `--release` ran on the working build (r24), and CI
+  passed on a fresh clone;
+- the grade's standard-cell power, 14.06 mW, meets its 14.07 mW ceiling by
+  0.01 mW only (r24); the SRAMs' share rests on the scaled estimates;
+- spare outputs reachable on M2 by release 1.3's placement rule: 102 of the
+  grade's 1,125 open outputs fail (93 of them on the scan flops and XORs,
+  most by their own-M2 clearance), and 36 of release 1.3's, each behind its own cluster's tie
+  wiring (`make spare-access-check`, `signoff/pending`);
 - the own equivalence check leaves the routed netlists of release 1.2, the
-  spare base and the metal ECO undecided, with no point proved and none
-  differing: each holds the logic of two synthesis runs (the base's in the
-  units that a patch leaves alone, the ECO synthesis's in the patched cones),
-  and the hints describe one. On these netlists the check cannot tell a fault
-  from a missing proof. Sign-off's `equiv` proves each layout against the
-  netlist that it was taken to, and its `rtl` check proves the metal ECO's
-  `fft_ready` next state against the 1.3 RTL (`signoff/pending`,
-  `doc/design_review.rst`, Release 1.2 review);
+  spare base and the metal ECO undecided against their RTL directly, since
+  each holds the logic of two synthesis runs and the hints describe one. By
+  netlist steps every link is proved (`make netlist-equiv`, r21), but 30
+  gain-operand bits of the lane, which the two synthesis runs fill
+  differently where the RTL's case leaves a choice, and the metal ECO's
+  changed pin have no register-paired path back to their RTL. Sign-off's
+  `rtl` check proves the metal ECO's `fft_ready` next state against the 1.3
+  RTL (`signoff/pending`, `doc/design_review.rst`, Release 1.3 review);
 - sign-off's `rtl` check rests 262 to 490 of 44,995 points on random cycles,
   varying from run to run: multiplier products and sums of products of
   `u_intf`, the lane, the solver and the REG maps, and 8 Gold `product` bits,
   254 of them release 1.1's layout logic; no configuration setting decides
   them (`doc/design_review.rst`, Release 1.2 review);
-- the metal ECO holds V7, M8, V8 and M9 but changes M1 to M7: `fft_valid`'s
-  net already ran on M7, and its new branch to the spare, 70 um east, takes M5
-  to M7; routed on M2 to M4 alone, the changed nets lose their existing upper
-  wires instead (`runs/r18_release_1_3.rst`);
+- the metal ECO holds V7, M8, V8 and M9 but needs 12 masks, M2 to M7 and V1
+  to V6, counted from the two GDS files (r22): `fft_valid`'s net already ran
+  on M7 and was rerouted whole. Branch routing, which keeps a net's wiring,
+  would have changed M2, M3, V1 and V2 only; the released ECO stays as it is;
 - a spare flop of cluster c09 found no pin-reachable site nearer than 23 um
   from its centre, so the farthest logic cell from a free spare flop is
   25.3 um away, against 16.1 to 18.0 um for the other kinds; the bar on
@@ -345,7 +421,12 @@ Open:
 - figures at the SRAM pins, the SRAM clock advance, macro power, the IR drop
   and the hold buffers at SRAM inputs rest on typical-only abstract SRAM views
   and assumed bump sites, so they are estimates (`doc/integration.rst`);
-- 98 of the die's 294 DRC windows have not been checked by the deck;
+- 98 of the die's 294 DRC windows have not been checked by the deck on any
+  layout. The release 1.3 review asks for seeded draws of the deck on the metal
+  ECO's GDS until every window is covered; the draws take about 20 minutes
+  each at two threads, and this release did not finish them (doc/design_review.rst,
+  Release 1.3 review). The grade's GDS was checked on its sign-off runs' own
+  draws only;
 - the timing models carry no derate, so a top must derate the block's
   instance with the block's 5%; on the release layout they are optimistic by
   up to 3.9 ps of input setup and 4.9 ps of hold at a register that captures
