@@ -163,6 +163,11 @@ on a path, the timing models lie within 6.5 ps of flat timing at every port
 of the test top at both corners, and the test top's grid reaches all 38
 supply pin shapes with no rule-check marker.
 
+CI (``.ci/run``, with the grade's lock, design, bench, flow through global
+placement, equivalence and early sign-off) passed on a fresh clone of 2ac2dd1
+with an empty HOME in 20 minutes 52 seconds, beside a sign-off run and the
+hand-off, which share the machine's cores.
+
 Not run
 =======
 
