@@ -12,6 +12,7 @@ JOBS ?= 8
 -include eco/eco.mk
 -include eco/release13.mk
 -include eco/branch_route.mk
+-include eco/drc_windows.mk
 -include grade/grade.mk
 -include tools/eco_equiv.mk
 -include tools/netlist_equiv.mk

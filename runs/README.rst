@@ -310,3 +310,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,632
      - r24_grade_signoff.rst
+   * - DRC windows of the metal ECO by seed
+     - ed904ad (release 1.3 layout)
+     - drc only, 30 draws, 264 of 294 windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged
+     - not run
+     - r20_drc_windows.rst

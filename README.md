@@ -178,9 +178,13 @@ Targets of release 1.1 (the power recovery), for reference:
 
 The DRC deck checks a sample of the die's 294 windows of about 10 um on each
 run. On the release 1.0 layout eight further draws (`--seed`) checked
-196 of the 294 windows with no marker outside the stock rules, and 98 windows
-have never been checked (`runs/r10_release.rst`). The 1.1 and 1.2 layouts
-were checked on the release runs' own draws only.
+196 of the 294 windows with no marker outside the stock rules
+(`runs/r10_release.rst`; that count placed clips over a macro in the
+neighbouring window and may be low). On the release 1.3 metal ECO (the
+tape-out base), 30 draws (`make drc-windows`, commit ed904ad's layout) checked
+264 of the 294 windows with no judged marker; the 30 windows over the SRAM
+macros were drawn by no seed up to 64 (`runs/r20_drc_windows.rst`). The 1.1
+and 1.2 layouts were checked on the release runs' own draws only.
 
 ## Test command
 
@@ -421,12 +425,12 @@ Open:
 - figures at the SRAM pins, the SRAM clock advance, macro power, the IR drop
   and the hold buffers at SRAM inputs rest on typical-only abstract SRAM views
   and assumed bump sites, so they are estimates (`doc/integration.rst`);
-- 98 of the die's 294 DRC windows have not been checked by the deck on any
-  layout. The release 1.3 review asks for seeded draws of the deck on the metal
-  ECO's GDS until every window is covered; the draws take about 20 minutes
-  each at two threads, and this release did not finish them (doc/design_review.rst,
-  Release 1.3 review). The grade's GDS was checked on its sign-off runs' own
-  draws only;
+- 30 of the die's 294 DRC windows, all over the SRAM macros, have not been
+  checked by the deck on the tape-out base: 30 seeded draws checked the other
+  264 with no judged marker, and no seed up to 64 drew those 30 (about 340 more
+  seeds, some seven hours of draws, would be needed; `make drc-windows` fails
+  on them; `runs/r20_drc_windows.rst`, `signoff/pending`). The grade's GDS was
+  checked on its sign-off runs' own draws only;
 - the timing models carry no derate, so a top must derate the block's
   instance with the block's 5%; on the release layout they are optimistic by
   up to 3.9 ps of input setup and 4.9 ps of hold at a register that captures
