@@ -30,10 +30,13 @@ The released fix thus needs 12 masks, M2 to M7 and V1 to V6. M1 carries
 four shapes fewer and five more, but they are via landings inside cell
 pins, and its merged geometry is the spare base's. All 42 layers and
 datatypes of the two streams were compared, the base layers included.
-``runs/signoff.csv`` gains the row ``kokopo_pdcch_metal,changed_masks,12``.
-A run of ``signoff run signoff/kokopo_pdcch_metal.toml --only
-placement,record`` passed with that row in place (record 4 of 4 items); a
-whole sign-off run was not made.
+``runs/signoff.csv`` had gained the row ``kokopo_pdcch_metal,changed_masks,12``,
+and a run of ``signoff run signoff/kokopo_pdcch_metal.toml --only
+placement,record`` passed with it (record 4 of 4 items). The whole sign-off
+of the release run (r25) then failed its record check on that row (``1
+recorded figures were not measured: changed_masks``), since sign-off does
+not measure masks; the row was removed, and the mask count stands in this
+record, ``doc/eco_1_3.rst`` and the integration notes.
 
 Branch routing
 ==============

@@ -51,7 +51,6 @@ kokopo_pdcch_metal,bench_demod_cycles,1430
 kokopo_pdcch_metal,bench_demod_lanes,1
 kokopo_pdcch_metal,bench_turnaround_cycles,3
 kokopo_pdcch_metal,cell_area_um2,11858.8
-kokopo_pdcch_metal,changed_masks,12
 kokopo_pdcch_metal,core_area_um2,26095.8
 kokopo_pdcch_metal,demod_fixed_cycles,-298
 kokopo_pdcch_metal,die_area_um2,27210.8
