@@ -1,6 +1,6 @@
-# Released layouts that make must rebuild exactly: sha256 of the DEF and the
-# netlist, and of the GDS with its write times set to zero
-# (scripts/gds_digest.py), since a GDS carries the time it was written
+# Released layouts that make must rebuild exactly, releases 1.1 to 1.4:
+# sha256 of the DEF and the netlist, and of the GDS with its write times set
+# to zero (scripts/gds_digest.py), since a GDS carries the time it was written
 release-1.1 build/flow/final.def 0ce8adc91981451d7820b0f8a187af0513207975bbf9160ed83779b95751a595
 release-1.1 build/flow/final.v c0c91f80b05f98ace6a060d9c868c52eb3d516ebd6ff7cf0d8adc298413bc850
 release-1.1 build/flow/final.gds d2f632e02438ba7b72dd932a13ec7ca82b61df888e9f236d0bfafabb616e396e
@@ -13,3 +13,6 @@ release-1.3-spares build/spares/final.gds de9ea66370be4cdcc2a57fe3e36b39591971d6
 release-1.3 build/metal/final.def d4774ff741983cb3ddd79c69baacd3086e17ee858ead2f9f87231f9e5870172f
 release-1.3 build/metal/final.v e3f918b351e5f96c69d16418b2b5c26d459fd70289157fa112fbdfa32e1b9715
 release-1.3 build/metal/final.gds 8464d64cce6d1a4d0712f8a9b412517c601cc171998881066a0f83bf9a4cff31
+release-1.4-grade build/g1200/final.def 6c9bf8627446fb8c6379683658f705c938127f0db10cc6a40dcd88b783617f61
+release-1.4-grade build/g1200/final.v 5ed134416217ed0aa52b6a7ff32d87e3f1b50c70095fba7366f44e24dcc2a334
+release-1.4-grade build/g1200/final.gds 1fd2643e105262ae6e26be08d0a1deac0a8e5950545b0e532bbaaa982b472d28

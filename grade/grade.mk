@@ -63,6 +63,9 @@ grade-%: $(GRADE_FILES)
 grade: $(GRADE_FILES)
 	$(GRADE_MAKE) $(GRADE_BUILD)/final.gds
 
+# Release 1.4's layout joins the released sums (eco/released_layouts.txt)
+released-layouts-check: grade
+
 # lock, design and every bench run, then mutants and coverage, of the
 # grade's RTL
 .PHONY: grade-function grade-mutants
