@@ -587,8 +587,8 @@ about them:
    * - 1
      - The tape-out base's GDS was checked by the DRC deck on its own draw of 59 of the die's 294 windows, and 98 windows had never been checked on any layout.
      - medium
-     - ``make drc-windows`` runs seeded draws of the deck side by side and counts the windows that they checked (``scripts/drc_windows.py``, which now places a clip over a macro in its own window). 30 draws checked 264 of the 294 windows with no judged marker. Open: the 30 windows over the SRAM macros, which no seed up to 64 drew. The grade's GDS has not had these draws.
-     - r20
+     - ``make drc-windows`` runs seeded draws of the deck side by side and counts the windows that they checked (``scripts/drc_windows.py``, which now places a clip over a macro in its own window). On the metal ECO, 40 draws (the cover of seeds 1 to 124) checked 275 of the 294 windows with no judged marker; on the grade's GDS at its release, 43 draws (the cover of seeds 1 to 160 there) checked 279 with no judged marker. Open: the windows over the SRAM macros that no seed drew, which the draws seldom pick: 19 on the metal ECO and 15 on the grade.
+     - r20, r25
    * - 2
      - The own equivalence check leaves the routed netlists of release 1.2, the spare base and the metal ECO undecided, and every approach tried was a setting of the checker.
      - medium

@@ -8,11 +8,16 @@ DRC_WINDOWS_GRID ?= --columns 21 --rows 14
 
 # Seeds whose draws together check every window, for each layout. The draws
 # pick windows over the SRAM macros seldom (about once in 90 seeds each), so
-# a list takes a long search. The metal ECO's list is the greedy cover of
-# seeds 1 to 64 from the seed search below (run r20): it checks 264 of the
-# 294 windows, and the 30 windows over the macros that no seed up to 64 drew
-# keep drc-windows failing until a search beyond seed 64 extends it.
-DRC_WINDOWS_SEEDS_kokopo_pdcch_metal = 1 2 3 4 5 7 8 11 16 19 20 23 24 26 27 29 31 32 35 36 38 40 41 44 45 46 49 50 57 61
+# a list takes a long search. Each list is the greedy cover of the seed
+# search below on that layout's GDS, since the draw depends on the layout.
+# The metal ECO's: seeds 1 to 64 (run r20) and 65 to 124 (run r25), 275 of
+# the 294 windows. The grade's: seeds 1 to 160 (run r25), 279 of 294. The
+# windows over the macros that no seed drew (19 and 15) keep drc-windows
+# failing until a longer search extends the lists.
+DRC_WINDOWS_SEEDS_kokopo_pdcch_metal = 1 2 3 4 5 7 8 11 16 19 20 23 24 26 27 29 31 32 35 36 38 40 41 44 45 46 49 50 57 61 \
+    69 73 77 80 84 98 100 113 116 124
+DRC_WINDOWS_SEEDS_kokopo_pdcch_1200 = 1 2 4 5 7 11 15 16 17 19 23 27 29 31 32 35 36 37 38 40 44 45 46 49 61 67 69 77 80 83 84 \
+    95 96 98 100 113 116 124 138 141 145 152 155
 DRC_WINDOWS_SEEDS ?= $(DRC_WINDOWS_SEEDS_$(DRC_WINDOWS_NAME))
 
 # three draws of 2 threads at once: 2.7 GB each, 8.3 GB together in r20

@@ -320,3 +320,23 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0 judged
      - not run
      - r20_drc_windows.rst
+   * - release 1.4, clean-clone ``make signoff`` and ``--release`` of the grade
+     - 41a7310
+     - SIGNOFF PASS of the metal ECO (30 checks) and of the grade (29 checks), every own check, the equivalence checks and both hand-offs; ``--release`` of the grade passed
+     - +14.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 20,632
+     - r25_release_1_4.rst
+   * - DRC windows by seed, grade and metal ECO
+     - 41a7310 (release 1.4 and 1.3 layouts)
+     - drc only; grade 43 draws, 279 of 294 windows; metal ECO 40 draws, 275 of 294
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged
+     - not run
+     - r25_release_1_4.rst

@@ -20,9 +20,10 @@ black the four nets of the metal-only ECO, drawn from their first cell to
 each other one (`make metal-picture`).
 
 **Status: 1.06 GHz, SIGNOFF PASS, release 1.3 (the tape-out base). 1.2 GHz,
-release 1.4 in progress: SIGNOFF PASS and `--release` of `kokopo_pdcch_1200` on
-the working build (`runs/r24_grade_signoff.rst`); the clean-clone release run
-of `make signoff` has not been made.** The speed grade's RTL is release 1.3's
+SIGNOFF PASS, release 1.4 (`kokopo_pdcch_1200`, commit 41a7310): a
+clean-clone `make signoff` of the release commit and `signoff run
+signoff/kokopo_pdcch_1200.toml --release` in the same clone
+(`runs/r25_release_1_4.rst`).** The speed grade's RTL is release 1.3's
 with one patch (`grade/rtl_1200.patch`, a carry-select final add in the Booth
 multipliers, same cycle and product), and its layout is built by the base's
 stage scripts with its own constraints, settings and clock-tree stage, which
@@ -54,7 +55,7 @@ unchanged, and the changes of 1.2 and 1.3 are patches and stages in `eco/`.
 | 1.1 | e5ced94 | 2026-12-23 | `runs/r16_release_1_1.rst` | SIGNOFF PASS (29 checks, lock included), `--release` passed |
 | 1.2 | 8058dad | 2026-12-23 | `runs/r17_release_1_2.rst` | SIGNOFF PASS of the base (29 checks) and of the ECO (30 checks, `[frozen]` included) |
 | 1.3 | 201fccd | 2026-12-24 | `runs/r18_release_1_3.rst` | SIGNOFF PASS of the spare base and of the metal ECO (30 checks each, `[frozen]` and record included), `--release` passed |
-| 1.4 (1.2 GHz grade) | not released | - | `runs/r24_grade_signoff.rst` | SIGNOFF PASS of `kokopo_pdcch_1200` (28 checks, recording run) and `--release` (29 checks, record included) on the working build at 2ac2dd1; no clean-clone release run yet |
+| 1.4 (1.2 GHz grade) | 41a7310 | 2026-12-24 | `runs/r25_release_1_4.rst` | SIGNOFF PASS of `kokopo_pdcch_1200` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone `make signoff`, `--release` of the grade passed |
 
 Release 1.1's release run was made on a clone built at commit 2fa2ed3 and
 fast-forwarded to e5ced94, which adds only the recorded figures
@@ -81,7 +82,8 @@ are a convenience only, since a clone holds none.
 ## Targets and results
 
 Both grades side by side. The grade's figures come from its sign-off run
-r24 and its own checks (`make grade-own-checks`); release 1.3's from r18.
+r24 and its own checks (`make grade-own-checks`), repeated unchanged by the
+release run r25 on the same layout; release 1.3's from r18.
 
 | target | 1.2 GHz grade limit | 1.2 GHz grade (r24) | 1.06 GHz, release 1.3 (r18) |
 |---|---|---|---|
@@ -104,7 +106,7 @@ r24 and its own checks (`make grade-own-checks`); release 1.3's from r18.
 | coverage, mutants | 90%, 85% and 70% | 98.7%, 98.6%; 100% and 95% | 98.7%, 98.6%; 100% and 100% |
 | own equivalence check, routed netlist | proved, or undecided points listed | proved, 15,763 points (`make grade-equiv`) | by netlist steps, 30 bits and one pin left (see Open) |
 | DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules; LVS passes | same |
-| `signoff run --release` | passes | SIGNOFF PASS, 29 checks (r24) | SIGNOFF PASS |
+| `signoff run --release` | passes | SIGNOFF PASS, 29 checks (r24, r25) | SIGNOFF PASS |
 
 The release 1.3 tables below keep the base's own targets.
 
@@ -181,10 +183,13 @@ run. On the release 1.0 layout eight further draws (`--seed`) checked
 196 of the 294 windows with no marker outside the stock rules
 (`runs/r10_release.rst`; that count placed clips over a macro in the
 neighbouring window and may be low). On the release 1.3 metal ECO (the
-tape-out base), 30 draws (`make drc-windows`, commit ed904ad's layout) checked
-264 of the 294 windows with no judged marker; the 30 windows over the SRAM
-macros were drawn by no seed up to 64 (`runs/r20_drc_windows.rst`). The 1.1
-and 1.2 layouts were checked on the release runs' own draws only.
+tape-out base), 40 draws (`make drc-windows`, the cover of seeds 1 to 124)
+checked 275 of the 294 windows with no judged marker; 19 windows over the
+SRAM macros were drawn by no seed (`runs/r20_drc_windows.rst`,
+`runs/r25_release_1_4.rst`). On the speed grade at its release, 43 draws
+(seeds 1 to 160) checked 279 of the 294 windows with no judged marker, and
+15 over the macros were drawn by no seed (`runs/r25_release_1_4.rst`). The 1.1 and 1.2 layouts were checked on the
+release runs' own draws only.
 
 ## Test command
 
@@ -211,9 +216,8 @@ layouts and the own equivalence checks of the routed netlists.
 `make signoff` rebuilds everything from a clean checkout to GDS: the release
 1.1 layout, the release 1.2 ECO on it (`make eco`), the spare base and the
 metal ECO (`make metal`), and the speed grade (`make grade`). It compares
-the layouts of releases 1.1, 1.2 and the spare base with the sums of their
-release (`make released-layouts-check`, which checks the metal ECO's sums
-too), runs the whole sign-off of the metal ECO and then of the grade
+the layouts of releases 1.1, 1.2, the spare base, the metal ECO and the
+grade with the sums of their release (`make released-layouts-check`), runs the whole sign-off of the metal ECO and then of the grade
 (`signoff/kokopo_pdcch_metal.toml`, `signoff/kokopo_pdcch_1200.toml`; each
 takes about 30 GB, so one after the other), the own checks on both
 (four-state reset check of their RTL, floorplan, scan and slot checks on the
@@ -222,7 +226,9 @@ scan shift through every chain with its seeded failures), the own
 equivalence checks (`make equiv-ecos`, `make netlist-equiv` and `make
 grade-equiv`), and writes the hand-off views of both, then times a test top
 with the models and flat and lays its power grid on the block's supply pins
-(`make handoff-check`, `make grade-handoff-check`). `make signoff-1.1`,
+(`make handoff-check`, `make grade-handoff-check`). On this machine the
+release run took 1 h 47 min at 8 threads once the layouts were built, which
+took about 15 minutes (`runs/r25_release_1_4.rst`). `make signoff-1.1`,
 `make signoff-1.2` and `make signoff-spares` run the sign-off and own checks
 of the earlier layouts, which together with the rest would take a run past
 three hours. `make metal-masks` counts the masks of the metal ECO, and
@@ -345,13 +351,15 @@ Closed:
   outline (release 1.2's 57.47% now passes the own check), and the sinks that
   set the register clock skew named.
 
-- release 1.4's speed grade so far (`doc/plan.rst`, Speed grade; runs r19,
-  r23, r24): the grade's constraints, configuration and design file, one RTL
-  patch that took placed WNS at 833 ps from -63.8 to -5.1 ps, the grade's
-  flow with spares placed before routing, 727 hold buffers, SIGNOFF PASS and
-  `--release` on the working build, its routed netlist proved equal to its
-  RTL, and the plan reviewed before the RTL change landed
-  (`doc/design_review.rst`, Speed grade review);
+- release 1.4, the 1.2 GHz speed grade (`doc/plan.rst`, Speed grade; runs
+  r19, r23, r24, r25): the grade's constraints, configuration and design
+  file, one RTL patch that took placed WNS at 833 ps from -63.8 to -5.1 ps,
+  the grade's flow with spares placed before routing, 1,496 hold buffers
+  against 1,640, its routed netlist proved equal to its RTL, the plan
+  reviewed before the RTL change landed (`doc/design_review.rst`, Speed
+  grade review), and the release run: a clean-clone `make signoff` of commit
+  41a7310 with both sign-offs, every own check, the equivalence checks and
+  both hand-offs passing, and `--release` of the grade (r25);
 - the findings of the release 1.3 review (`doc/design_review.rst`, Release
   1.3 review): the metal ECO's masks counted from the GDS (12, M2 to M7 and V1
   to V6) and branch routing for the next metal fix (r22), the ECO netlists
@@ -360,12 +368,6 @@ Closed:
 
 Open:
 
-- release 1.4 has no clean-clone release run: `make signoff` now builds every
-  layout, judges 1.1, 1.2 and the spare base by their sums and signs off the
-  metal ECO and the grade one after the other (about two and a half hours),
-  and it has not been run from a clean clone of the release commit; the
-  grade's sign-off and `--release` ran on the working build (r24), and CI
-  passed on a fresh clone;
 - the grade's standard-cell power, 14.06 mW, meets its 14.07 mW ceiling by
   0.01 mW only (r24); the SRAMs' share rests on the scaled estimates;
 - spare outputs reachable on M2 by release 1.3's placement rule: 102 of the
@@ -425,12 +427,13 @@ Open:
 - figures at the SRAM pins, the SRAM clock advance, macro power, the IR drop
   and the hold buffers at SRAM inputs rest on typical-only abstract SRAM views
   and assumed bump sites, so they are estimates (`doc/integration.rst`);
-- 30 of the die's 294 DRC windows, all over the SRAM macros, have not been
-  checked by the deck on the tape-out base: 30 seeded draws checked the other
-  264 with no judged marker, and no seed up to 64 drew those 30 (about 340 more
-  seeds, some seven hours of draws, would be needed; `make drc-windows` fails
-  on them; `runs/r20_drc_windows.rst`, `signoff/pending`). The grade's GDS was
-  checked on its sign-off runs' own draws only;
+- DRC windows over the SRAM macros unchecked by the deck: 19 of the die's
+  294 on the tape-out base and 15 on the grade. Seeded draws checked the other
+  275 and 279 with no judged marker (40 and 43 draws); the draws pick a
+  window over a macro about once in 90 seeds, so the rest needs a longer seed
+  search and about ten more full draws for each layout. `make drc-windows`
+  fails on them (`runs/r20_drc_windows.rst`, `runs/r25_release_1_4.rst`,
+  `signoff/pending`);
 - the timing models carry no derate, so a top must derate the block's
   instance with the block's 5%; on the release layout they are optimistic by
   up to 3.9 ps of input setup and 4.9 ps of hold at a register that captures
