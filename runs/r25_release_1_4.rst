@@ -109,11 +109,11 @@ of every logic cell (SDFHx1 16.8, XOR2x1 16.8, OAI21x1 17.4 um), and the
 reset x-check of the grade's RTL.
 
 ``equiv-ecos``: release 1.2's, the spare base's and the metal ECO's routed
-netlists against their RTL ended undecided (``INCONCLUSIVE, eqcheck exit
-2``), as listed in ``signoff/pending`` (eco_equiv). ``netlist-equiv``: all
+netlists against their RTL ended undecided (inconclusive, the equivalence
+checker's exit code 2), as listed in ``signoff/pending`` (eco_equiv). ``netlist-equiv``: all
 six netlist steps (metal, spares, layout, outside, inside, synthesis) and
 both RTL anchors proved, as in r21. ``grade-equiv``: the grade's routed
-netlist proved equal to its RTL (``EQUIVALENT, eqcheck exit 0``), every
+netlist proved equal to its RTL (equivalent, exit code 0), every
 point of every unit proved and the 75 spare flops unread.
 
 Hand-off views, each corner's timing model written in a session with only
