@@ -85,7 +85,7 @@ Both grades side by side. The grade's figures come from its sign-off run
 r24 and its own checks (`make grade-own-checks`), repeated unchanged by the
 release run r25 on the same layout; release 1.3's from r18.
 
-| target | 1.2 GHz grade limit | 1.2 GHz grade (r24) | 1.06 GHz, release 1.3 (r18) |
+| target | 1.2 GHz grade limit | 1.2 GHz grade, release 1.4 (commit 41a7310, runs r24 and r25) | 1.06 GHz, release 1.3 (commit 201fccd, run r18) |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 833 ps (943 for 1.3), setup >= 0 | +14.9 ps | +26.7 ps |
 | hold at FF, both modes | >= 0 | +10.6 ps | +7.4 ps |
