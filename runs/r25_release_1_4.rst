@@ -260,9 +260,10 @@ CI
 
 ``.ci/run`` on a fresh clone of 5ed8472 with an empty HOME passed in 942 s
 (15 min 42 s), beside the last DRC draws (six threads). The commits after it
-change only documents, run records, ``signoff/pending`` and the grade's seed
-list in ``eco/drc_windows.mk``, which CI does not use; ``make doc-paths``
-passed on them.
+change only documents, run records, ``signoff/pending`` and the seed lists
+in ``eco/drc_windows.mk``, which CI does not use. ``.ci/run`` passed again on
+a fresh clone of 8536f3d with an empty HOME in 925 s (15 min 25 s); the
+commit after it changes only this paragraph.
 
 Not run
 =======
