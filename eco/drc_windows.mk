@@ -7,17 +7,19 @@ DRC_WINDOWS_DIR ?= build/drc_windows/$(patsubst kokopo_pdcch_%,%,$(DRC_WINDOWS_N
 DRC_WINDOWS_GRID ?= --columns 21 --rows 14
 
 # Seeds whose draws together check every window, for each layout. The draws
-# pick windows over the SRAM macros seldom (about once in 90 seeds each), so
-# a list takes a long search. Each list is the greedy cover of the seed
-# search below on that layout's GDS, since the draw depends on the layout.
-# The metal ECO's: seeds 1 to 64 (run r20) and 65 to 124 (run r25), 275 of
-# the 294 windows. The grade's: seeds 1 to 160 (run r25), 279 of 294. The
-# windows over the macros that no seed drew (19 and 15) keep drc-windows
-# failing until a longer search extends the lists.
+# pick windows over the SRAM macros seldom (the last of them came up once in
+# several hundred seeds), so a list takes a long search. The draw depends on
+# the layout, but each of the five seeds that found a window over a macro on
+# one layout drew that window on the other too, so the two searches ran on
+# different seeds and each took the other's finds (run r26). The metal ECO's
+# list: seeds 1 to 64 (run r20), 65 to 124 (run r25), 125 to 287 and 1001 to
+# 1185 (run r26), and 315 321 377 474 from the grade's search. The grade's:
+# seeds 1 to 160 (run r25), 161 to 509 (run r26), and 1052 from the metal
+# ECO's. Each list checks all 294 windows.
 DRC_WINDOWS_SEEDS_kokopo_pdcch_metal = 1 2 3 4 5 7 8 11 16 19 20 23 24 26 27 29 31 32 35 36 38 40 41 44 45 46 49 50 57 61 \
-    69 73 77 80 84 98 100 113 116 124
+    69 73 77 80 84 98 100 113 116 124 138 145 155 171 180 183 195 199 217 238 259 274 275 315 321 377 474 1052
 DRC_WINDOWS_SEEDS_kokopo_pdcch_1200 = 1 2 4 5 7 11 15 16 17 19 23 27 29 31 32 35 36 37 38 40 44 45 46 49 61 67 69 77 80 83 84 \
-    95 96 98 100 113 116 124 138 141 145 152 155
+    95 96 98 100 113 116 124 138 141 145 152 155 165 171 180 183 195 199 259 274 275 315 321 377 474 1052
 DRC_WINDOWS_SEEDS ?= $(DRC_WINDOWS_SEEDS_$(DRC_WINDOWS_NAME))
 
 # three draws of 2 threads at once: 2.7 GB each, 8.3 GB together in r20
