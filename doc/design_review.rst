@@ -587,8 +587,8 @@ about them:
    * - 1
      - The tape-out base's GDS was checked by the DRC deck on its own draw of 59 of the die's 294 windows, and 98 windows had never been checked on any layout.
      - medium
-     - ``make drc-windows`` runs seeded draws of the deck side by side and counts the windows that they checked (``scripts/drc_windows.py``, which now places a clip over a macro in its own window). On the metal ECO, 40 draws (the cover of seeds 1 to 124) checked 275 of the 294 windows with no judged marker; on the grade's GDS at its release, 43 draws (the cover of seeds 1 to 160 there) checked 279 with no judged marker. Open: the windows over the SRAM macros that no seed drew, which the draws seldom pick: 19 on the metal ECO and 15 on the grade.
-     - r20, r25
+     - ``make drc-windows`` runs seeded draws of the deck side by side and counts the windows that they checked (``scripts/drc_windows.py``, which now places a clip over a macro in its own window). On the metal ECO, 58 draws checked all 294 windows with no judged marker, and on the grade's GDS at its release 57 draws did the same. The windows over the SRAM macros, which the draws seldom pick, took a seed search of 694 distinct seeds over both layouts, each seed that found one on a layout tried on the other; ``make drc-windows`` passes on both. The macros are black boxes in the deck, so those windows check the wiring and pins over them.
+     - r20, r25, r26
    * - 2
      - The own equivalence check leaves the routed netlists of release 1.2, the spare base and the metal ECO undecided, and every approach tried was a setting of the checker.
      - medium

@@ -340,3 +340,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0 judged
      - not run
      - r25_release_1_4.rst
+   * - DRC on every window, metal ECO and grade
+     - 41a7310 (release 1.4 and 1.3 layouts)
+     - drc only; metal ECO 58 draws and grade 57 draws, each 294 of 294 windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged
+     - not run
+     - r26_drc_windows.rst

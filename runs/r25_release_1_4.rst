@@ -246,6 +246,8 @@ over the SRAM macros that no seed drew (19 on the metal ECO, 15 on the grade), a
 open in ``signoff/pending`` (drc_windows). The draws over the macros come at
 about one seed in 90 for each window, so the rest would need a few hundred
 more seeds of search and about ten more full draws for each layout.
+The rest were drawn in r26, where ``make drc-windows`` passes on both
+layouts.
 
 Released sums
 =============

@@ -183,12 +183,11 @@ run. On the release 1.0 layout eight further draws (`--seed`) checked
 196 of the 294 windows with no marker outside the stock rules
 (`runs/r10_release.rst`; that count placed clips over a macro in the
 neighbouring window and may be low). On the release 1.3 metal ECO (the
-tape-out base), 40 draws (`make drc-windows`, the cover of seeds 1 to 124)
-checked 275 of the 294 windows with no judged marker; 19 windows over the
-SRAM macros were drawn by no seed (`runs/r20_drc_windows.rst`,
-`runs/r25_release_1_4.rst`). On the speed grade at its release, 43 draws
-(seeds 1 to 160) checked 279 of the 294 windows with no judged marker, and
-15 over the macros were drawn by no seed (`runs/r25_release_1_4.rst`). The 1.1 and 1.2 layouts were checked on the
+tape-out base), 58 draws (`make drc-windows`) checked all 294 windows with
+no judged marker, and so did 57 draws on the speed grade at its release; the
+windows over the SRAM macros took a seed search of 694 distinct seeds over
+both layouts (`runs/r20_drc_windows.rst`, `runs/r25_release_1_4.rst`,
+`runs/r26_drc_windows.rst`). The 1.1 and 1.2 layouts were checked on the
 release runs' own draws only.
 
 ## Test command
@@ -361,7 +360,9 @@ Closed:
   41a7310 with both sign-offs, every own check, the equivalence checks and
   both hand-offs passing, and `--release` of the grade (r25);
 - the findings of the release 1.3 review (`doc/design_review.rst`, Release
-  1.3 review): the metal ECO's masks counted from the GDS (12, M2 to M7 and V1
+  1.3 review): DRC on all 294 windows of the tape-out base and of the grade
+  by seeded draws, with no judged marker (`make drc-windows`, r20, r25,
+  r26), the metal ECO's masks counted from the GDS (12, M2 to M7 and V1
   to V6) and branch routing for the next metal fix (r22), the ECO netlists
   proved by netlist steps (r21), the 1.3 skew explained in the integration
   notes.
@@ -427,13 +428,9 @@ Open:
 - figures at the SRAM pins, the SRAM clock advance, macro power, the IR drop
   and the hold buffers at SRAM inputs rest on typical-only abstract SRAM views
   and assumed bump sites, so they are estimates (`doc/integration.rst`);
-- DRC windows over the SRAM macros unchecked by the deck: 19 of the die's
-  294 on the tape-out base and 15 on the grade. Seeded draws checked the other
-  275 and 279 with no judged marker (40 and 43 draws); the draws pick a
-  window over a macro about once in 90 seeds, so the rest needs a longer seed
-  search and about ten more full draws for each layout. `make drc-windows`
-  fails on them (`runs/r20_drc_windows.rst`, `runs/r25_release_1_4.rst`,
-  `signoff/pending`);
+  the DRC deck takes the macros as black boxes, their LEF pins, so the
+  windows over them check the wiring, vias and pins there, not a macro
+  layout, which the block does not have (r26);
 - the timing models carry no derate, so a top must derate the block's
   instance with the block's 5%; on the release layout they are optimistic by
   up to 3.9 ps of input setup and 4.9 ps of hold at a register that captures
