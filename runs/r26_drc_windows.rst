@@ -172,3 +172,10 @@ The metal ECO's seeds 1115, 1154 and 1182 and the grade's seed 238 were not
 drawn in full: their windows come from other seeds of the covers. Releases
 1.1, 1.2 and the spare base were not drawn beyond their release runs' own
 draws.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of 933139e with an empty HOME passed in 800 s
+(13 min 20 s), after the draws had ended. The commit after it changes only
+this paragraph.
