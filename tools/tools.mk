@@ -31,3 +31,7 @@ MUTANT_PROOF = tools/mutant_proof.sh $(MUTANT_PROOF_BUDGET_S)
 # synthesized at one top, against the release's RTL, with the reset named
 RELEASE_EQUIV_BUDGET_S = 900
 RELEASE_EQUIVALENCE = tools/release_equiv.sh $(RELEASE_EQUIV_BUDGET_S)
+
+# the global router's summary of edges over the adjusted capacity, as its
+# log words it, for the congestion map's cross-check
+GRT_OVERFLOW_LINE = \[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks
