@@ -14,6 +14,7 @@ JOBS ?= 8
 -include eco/branch_route.mk
 -include eco/drc_windows.mk
 -include grade/grade.mk
+-include compact/compact.mk
 -include tools/eco_equiv.mk
 -include tools/netlist_equiv.mk
 

@@ -1019,3 +1019,188 @@ a cluster's cells sit within 3.5 um of it, and every kind of spare lies within
 locked while the spares are legalized, the spares are then fixed, and the
 repairs leave them and their tie nets alone. The spare flop's clock is tied
 low like its other inputs, and it belongs to no scan chain.
+
+Compact derivative
+==================
+
+Release 1.5 adds a third implementation of the release 1.3 function,
+``kokopo_pdcch_compact``, for a modem that carries four instances of the
+block and needs the die area back. Function, ``clk`` at 943 ps, ports, port
+budgets, macros and corners are those of release 1.3, and so are the two
+constraint files. The derivative is laid out from RTL on a 1.6:1 die of at
+most 24,490 um2, 90% of the frozen outline's 27,211 um2, with its own
+build folder and sign-off configuration. Releases 1.3 and 1.4 are built
+unchanged from the same checkout.
+
+Outline
+-------
+
+Release 1.3's RTL synthesizes to 9,949 um2 of cells (LEF area, before the
+scan swap). Its placed layout carries 11,859 um2 of standard cells once the
+scan flops, the clock tree, the hold buffers, the repairs and the spares are
+in. At 1.6:1 in whole rows and sites, a die of k rows is 0.27k by 0.432k um,
+and k = 458 is the largest that stays within the goal: 197.856 x 123.66 um,
+24,466.9 um2.
+
+The margins shrink as well. The macro row still stands on the core's south
+edge 2.16 um above the die corner, because the macros' M4 pins meet the
+tracks only at a whole multiple of 2.16 um, and no pins lie on that edge. The
+west, east and north margins are 0.54 um (10 sites or 2 rows), which the pins
+on M4 and M5 need. The core is then 3,644 sites by 448 rows, 196.776 x 120.96
+um (23,802 um2). Its aspect is 1.627, because the margins differ, while the
+die is exactly 1.6:1. With the base's 2.16 um on three sides the margins
+would take another 392 um2, 2.6% of what is left for cells.
+
+By the definition of the Floorplan section the utilization is 9,949 /
+(23,802 - 8,788) = 66.3%, against 56.76% on the frozen outline, and the
+floorplan check holds it to 66.3% +- 1 with the spare cells counted apart.
+The 15,014 um2 that the macros leave free hold the 11,859 um2 of placed cells
+at 79%, against 68.5% in the base. The hold buffers, the tree and the repairs
+must fit in the 34% that synthesis leaves. This is where the specification's
+known risk grows: the lane's multiplier rows and pipeline registers compete
+with the macro channels for rows and tracks, and the outline cannot open.
+
+Macro row
+---------
+
+The row keeps the base's data-flow order and back-to-back pairs. The FFT
+stream and the estimators sit on the west, the four raw macros feed the lane
+between raw 3 and LLR 0, and the LLR pair and the ranker sit by the decoder
+on the east. The channels and the lane keep their widths, and only the strips
+at the two ends give way (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - derivative
+   * - channel and interference estimators
+     - 16.20
+     - 12.96
+   * - pin channels (six of 4.32)
+     - 25.92
+     - 25.92
+   * - six 256x128 macros
+     - 100.32
+     - 100.32
+   * - lane and its slice columns
+     - 51.95
+     - 51.95
+   * - decoder port registers
+     - 9.95
+     - 5.63
+   * - core width
+     - 204.34
+     - 196.78
+
+A pin channel keeps its 4.32 um: beside the halo it leaves 3.24 um of rows,
+room for one register at a macro pin on each of the 311 rows along the macro,
+and for the few hold buffers at the macro inputs (5 in the derivative's
+released layout, run r27). The lane's twelve slice columns still hold its 2,258 slice
+registers on 448 rows: the stages fill the same twelve columns at any height
+from 430 to 473 rows, so the lane needs no more width. A narrower lane would
+need a thinner column pitch, and with it less room for the logic between the
+columns, so the base's slice stage serves unchanged. The estimators' strip and the decoder strip take
+the 7.56 um of width that the core loses, and their logic moves into the
+north band, which is 35.9 um tall against 43 um in the base. The whitening
+macro stands against the north edge above raw 3, as before, with the solver
+to its west.
+
+Pins
+----
+
+The pins keep their edges: the FFT stream west, the decoder ports east, and
+AXI, ``coreset_*``, clock, resets and scan north. The edges are 5% shorter,
+and each still has far more tracks than pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - length
+     - free length
+     - tracks (0.048 um pitch)
+   * - west, M4
+     - 68
+     - 123.66 um
+     - 115.0 um
+     - 2,395
+   * - east, M4
+     - 208
+     - 123.66 um
+     - 115.0 um
+     - 2,395
+   * - north, M5
+     - 145
+     - 197.86 um
+     - 170.3 um
+     - 3,548
+
+The free length leaves out the 4.32 um at each corner and, on the north edge,
+the whitening macro's span with its halo. The base's pin stage serves
+unchanged, so the scan ports stand in chain order along the north edge.
+
+Power grid
+----------
+
+The grid keeps the base's pattern (Floorplan): followpin rails on M1 and M2,
+M7 straps every 10.8 um, the M8 and M9 mesh at the same pitch, one more M7
+strap 1 um inside the west (VDD) and the east (VSS) core edge, and M5 straps
+over the macros. The same power now falls on a core that is 8.8% smaller, so
+the current density rises by about 10%. The assumed bumps keep their 50 um
+lattice for each rail, centred on the die, with the VSS lattice offset by
+half the pitch. On the derivative's die that is 12 VDD and 6 VSS bumps, whose
+16 um pads cross 21 VDD and 8 VSS straps (168 and 64 feed points), against
+18 and 12 crossings in the base. Fed from two thirds as many VSS crossings,
+the VSS drop would rise by half over the base's 2.19% (release 1.3) if it
+followed the current per feed point alone, to about 3.3%. Sign-off measured
+2.54% on the derivative's first routed layout with the base's grid (run
+r27), because the mesh spreads the current between the feed points, so the
+grid stays as it is. The drop depends on where the chip's bumps fall against
+the block's straps, so the integration notes give the feed points that the
+figure assumes.
+
+Spares and their pin access
+---------------------------
+
+The spares are those of the Spare cells section, placed by the grade's method:
+the clock-tree stage places the clusters of the base's greedy cover on free
+sites beside the logic they serve, before routing, with every kind of spare
+within 20 um of every logic cell. The derivative also keeps each free spare
+output reachable on M2 by the rule of that section. Right after the spares
+are placed, ``compact/spare_access.tcl`` lays routing obstructions on M2,
+each one track wide:
+
+* over each open output and each tie output, one landing on one track, 0.1
+  um on either side of the landing plus the wire's half width, on a track
+  next to the rails where the cell's inputs leave it free,
+* over the own M2 of each spare flop and XOR, on every track within 0.054 um
+  of it and 0.1 um past its ends, as the rule asks,
+* with holes where a tie must reach an input: one pitch past each end of an
+  M2 input pin, for the tie's via2, and four pitches at one landing of the
+  flop's M1-only clock pin, for a via1 with a via2 above it.
+
+A pin of a neighbouring cell that the obstructions would close gets a via
+hole of its own. The router keeps its spacing to every obstruction, so no
+other net's wire or via comes within the rule's distance of a kept landing,
+while the tie nets still reach every input. The obstructions stay until the
+routed ECO ends and are then released, so the released layout carries none.
+On the grade's placed layout this took the unreachable open outputs from 102
+to 1 at the cost of 0.26% more wire (run r27). The one left was a flop whose
+neighbour abuts it, so that the neighbour's own pin can only be reached
+within 0.1 um of the flop's M2.
+
+Timing
+------
+
+The derivative closes on the flow's extraction with the margins that ``make
+correlation`` measures on its own layout against its sign-off run, in the
+same way as the base (Timing closure). Hold repair before routing stops 1 ps
+short of the uncertainty, as for the grade, because at 0 ps the repair at
+global route also pads endpoints that already meet hold. The SRAM clock pins
+lead the registers' mean arrival by 60 ps rather than 40 ps, and the repairs
+price power at 3% of area for 1% of power, as for the grade. On the
+derivative's first layout the base's settings left 2,011 hold buffers
+against the target of 1,640, and these left 1,052 (run r27).

@@ -185,7 +185,7 @@ def macro_boxes(layout, sizes, classes):
     return boxes
 
 
-def check_utilization(report, layout, cells, sizes, classes, macros, frozen_base):
+def check_utilization(report, layout, cells, sizes, classes, macros, frozen_base, target, core_aspect):
     missing = sorted({c for c in cells if c not in sizes})
     if missing:
         raise Failure(f"netlist cells without LEF size: {missing[:5]}")
@@ -197,8 +197,8 @@ def check_utilization(report, layout, cells, sizes, classes, macros, frozen_base
     detail = (f"{utilization:.2f}% ({cell_area:.0f} um2 of synthesized cells over {free:.0f} um2 free of "
               f"{(x1 - x0):.2f} x {(y1 - y0):.2f} um core")
     if frozen_base is None:
-        report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                     f"{detail}; target {UTILIZATION_TARGET}% +- {UTILIZATION_TOLERANCE})")
+        report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                     f"{detail}; target {target}% +- {UTILIZATION_TOLERANCE})")
     else:
         report.check("utilization", utilization <= FROZEN_UTILIZATION_MAX,
                      f"{detail}; on the frozen outline, base {frozen_base:.2f}%, at most {FROZEN_UTILIZATION_MAX}%)")
@@ -207,7 +207,11 @@ def check_utilization(report, layout, cells, sizes, classes, macros, frozen_base
     print(f"INFO  spare and tie cells: {len(spares)}, {spare_area:.1f} um2, "
           f"{100.0 * spare_area / free:.2f}% of the free core, not counted above")
     aspect = (x1 - x0) / (y1 - y0)
-    report.check("outline", abs(aspect - 1.6) <= 0.02, f"core aspect {aspect:.3f} (east-west over north-south), target 1.6")
+    if core_aspect:
+        report.check("outline", abs(aspect - 1.6) <= 0.02,
+                     f"core aspect {aspect:.3f} (east-west over north-south), target 1.6")
+    else:
+        print(f"INFO  core aspect {aspect:.3f} (east-west over north-south), set by the margins; the die is held to 1.6")
 
     # the die is what integration sees: 1.6:1 to within one site or one row
     dx0, dy0, dx1, dy1 = layout["die"]
@@ -536,6 +540,10 @@ def main():
     parser.add_argument("--slots", help="slots of the slice registers, as the slice stage wrote them")
     parser.add_argument("--frozen-outline", type=float, metavar="BASE_PERCENT",
                         help="the layout is an ECO on the frozen outline of a base with this utilization")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_TARGET, metavar="PERCENT",
+                        help=f"utilization that the outline was derived for (default {UTILIZATION_TARGET})")
+    parser.add_argument("--margins", action="store_true",
+                        help="the core is set by unequal margins in a 1.6:1 die: hold the die's aspect alone")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the chains are not stitched yet: check the swap and the enable only")
     args = parser.parse_args()
@@ -546,7 +554,8 @@ def main():
         layout = read_def(args.def_file)
         cells = netlist_cells(args.netlist)
         macros = macro_boxes(layout, sizes, classes)
-        check_utilization(report, layout, cells, sizes, classes, macros, args.frozen_outline)
+        check_utilization(report, layout, cells, sizes, classes, macros, args.frozen_outline,
+                          args.utilization, not args.margins)
         check_keepouts(report, layout, sizes, classes, macros)
         check_macro_row(report, layout, macros)
         check_pins(report, layout)
