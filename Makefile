@@ -23,10 +23,11 @@ JOBS ?= 8
 # everything CI runs (coverage joined the mutants at RTL freeze); for release
 # 1.3 the lock, design and bench of its RTL, whose bench holds release 1.2's
 # runs too, and for the speed grade its lock, design, bench and flow through
-# global placement with the early sign-off. The ECOs' and the grade's mutants
-# and coverage are left to make signoff.
+# global placement with the early sign-off, and the same for the compact
+# derivative. The ECOs', the grade's and the derivative's mutants and coverage
+# are left to make signoff.
 check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early metal-function \
-    grade-check
+    grade-check compact-check
 
 # every repository file that the README, doc/ and runs/ name exists
 doc-paths:
@@ -72,22 +73,25 @@ check-final-floorplan: build/flow/final.def $(SYNTH_NETLIST)
 own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shift scan-shift-faults
 
 # Everything from a clean checkout to GDS: release 1.1's layout, release
-# 1.2's ECO on it, the spare base and the metal ECO of release 1.3, and the
-# 1.2 GHz speed grade. Releases 1.1, 1.2 and the spare base are judged by the
-# sums of their rebuilt layouts. The metal ECO (the 1.06 GHz tape-out base)
-# and the grade each get the whole sign-off, one after the other since each
+# 1.2's ECO on it, the spare base and the metal ECO of release 1.3, the
+# 1.2 GHz speed grade of release 1.4 and the compact derivative of release
+# 1.5. Releases 1.1, 1.2, the spare base and the grade are judged by the sums
+# of their rebuilt layouts. The metal ECO (the 1.06 GHz tape-out base) and the
+# derivative each get the whole sign-off, one after the other since each
 # takes about 30 GB, and the own checks; the own equivalence checks run on
-# the ECO netlists and on the grade's routed netlist, and the hand-off views
-# of both (LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) are
-# written and the models timed against flat timing. signoff-1.1,
-# signoff-1.2 and signoff-spares sign off the earlier layouts.
-signoff: released-layouts-check metal-signoff-run metal-own-checks grade-signoff-run grade-own-checks \
-    equiv-ecos netlist-equiv grade-equiv handoff handoff-check grade-handoff grade-handoff-check
+# the ECO netlists and on the derivative's routed netlist, and the hand-off
+# views of both (LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes)
+# are written and the models timed against flat timing. signoff-1.1,
+# signoff-1.2, signoff-spares and signoff-1.4 sign off the earlier layouts;
+# with the grade's the run would take well over three hours.
+signoff: released-layouts-check metal-signoff-run metal-own-checks compact-signoff-run compact-own-checks \
+    equiv-ecos netlist-equiv compact-equiv handoff handoff-check compact-handoff compact-handoff-check
 
-.PHONY: signoff-1.1 signoff-1.2 signoff-spares
+.PHONY: signoff-1.1 signoff-1.2 signoff-spares signoff-1.4
 signoff-1.1: signoff-run own-checks
 signoff-1.2: eco-signoff-run eco-own-checks
 signoff-spares: spares-signoff-run spares-own-checks
+signoff-1.4: grade-signoff-run grade-own-checks grade-equiv grade-handoff grade-handoff-check
 
 # The two control mutants that the bench leaves change no output by the
 # reasoning of runs/r06_mutants.rst. These targets try to prove it, with the

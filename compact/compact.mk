@@ -142,11 +142,16 @@ compact-handoff: compact
 compact-handoff-check: compact
 	$(COMPACT_MAKE) handoff-check $(COMPACT_HANDOFF)
 
-# CI of the derivative: lock, design and bench of its RTL and bench, its flow
-# through global placement and scan stitching with the constraint, macro and
-# supply checks, the stitched netlist against the RTL, the floorplan targets
-# of its outline, and the early sign-off on the stitched DEF
-.PHONY: compact-check compact-flow-check compact-early
+# CI of the derivative: its lock and design, its flow through global
+# placement and scan stitching with the constraint, macro and supply checks,
+# the stitched netlist against the RTL, the floorplan targets of its outline,
+# and the early sign-off on the stitched DEF. Its RTL is release 1.3's, whose
+# bench runs in CI (metal-function); the derivative's bench, with its own
+# check, runs in make signoff.
+.PHONY: compact-check compact-design compact-flow-check compact-early
+compact-design: $(COMPACT_FILES)
+	signoff run $(COMPACT_CONFIG) -j $(JOBS) --only lock,design --out build/signoff/compact_design
+
 compact-flow-check: $(COMPACT_FILES)
 	$(COMPACT_MAKE) flow-ci equiv
 	$(MAKE) compact-check-floorplan
@@ -154,7 +159,7 @@ compact-flow-check: $(COMPACT_FILES)
 compact-early: compact-flow-check
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_BUILD)/scan_chains.def --out build/signoff/compact_early
 
-compact-check: compact-function compact-flow-check compact-early
+compact-check: compact-design compact-flow-check compact-early
 
 # the flow's extraction against the derivative's sign-off run, the ground of
 # its routed ECO margins

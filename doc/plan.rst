@@ -1060,6 +1060,51 @@ must fit in the 34% that synthesis leaves. This is where the specification's
 known risk grows: the lane's multiplier rows and pipeline registers compete
 with the macro channels for rows and tracks, and the outline cannot open.
 
+The halos take 702 um2 more, so the rows hold 14,312 um2. The first layout
+(run r27) shows how the placer shares them out. It spreads the logic over
+every region, and the ranker and the estimators take rows above the lane's
+columns, so no region stands far from the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (um2)
+     - after detailed placement
+     - after the routed ECO
+   * - west strip, with raw 0's channel
+     - 1,378
+     - 79.9%
+     - 84.3%
+   * - channel between raw 1 and raw 2
+     - 550
+     - 78.8%
+     - 83.7%
+   * - lane region, with both channels
+     - 4,970
+     - 81.2%
+     - 83.6%
+   * - east strip, with LLR 1's channel
+     - 757
+     - 81.5%
+     - 84.4%
+   * - north band, less the whitening macro
+     - 6,657
+     - 79.6%
+     - 82.2%
+   * - all rows
+     - 14,312
+     - 80.3%
+     - 83.1%
+
+The routed layout leaves 2,423 um2 of rows for fill, which is the room a
+later fix on this outline would have. Placement runs as in the base, timing-
+and routability-driven with no cell padding. A further 319 um2 of rows
+could come from the south margin if the M4 tracks started 0.024 um higher,
+since the macros would then meet them on a 0.54 um margin. The die already
+meets its goal and the track pattern is the platform's, shared with the
+other implementations, so the margin stays.
+
 Macro row
 ---------
 

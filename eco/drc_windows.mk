@@ -4,7 +4,8 @@
 DRC_WINDOWS_CONFIG ?= signoff/kokopo_pdcch_metal.toml
 DRC_WINDOWS_NAME = $(basename $(notdir $(DRC_WINDOWS_CONFIG)))
 DRC_WINDOWS_DIR ?= build/drc_windows/$(patsubst kokopo_pdcch_%,%,$(DRC_WINDOWS_NAME))
-DRC_WINDOWS_GRID ?= --columns 21 --rows 14
+DRC_WINDOWS_GRID_kokopo_pdcch_compact = --columns 20 --rows 13
+DRC_WINDOWS_GRID ?= $(or $(DRC_WINDOWS_GRID_$(DRC_WINDOWS_NAME)),--columns 21 --rows 14)
 
 # Seeds whose draws together check every window, for each layout. The draws
 # pick windows over the SRAM macros seldom (the last of them came up once in

@@ -31,6 +31,22 @@ kokopo_pdcch_1200,setup_slack_ns,0.014879
 kokopo_pdcch_1200,synth_cells,64668
 kokopo_pdcch_1200,timed_endpoints,61626
 kokopo_pdcch_1200,wire_length_um,530824
+kokopo_pdcch_compact,bench_demod_cycles,1430
+kokopo_pdcch_compact,bench_demod_lanes,1
+kokopo_pdcch_compact,bench_turnaround_cycles,3
+kokopo_pdcch_compact,cell_area_um2,11780.9
+kokopo_pdcch_compact,core_area_um2,23802
+kokopo_pdcch_compact,demod_fixed_cycles,-298
+kokopo_pdcch_compact,die_area_um2,24466.9
+kokopo_pdcch_compact,excepted_endpoints,0
+kokopo_pdcch_compact,exceptions,2
+kokopo_pdcch_compact,hold_slack_ns,0.004291
+kokopo_pdcch_compact,period_ns,0.943
+kokopo_pdcch_compact,power_mw,59.0475
+kokopo_pdcch_compact,setup_slack_ns,0.013954
+kokopo_pdcch_compact,synth_cells,65742
+kokopo_pdcch_compact,timed_endpoints,61626
+kokopo_pdcch_compact,wire_length_um,499894
 kokopo_pdcch_eco,bench_demod_cycles,1430
 kokopo_pdcch_eco,bench_demod_lanes,1
 kokopo_pdcch_eco,bench_turnaround_cycles,3
