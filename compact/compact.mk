@@ -1,9 +1,9 @@
 # Release 1.5: kokopo_pdcch_compact, the release 1.3 function at 1.06 GHz on
 # an outline of at most 90% of the frozen one
 #
-# The derivative's RTL is release 1.3's (the locked patches of releases 1.2
-# and 1.3 applied to a copy of rtl/ and tb/), and its bench adds the checks of
-# compact/bench_compact.patch, all under build/compact/src. It runs the base
+# The derivative's RTL and bench are release 1.3's (the locked patches of
+# releases 1.2 and 1.3 applied to a copy of rtl/ and tb/, under
+# build/compact/src). It runs the base
 # flow's stage scripts where they serve, with its own floorplan, macro row,
 # clock-tree stage (spares and their pin access) and routed ECO stage. The
 # top Makefile includes this file after grade/grade.mk.
@@ -13,7 +13,7 @@ COMPACT_BUILD = build/compact
 COMPACT_SRC = $(COMPACT_BUILD)/src
 COMPACT_CONFIG = signoff/$(COMPACT).toml
 COMPACT_DESIGN = compact/design_compact.json
-COMPACT_PATCHES = eco/rtl.patch eco/bench.patch eco/rtl_1_3.patch eco/bench_1_3.patch compact/bench_compact.patch
+COMPACT_PATCHES = eco/rtl.patch eco/bench.patch eco/rtl_1_3.patch eco/bench_1_3.patch
 COMPACT_SOURCES = $(COMPACT_SRC)/sources.sig
 COMPACT_SDC = constraints/kokopo_pdcch_func.sdc
 COMPACT_FILES = $(COMPACT_BUILD)/rtl_files.f
@@ -24,13 +24,11 @@ compact-sources: $(COMPACT_SOURCES)
 $(COMPACT_BUILD)/sources.sig: FORCE
 	$(call signature,$(COMPACT_PATCHES) rtl/*.sv tb/*.sv tb/macros/*.sv,)
 
-# an empty patch file adds nothing
 $(COMPACT_SOURCES): $(COMPACT_BUILD)/sources.sig
 	rm -rf $(COMPACT_SRC)
 	mkdir -p $(COMPACT_SRC)
 	cp -r rtl tb $(COMPACT_SRC)/
-	for patch in $(COMPACT_PATCHES); do \
-	    if [ -s $$patch ]; then patch -d $(COMPACT_SRC) -p1 --no-backup-if-mismatch -s < $$patch; fi; done
+	for patch in $(COMPACT_PATCHES); do patch -d $(COMPACT_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
 	cp $< $@
 
 $(COMPACT_FILES): $(COMPACT_DESIGN) $(COMPACT_SOURCES)
@@ -145,9 +143,8 @@ compact-handoff-check: compact
 # CI of the derivative: its lock and design, its flow through global
 # placement and scan stitching with the constraint, macro and supply checks,
 # the stitched netlist against the RTL, the floorplan targets of its outline,
-# and the early sign-off on the stitched DEF. Its RTL is release 1.3's, whose
-# bench runs in CI (metal-function); the derivative's bench, with its own
-# check, runs in make signoff.
+# and the early sign-off on the stitched DEF. Its RTL and bench are release
+# 1.3's, whose bench runs in CI already (metal-function).
 .PHONY: compact-check compact-design compact-flow-check compact-early
 compact-design: $(COMPACT_FILES)
 	signoff run $(COMPACT_CONFIG) -j $(JOBS) --only lock,design --out build/signoff/compact_design
