@@ -878,3 +878,69 @@ share. The static IR drop is 2.48% on the same assumed bumps as the base
 (Power hook-up), so a top feeds the grade exactly as the base. The grade
 carries 75 spare clusters of the same mix as the base, placed before
 routing (Spare cells); their table is not written for the grade.
+
+Compact derivative
+==================
+
+``kokopo_pdcch_compact`` is the same block at 1.06 GHz on a smaller die:
+the same function, ports, port budgets, constraints, macros and supply
+scheme as the tape-out base, laid out afresh on its own floorplan
+(doc/plan.rst, Compact derivative). A top uses its views from
+``build/compact/handoff/`` (``make compact-handoff``, checked by ``make
+compact-handoff-check``), with the base's SDC of both modes
+(``kokopo_pdcch_func.sdc``, ``kokopo_pdcch_shift.sdc``) resolved on the
+derivative's tree. Figures below come from the derivative's sign-off run,
+called r27.
+
+Outline and pins
+----------------
+
+The die is 197.856 x 123.66 um (24,466.9 um2), 1.6:1 with the long side
+east-west, against the base's 208.656 x 130.41 um. The core keeps 0.54 um
+from the west, east and north edges and 2.16 um from the south edge. The pins
+keep their edges: the FFT stream (68 pins, M4) on the west, the decoder ports
+(208, M4) on the east, and AXI, ``coreset_*``, clock, resets and scan (145,
+M5) on the north, with the scan ports in chain order. No pin stands within
+4.32 um of a corner or over the whitening macro, which sits against the
+north edge from x = 75.5 to 94.4 um with its halo. The places differ from
+the base's, so a top reads them from the derivative's LEF abstract.
+
+Clocks
+------
+
+``clk`` runs at 943 ps and ``axi_clk`` is made inside from one ``clk`` pulse
+in two, so the top drives ``axi_clk_en`` as for the base (Clocks). At SS the
+14,616 registers see the clock from 240.7 to 277.4 ps after the ``clk`` pin,
+255.5 ps on average, on sign-off's extraction (the project's clock table,
+r27). The register clock skew is 36.7 ps by that table and 34.3 ps by
+sign-off. The SRAM clock pins lead the registers by about 60 ps (144.0 to
+180.2 ps), 20 ps more than in the base. The timing models carry the tree as
+clock arcs, as for the base (Timing models).
+
+Power and IR drop
+-----------------
+
+On release 1.1's workload at TT the standard cells draw 12.12 mW, the SRAMs
+are taken at the base's estimates, 46.93 mW in sign-off's power, and the
+block draws 59.05 mW (r27). The supply pins are the M9 straps, at the base's
+pitch of 10.8 um, and the M8 and M9 mesh has the same pattern as the base's
+(Power hook-up).
+
+The static drop of 2.39% (limit 3%, the block's share with ideal supplies at
+its feed points) assumes bumps on the same 50 um lattice as for the base,
+centred on the derivative's die: 12 VDD sites at x = 23.9, 73.9, 123.9 and
+173.9 um and y = 11.8, 61.8 and 111.8 um, and 6 VSS sites at x = 48.9,
+98.9 and 148.9 um and y = 36.8 and 86.8 um. Each 16 um pad feeds the M9
+straps of its net that it crosses, 21 VDD and 8 VSS crossings in all (the
+``[power]`` sources of ``signoff/kokopo_pdcch_compact.toml``, written by
+``make compact-power-sources``). VSS has fewer feed points than on the base's
+die (12 crossings), so a chip whose bumps fall elsewhere against the block's
+straps must check the drop at its own bumps.
+
+Spare cells
+-----------
+
+The derivative carries 70 spare clusters of the base's mix, placed before
+routing. Every open spare output keeps an M2 track free by the rule of the
+Spare cells section, which the base and the grade do not. Their table is not
+written for the derivative; ``get_cells spare_*`` finds them.

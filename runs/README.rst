@@ -350,3 +350,23 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0 judged
      - not run
      - r26_drc_windows.rst
+   * - compact derivative, first placement (base settings)
+     - 201fccd RTL (release 1.3), layout at dc12f4d
+     - global route, then routed and signed off (28 passed, record not yet written)
+     - -9.7 placed, +8.1 sign-off
+     - -16.1 placed
+     - +9.4
+     - 0 (98 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,707
+     - r27_compact.rst
+   * - compact derivative, SRAM lead 60 ps, power price 3%, spare access
+     - 201fccd RTL (release 1.3), layout at bae918e
+     - SIGNOFF PASS (28 checks, record written), every own check
+     - +14.0
+     - 0
+     - +4.3
+     - 0 (104 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,677
+     - r27_compact.rst
