@@ -96,7 +96,8 @@ signoff-1.4: grade-signoff-run grade-own-checks grade-equiv grade-handoff grade-
 # The two control mutants that the bench leaves change no output by the
 # reasoning of runs/r06_mutants.rst. These targets try to prove it, with the
 # equivalence checker and with a miter of the lane control. Neither is in CI,
-# since neither has decided the drawn mutants yet.
+# since neither has decided the drawn mutants; mutant-proof-sum-valid below
+# decides sum_valid (mutant 106).
 SURVIVING_MUTANTS = metric_load_enable sum_valid
 MITER_SECONDS ?= 900
 
@@ -109,6 +110,16 @@ mutant-miters:
 	status=0; for mutant in $(SURVIVING_MUTANTS); do \
 	    $(PYTHON) scripts/mutant_miter.py $$mutant --work build/miter/$$mutant --seconds $(MITER_SECONDS) \
 	    || status=1; done; exit $$status
+
+# Control mutant 106 (lane 0's sum_valid stuck at 1) on the release 1.3 RTL, on a product model
+# of the lane control that holds lane 0's back end twice: ABC's PDR on the model, and PDR and Yosys
+# induction on its substituted form, with the invariants of the script. The same steps with
+# sum_valid stuck at 0 must fail, and a bounded search must find its LLR write data differing.
+# About 6 to 7 minutes with 4 jobs, so it is not in CI.
+.PHONY: mutant-proof-sum-valid
+mutant-proof-sum-valid: $(ECO13_SOURCES)
+	$(PYTHON) scripts/mutant_sum_valid_proof.py --source $(ECO13_SRC)/rtl \
+	    --work build/mutant_proofs/sum_valid_product --jobs 4
 
 # The synthesized netlist against the RTL, and the RTL against that of release
 # 1.0 at the ports of the block or of single units (RELEASE_TOPS), for a change

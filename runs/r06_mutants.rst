@@ -172,3 +172,124 @@ the stuck-at on ``metric_cce`` alone, not the drawn mutant that also loads
 ``metric_scaled``. For mutant 105 and the shared enable the reasoning above
 stands, but no tool has decided them. A longer search, or an abstraction that
 drops the lane's datapath, was not tried.
+
+Mutant 106 proved equivalent (release 1.5)
+==========================================
+
+Mutant 105 of this record is drawn as control mutant 106 from release 1.2 on,
+and no mutants check has caught it since. It is now proved, on the RTL of
+release 1.3 that release 1.5 also uses (``build/eco13/src``), with
+``scripts/mutant_sum_valid_proof.py`` and ``make mutant-proof-sum-valid``.
+
+The two copies in the miter above can differ only in lane 0's back end, from
+the x register to the LLR word, so we build a product model that keeps the
+lane control once and only that back end twice, the original beside the
+mutant. ``x_sum`` stays shared, since its enable reads only
+``x_product_valid``. A forward-cone check in Yosys shows that the model is
+exact. The 35 flops that ``sum_valid`` reaches all lie in that back end or in
+the ``llr_wr_data`` register, and ``llr_wr_data`` is the only output it
+reaches. A wrapper compares the two ``llr_wr_data`` registers in every cycle
+and adds 78 invariants. Each valid bit of the original back end is a fixed
+function of the phase and the valid bits of the three REG sets, and each valid
+bit of the mutant is set wherever the original's is. Where the original's
+stage is valid, the two stages hold the same data. The newest k pairs of the
+two LLR words are equal, with k set by the phase and the set valid bits, and k
+is 9 at every write.
+
+ABC's property-directed search (PDR) proves the comparison and the invariants
+on this model. A second, substituted form lets each stage of the mutant take
+the original's next value wherever an invariant makes their inputs equal. That
+changes no reachable state, because the invariants hold in every one, and it
+spares the solver the equivalence of the two rows of multipliers. PDR and a
+Yosys induction of length 1 then decide it in about a minute. So for every
+input sequence the mutant's LLR write data equal the original's in every
+cycle, and the mutant changes no output of the lane control or of the block.
+
+The proof assumes ``test_en`` low (scan off), with each clock gate read as the
+enable of its registers as in ``scripts/mutant_miter.py``. Both back ends start
+in the same state (zeros for PDR), reset is held in the first cycle, and every
+other input is free. The induction step holds from any state that meets the
+invariants, so that proof also covers any start in which the two back ends
+agree. The model needs one lane (``LANES = 1``), and the script stops if
+there are more.
+
+The same steps with ``sum_valid`` stuck at 0, which stops lane 0's pairs, must
+fail, and they do. A bounded search of the comparison alone finds
+``llr_wr_data`` differing in frame 29. The target fails unless every proof is
+proved and every one of these steps fails, and an undecided step, a time-out
+(1,500 s for each step) or a tool that cannot run fails it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum_valid
+     - form
+     - step
+     - result
+     - time (s)
+   * - stuck at 1 (mutant 106)
+     - plain
+     - PDR
+     - proved (invariant of 5,515 clauses at frame 28)
+     - 260
+   * - stuck at 1
+     - substituted
+     - PDR
+     - proved
+     - 53
+   * - stuck at 1
+     - substituted
+     - Yosys induction
+     - proved at length 1
+     - 55
+   * - stuck at 0
+     - plain
+     - bounded search of ``llr_wr_data``
+     - differs in frame 29
+     - 338
+   * - stuck at 0
+     - plain
+     - PDR
+     - invariants broken in frame 16
+     - 4
+   * - stuck at 0
+     - substituted
+     - PDR
+     - invariants broken in frame 15
+     - 4
+   * - stuck at 0
+     - substituted
+     - Yosys induction
+     - refuted at lengths 1 and 2
+     - 64
+
+The target ran in 362 s with 4 jobs on the working tree at 27b0517, of which
+building the four models took 24 s (392 s in an earlier run). It is not in CI.
+
+.. code-block:: text
+
+   forward cone of sum_valid: 35 flops, all in lane 0's back end or llr_wr_data; output reached: llr_wr_data
+   product models built in 24 s, 78 invariants
+   product                       : i/o =  420/    1  lat = 4590  and =  89548  lev = 95
+   Invariant F[28] : 5515 clauses with 0 flops (out of 4590) (cex = 0, ave = 3.72)
+   Property proved.  Time =   259.28 sec
+   ok   stuck at 1, plain form, PDR: proved in 260 s (Property proved.  Time =   259.28 sec)
+   ok   stuck at 1, substituted form, PDR: proved in 53 s (Property proved.  Time =    52.68 sec)
+   ok   stuck at 1, substituted form, Yosys induction: proved in 55 s (Induction step proven: SUCCESS!)
+   ok   stuck at 0 (must fail), plain form, bounded search for differing llr_wr_data: failed in 338 s (Output 0 of miter "differ" was asserted in frame 29. Time =   337.54 sec)
+   ok   stuck at 0 (must fail), plain form, PDR: failed in 4 s (Output 0 of miter "product" was asserted in frame 16.  Time =     3.79 sec)
+   ok   stuck at 0 (must fail), substituted form, PDR: failed in 4 s (Output 0 of miter "product" was asserted in frame 15.  Time =     3.51 sec)
+   ok   stuck at 0 (must fail), substituted form, Yosys induction: failed in 64 s (Reached maximum number of time steps -> proof failed.)
+   SUM_VALID PROOF PASS: lane 0's sum_valid stuck at 1 changes no LLR write data, and stuck at 0 is caught, 362 s
+
+To see the target fail, we made the invariant on the newest pairs one pair too
+strong (4 + phase pairs instead of 3 + phase). Both PDR runs then stopped
+undecided at the limit (frame 20), the induction was refuted in 123 s, and
+the target failed after 1,525 s with "3 of 7 steps not as expected". The
+forward-cone check failed likewise on a copy of the lane control in which
+``llr_wr_valid`` read lane 0's word.
+
+ABC's ``ind -F 2`` also proves the inductive step of the substituted form
+(5 s, run by hand), but it checks no base case, so it is not in the target.
+The sign-off's mutants check was not rerun, and this target does not change
+its count.
