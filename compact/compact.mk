@@ -68,6 +68,9 @@ compact-%: $(COMPACT_FILES)
 compact: $(COMPACT_FILES)
 	$(COMPACT_MAKE) $(COMPACT_BUILD)/final.gds
 
+# Release 1.5's layout joins the released sums (eco/released_layouts.txt)
+released-layouts-check: compact
+
 # lock, design and every bench run, then mutants and coverage, of the
 # derivative's RTL and bench
 .PHONY: compact-function compact-mutants

@@ -1,4 +1,4 @@
-# Released layouts that make must rebuild exactly, releases 1.1 to 1.4:
+# Released layouts that make must rebuild exactly, releases 1.1 to 1.5:
 # sha256 of the DEF and the netlist, and of the GDS with its write times set
 # to zero (scripts/gds_digest.py), since a GDS carries the time it was written
 release-1.1 build/flow/final.def 0ce8adc91981451d7820b0f8a187af0513207975bbf9160ed83779b95751a595
@@ -16,3 +16,6 @@ release-1.3 build/metal/final.gds 8464d64cce6d1a4d0712f8a9b412517c601cc171998881
 release-1.4-grade build/g1200/final.def 6c9bf8627446fb8c6379683658f705c938127f0db10cc6a40dcd88b783617f61
 release-1.4-grade build/g1200/final.v 5ed134416217ed0aa52b6a7ff32d87e3f1b50c70095fba7366f44e24dcc2a334
 release-1.4-grade build/g1200/final.gds 1fd2643e105262ae6e26be08d0a1deac0a8e5950545b0e532bbaaa982b472d28
+release-1.5-compact build/compact/final.def 0331690406886ef35463fb05a32006415c9479559f15726469d7c3460d775b8a
+release-1.5-compact build/compact/final.v e41c01db2e65b1d34942f16cf05f006a0dafbefdf1834095d44c5bca9ae29cb3
+release-1.5-compact build/compact/final.gds 3f2cec6e815c5fc2ac19752a0b3e391469d9b9a93a0c684855d4ad27244546b8
