@@ -229,8 +229,8 @@ power recovery of release 1.1 (``runs/r13_power_breakdown.rst``,
    * - 3
      - The README said "tagged v1.0", but a clone of the repository holds no tags.
      - low
-     - The README has a Releases table that names each release by its commit, and each release record names its commit.
-     - README, r10, r16
+     - The README had a Releases table (from release 1.5 in doc/releases.rst) that names each release by its commit, and each release record names its commit.
+     - doc/releases.rst, r10, r16
    * - 4
      - The design review named a run record that does not exist, and two records named a removed script.
      - low
@@ -604,3 +604,140 @@ about them:
      - low
      - The integration notes (Clocks) say what it costs and why it stays on the tape-out base. The speed grade's own tree has no such outlier.
      - doc/integration.rst, r23
+
+Compact derivative review
+=========================
+
+The compact derivative's plan (doc/plan.rst, "Compact derivative") was
+reviewed before its first layout landed, by a reviewer who saw only the
+requirements, the specification with that section, the derivative's limits,
+the constraints and the kit's macro and technology LEFs. The reviewer worked
+the cases below through them with estimates of unit areas from cell counts.
+Each row was then answered by a change to the specification or the flow, or
+by a measurement on the derivative's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The halos take 727 um2 of the 15,014 um2 free of macros, so the placed cells fill 83% of the rows rather than 79%. If the lane kept to its region, every other unit would sit at about 97%, and the strips' logic would not fit in the north band.
+     - high
+     - Measured on the first placement: the placer spreads the logic over every region, and the rows of the west strip, the lane region, the east strip, the middle channel and the north band stand at 79% to 82% after detailed placement. Global routing has no edge over its real capacity (74 gcell edges over the reserved share, all with free tracks) and placed WNS at SS is -9.7 ps. The section gives the measured figures.
+     - r27 (first placement)
+   * - 2
+     - No target density or cell padding is set for a layout at 83%; any padding would overfill the rows.
+     - high
+     - The derivative runs the base's placement stages unchanged: timing- and routability-driven global placement with no cell padding. Padding is used only for the few logic cells beside a spare flop or XOR (row 13), at the clock tree. Every cell is placed legally by sign-off's placement check.
+     - r27 (sign-off placement)
+   * - 3
+     - The utilization check restates a fixed ratio and cannot find a layout that does not fit, and the base's 60% ceiling for a later ECO has no counterpart.
+     - medium
+     - The floorplan check holds the utilization for which the outline was derived, 66.3% +- 1, and fails on another netlist or outline (seen once on the base's own target). A layout that does not fit shows at global route and in sign-off's placement check. No ECO is planned on the derivative, so no ceiling is set; the free rows left after the routed ECO are given in the run record.
+     - r27
+   * - 4
+     - The ranker has about 2,185 um2 of rows over the LLR pair and in the decoder strip for about 2,825 um2 of placed cells, and its one-cycle select carries the 4-cycle turnaround.
+     - medium
+     - The placer lets the ranker spread west over the lane's upper rows, as the layout picture shows. The select path meets setup at SS in sign-off, and the bench's turnaround stays at 3 cycles.
+     - r27 (sign-off timing, bench)
+   * - 5
+     - The macro blockages leave M6 as the only east-west layer over the macro row, and the raw read buses may cross raw 2 and raw 3, about 540 tracks or 41% of M6.
+     - medium
+     - The congestion map of the derivative's global route (``make compact-congestion``) shows the demand over the macro row well under the tracks; the edges over the reserved share lie in the channel north of raw 1 and raw 2, and all have free tracks.
+     - r27 (congestion map)
+   * - 6
+     - The 4.32 um channel was justified by about five hold buffers for each of the 901 macro inputs, some 4,500 buffers against a target of 1,640.
+     - medium
+     - The section now derives the channel from one register a row beside the macro. The hold buffers are measured: 2,011 with the base's settings, 1,045 with the SRAM clocks 60 ps ahead of the registers and power priced at 3% of area (run r27).
+     - r27 (hold buffers)
+   * - 7
+     - By the plan's own estimate the VSS drop would reach about 3.3%, yet the plan kept the base's grid and waited for a measurement.
+     - high
+     - Measured by sign-off on the first routed layout with the base's grid: 2.54%, because the mesh spreads the current between the feed points. The grid stays; the section gives the figure and the reason.
+     - r27 (sign-off ir)
+   * - 8
+     - A 50 um lattice on this die holds at most 12 sites a rail, so "21 VDD and 8 VSS" cannot be bumps, and the count depends on the lattice's phase.
+     - high
+     - The counts were strap crossings. The section now gives 12 VDD and 6 VSS bumps, whose pads cross 21 and 8 straps (168 and 64 feed points), and the integration notes give the feed points. The phase of the chip's bumps against the block's straps is the chip's, so the integration notes say that a top must check the drop at its own bumps.
+     - doc/integration.rst (Compact derivative)
+   * - 9
+     - The section does not say whether 3% at the assumed bumps is the whole IR budget or the block's share.
+     - low
+     - It is the block's share, with ideal supplies at the assumed bumps, as for the base (integration notes, Power hook-up).
+     - doc/integration.rst
+   * - 10
+     - The 2.16 um south margin exists only for the M4 track phase; another track offset would let the row stand on 0.54 um and give 319 um2 more rows.
+     - medium
+     - Not taken. The die already meets the goal, and the platform's track pattern is shared with the base and the grade. The gain is noted in the section as a further option.
+     - none
+   * - 11
+     - The claim that the stages fill twelve columns at 430 to 473 rows is not backed, and legalization could push slice registers off their slots in a denser region.
+     - medium
+     - The base's slice stage places the columns from the placed raw 3 and LLR 0 and stops with an error where they do not fit. The floorplan check finds all 2,899 slice registers 0.00 um from their slots on the routed layout.
+     - r27 (own checks)
+   * - 12
+     - The grade's cluster spread of 3.5 um was measured at 60%; at up to 97% a cluster may not fit within 4 um of its centre.
+     - medium
+     - Measured: the largest spread is 6.3 um, and every kind of spare still lies within 18.1 um of every logic cell (limit 20).
+     - r27 (own checks)
+   * - 13
+     - Blocking M2 over a whole output pin would cut most of a row's six tracks at about 1,100 places.
+     - medium
+     - Each obstruction is one track wide, over one landing of an output (0.1 um either side), or over the tracks that the rule keeps around a flop's or XOR's own M2, with holes for the ties. Global route keeps the same over-share edges with all tracks free, and wire length rises by 0.26% on the grade's trial. Logic cells beside a spare flop or XOR are padded by two sites, since a pin that abuts one cannot be reached outside its keep region. On the derivative 0 of 1,050 open outputs are unreachable, against 92 of 915 on its first layout without obstructions.
+     - r27 (``make compact-own-checks``)
+   * - 14
+     - The margins "from make correlation on its own layout" cannot exist before the first routed derivative.
+     - medium
+     - The derivative starts from the base's 5 ps for setup and hold, and ``make compact-correlation`` on its signed-off layout measures the difference; the record gives it and whether the margins hold.
+     - r27 (correlation)
+   * - 15
+     - Several targets name no check or baseline.
+     - medium
+     - The run record's targets table names the check or report behind each figure: sign-off for timing, power, IR and die, the project's clock table for skew, the routed ECO's count and the power breakdown for hold buffers, ``scripts/check_vt.py`` for SLVT, the floorplan check for slots and the die's aspect, and ``scripts/check_spare_access.py`` for spare access.
+     - r27
+   * - 16
+     - Arithmetic: the die is 24,466.9 um2, not 24,467.9, and 392 um2 is 2.6%; several figures name no run.
+     - low
+     - Corrected; the figures name their runs.
+     - doc/plan.rst
+
+Checked and found sound: the outline, the core's 3,644 sites by 448 rows and
+its aspect from a 1.6:1 die, the pin tracks on the shorter edges, the 0.54 um
+margins for the pins, rails and taps, and the constraint files, whose budgets
+match the limits.
+
+Release 1.4 review
+==================
+
+Release 1.4 was reviewed after its release. The findings and what was done
+about them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The README had grown to 443 lines with six target tables and the history of every release, where the specification's deliverable is a short README.
+     - medium
+     - The README keeps what the design is, one picture, one targets table with a column for each released implementation, status, the test command, tools, hand-off and contents. The releases' own tables and histories moved to doc/releases.rst.
+     - README, doc/releases.rst
+   * - 2
+     - Spare outputs unreachable on M2: 102 of the grade's 1,125 open outputs, with no track kept free before routing.
+     - medium
+     - The compact derivative keeps the access by M2 obstructions from its clock-tree stage until its routed ECO ends, and pads the logic cells beside its spare flops and XORs: 0 of its 1,050 open outputs are unreachable. The grade's and release 1.3's layouts are released, so their rows stay listed with their figures.
+     - r27, signoff/pending (spare_access)
+   * - 3
+     - Control mutant 106 (``sum_valid`` from ``&x_product_valid`` stuck at 1, in the lane) has survived every mutant run, listed as unproved.
+     - low
+     - No port or memory pin can see it: lane 0's LLR word reaches the LLR memory only through a register of the lane control that loads at a write slot, and the nine advances before each write carry the REG's own pairs in both designs, so every written word is the same. All 12 bench runs gave identical LLR memory pins and ports with and without the mutant, so no bench check could find it. It is proved equivalent instead, on a product model that keeps the lane control once and lane 0's back end twice (exact, since a cone check finds that the back end feeds only the LLR write data), with 78 invariants: PDR proves the model, and PDR and induction prove its substituted form. The same steps with ``sum_valid`` stuck at 0 fail, so the proof can fail. The sign-off's mutant draw still sets 106 aside by its own rule.
+     - ``make mutant-proof-sum-valid`` (r06, Mutant 106 proved equivalent)

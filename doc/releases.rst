@@ -15,9 +15,8 @@ has them, are a convenience only, since a clone holds none.
    1.2, 8058dad, 2026-12-23, ``runs/r17_release_1_2.rst``, "SIGNOFF PASS of the base (29 checks) and of the ECO (30 checks, ``[frozen]`` included)"
    1.3, 201fccd, 2026-12-24, ``runs/r18_release_1_3.rst``, "SIGNOFF PASS of the spare base and of the metal ECO (30 checks each, ``[frozen]`` and record included), ``--release`` passed"
    1.4 (1.2 GHz grade), 41a7310, 2026-12-24, ``runs/r25_release_1_4.rst``, "SIGNOFF PASS of ``kokopo_pdcch_1200`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the grade passed"
+   1.5 (compact derivative), c3eb7ac, 2026-12-25, ``runs/r28_release_1_5.rst``, "SIGNOFF PASS of ``kokopo_pdcch_compact`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the derivative passed"
 
-Release 1.5, the compact derivative ``kokopo_pdcch_compact``, is being
-implemented and has no release run yet.
 
 Releases 1.0 and 1.1
 ====================
@@ -304,6 +303,47 @@ both layouts (``runs/r20_drc_windows.rst``, ``runs/r25_release_1_4.rst``,
 ``runs/r26_drc_windows.rst``). The 1.1 and 1.2 layouts were checked on the
 release runs' own draws only.
 
+
+Release 1.5, the compact derivative
+===================================
+
+Release 1.5 is ``kokopo_pdcch_compact``, the release 1.3 function at
+1.06 GHz on a die of 197.856 x 123.66 um, 24,466.9 um2 against a goal of
+24,490 um2 (90% of the frozen outline), for a modem that carries four
+instances. Its RTL, bench and constraints are release 1.3's. Its floorplan
+keeps the base's data-flow order on a narrower core, with 0.54 um margins on
+three sides (doc/plan.rst, Compact derivative). The first placement met the
+plan's goals with no RTL change; the SRAM clock lead and the power price of
+placement took the hold buffers from 2,011 to 1,045, and M2 obstructions
+with padding beside the spare flops and XORs keep every open spare output
+reachable (``runs/r27_compact.rst``). Releases 1.3 and 1.4 are rebuilt
+unchanged, and from this release ``make signoff`` judges the grade by its
+sums (``make signoff-1.4`` signs it off).
+
+Targets of the compact derivative, from r27 and repeated by r28:
+
+.. csv-table::
+   :header: figure, target, "1.5 (c3eb7ac, r27, r28)"
+
+   die, "1.6:1, at most 24,490 um2", "197.856 x 123.66 um, 24,466.9 um2"
+   setup at SS / hold at FF, ">= 0, both modes", "+14.0 ps / +4.3 ps"
+   register clock skew at SS, at most 40 ps by the project's clock table, "36.7 ps (34.3 ps by sign-off)"
+   hold buffers, "at most 1,640", "1,045"
+   standard-cell power at TT, at most 12.43 mW, 12.12 mW
+   static IR drop, at most 3%, 2.39%
+   SLVT share, at most 28%, 0.83%
+   slice registers, within 2 um of their slots, 0.00 um
+   spare cells, "every kind within 20 um of every logic cell, open outputs reachable on M2", "18.1 um; 0 of 1,050 unreachable"
+   DRC and LVS, "every window, no judged marker; LVS passes", "sign-off's draw of 52 of 260 windows passes, every-window check open; LVS passes"
+   own equivalence check, proved, "15,763 points proved"
+   sign-off, "SIGNOFF PASS, ``--release`` passes", "SIGNOFF PASS (29 checks), ``--release`` passed"
+
+The release 1.4 review's findings were answered in this release
+(``doc/design_review.rst``, Release 1.4 review): this document took the
+releases' tables and histories out of the README, the derivative keeps its
+spare outputs reachable, and control mutant 106 is proved equivalent
+(``make mutant-proof-sum-valid``, ``runs/r06_mutants.rst``).
+
 Open items
 ==========
 
@@ -351,8 +391,10 @@ The items that the README lists as open, in full. Unmet targets are also in
   undecided against 1.0, and the Gold product registers (30 bits) are ungated.
 - Two control mutants of the lane (the metric-CCE load enable and lane 0's
   ``sum_valid``, both stuck at 1) change no output by reasoning
-  (``runs/r06_mutants.rst``) but are not proved so, since the equivalence
-  checker and a miter left both undecided. The sign-off's short proof finds
+  (``runs/r06_mutants.rst``). The equivalence checker and a miter left both
+  undecided; from release 1.5 ``make mutant-proof-sum-valid`` proves the
+  second (mutant 106) equivalent on a product model, and the first stays
+  unproved. The sign-off's short proof finds
   the first equivalent when it finishes within its time limit, as it did in
   the release run, so the control figure is 95% (19 of 20) or 90% (18 of 20)
   by machine (``runs/r10_release.rst``, Control-mutant figure).

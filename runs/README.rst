@@ -370,3 +370,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,677
      - r27_compact.rst
+   * - release 1.5, clean-clone ``make signoff`` and ``--release`` of the derivative
+     - c3eb7ac
+     - SIGNOFF PASS of the metal ECO (30 checks) and of the derivative (29 checks), every own check, the equivalence checks and both hand-offs; ``--release`` of the derivative passed
+     - +14.0
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 20,677
+     - r28_release_1_5.rst
