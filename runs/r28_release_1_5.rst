@@ -111,8 +111,10 @@ hand-off targets of ``make signoff`` ran, in 42 min 40 s (2,560 s)::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS kokopo_pdcch_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-After the run, the derivative's sums joined ``eco/released_layouts.txt``,
-and ``make released-layouts-check`` now checks all six layouts.
+After the run, the derivative's sums joined ``eco/released_layouts.txt``
+(commit 9dfb7ae). With the clone fast-forwarded to 4a9051d, ``make
+released-layouts-check`` passed all 18 sums of the six layouts in 29 s, every
+layout stage up to date by content.
 
 DRC windows by seed
 ===================
@@ -122,24 +124,28 @@ sign-off's own draw checks 52 of them (``DRC_WINDOWS_GRID`` in
 ``eco/drc_windows.mk`` now follows the configuration). ``make
 drc-windows-search`` drew seeds on the derivative's GDS in the working
 build, whose digest is the release run's, while the release run and its
-``--release`` ran: seeds 1 to 264, four at a time, and from 11:35 a second
+``--release`` ran: from seed 1, four at a time, and from 11:35 a second
 search from seed 1001, six at a time, in a folder of its own. The search
-draws only write their clips and check nothing.
+draws only write their clips and check nothing. At 12:22::
 
-::
-
-   seeds 1 to 264:     distinct windows checked: 251 of 260 (96.5%), 9 unchecked
-                       unchecked windows (column, row): (4,0) (4,2) (18,2) (3,3) (3,4) (7,4) (8,4) (4,7) (7,7)
-   seeds 1001 to 1060: distinct windows checked: 215 of 260 (82.7%), 45 unchecked
+   seeds 1 to 296:     distinct windows checked: 254 of 260 (97.7%), 6 unchecked
+                       unchecked windows (column, row): (4,2) (18,2) (3,3) (3,4) (7,4) (8,4)
+   seeds 1001 to 1120: distinct windows checked: 232 of 260 (89.2%), 28 unchecked
 
 Every window left lies over an SRAM macro, as on the other two layouts.
-Together the two searches reach 256 of the 260 windows; (18,2), (3,3),
-(8,4) and (4,7) were drawn by no seed so far. The greedy cover of the first
-search is 47 seeds. No full draw of the cover has run, so ``make
+Together the two searches reach 258 of the 260 windows; (18,2) and (3,3)
+were drawn by no seed so far. No full draw of a cover has run, so ``make
 drc-windows`` has no seed list for the derivative yet and fails on it with
 that message; the item is open in ``signoff/pending`` (drc_windows). At the
-rate of the earlier layouts (r25, r26) the full draws of a cover take about
-five hours at 2 threads, three at a time.
+rate of the earlier layouts (r25, r26) the full draws of a cover of about 50
+seeds take about five hours at 2 threads, three at a time.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of c3eb7ac with an empty HOME passed in
+1,473 s, beside the release run, and on a fresh clone of 4a9051d in 1,150 s,
+beside the seed searches.
 
 Not run or left open
 ====================

@@ -62,7 +62,7 @@ Open, each with its figure in `signoff/pending` where a target is unmet;
 `doc/releases.rst` (Open items) gives each in full:
 
 - Compact derivative: DRC on every window (`make drc-windows`) has not run.
-  Seed searches reached 256 of its 260 windows, the rest over the macros,
+  Seed searches reached 258 of its 260 windows, the rest over the macros,
   and no full draw of a cover has run (r28).
 - The grade meets its 14.07 mW power ceiling by 0.01 mW only (r24).
 - Spare outputs unreachable on M2: 102 of the grade's 1,125 and 36 of
@@ -99,28 +99,17 @@ Open, each with its figure in `signoff/pending` where a target is unmet;
 make check
 ```
 
-CI runs this (`.ci/run`) after installing pytest and NumPy. It checks the
-document paths, the model and the committed bench cases, runs `signoff run`
-for lock, design, bench, mutants and coverage and the four-state reset check,
-then the flow through global placement with its constraint, macro, supply,
-floorplan and scan checks, the placed netlist's proof against the RTL and
-`signoff run --early`. It repeats the lock, design and bench for the release
-1.3 RTL (`make metal-function`), whose bench holds the runs of releases 1.1
-and 1.2, and for the grade (`make grade-check`), with the grade's flow
-through scan stitching, its proof and `signoff run --early`. For the compact
-derivative, whose RTL and bench are release 1.3's, it runs the lock and
-design and the same flow checks on its own outline (`make compact-check`).
-The later layouts, the mutants, coverage and gate-level runs of the ECOs,
-the grade and the derivative, and the own and equivalence checks of the
-routed layouts are left to `make signoff`. It rebuilds every layout from a
-clean checkout, checks the released sums of releases 1.1, 1.2, the spare
-base and the grade, signs off the metal ECO and then the derivative (about
-30 GB each), and runs their own checks, the own equivalence checks (`make
-equiv-ecos`, `make netlist-equiv`, `make compact-equiv`) and both
-hand-offs. `make signoff-1.1`, `make signoff-1.2`, `make signoff-spares` and
-`make signoff-1.4` (the grade's sign-off, own checks, equivalence and
-hand-off) are run apart, since with the rest they would take a run well past
-three hours.
+CI runs this (`.ci/run`) after installing pytest and NumPy: the document
+paths, the model and bench cases, sign-off's lock, design, bench, mutants and
+coverage, the reset x-check, and the flow through global placement with its
+own checks, the placed netlist's proof and `signoff run --early`, for the
+base, the release 1.3 RTL (`make metal-function`), the grade (`make
+grade-check`) and the compact derivative (`make compact-check`). `make
+signoff` does the rest from a clean checkout in about two hours (r28): it
+rebuilds every layout, checks the released sums, signs off the metal ECO and
+the derivative with their own checks, equivalence checks and hand-offs.
+`make signoff-1.1`, `signoff-1.2`, `signoff-spares` and `signoff-1.4` sign
+off the earlier layouts apart.
 
 ## Tools
 
@@ -129,7 +118,7 @@ synthesis, place-and-route, simulation and equivalence tools that
 `tools/README.rst` lists with their versions and steps, OpenROAD (pictures,
 hand-off SDC, power breakdown), OpenSTA (`sta`, hand-off SDC read-back),
 KLayout with its Python module (GDS merge, pictures, DRC window count), Yosys
-with ABC (mutant miter), Verilator, and Python 3 with NumPy and pytest.
+with ABC (mutant miter and the proof of mutant 106), Verilator, and Python 3 with NumPy and pytest.
 
 ## Hand-off
 
