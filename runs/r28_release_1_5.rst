@@ -140,6 +140,18 @@ that message; the item is open in ``signoff/pending`` (drc_windows). At the
 rate of the earlier layouts (r25, r26) the full draws of a cover of about 50
 seeds take about five hours at 2 threads, three at a time.
 
+From 12:22, when the searches were stopped, the first ten seeds of the first
+search's cover (1 27 11 141 278 230 81 44 38 84) ran sign-off's ``drc`` in
+full, ten at a time at 1 thread, each in its own ``--out`` folder under
+``build/drc_windows/compact``. All ten passed with no judged marker, each in
+1,870 to 1,955 s and 2.4 GB. ``scripts/drc_windows.py`` on the ten::
+
+   distinct windows checked: 198 of 260 (76.2%), 62 unchecked
+   no judged DRC marker in 10 runs
+
+The 62 windows left lie over the SRAM macros and their channels, which the
+rest of the cover reaches.
+
 CI
 ==
 

@@ -54,16 +54,17 @@ and the derivative's from r27, repeated by r28.
 | turnaround, demodulation | at most 4 cycles, `demod_fixed_cycles` at most 36 | 3, -298 | 3, -298 | 3, -298 |
 | coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.6%; 100% and 100% | 98.7%, 98.6%; 100% and 95% | 98.7%, 98.6%; 100% and 100% (106 set aside by rule) |
 | own equivalence check, routed netlist | proved, or undecided points listed | by netlist steps, 30 bits and one pin left | proved, 15,763 points (`make grade-equiv`) | proved, 15,763 points (`make compact-equiv`) |
-| DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules, all 294 windows in 58 draws (r20, r26); LVS passes | same, all 294 windows in 57 draws (r25, r26) | 0 markers outside the stock rules on sign-off's draw; every-window check open; LVS passes |
+| DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules, all 294 windows in 58 draws (r20, r26); LVS passes | same, all 294 windows in 57 draws (r25, r26) | 0 markers outside the stock rules, 198 of 260 windows in 10 draws (r28), the rest open; LVS passes |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS of the spare base and of the metal ECO, 30 checks each | SIGNOFF PASS, 29 checks, record included | SIGNOFF PASS, 29 checks, record included (r28) |
 | `signoff run --release` | passes | SIGNOFF PASS (`signoff/kokopo_pdcch_metal.toml`, 30 checks) | SIGNOFF PASS, 29 checks (r24, r25) | SIGNOFF PASS, 29 checks (r28) |
 
 Open, each with its figure in `signoff/pending` where a target is unmet;
 `doc/releases.rst` (Open items) gives each in full:
 
-- Compact derivative: DRC on every window (`make drc-windows`) has not run.
-  Seed searches reached 258 of its 260 windows, the rest over the macros,
-  and no full draw of a cover has run (r28).
+- Compact derivative: DRC on every window (`make drc-windows`) is not
+  complete. Full draws of 10 seeds checked 198 of its 260 windows with no
+  judged marker; the seed searches reached 258, the rest over the macros
+  (r28).
 - The grade meets its 14.07 mW power ceiling by 0.01 mW only (r24).
 - Spare outputs unreachable on M2: 102 of the grade's 1,125 and 36 of
   release 1.3's 1,095, whose layouts are released (`make spare-access-check`).
