@@ -58,6 +58,13 @@ and the derivative's from r27, repeated by r28.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS of the spare base and of the metal ECO, 30 checks each | SIGNOFF PASS, 29 checks, record included | SIGNOFF PASS, 29 checks, record included (r28) |
 | `signoff run --release` | passes | SIGNOFF PASS (`signoff/kokopo_pdcch_metal.toml`, 30 checks) | SIGNOFF PASS, 29 checks (r24, r25) | SIGNOFF PASS, 29 checks (r28) |
 
+Closed in release 1.5 (r27, r28): the derivative's die, timing, skew, hold
+buffers, power, IR drop, spares and own checks as in the table; every open
+spare output reachable on M2 on the derivative; control mutant 106 proved
+equivalent (`make mutant-proof-sum-valid`, r06); one targets table here,
+with the releases' histories in `doc/releases.rst`. Closed in earlier
+releases: see `doc/releases.rst`.
+
 Open, each with its figure in `signoff/pending` where a target is unmet;
 `doc/releases.rst` (Open items) gives each in full:
 
