@@ -122,8 +122,8 @@ the channel estimator prepares its sequences (up to about 95 cycles after the
 accept for a gapped CORESET, while it also reads the bitmap; a gap never
 lowers it within a CORESET). After a start the block takes and
 drops REs until one comes with ``fft_first``, and takes that one and the rest
-of the CORESET, 12 n_rb n_sym REs in all. ``fft_last`` on any other RE, or
-missing on the last, sets the ``stream_error`` flag. Once risen,
+of the CORESET, 12 n_rb n_sym REs in all. ``fft_last`` on any other RE of the
+CORESET, or missing on the last, sets the ``stream_error`` flag. Once risen,
 ``fft_ready`` stays high until the CORESET's last RE has been accepted at the
 port, whatever the pattern of ``fft_valid``, and is low in the cycle after
 that transfer, so no RE beyond the last is taken until the next start. Only a
@@ -144,7 +144,7 @@ Candidate header
    * - 6
      - LLR bank
    * - 7
-     - generation (flips at each core reset)
+     - generation (flips at each core reset; 0 after a reset in which both were active together)
    * - 10:8
      - aggregation level code, L = 1 << code
    * - 15:11
@@ -168,8 +168,9 @@ been taken. ``dec_llr_last`` marks the 6L-th. Word order and format are in the
 specification. ``dec_res_ready`` is high exactly while a result is owed: from
 the cycle after the candidate's last word is taken until the result is taken.
 A result whose tag differs from the owed candidate's is taken as a failure and
-sets the ``tag_mismatch`` flag. After a result is taken, the next header leaves
-at most four cycles later when there is one to send.
+sets the ``tag_mismatch`` flag. After the edge that takes a result, the next
+header, the first of the next bank included, is taken at the latest at the
+fourth edge when ``dec_req_ready`` is high.
 
 AXI4-Lite
 =========
@@ -187,7 +188,8 @@ address that names no register reads 0 and ignores writes.
 and a read returns them as they stood at the edge that took its address (a
 start sampled at that same edge is not yet seen). The other registers change
 only by writes. When a write and a read of one register are taken at the same
-edge the read returns the old value. Writes to configuration or the candidate table never
+edge the read returns the old value. A read taken at the edge at which a write
+takes effect returns the new value. Writes to configuration or the candidate table never
 affect a CORESET that has been accepted, because the block works from its own
 copies, and take effect for the next start.
 
@@ -216,7 +218,7 @@ bitmap of a contiguous CORESET.
    * - 0x008
      - FLAGS
      - W1C
-     - 0 start_overrun, 1 start_ignored, 2 stream_error, 3 tag_mismatch, 4 map_error
+     - 0 start_overrun, 1 start_ignored, 2 stream_error, 3 tag_mismatch, 4 map_error. A flag set at the edge at which a write clears it stays set.
    * - 0x00C
      - COUNT
      - RO
@@ -248,7 +250,7 @@ bitmap of a contiguous CORESET.
    * - 0x028
      - DEMOD
      - RW
-     - 5:0 llr_shift, 13:8 n_cand
+     - 5:0 llr_shift (unsigned), 13:8 n_cand
    * - 0x02C
      - CORESET2
      - RW
@@ -312,7 +314,7 @@ outcome:
 
    * - state at that edge
      - outcome
-   * - AXI reset active
+   * - AXI reset active (from the third ``axi_clk`` edge after the one that samples ``axi_aresetn`` low to the second after the one that samples it high)
      - ignored, no flag
    * - core in reset (``STATUS`` bit 5)
      - ignored, ``start_ignored`` set
@@ -324,6 +326,11 @@ outcome:
 A pending start is accepted under the rules of the specification. Each
 accepted CORESET ends with one ``coreset_done`` pulse when its bank's issue
 ends, in the order of acceptance, unless a core reset abandons it.
+
+Outside an AXI reset, a core event shows in ``FLAGS``, ``STATUS`` and ``COUNT``
+within 12 ``clk`` cycles of the RE, result or acceptance that causes it, and
+``coreset_done`` within 12 ``clk`` cycles of the result of the CORESET's last
+candidate. A core reset drops an event that has not yet reached ``FLAGS``.
 
 Resets
 ======
@@ -339,9 +346,9 @@ must be applied together, and so must they whenever the decoder is reset.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - empties every core pipeline and abandons the CORESETs in flight (no ``coreset_done`` for them); ``fft_ready`` low; a pending start is dropped; ``COUNT`` cleared; the decoder port finishes an open candidate (header, then zero LLR words up to the last) and takes and drops the one owed result; the generation bit flips; AXI registers unchanged; requests in reset are ignored as above
+     - empties every core pipeline and abandons the CORESETs in flight (no ``coreset_done`` for them; the done of a CORESET whose issue ended less than 12 ``clk`` cycles before the reset acts, or during an AXI reset that is still active then, may be lost as well); ``fft_ready`` low; a pending start is dropped; ``COUNT``, ``NBR0_MASK`` and ``NBR1_MASK`` cleared; the decoder port finishes an open candidate, or one whose header was chosen as the reset acted: its header, then its remaining LLR words, its own or zero, up to the last, and takes and drops the one owed result, whatever its tag and with no flag; the generation bit flips; the other AXI registers unchanged; requests in reset are ignored as above
    * - ``axi_aresetn`` alone
-     - registers and flags to reset values; ``AWREADY``, ``WREADY``, ``ARREADY`` low, ``BVALID`` and ``RVALID`` cleared; a start that is pending and not yet accepted is cancelled; a CORESET already accepted runs to its end with its own copy of configuration and table, and its ``coreset_done`` is still given after the reset
+     - registers and flags to reset values, except ``COUNT`` and the neighbor masks, which only a core reset clears; ``AWREADY``, ``WREADY``, ``ARREADY`` low, ``BVALID`` and ``RVALID`` cleared; a start that is pending and not yet accepted is cancelled; a CORESET already accepted runs to its end with its own copy of configuration and table, and its ``coreset_done`` is still given after the reset
    * - both
      - everything above, and the decoder port's state is cleared, so no candidate or result is open afterwards
 

@@ -60,7 +60,9 @@ Units
      -
 
 ``LANES`` in ``pdcch_pkg`` is 1. It may be set from 1 to 3, and demodulation
-time scales inversely with it.
+time scales inversely with it. The demodulation time, from the edge that takes
+a CORESET's last RE to the edge at which its first header is valid with the
+decoder port idle, is at most 1728 / LANES + 36 cycles.
 
 Size
 ----
@@ -220,8 +222,8 @@ Without interleaving ``j = reg mod 6``. The configuration must satisfy: n_rb
 from 6 to 192 with n_rb n_sym a multiple of 6 and at most 192, L = 6 without
 interleaving, and with interleaving L in {2, 6} for one symbol or {n_sym, 6}
 otherwise, R in {2, 3, 6}, and N_B a multiple of R. The block does not check
-these. Any other setting gives unspecified LLRs and scores, but the CORESET
-still completes.
+these. Any other setting gives unspecified LLRs and scores and takes at most
+12 n_rb n_sym REs, but the CORESET still completes.
 
 DMRS sequence
 =============
@@ -514,7 +516,8 @@ the select finds nothing the bank is done.
 
 Timing of the select: in the cycle after a result is accepted the occupied
 mask is updated, in the next the select picks the entry, and the header leaves
-from a flop in the fourth cycle, so ``turnaround_cycles`` is at most 4.
+from a flop, so ``turnaround_cycles`` keeps to the count of the interface
+specification (LLR words and result).
 
 Memories
 ========
@@ -976,13 +979,15 @@ base drop under 2.65% leaves the grade within 3%.
 The cycle goals do not change with the clock: ``demod_fixed_cycles`` at most
 36, the turnaround at most 4 cycles. The grade's RTL keeps every latency of
 release 1.3, so its bench gives the same 1,430 demodulation cycles (-298 fixed
-cycles) and a turnaround of 3 (run r19). The bench counts the turnaround from
-the cycle after the result is accepted, so the select's sequence in the Ranker
-section gives 3, and one stage more anywhere in that sequence would reach the
-limit of 4. A stage added in a lane costs one cycle of fill, which the
-demodulation goal can take many times over. The die stays at 208.656 x 130.41 um
-(27,211 um2 against the 27,549 um2 goal), and utilization by the definition
-above is held to 60% on it with the spare cells counted apart.
+cycles) and a turnaround of 3 (run r19). The bench counts the turnaround in
+edges after the one that takes the result, up to the first at which the next
+header is valid, as the interface specification does (LLR words and result),
+so the select's sequence in the Ranker section gives 3, and one stage more
+anywhere in that sequence would reach the limit of 4. A stage added in a lane
+costs one cycle of fill, which the demodulation goal can take many times over.
+The die stays at 208.656 x 130.41 um (27,211 um2 against the 27,549 um2
+goal), and utilization by the definition above is held to 60% on it with the
+spare cells counted apart.
 
 RTL of the grade
 ----------------
