@@ -261,8 +261,10 @@ the CORESET's REs, as before. doc/interface.rst gives the fields and
 doc/plan.rst (Frequency allocation) the rules.
 
 Both words reset to all ones, which is the contiguous CORESET of release
-1.1, so software that never writes them sees release 1.1's behaviour to the
-cycle. Software that writes a gapped bitmap for one CORESET must write all
+1.1, so software that never writes them sees release 1.1's behaviour, and from
+each CORESET's first RE on its stream timing to the cycle. From release 1.6
+that first RE may be taken 30 to 44 cycles sooner after acceptance than in
+release 1.1. Software that writes a gapped bitmap for one CORESET must write all
 ones again for a later contiguous one, because the bitmap is kept, not
 cleared, after a CORESET. A bitmap whose set bits disagree with n_rb raises
 ``map_error`` (``FLAGS`` bit 4), and the CORESET then runs as the contiguous
@@ -270,7 +272,7 @@ one of n_rb RBs. ``ID`` is unchanged; a driver tells release 1.2 from 1.1 by
 ``CORESET3``, which reads 0x1FFF after reset where release 1.1 reads 0.
 
 The first RE of a gapped CORESET may be taken up to 95 cycles after the start
-is accepted, against about 40 for a contiguous one, while the block counts
+is accepted, against 23 to 37 for a contiguous one, while the block counts
 and walks the bitmap; ``fft_ready`` then stays high through the gaps. Ports,
 pins, outline, supply straps and clock tree are those of release 1.1, so a
 top that holds release 1.1 takes release 1.2 with new views and no change of

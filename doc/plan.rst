@@ -141,8 +141,11 @@ control unit accepts it. A start is accepted only when all of these hold:
 
 CORESETs use the two LLR banks in turn, bank 0 first after a core reset. On
 acceptance the control unit copies the configuration into its own registers,
-and the ranker copies the candidate table for the bank. The channel estimator
-then prepares its scrambling sequences and raises ``fft_ready``. After a start
+the ranker copies the candidate table for the bank, and the bank, the input
+and the lanes read busy in ``STATUS``. The channel estimator then prepares its
+scrambling sequences while the control unit derives the CORESET's sizes
+(n_reg, the CCE and bundle counts and n_shift mod N_B, in 15 cycles), and it
+raises ``fft_ready`` once both are done. After a start
 the block discards every RE until one arrives with ``fft_first`` set, so REs
 left over from an abandoned CORESET are never taken as the start of a new one.
 From that RE on it takes exactly 12 n_rb n_sym REs. It checks that
@@ -223,7 +226,9 @@ from 6 to 192 with n_rb n_sym a multiple of 6 and at most 192, L = 6 without
 interleaving, and with interleaving L in {2, 6} for one symbol or {n_sym, 6}
 otherwise, R in {2, 3, 6}, and N_B a multiple of R. The block does not check
 these. Any other setting gives unspecified LLRs and scores and takes at most
-12 n_rb n_sym REs, but the CORESET still completes.
+12 n_rb n_sym REs, but the CORESET still completes. Its ``coreset_done`` may
+then come before its last RE is taken, and the next start is accepted only
+after that RE.
 
 DMRS sequence
 =============
@@ -309,9 +314,10 @@ polynomials, so each costs a few XOR gates per bit. A legal n_ref (at most
 269) takes at most 30 jump cycles, and no 9-bit value more than 46, so with the
 5 cycles of c_init and the Nc advance a prepare ends within 51 cycles. A symbol
 lasts at least 72 cycles (6 RBs of 12 REs, at most one RE per cycle), so the
-states are ready at every symbol boundary. Only the first symbol's prepare
-delays ``fft_ready`` after a start, and the demodulation latency, measured from
-the last RE, and the turnaround do not change.
+states are ready at every symbol boundary. The first symbol's prepare starts
+in the cycle after acceptance, and ``fft_ready`` waits for it and for the
+sizes. The demodulation latency, measured from the last RE, and the turnaround
+do not change.
 
 At a gap the running registers jump, between two RBs and without a stall. A
 gap load copies the prepared states into the running registers at the last RE
@@ -338,15 +344,18 @@ first gap of the symbol or to the end of its run (at most 45 cycles). A run
 ends when its RBs reach n_rb, so clear groups after the last set group are
 never taken for a gap. Only then, and once the first symbol's states are
 prepared, does ``fft_ready`` rise: a gapped CORESET's first RE may be taken at
-most 95 cycles after the start is accepted, against about 40 for a contiguous
-one. Within a symbol the walker is always one gap ahead of the stream: when a
+most 95 cycles after the start is accepted (94 for the longest first walk,
+groups 0 and 44), against 23 to 37 for a contiguous one (23, or 7 plus the
+prepare's jump cycles where that is more). Within a symbol the walker is always one gap ahead of the stream: when a
 load takes the gap it found, it walks on to the next one (at most 45 cycles,
 within the 72 of the set group in between), and at the end of a symbol's run
 it restarts at f for the next symbol. A CORESET with the all-ones bitmap or
-``coreset_zero`` never starts the walker and keeps release 1.1's stream timing
-to the cycle. A CORESET whose count disagrees with n_rb runs contiguous after
-the count and the check, so its first RE comes up to 47 cycles later than with
-the all-ones bitmap.
+``coreset_zero`` never starts the walker. From its first RE on it keeps
+release 1.1's stream timing to the cycle, and its first RE may be taken 30 to
+44 cycles sooner after acceptance than in release 1.1, since the prepare and
+the sizes now start at acceptance. A CORESET whose count disagrees with n_rb
+runs contiguous after the count and the check, so its first RE comes up to 26
+cycles later than with the all-ones bitmap.
 
 Channel estimator
 =================
@@ -575,12 +584,12 @@ one cycle per record unless a ready is named.
      - rule
    * - ``pdcch_ctrl``
      - every core unit
-     - ``cfg`` (``cfg_t``), ``go``, ``bank``
-     - ``go`` pulses once per accepted start; ``cfg`` holds the copy until the next ``go``
+     - ``accept``, ``accept_bank``, ``cfg`` (``cfg_t``), ``go``, ``bank``
+     - ``accept`` pulses once per accepted start, in the cycle in which start pending falls; ``cfg`` holds the copy from the next cycle until the next ``accept``; ``go`` follows 15 cycles after ``accept``, once ``geom`` holds the sizes
    * - ``pdcch_chest``
      - ``pdcch_ctrl``
      - ``input_busy``
-     - high from ``go`` until the CORESET's last RE is taken
+     - high from ``accept`` until the CORESET's last RE is taken
    * - ``pdcch_chest``
      - ``pdcch_raw_arb``
      - ``raw_wr_valid``, ``raw_wr_macro[1:0]``, ``raw_wr_addr[7:0]``, ``raw_wr_data[127:0]``
