@@ -13,21 +13,24 @@ JOBS ?= 8
 -include eco/release13.mk
 -include eco/branch_route.mk
 -include eco/drc_windows.mk
+-include flow/implementation.mk
 -include grade/grade.mk
 -include compact/compact.mk
+-include release16/release16.mk
 -include tools/eco_equiv.mk
 -include tools/netlist_equiv.mk
 
 .PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 
-# everything CI runs (coverage joined the mutants at RTL freeze); for release
-# 1.3 the lock, design and bench of its RTL, whose bench holds release 1.2's
-# runs too, and for the speed grade its lock, design, bench and flow through
-# global placement with the early sign-off, and the same for the compact
-# derivative. The ECOs', the grade's and the derivative's mutants and coverage
-# are left to make signoff.
-check: doc-paths model-test cases-check signoff-function signoff-mutants reset-xcheck flow-check signoff-early metal-function \
-    grade-check compact-check
+# everything CI runs: the model and bench cases, and for each implementation
+# of release 1.6 its lock and design, its flow through global placement with
+# the constraint, macro and supply checks, the placed netlist against the RTL
+# and the early sign-off; the bench, mutants, coverage and reset x-check of
+# the release 1.6 RTL on the base, the bench of the grade's RTL, and each new
+# bench run failing on release 1.3's RTL. The derivative's RTL and bench are
+# the base's. The builds of releases 1.1 to 1.5 are left to their own targets.
+check: doc-paths model-test cases-check base16-function base16-mutants base16-reset-xcheck base16-check \
+    grade16-function grade16-check compact16-check release16-before
 
 # every repository file that the README, doc/ and runs/ name exists
 doc-paths:
@@ -72,26 +75,25 @@ check-final-floorplan: build/flow/final.def $(SYNTH_NETLIST)
 
 own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shift scan-shift-faults
 
-# Everything from a clean checkout to GDS: release 1.1's layout, release
-# 1.2's ECO on it, the spare base and the metal ECO of release 1.3, the
-# 1.2 GHz speed grade of release 1.4 and the compact derivative of release
-# 1.5. Releases 1.1, 1.2, the spare base and the grade are judged by the sums
-# of their rebuilt layouts. The metal ECO (the 1.06 GHz tape-out base) and the
-# derivative each get the whole sign-off, one after the other since each
-# takes about 30 GB, and the own checks; the own equivalence checks run on
-# the ECO netlists and on the derivative's routed netlist, and the hand-off
-# views of both (LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes)
-# are written and the models timed against flat timing. signoff-1.1,
-# signoff-1.2, signoff-spares and signoff-1.4 sign off the earlier layouts;
-# with the grade's the run would take well over three hours.
-signoff: released-layouts-check metal-signoff-run metal-own-checks compact-signoff-run compact-own-checks \
-    equiv-ecos netlist-equiv compact-equiv handoff handoff-check compact-handoff compact-handoff-check
+# Everything from a clean checkout to GDS for the three implementations of
+# release 1.6, each with the whole sign-off (one after the other, since each
+# takes about 30 GB), its own checks, the own equivalence check of its routed
+# netlist and its hand-off views (LEF, Liberty at SS and FF, netlist, SPEF,
+# SDC of both modes) written and timed against flat timing. The earlier
+# releases are built and judged apart: released-layouts-check rebuilds
+# releases 1.1 to 1.5 against their sums, and signoff-1.1, signoff-1.2,
+# signoff-spares, signoff-1.3, signoff-1.4 and signoff-1.5 sign them off.
+signoff: base16-signoff-run base16-own-checks compact16-signoff-run compact16-own-checks grade16-signoff-run \
+    grade16-own-checks base16-equiv compact16-equiv grade16-equiv base16-handoff base16-handoff-check \
+    compact16-handoff compact16-handoff-check grade16-handoff grade16-handoff-check
 
-.PHONY: signoff-1.1 signoff-1.2 signoff-spares signoff-1.4
+.PHONY: signoff-1.1 signoff-1.2 signoff-spares signoff-1.3 signoff-1.4 signoff-1.5
 signoff-1.1: signoff-run own-checks
 signoff-1.2: eco-signoff-run eco-own-checks
 signoff-spares: spares-signoff-run spares-own-checks
+signoff-1.3: metal-signoff-run metal-own-checks equiv-ecos netlist-equiv handoff handoff-check
 signoff-1.4: grade-signoff-run grade-own-checks grade-equiv grade-handoff grade-handoff-check
+signoff-1.5: compact-signoff-run compact-own-checks compact-equiv compact-handoff compact-handoff-check
 
 # The two control mutants that the bench leaves change no output by the
 # reasoning of runs/r06_mutants.rst. These targets try to prove it, with the
