@@ -20,6 +20,7 @@ REACH_UM = 20.0
 CHANNEL_UM = 4.32
 HALO_UM = 1.08
 CENTRE_CLEARANCE_UM = 2.16
+EPS = 0.001
 MIX = {"SDFHx1": 1, "XOR2x1": 1, "AOI21x1": 1, "OAI21x1": 1, "NAND2x1": 2, "NOR2x1": 2,
        "AND2x2": 1, "OR2x2": 1, "BUFx4": 1, "BUFx2": 1, "INVx4": 1, "INVx1": 2}
 TIES = {"TIEHIx1": "one", "TIELOx1": "zero"}
@@ -186,9 +187,12 @@ def main():
             w, h = sizes[comp["master"]]
             x0, y0, x1, y1 = comp["x"], comp["y"], comp["x"] + w, comp["y"] + h
             for mx0, my0, mx1, my1, pin_x in macros:
-                if x0 < mx1 + HALO_UM and x1 > mx0 - HALO_UM and y0 < my1 + HALO_UM and y1 > my0 - HALO_UM:
+                # a cell that abuts a keep-out is clear of it; EPS keeps the
+                # sums of DEF coordinates from making it overlap
+                if (x0 < mx1 + HALO_UM - EPS and x1 > mx0 - HALO_UM + EPS and y0 < my1 + HALO_UM - EPS
+                        and y1 > my0 - HALO_UM + EPS):
                     problems.append(f"{name} is in the halo of a macro")
-                if y0 < my1 and y1 > my0 and x0 < pin_x + CHANNEL_UM and x1 > pin_x - CHANNEL_UM:
+                if y0 < my1 - EPS and y1 > my0 + EPS and x0 < pin_x + CHANNEL_UM - EPS and x1 > pin_x - CHANNEL_UM + EPS:
                     facing = [p for _, fy0, _, _, p in macros
                               if abs(fy0 - my0) < 0.01 and 0 < abs(p - pin_x) <= 2 * CHANNEL_UM + 0.01]
                     if not facing:
