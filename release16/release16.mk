@@ -43,13 +43,27 @@ GRADE16_FLOORPLAN = --frozen-outline $(BASE_UTILIZATION)
 $(eval $(call implementation,grade16,GRADE16))
 
 # The compact derivative: its own floorplan, macro row and settings
-# (compact/compact.mk)
+# (compact/compact.mk). Its clock-tree stage also brings spare flops that
+# legalizing put far from their centres back beside them, and keeps two
+# sites beside each spare flop and XOR free until routing is done
+# (release16/compact_cts.tcl): in its full rows a flop landed 9.3 um from its
+# centre, and a later repair put a cell against another one.
 COMPACT16_BUILD = build/compact16
 COMPACT16_CONFIG = signoff/kokopo_pdcch_compact_1_6.toml
 COMPACT16_DESIGN = release16/design_compact.json
 COMPACT16_PATCHES = $(RELEASE16_PATCHES)
 COMPACT16_SDC = constraints/kokopo_pdcch_func.sdc
-COMPACT16_SETTINGS = $(COMPACT_SETTINGS)
+COMPACT16_SETTINGS = HOLD_MARGIN_PS=$(COMPACT_HOLD_MARGIN_PS) SRAM_CLOCK_LEAD_PS=$(COMPACT_SRAM_CLOCK_LEAD_PS) \
+    AREA_PER_POWER=$(COMPACT_AREA_PER_POWER) \
+    STAGE_SCRIPT_floorplan=compact/floorplan.tcl STAGE_SOURCES_floorplan=flow/floorplan.tcl \
+    STAGE_SCRIPT_macros=compact/macros.tcl STAGE_SOURCES_macros=flow/macros.tcl \
+    STAGE_SCRIPT_cts=release16/compact_cts.tcl \
+    STAGE_SOURCES_cts="compact/cts.tcl grade/cts.tcl compact/spare_access.tcl compact/spare_access_release.tcl \
+        flow/cts.tcl grade/spares.tcl eco/spare_plan.py flow/scan_restitch.tcl flow/hold_buffers.tcl flow/power.tcl \
+        $(POWER_VCD)" \
+    STAGE_SCRIPT_route_eco=release16/compact_route_eco.tcl \
+    STAGE_SOURCES_route_eco="compact/route_eco.tcl flow/route_eco.tcl compact/spare_access_release.tcl flow/power.tcl \
+        $(POWER_VCD)"
 COMPACT16_FLOORPLAN = $(COMPACT_FLOORPLAN)
 $(eval $(call implementation,compact16,COMPACT16))
 
