@@ -80,9 +80,10 @@ own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shi
 # takes about 30 GB), its own checks, the own equivalence check of its routed
 # netlist and its hand-off views (LEF, Liberty at SS and FF, netlist, SPEF,
 # SDC of both modes) written and timed against flat timing. The earlier
-# releases are built and judged apart: released-layouts-check rebuilds
-# releases 1.1 to 1.5 against their sums, and signoff-1.1, signoff-1.2,
-# signoff-spares, signoff-1.3, signoff-1.4 and signoff-1.5 sign them off.
+# releases are built and judged apart: released-layouts-check rebuilds every
+# released layout, 1.1 to 1.6, against its sums, and signoff-1.1,
+# signoff-1.2, signoff-spares, signoff-1.3, signoff-1.4 and signoff-1.5 sign
+# the earlier ones off.
 signoff: base16-signoff-run base16-own-checks compact16-signoff-run compact16-own-checks grade16-signoff-run \
     grade16-own-checks base16-equiv compact16-equiv grade16-equiv base16-handoff base16-handoff-check \
     compact16-handoff compact16-handoff-check grade16-handoff grade16-handoff-check

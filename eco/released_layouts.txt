@@ -1,4 +1,4 @@
-# Released layouts that make must rebuild exactly, releases 1.1 to 1.5:
+# Released layouts that make must rebuild exactly, releases 1.1 to 1.6:
 # sha256 of the DEF and the netlist, and of the GDS with its write times set
 # to zero (scripts/gds_digest.py), since a GDS carries the time it was written
 release-1.1 build/flow/final.def 0ce8adc91981451d7820b0f8a187af0513207975bbf9160ed83779b95751a595
@@ -19,3 +19,12 @@ release-1.4-grade build/g1200/final.gds 1fd2643e105262ae6e26be08d0a1deac0a8e5950
 release-1.5-compact build/compact/final.def 0331690406886ef35463fb05a32006415c9479559f15726469d7c3460d775b8a
 release-1.5-compact build/compact/final.v e41c01db2e65b1d34942f16cf05f006a0dafbefdf1834095d44c5bca9ae29cb3
 release-1.5-compact build/compact/final.gds 3f2cec6e815c5fc2ac19752a0b3e391469d9b9a93a0c684855d4ad27244546b8
+release-1.6-base build/base16/final.def 762133a97f08db66312d61174c488660ed52d3de000e1637568462ba74dfde1b
+release-1.6-base build/base16/final.v 0ce6e10608799a037c1153fedbc78c04cf632fae437fa36f3d9af99190ec820c
+release-1.6-base build/base16/final.gds ff6277bfd05a3a42ee3aa0c8e7b2cbaa28794829dd2a51fd38ec039a9b208f6b
+release-1.6-grade build/grade16/final.def 69860c9850a05ea5198d5428282640fc367a9e40d871c759d0b9e99f38d70f6d
+release-1.6-grade build/grade16/final.v 9cea5486c8c71cab0d7f35b8c4d4ef71a1e21f97953576c3c1fd4085da396ac5
+release-1.6-grade build/grade16/final.gds e9104145a6d6978713597d53f453f3ffd5a5f0868716f5bc398ca28974e69cbd
+release-1.6-compact build/compact16/final.def 45fbd644612220dc55026ac89ad25e9be74eaa3597ca320af7ed3f6f33ceaba0
+release-1.6-compact build/compact16/final.v b4bfbc37bfe355013130ca98393ef65413be428f609a4ddaa46791aa1eacf19f
+release-1.6-compact build/compact16/final.gds a9f873d2792ccfeb2eec09ed840e7f18c84bee87dd82b14fb9fbb2378a42a4a5

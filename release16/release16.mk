@@ -67,6 +67,9 @@ COMPACT16_SETTINGS = HOLD_MARGIN_PS=$(COMPACT_HOLD_MARGIN_PS) SRAM_CLOCK_LEAD_PS
 COMPACT16_FLOORPLAN = $(COMPACT_FLOORPLAN)
 $(eval $(call implementation,compact16,COMPACT16))
 
+# Release 1.6's layouts join the released sums (eco/released_layouts.txt)
+released-layouts-check: base16 grade16 compact16
+
 # Each new bench run fails on release 1.3's RTL: the runs of the mend, each
 # on its own, with release 1.3's RTL and release 1.6's bench
 RELEASE16_RUNS = accept_table accept_axi_reset accept_status accept_fft_ready illegal_nrb200 illegal_nrb100_3sym \

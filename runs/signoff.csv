@@ -31,6 +31,38 @@ kokopo_pdcch_1200,setup_slack_ns,0.014879
 kokopo_pdcch_1200,synth_cells,64668
 kokopo_pdcch_1200,timed_endpoints,61626
 kokopo_pdcch_1200,wire_length_um,530824
+kokopo_pdcch_1200_1_6,bench_demod_cycles,1430
+kokopo_pdcch_1200_1_6,bench_demod_lanes,1
+kokopo_pdcch_1200_1_6,bench_turnaround_cycles,3
+kokopo_pdcch_1200_1_6,cell_area_um2,11677.5
+kokopo_pdcch_1200_1_6,core_area_um2,26095.8
+kokopo_pdcch_1200_1_6,demod_fixed_cycles,-298
+kokopo_pdcch_1200_1_6,die_area_um2,27210.8
+kokopo_pdcch_1200_1_6,excepted_endpoints,0
+kokopo_pdcch_1200_1_6,exceptions,2
+kokopo_pdcch_1200_1_6,hold_slack_ns,0.005424
+kokopo_pdcch_1200_1_6,period_ns,0.833
+kokopo_pdcch_1200_1_6,power_mw,66.9817
+kokopo_pdcch_1200_1_6,setup_slack_ns,0.017886
+kokopo_pdcch_1200_1_6,synth_cells,64109
+kokopo_pdcch_1200_1_6,timed_endpoints,61578
+kokopo_pdcch_1200_1_6,wire_length_um,529264
+kokopo_pdcch_1_6,bench_demod_cycles,1430
+kokopo_pdcch_1_6,bench_demod_lanes,1
+kokopo_pdcch_1_6,bench_turnaround_cycles,3
+kokopo_pdcch_1_6,cell_area_um2,11943.8
+kokopo_pdcch_1_6,core_area_um2,26095.8
+kokopo_pdcch_1_6,demod_fixed_cycles,-298
+kokopo_pdcch_1_6,die_area_um2,27210.8
+kokopo_pdcch_1_6,excepted_endpoints,0
+kokopo_pdcch_1_6,exceptions,2
+kokopo_pdcch_1_6,hold_slack_ns,0.010785
+kokopo_pdcch_1_6,period_ns,0.943
+kokopo_pdcch_1_6,power_mw,59.1471
+kokopo_pdcch_1_6,setup_slack_ns,0.015297
+kokopo_pdcch_1_6,synth_cells,67053
+kokopo_pdcch_1_6,timed_endpoints,61578
+kokopo_pdcch_1_6,wire_length_um,536408
 kokopo_pdcch_compact,bench_demod_cycles,1430
 kokopo_pdcch_compact,bench_demod_lanes,1
 kokopo_pdcch_compact,bench_turnaround_cycles,3
@@ -47,6 +79,22 @@ kokopo_pdcch_compact,setup_slack_ns,0.013954
 kokopo_pdcch_compact,synth_cells,65742
 kokopo_pdcch_compact,timed_endpoints,61626
 kokopo_pdcch_compact,wire_length_um,499894
+kokopo_pdcch_compact_1_6,bench_demod_cycles,1430
+kokopo_pdcch_compact_1_6,bench_demod_lanes,1
+kokopo_pdcch_compact_1_6,bench_turnaround_cycles,3
+kokopo_pdcch_compact_1_6,cell_area_um2,11891
+kokopo_pdcch_compact_1_6,core_area_um2,23802
+kokopo_pdcch_compact_1_6,demod_fixed_cycles,-298
+kokopo_pdcch_compact_1_6,die_area_um2,24466.9
+kokopo_pdcch_compact_1_6,excepted_endpoints,0
+kokopo_pdcch_compact_1_6,exceptions,2
+kokopo_pdcch_compact_1_6,hold_slack_ns,0.00395
+kokopo_pdcch_compact_1_6,period_ns,0.943
+kokopo_pdcch_compact_1_6,power_mw,59.2093
+kokopo_pdcch_compact_1_6,setup_slack_ns,0.020339
+kokopo_pdcch_compact_1_6,synth_cells,67053
+kokopo_pdcch_compact_1_6,timed_endpoints,61578
+kokopo_pdcch_compact_1_6,wire_length_um,505740
 kokopo_pdcch_eco,bench_demod_cycles,1430
 kokopo_pdcch_eco,bench_demod_lanes,1
 kokopo_pdcch_eco,bench_turnaround_cycles,3
