@@ -1263,3 +1263,34 @@ lead the registers' mean arrival by 60 ps rather than 40 ps, and the repairs
 price power at 3% of area for 1% of power, as for the grade. On the
 derivative's first layout the base's settings left 2,011 hold buffers
 against the target of 1,640, and these left 1,052 (run r27).
+
+Release 1.6 layouts
+===================
+
+Release 1.6 mends release 1.3's function as the Operation, Frequency
+allocation and REG to CCE map sections now state, and every implementation
+is laid out again from that RTL: the tape-out base and the speed grade on the
+frozen outline, and the compact derivative on its own outline. The RTL and
+bench changes are patches over release 1.3's (``release16/rtl_1_6.patch``
+and ``release16/bench_1_6.patch``), and the grade's patch still applies on
+top. Each layout has a build and a sign-off configuration of its own
+(``release16/release16.mk``), and the builds of releases 1.1 to 1.5 are
+unchanged.
+
+All three place their spares in the clock-tree stage and keep the open pins
+reachable on M2, by the derivative's method (Spares and their pin access).
+The grade keeps its own constraints and settings. The base takes the
+derivative's hold margin of -1 ps, SRAM clock lead of 60 ps and power price
+of 3%, which left the fewest hold buffers at 1.06 GHz, on the frozen
+outline.
+
+In the derivative's full rows a spare flop could be legalized far from its
+cluster's centre: on its first release 1.6 layout one landed 9.3 um away,
+which left a logic cell 20.8 um from the nearest free spare flop. Its
+clock-tree stage (``release16/compact_cts.tcl``) therefore places every spare
+flop that lies more than 3.5 um from its centre on the nearest sites within
+3.5 um that hold no other spare, tap or keep-out, locks it and legalizes the
+logic around it. It also keeps two sites beside each spare flop and XOR free
+of logic with placement blockages until routing is done, because on that
+layout a repair after the tree put a cell against a spare flop, and that
+cell's pin could then only be reached within 0.1 um of the flop's own M2.

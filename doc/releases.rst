@@ -16,6 +16,7 @@ has them, are a convenience only, since a clone holds none.
    1.3, 201fccd, 2026-12-24, ``runs/r18_release_1_3.rst``, "SIGNOFF PASS of the spare base and of the metal ECO (30 checks each, ``[frozen]`` and record included), ``--release`` passed"
    1.4 (1.2 GHz grade), 41a7310, 2026-12-24, ``runs/r25_release_1_4.rst``, "SIGNOFF PASS of ``kokopo_pdcch_1200`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the grade passed"
    1.5 (compact derivative), c3eb7ac, 2026-12-25, ``runs/r28_release_1_5.rst``, "SIGNOFF PASS of ``kokopo_pdcch_compact`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the derivative passed"
+   1.6 (base, grade and compact derivative), 0a48e03, 2026-12-26, ``runs/r29_release_1_6.rst``, "SIGNOFF PASS of the base, the grade and the derivative (28 checks each, record written)"
 
 
 Releases 1.0 and 1.1
@@ -344,6 +345,44 @@ releases' tables and histories out of the README, the derivative keeps its
 spare outputs reachable, and control mutant 106 is proved equivalent
 (``make mutant-proof-sum-valid``, ``runs/r06_mutants.rst``).
 
+Release 1.6, acceptance and illegal settings mended
+===================================================
+
+Release 1.6 mends two faults of release 1.3's function in every
+implementation: what the documents tie to the acceptance of a start (the
+candidate table's copy, the busy bits of ``STATUS`` and the channel
+estimator's prepare) happened about 44 cycles later, and some illegal
+settings hung the block until a core reset. The mend is an RTL patch and a
+bench patch over release 1.3's (``release16/``), with eight new bench runs
+that each fail on release 1.3's RTL. The tape-out base, the 1.2 GHz grade and
+the compact derivative are each laid out afresh from it, with their spares
+placed before routing and their open pins reachable on M2
+(``runs/r29_release_1_6.rst``). The layouts of releases 1.1 to 1.5 still
+rebuild unchanged with ``make released-layouts-check`` and sign off with
+their own targets; they carry the faults and are not offered for hand-off.
+
+Targets of release 1.6, from r29:
+
+.. csv-table::
+   :header: figure, base, grade, compact
+
+   "setup at SS", "+15.3 ps", "+17.9 ps", "+20.3 ps"
+   "hold at FF, function / shift", "+10.8 / +10.8 ps", "+10.0 / +5.4 ps", "+4.0 / +5.4 ps"
+   "scan shift setup at SS", "+2,523 ps", "+2,569 ps", "+2,547 ps"
+   "register clock skew at SS, project's table (sign-off)", "53.2 ps (49.8 ps)", "51.5 ps (46.2 ps), target 40 ps unmet", "37.1 ps (34.7 ps)"
+   "hold buffers (scan link, SRAM input, functional)", "1,567 (400, 0, 1,167)", "1,103 (312, 8, 783)", "1,276 (415, 9, 852)"
+   "standard-cell power at TT (ceiling)", "12.23 mW (12.43)", "13.97 mW (14.07)", "12.27 mW (12.43)"
+   "whole block at TT, SRAMs by estimate", "59.15 mW, 46.92 mW", "66.98 mW, 53.01 mW", "59.21 mW, 46.94 mW"
+   "static IR drop", "2.20%", "2.47%", "2.39%"
+   "SLVT share", "0.58% of 75,583", "4.17% of 72,822", "0.90% of 75,136"
+   "utilization, spares apart", "58.02%", "56.55%", "66.89%"
+   "spare clusters, farthest logic cell from each kind, unreachable open outputs", "73, 17.7 um, 0 of 1,095", "73, 17.2 um, 0 of 1,095", "70, 17.6 um, 0 of 1,050"
+   "coverage lines / branches, mutants / control", "99.5 / 99.2%, 100 / 90%", "99.5 / 99.2%, 100 / 95%", "99.5 / 99.2%, 100 / 90%"
+   "own equivalence check of the routed netlist", "15,751 points proved", "15,751 proved", "15,751 proved"
+   "hand-off models against flat timing", "within 5.8 ps", "within 7.8 ps", "within 5.5 ps"
+   "DRC windows of sign-off's draw", "59 of 294", "59 of 294", "52 of 260"
+   "sign-off", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks"
+
 Open items
 ==========
 
@@ -351,8 +390,30 @@ The items that the README lists as open, in full. Unmet targets are also in
 ``signoff/pending``.
 
 
-- The grade meets its 14.07 mW power ceiling by 0.01 mW only (r24), and the
-  SRAMs' share rests on the scaled estimates.
+Release 1.6:
+
+- The grade's register clock skew is 51.5 ps by the project's clock table
+  against its 40 ps target, where release 1.4 gave 34.5 ps with the same tree
+  settings; no balancing step has been tried (r29).
+- DRC on every window (``make drc-windows``) has not run on the three
+  release 1.6 GDS files; sign-off's own draws checked 59, 59 and 52 windows
+  with no judged marker. Of release 1.5's 260 windows, full draws of 10 seeds
+  checked 198 (r28).
+- The bench's settings written before a test's first wait race with its
+  models at time 0, so that in the event simulator ``start_rules`` runs with
+  a decoder delay of 8 instead of 400 and ``backpressure`` with no FFT gaps or
+  delays, and ``power_up`` sets the decoder back to always ready, so
+  ``backpressure`` never holds the decoder off in either simulator (r29).
+- For an illegal setting above 192 REGs or with no CCE, ``coreset_done`` may
+  come before the CORESET's last RE; the specification allows it.
+- No clean-clone ``make signoff`` of release 1.6 was run; a clean clone
+  rebuilt the three layouts, and the ``--release`` runs judged them (r29).
+
+Items of the earlier releases, kept as recorded, and items that carry over to
+release 1.6:
+
+- Release 1.4's grade met its 14.07 mW power ceiling by 0.01 mW only (r24);
+  release 1.6's grade draws 13.97 mW.
 - By release 1.3's placement rule, 102 of the grade's 1,125 open spare
   outputs cannot be reached on M2 (93 of them on the scan flops and XORs,
   most by their own-M2 clearance), and 36 of release 1.3's only through

@@ -380,3 +380,33 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,677
      - r28_release_1_5.rst
+   * - release 1.6, tape-out base laid out afresh with the mend
+     - a5b9679 RTL (release 1.6), layout at e3aa1d3
+     - SIGNOFF PASS (28 checks, record written), every own check, equivalence and hand-off
+     - +15.3
+     - 0
+     - +10.8
+     - 0 (256 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,732
+     - r29_release_1_6.rst
+   * - release 1.6, 1.2 GHz grade laid out afresh with the mend
+     - a5b9679 RTL (release 1.6) and the grade's patch, layout at e3aa1d3
+     - SIGNOFF PASS (28 checks, record written), every own check, equivalence and hand-off; skew 51.5 ps against 40 ps
+     - +17.9
+     - 0
+     - +5.4
+     - 0 (296 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,465
+     - r29_release_1_6.rst
+   * - release 1.6, compact derivative laid out afresh with the mend, spare flops brought back
+     - a5b9679 RTL (release 1.6), layout at 1910ff6
+     - SIGNOFF PASS (28 checks, record written), every own check, equivalence and hand-off
+     - +20.3
+     - 0
+     - +4.0
+     - 0 (218 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,679
+     - r29_release_1_6.rst

@@ -6,100 +6,92 @@ the FFT, estimates the serving-cell channel and the interference of every CCE,
 whitens and demodulates every data RE into 6-bit QPSK LLRs, ranks up to 44
 configured candidates by post-whitening SINR and hands the best 16 to the
 shared polar decoder. CORESETs may have a gapped frequency allocation. The
-block has seven SRAM macros and about 65,000 synthesized and 74,000 placed
+block has seven SRAM macros and about 67,000 synthesized and 75,000 placed
 standard cells with one demodulator lane.
 
-The function has three implementations, which build from one checkout:
+The function has three implementations, all of release 1.6, which build from
+one checkout:
 
-- the tape-out base, release 1.3, at 1.06 GHz on a die of 208.656 x 130.41 um,
-- the speed grade `kokopo_pdcch_1200`, release 1.4, at 1.2 GHz on the same
-  outline,
-- the compact derivative `kokopo_pdcch_compact`, release 1.5, at 1.06 GHz on
-  a die of 197.856 x 123.66 um (24,466.9 um2, 90% of the base's).
+- the tape-out base `kokopo_pdcch`, at 1.06 GHz on a die of 208.656 x 130.41 um,
+- the speed grade `kokopo_pdcch_1200`, at 1.2 GHz on the same outline,
+- the compact derivative `kokopo_pdcch_compact`, at 1.06 GHz on a die of
+  197.856 x 123.66 um (24,466.9 um2, 90% of the base's).
 
-`doc/releases.rst` gives each release's commit, history and own targets.
+Release 1.6 mends two faults of release 1.3's function: what the documents
+tie to the acceptance of a start happened about 44 cycles later, and some
+illegal settings hung the block. Releases 1.3 (the base), 1.4 (the grade)
+and 1.5 (the derivative) carry both faults. They still rebuild and sign off
+from this checkout (`make released-layouts-check`, `make signoff-1.3`,
+`signoff-1.4`, `signoff-1.5`) but are not offered for hand-off, and the
+scripts and patches of their ECOs stay in `eco/`. `doc/releases.rst` gives
+each release's commit, history and own targets.
 
-<img src="doc/images/r18_layout.png" width="500" alt="routed block of release 1.3 by unit, with macros, M9 straps, assumed bumps, the spare clusters and the metal ECO's nets">
+<img src="doc/images/r29_base.png" width="500" alt="routed tape-out base of release 1.6 by unit, with macros, M9 straps, assumed bumps and the spare clusters">
 
-The tape-out base by unit, with the SRAM macros, the M9 straps, the bumps
-assumed for the drop analysis, the 73 spare clusters in magenta and the metal
-ECO's four nets in black (`make metal-picture`).
+The tape-out base of release 1.6 by unit, with the SRAM macros, the M9
+straps, the bumps assumed for the drop analysis and the 73 spare clusters in
+magenta (`make release16-pictures`, which also draws the grade and the
+derivative).
 
 ## Status
 
-Releases 1.3, 1.4 and 1.5 are SIGNOFF PASS from clean-clone `make signoff`
-runs (release 1.3's fast-forwarded to 201fccd for its last targets), and
-`signoff run --release` passed on each (`runs/r18_release_1_3.rst`,
-`runs/r25_release_1_4.rst`, `runs/r28_release_1_5.rst`). The grade's figures
-come from its sign-off run r24 and `make grade-own-checks`, repeated by r25,
-and the derivative's from r27, repeated by r28.
+Each implementation of release 1.6 is SIGNOFF PASS from its sign-off run
+with `--record` on the working build, and `signoff run --release` of each is recorded in the run record
+(`runs/r29_release_1_6.rst`).
 
-| target | limit | tape-out base, release 1.3 (commit 201fccd, run r18) | 1.2 GHz grade, release 1.4 (commit 41a7310, runs r24, r25) | compact derivative, release 1.5 (commit c3eb7ac, runs r27, r28) |
+| target | limit | tape-out base | 1.2 GHz grade | compact derivative |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (base), 833 ps (grade), setup >= 0 | +26.7 ps | +14.9 ps | +14.0 ps |
-| hold at FF, both modes | >= 0 | +7.4 ps | +10.6 ps | +4.3 ps (shift), +7.8 ps (function) |
-| scan shift at 200 MHz | setup and hold >= 0 | +2,519 ps setup, +7.4 ps hold | +2,541 ps setup, +10.6 ps hold | +2,537 ps setup, +4.3 ps hold |
-| port budgets (west, east, north) | 380, 470, 850 ps (base); 336, 415, 750 of 1,666 ps (grade) | sign-off `sdc`, `clocks` pass; port skew 29.0 ps | sign-off `sdc`, `clocks` pass; port skew 11.6 ps | sign-off `sdc`, `clocks` pass; port skew 20.8 ps |
-| register clock skew, project's clock table at SS | at most 40 ps (grade, compact) | 62.2 ps | 34.5 ps (sign-off 32.5 ps) | 36.7 ps (sign-off 34.3 ps) |
-| hold buffers | at most 1,640 | 2,125 (release 1.1's layout) | 1,496 (341 scan link, 7 SRAM input, 1,148 functional) | 1,045 (363 scan link, 5 SRAM input, 677 functional) |
-| standard-cell power, release 1.1 workload at TT | at most 12.43 mW (base), 14.07 mW (grade) | 12.29 mW | 14.06 mW | 12.12 mW |
-| whole block at TT | reported | 59.2 mW, 46.9 mW of it in the SRAMs (estimate) | 67.1 mW (SRAMs by the scaled estimates) | 59.05 mW, 46.93 mW of it in the SRAMs (estimate) |
-| static IR drop | <= 3% per rail | 2.19%, bumps assumed 50 um apart | 2.48% | 2.39%, 12 VDD and 6 VSS bumps assumed |
-| SLVT share | <= 28% of cells | 2.13% of 75,283 cells, spares included | 3.61% of 73,523 cells | 0.83% of 73,844 cells |
-| utilization, spares apart | at most 60% on the frozen outline; the compact outline's own 66.3% +- 1 | 57.47% | 56.79% | 66.26% |
-| die | 1.6:1, at most 27,549 um2 (compact 24,490 um2) | 208.656 x 130.41 um, 27,211 um2 | same | 197.856 x 123.66 um, 24,466.9 um2 (goal at most 24,490) |
+| core clock at SS, 0.63 V, 100 C | 943 ps (base, compact), 833 ps (grade), setup >= 0 | +15.3 ps | +17.9 ps | +20.3 ps |
+| hold at FF, both modes | >= 0 | +10.8 ps (both modes) | +10.0 ps (function), +5.4 ps (shift) | +4.0 ps (function), +5.4 ps (shift) |
+| scan shift at 200 MHz | setup and hold >= 0 | +2,523 ps setup | +2,569 ps setup | +2,547 ps setup |
+| port budgets (west, east, north) | 380, 470, 850 ps (base, compact); 336, 415, 750 of 1,666 ps (grade) | sign-off `sdc`, `clocks` pass; port skew 25.1 ps | pass; port skew 21.8 ps | pass; port skew 14.1 ps |
+| register clock skew, project's clock table at SS | at most 40 ps (grade, compact) | 53.2 ps (sign-off 49.8 ps) | 51.5 ps (sign-off 46.2 ps), unmet | 37.1 ps (sign-off 34.7 ps) |
+| hold buffers | at most 1,640 | 1,567 (400 scan link, 1,167 functional) | 1,103 (312 scan link, 8 SRAM input, 783 functional) | 1,276 (415 scan link, 9 SRAM input, 852 functional) |
+| standard-cell power, release 1.1 workload at TT | at most 12.43 mW (base, compact), 14.07 mW (grade) | 12.23 mW | 13.97 mW | 12.27 mW |
+| whole block at TT | reported | 59.15 mW, 46.92 mW of it in the SRAMs (estimate) | 66.98 mW, 53.01 mW in the SRAMs | 59.21 mW, 46.94 mW in the SRAMs |
+| static IR drop | <= 3% per rail | 2.20% | 2.47% | 2.39% |
+| SLVT share | <= 28% of cells | 0.58% of 75,583 cells | 4.17% of 72,822 cells | 0.90% of 75,136 cells |
+| utilization, spares apart | at most 60% on the frozen outline; the compact outline's own 66.3% +- 1 | 58.02% | 56.55% | 66.89% |
+| die | 1.6:1, at most 27,549 um2 (compact 24,490 um2) | 208.656 x 130.41 um, 27,211 um2 | same | 197.856 x 123.66 um, 24,466.9 um2 |
 | signal layers | M1 to M7, power M8 and M9 | sign-off `routing` passes | same | same |
 | slice registers after placement and tree | within 2 um of slot | 0.00 um | 0.00 um | 0.00 um |
-| spare cells | the specification's mix, every kind within 20 um of every logic cell; open outputs reachable on M2 (compact) | 73 clusters in the routed layout, spare flop 25.3 um | 75 clusters placed before routing, every kind within 17.4 um | 70 clusters placed before routing, every kind within 18.1 um; 0 of 1,050 open outputs unreachable on M2 |
+| spare cells | the specification's mix, every kind within 20 um of every logic cell, open outputs reachable on M2 | 73 clusters, every kind within 17.7 um, 0 of 1,095 open outputs unreachable | 73 clusters, 17.2 um, 0 of 1,095 | 70 clusters, 17.6 um, 0 of 1,050 |
 | turnaround, demodulation | at most 4 cycles, `demod_fixed_cycles` at most 36 | 3, -298 | 3, -298 | 3, -298 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 98.6%; 100% and 100% | 98.7%, 98.6%; 100% and 95% | 98.7%, 98.6%; 100% and 100% (106 set aside by rule) |
-| own equivalence check, routed netlist | proved, or undecided points listed | by netlist steps, 30 bits and one pin left | proved, 15,763 points (`make grade-equiv`) | proved, 15,763 points (`make compact-equiv`) |
-| DRC, LVS | no class beyond a stock block | 0 markers outside the stock rules, all 294 windows in 58 draws (r20, r26); LVS passes | same, all 294 windows in 57 draws (r25, r26) | 0 markers outside the stock rules, 198 of 260 windows in 10 draws (r28), the rest open; LVS passes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS of the spare base and of the metal ECO, 30 checks each | SIGNOFF PASS, 29 checks, record included | SIGNOFF PASS, 29 checks, record included (r28) |
-| `signoff run --release` | passes | SIGNOFF PASS (`signoff/kokopo_pdcch_metal.toml`, 30 checks) | SIGNOFF PASS, 29 checks (r24, r25) | SIGNOFF PASS, 29 checks (r28) |
+| acceptance, illegal settings | the interface's and specification's rules | the eight release 1.6 runs pass; each fails on release 1.3 | same | same |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 99.2%; 100% and 90% | 99.5%, 99.2%; 100% and 95% | 99.5%, 99.2%; 100% and 90% |
+| own equivalence check, routed netlist | proved | 15,751 points proved | 15,751 points proved | 15,751 points proved |
+| hand-off models | within 10 ps of flat timing | within 5.8 ps | within 7.8 ps | within 5.5 ps |
+| DRC, LVS | no class beyond a stock block | sign-off's draw of 59 of 294 windows passes, every window not run; LVS passes | same, 59 of 294 | same, 52 of 260 windows |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| `signoff run --release` | passes | not yet run | not yet run | not yet run |
 
-Closed in release 1.5 (r27, r28): the derivative's die, timing, skew, hold
-buffers, power, IR drop, spares and own checks as in the table; every open
-spare output reachable on M2 on the derivative; control mutant 106 proved
-equivalent (`make mutant-proof-sum-valid`, r06); one targets table here,
-with the releases' histories in `doc/releases.rst`. Closed in earlier
-releases: see `doc/releases.rst`.
+Closed in release 1.6: the acceptance and illegal-setting faults, with a
+bench run for each reported case; every open spare output reachable on M2 on
+all three implementations; the interface's and specification's wording of
+resets, events and the turnaround.
 
 Open, each with its figure in `signoff/pending` where a target is unmet;
 `doc/releases.rst` (Open items) gives each in full:
 
-- Compact derivative: DRC on every window (`make drc-windows`) is not
-  complete. Full draws of 10 seeds checked 198 of its 260 windows with no
-  judged marker; the seed searches reached 258, the rest over the macros
-  (r28).
-- The grade meets its 14.07 mW power ceiling by 0.01 mW only (r24).
-- Spare outputs unreachable on M2: 102 of the grade's 1,125 and 36 of
-  release 1.3's 1,095, whose layouts are released (`make spare-access-check`).
-- The own equivalence check of the ECO netlists: 30 gain-operand bits of the
-  lane and the metal ECO's changed pin have no register-paired path to their
-  RTL (`make netlist-equiv`, r21).
-- Sign-off's `rtl` check rests 262 to 490 of 44,995 points on random cycles.
-- The metal ECO changes 12 masks (M2 to M7, V1 to V6) where branch routing
-  would change four (r22).
-- Release 1.3: the farthest logic cell from a free spare flop is 25.3 um;
-  the register clock skew is 62.2 ps.
-- Release 1.1's hold buffers (2,125 against 1,640) and release 1.2's
-  rerouted nets (3.7% against 3%) stay as recorded.
-- The earlier layouts are judged by their sums in the release runs; `make
-  signoff-1.1`, `signoff-1.2`, `signoff-spares` and `signoff-1.4` sign them
-  off apart.
-- Release 1.1 against 1.0: the whole block and ranker undecided; the Gold
-  product registers (30 bits) are ungated.
-- Control mutant 103 (the metric-CCE load enable stuck at 1) changes no
-  output by reasoning but is proved only when the sign-off's short proof
-  finishes in time; mutant 106 (`sum_valid`) is proved equivalent by `make
-  mutant-proof-sum-valid` (r06), outside the sign-off's draw.
+- The grade's register clock skew is 51.5 ps against 40 ps, where release
+  1.4's was 34.5 ps (r29).
+- DRC on every window (`make drc-windows`) has not run on the release 1.6
+  layouts, and covers 198 of release 1.5's 260.
+- The bench's settings before a test's first wait race with its models at
+  time 0, and `backpressure` never holds the decoder off.
+- Sign-off's `rtl` check rests about 270 of 44,959 points on random cycles.
+- Control mutant 104 (the metric-CCE load enable stuck at 1) changes no
+  output by reasoning and is not proved; mutant 106 (`sum_valid`) is proved
+  equivalent on the lane, which release 1.6 does not change (`make
+  mutant-proof-sum-valid`).
 - Estimates: the SRAM views are typical-only abstracts, the bumps are
   assumed, and the DRC deck takes the macros as black boxes.
-- The timing models carry no derate and are optimistic by up to 4.9 ps;
-  flat shift-mode timing in plain OpenSTA needs the hand-off SDC's
-  don't-care test pins; the hand-off check's top grid has had no DRC, LVS
-  or drop analysis.
+- The timing models carry no derate; flat shift-mode timing in plain
+  OpenSTA needs the hand-off SDC's don't-care test pins; the hand-off check's
+  top grid has had no DRC, LVS or drop analysis.
+- The superseded releases keep their misses as recorded: release 1.1's hold
+  buffers, release 1.2's rerouted nets, the ECO netlists' equivalence, and
+  the unreachable spare outputs of releases 1.3 and 1.4.
 
 ## Test command
 
@@ -108,16 +100,16 @@ make check
 ```
 
 CI runs this (`.ci/run`) after installing pytest and NumPy: the document
-paths, the model and bench cases, sign-off's lock, design, bench, mutants and
-coverage, the reset x-check, and the flow through global placement with its
-own checks, the placed netlist's proof and `signoff run --early`, for the
-base, the release 1.3 RTL (`make metal-function`), the grade (`make
-grade-check`) and the compact derivative (`make compact-check`). `make
-signoff` does the rest from a clean checkout in about two hours (r28): it
-rebuilds every layout, checks the released sums, signs off the metal ECO and
-the derivative with their own checks, equivalence checks and hand-offs.
-`make signoff-1.1`, `signoff-1.2`, `signoff-spares` and `signoff-1.4` sign
-off the earlier layouts apart.
+paths, the model and bench cases, and for release 1.6 sign-off's lock,
+design, bench, mutants and coverage and the reset x-check of its RTL, the
+bench of the grade's RTL, each new bench run failing on release 1.3's RTL
+(`make release16-before`), and for each implementation the flow through
+global placement with its own checks, the placed netlist's proof and
+`signoff run --early` (`make base16-check`, `grade16-check`,
+`compact16-check`). `make signoff` does the rest from a clean checkout: it
+builds the three layouts and signs each off with its own checks, equivalence
+check and hand-off views. The earlier releases have targets of their own
+(`make signoff-1.1` to `signoff-1.5`, `make released-layouts-check`).
 
 ## Tools
 
@@ -130,15 +122,16 @@ with ABC (mutant miter and the proof of mutant 106), Verilator, and Python 3 wit
 
 ## Hand-off
 
-`make handoff`, `make grade-handoff` and `make compact-handoff` write the
-GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and the SDC of
-both modes of the tape-out base, the grade and the derivative to
-`build/metal/handoff/`, `build/g1200/handoff/` and `build/compact/handoff/`,
-and read every view back against the block's ports and nets. The matching
-`-check` targets time a test top with the models and flat, and lay its grid
-on the block's supply pins. The integration notes (`doc/integration.rst`)
-describe the views, ports, clocks, resets, power hook-up, spare clusters and
-the figures that rest on estimates, with a section for each implementation.
+`make base16-handoff`, `make grade16-handoff` and `make compact16-handoff`
+write the GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and
+the SDC of both modes of the tape-out base, the grade and the derivative to
+`build/base16/handoff/`, `build/grade16/handoff/` and
+`build/compact16/handoff/`, and read every view back against the block's
+ports and nets. The matching `-check` targets time a test top with the
+models and flat, and lay its grid on the block's supply pins. The
+integration notes (`doc/integration.rst`) describe the views, ports, clocks,
+resets, power hook-up, spare clusters and the figures that rest on
+estimates, with a section for each implementation.
 
 ## Contents
 
@@ -151,10 +144,11 @@ the figures that rest on estimates, with a section for each implementation.
 | `eco/` | the ECOs of releases 1.2 and 1.3: RTL and bench patches, stages, their make include and scripts; branch routing |
 | `grade/` | the 1.2 GHz speed grade: make include, RTL patch, design file, clock-tree stage with the spares, clock-branch table |
 | `compact/` | the compact derivative: make include, design file, floorplan, macro row, clock-tree and routed-ECO stages, spare pin access |
+| `release16/` | release 1.6: RTL and bench patches, the three implementations' make include and design files, the derivative's clock-tree and routed-ECO stages |
 | `tests/` | model self-tests and the generated bench cases |
 | `constraints/` | SDC for the modes `func` and `shift`, of the base (also used by the compact derivative) and of the speed grade |
-| `flow/` | one Tcl script per layout stage, driven by `flow/flow.mk`, and the hand-off scripts |
+| `flow/` | one Tcl script per layout stage, driven by `flow/flow.mk`, the make template of an implementation, and the hand-off scripts |
 | `tools/` | the tool command lines, synthesis script, mutant proof and tool notes |
 | `scripts/` | floorplan, scan, abstract and DRC-window scripts, generators |
-| `signoff/` | sign-off configurations of the base and each ECO, locked limits, the list of open items (`pending`) |
+| `signoff/` | sign-off configurations of each release and implementation, locked limits, the list of open items (`pending`) |
 | `runs/` | run table and records |
