@@ -6,7 +6,7 @@ link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 
 # Die at 1.6:1 in whole rows and sites: 458 rows by 3,664 sites is
-# 197.856 x 123.66 um, 24,467.9 um2, the largest such die within the 24,490
+# 197.856 x 123.66 um, 24,466.9 um2, the largest such die within the 24,490
 # um2 goal.
 set site_width 0.054
 set row_height 0.27
