@@ -16,7 +16,7 @@ has them, are a convenience only, since a clone holds none.
    1.3, 201fccd, 2026-12-24, ``runs/r18_release_1_3.rst``, "SIGNOFF PASS of the spare base and of the metal ECO (30 checks each, ``[frozen]`` and record included), ``--release`` passed"
    1.4 (1.2 GHz grade), 41a7310, 2026-12-24, ``runs/r25_release_1_4.rst``, "SIGNOFF PASS of ``kokopo_pdcch_1200`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the grade passed"
    1.5 (compact derivative), c3eb7ac, 2026-12-25, ``runs/r28_release_1_5.rst``, "SIGNOFF PASS of ``kokopo_pdcch_compact`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the derivative passed"
-   1.6 (base, grade and compact derivative), 0a48e03, 2026-12-26, ``runs/r29_release_1_6.rst``, "SIGNOFF PASS of the base, the grade and the derivative (28 checks each, record written)"
+   1.6 (base, grade and compact derivative), c553741, 2026-12-26, ``runs/r29_release_1_6.rst``, "SIGNOFF PASS of the base, the grade and the derivative (28 checks each, record written); ``--release`` of each SIGNOFF PASS (29 checks)"
 
 
 Releases 1.0 and 1.1
@@ -407,7 +407,8 @@ Release 1.6:
 - For an illegal setting above 192 REGs or with no CCE, ``coreset_done`` may
   come before the CORESET's last RE; the specification allows it.
 - No clean-clone ``make signoff`` of release 1.6 was run; a clean clone
-  rebuilt the three layouts, and the ``--release`` runs judged them (r29).
+  rebuilt the three layouts to the same sums, and the ``--release`` runs
+  judged the working build's (r29).
 
 Items of the earlier releases, kept as recorded, and items that carry over to
 release 1.6:

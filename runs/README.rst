@@ -410,3 +410,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,679
      - r29_release_1_6.rst
+   * - release 1.6, ``--release`` of the three implementations
+     - c553741
+     - SIGNOFF PASS of each (29 checks, record within 2%); clean-clone rebuilds equal the sums
+     - +15.3, +17.9, +20.3
+     - 0
+     - +10.8, +5.4, +4.0
+     - 0
+     - 0
+     - 20,732, 20,465, 20,679
+     - r29_release_1_6.rst

@@ -306,11 +306,32 @@ no skew target; its 53.2 ps is below release 1.3's 62.2 ps.
 
 Not run: DRC on every window of the three GDS files (``make drc-windows``);
 sign-off's own draws checked 59, 59 and 52 windows with no judged marker. A
-clean-clone ``make signoff`` was not run; a clean clone at 1910ff6 rebuilt
-the three layouts, and the release runs below judged them.
+clean-clone ``make signoff`` was not run; a clean clone rebuilt the three
+layouts to the working build's sums, and the release runs below judged the
+working build.
 
 Release runs
 ============
 
-The ``--release`` runs of the three configurations had not run when this
-record was written.
+After the records were committed (0a48e03), ``signoff run CONFIG --release``
+ran on each layout, one after the other, at 8 threads, with the CI run
+below beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``signoff/kokopo_pdcch_1_6.toml``
+     - SIGNOFF PASS, 29 checks, record within 2% (18 of 18 figures)
+   * - ``signoff/kokopo_pdcch_1200_1_6.toml``
+     - SIGNOFF PASS, 29 checks, record within 2% (18 of 18 figures)
+   * - ``signoff/kokopo_pdcch_compact_1_6.toml``
+     - SIGNOFF PASS, 29 checks, record within 2% (18 of 18 figures)
+
+A clean clone, next to the locked files, rebuilt the three layouts at
+1910ff6 and again the derivative at c553741, whose only change to a stage
+script is a comment of the compact floorplan; every DEF, netlist and GDS
+equals the sums in ``eco/released_layouts.txt``, and the release 1.5
+derivative rebuilt to its own sums as well. ``.ci/run`` on a fresh clone of
+c553741 with an empty HOME passed in 1,708 s.

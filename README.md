@@ -36,8 +36,9 @@ derivative).
 ## Status
 
 Each implementation of release 1.6 is SIGNOFF PASS from its sign-off run
-with `--record` on the working build, and `signoff run --release` of each is recorded in the run record
-(`runs/r29_release_1_6.rst`).
+with `--record` on the working build and from `signoff run --release` after
+the records were committed; a clean clone rebuilt each layout to the same
+sums (`runs/r29_release_1_6.rst`).
 
 | target | limit | tape-out base | 1.2 GHz grade | compact derivative |
 |---|---|---|---|---|
@@ -63,7 +64,7 @@ with `--record` on the working build, and `signoff run --release` of each is rec
 | hand-off models | within 10 ps of flat timing | within 5.8 ps | within 7.8 ps | within 5.5 ps |
 | DRC, LVS | no class beyond a stock block | sign-off's draw of 59 of 294 windows passes, every window not run; LVS passes | same, 59 of 294 | same, 52 of 260 windows |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| `signoff run --release` | passes | not yet run | not yet run | not yet run |
+| `signoff run --release` | passes | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 
 Closed in release 1.6: the acceptance and illegal-setting faults, with a
 bench run for each reported case; every open spare output reachable on M2 on
