@@ -21,7 +21,7 @@ Release 1.6 mends two faults of release 1.3's function: what the documents
 tie to the acceptance of a start happened about 44 cycles later, and some
 illegal settings hung the block. Releases 1.3 (the base), 1.4 (the grade)
 and 1.5 (the derivative) carry both faults. They still rebuild and sign off
-from this checkout (`make released-layouts-check`, `make signoff-1.3`,
+from this checkout, as at the release commit c553741 (`make released-layouts-check`, `make signoff-1.3`,
 `signoff-1.4`, `signoff-1.5`) but are not offered for hand-off, and the
 scripts and patches of their ECOs stay in `eco/`. `doc/releases.rst` gives
 each release's commit, history and own targets.
