@@ -166,6 +166,14 @@ still fails the cell moved one site into the channel.
    :width: 600
    :alt: routed tape-out base of release 1.6 by unit, with macros, M9 straps, assumed bumps and the spare clusters in magenta
 
+.. image:: ../doc/images/r29_grade.png
+   :width: 600
+   :alt: routed 1.2 GHz grade of release 1.6 by unit, with macros, M9 straps, assumed bumps and the spare clusters in magenta
+
+.. image:: ../doc/images/r29_compact.png
+   :width: 600
+   :alt: routed compact derivative of release 1.6 by unit, with macros, M9 straps, assumed bumps and the spare clusters in magenta
+
 Figures, from each implementation's sign-off run with ``--record``, its own
 checks and ``make <name>-power-breakdown``:
 

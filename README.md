@@ -40,7 +40,7 @@ with `--record` on the working build and from `signoff run --release` after
 the records were committed; a clean clone rebuilt each layout to the same
 sums (`runs/r29_release_1_6.rst`).
 
-| target | limit | tape-out base | 1.2 GHz grade | compact derivative |
+| target | limit | tape-out base, release 1.6 (commit c553741, run r29) | 1.2 GHz grade, release 1.6 (commit c553741, run r29) | compact derivative, release 1.6 (commit c553741, run r29) |
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 943 ps (base, compact), 833 ps (grade), setup >= 0 | +15.3 ps | +17.9 ps | +20.3 ps |
 | hold at FF, both modes | >= 0 | +10.8 ps (both modes) | +10.0 ps (function), +5.4 ps (shift) | +4.0 ps (function), +5.4 ps (shift) |
