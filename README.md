@@ -80,6 +80,10 @@ Open, each with its figure in `signoff/pending` where a target is unmet;
   layouts, and covers 198 of release 1.5's 260.
 - The bench's settings before a test's first wait race with its models at
   time 0, and `backpressure` never holds the decoder off.
+- No clean-clone `make signoff` of release 1.6 has run; the release runs
+  judged the working build, whose layouts a clean clone rebuilt to the same
+  sums. `make released-layouts-check` was not run in full for release 1.6
+  (r29).
 - Sign-off's `rtl` check rests about 270 of 44,959 points on random cycles.
 - Control mutant 104 (the metric-CCE load enable stuck at 1) changes no
   output by reasoning and is not proved; mutant 106 (`sum_valid`) is proved
