@@ -342,4 +342,6 @@ A clean clone, next to the locked files, rebuilt the three layouts at
 script is a comment of the compact floorplan; every DEF, netlist and GDS
 equals the sums in ``eco/released_layouts.txt``, and the release 1.5
 derivative rebuilt to its own sums as well. ``.ci/run`` on a fresh clone of
-c553741 with an empty HOME passed in 1,708 s.
+c553741 with an empty HOME passed in 1,708 s. On a fresh clone of cbc2bf2, whose
+later commits change documents only, it passed again in 1,783 s with the
+machine otherwise idle.
