@@ -30,13 +30,21 @@ GRADE17_SETTINGS = $(GRADE16_SETTINGS)
 GRADE17_FLOORPLAN = $(GRADE16_FLOORPLAN)
 $(eval $(call implementation,grade17,GRADE17))
 
-# the compact derivative
+# The compact derivative, whose port buffers stay where detailed placement
+# put them until the tree stage ends (release17/compact_detail_place.tcl):
+# with release 1.6's stages the tree stage's setup repair took four of them
+# 25 to 35 um from their pins.
 COMPACT17_BUILD = build/compact17
 COMPACT17_CONFIG = signoff/kokopo_pdcch_compact_1_7.toml
 COMPACT17_DESIGN = release17/design_compact.json
 COMPACT17_PATCHES = $(RELEASE17_PATCHES)
 COMPACT17_SDC = $(COMPACT16_SDC)
-COMPACT17_SETTINGS = $(COMPACT16_SETTINGS)
+COMPACT17_SETTINGS = $(COMPACT16_SETTINGS) \
+    STAGE_SCRIPT_detail_place=release17/compact_detail_place.tcl STAGE_SOURCES_detail_place=flow/detail_place.tcl \
+    STAGE_SCRIPT_cts=release17/compact_cts.tcl \
+    STAGE_SOURCES_cts="release16/compact_cts.tcl compact/cts.tcl grade/cts.tcl compact/spare_access.tcl \
+        compact/spare_access_release.tcl flow/cts.tcl grade/spares.tcl eco/spare_plan.py flow/scan_restitch.tcl \
+        flow/hold_buffers.tcl flow/power.tcl $(POWER_VCD)"
 COMPACT17_FLOORPLAN = $(COMPACT16_FLOORPLAN)
 $(eval $(call implementation,compact17,COMPACT17))
 
@@ -45,7 +53,7 @@ $(eval $(call implementation,compact17,COMPACT17))
 # 1.7's RTL at two and three lanes
 RELEASE17_BEFORE = build/release17_before
 RELEASE17_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BASE17_DESIGN)'))['bench']['files']))")
-RELEASE17_RUN = +test=queued_empty +period_ns=0.943
+RELEASE17_RUN = +test=queued_empty +period_ns=0.943 +mismatches=100000
 
 $(RELEASE17_BEFORE)/%/rtl_files.f: $(BASE16_FILES) $(BASE17_FILES)
 	rm -rf $(RELEASE17_BEFORE)/$*
