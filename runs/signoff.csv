@@ -47,6 +47,22 @@ kokopo_pdcch_1200_1_6,setup_slack_ns,0.017886
 kokopo_pdcch_1200_1_6,synth_cells,64109
 kokopo_pdcch_1200_1_6,timed_endpoints,61578
 kokopo_pdcch_1200_1_6,wire_length_um,529264
+kokopo_pdcch_1200_1_7,bench_demod_cycles,1430
+kokopo_pdcch_1200_1_7,bench_demod_lanes,1
+kokopo_pdcch_1200_1_7,bench_turnaround_cycles,3
+kokopo_pdcch_1200_1_7,cell_area_um2,11835
+kokopo_pdcch_1200_1_7,core_area_um2,26095.8
+kokopo_pdcch_1200_1_7,demod_fixed_cycles,-298
+kokopo_pdcch_1200_1_7,die_area_um2,27210.8
+kokopo_pdcch_1200_1_7,excepted_endpoints,0
+kokopo_pdcch_1200_1_7,exceptions,2
+kokopo_pdcch_1200_1_7,hold_slack_ns,0.005137
+kokopo_pdcch_1200_1_7,period_ns,0.833
+kokopo_pdcch_1200_1_7,power_mw,67.1712
+kokopo_pdcch_1200_1_7,setup_slack_ns,0.016914
+kokopo_pdcch_1200_1_7,synth_cells,66286
+kokopo_pdcch_1200_1_7,timed_endpoints,61612
+kokopo_pdcch_1200_1_7,wire_length_um,530609
 kokopo_pdcch_1_6,bench_demod_cycles,1430
 kokopo_pdcch_1_6,bench_demod_lanes,1
 kokopo_pdcch_1_6,bench_turnaround_cycles,3
@@ -63,6 +79,22 @@ kokopo_pdcch_1_6,setup_slack_ns,0.015297
 kokopo_pdcch_1_6,synth_cells,67053
 kokopo_pdcch_1_6,timed_endpoints,61578
 kokopo_pdcch_1_6,wire_length_um,536408
+kokopo_pdcch_1_7,bench_demod_cycles,1430
+kokopo_pdcch_1_7,bench_demod_lanes,1
+kokopo_pdcch_1_7,bench_turnaround_cycles,3
+kokopo_pdcch_1_7,cell_area_um2,11805.1
+kokopo_pdcch_1_7,core_area_um2,26095.8
+kokopo_pdcch_1_7,demod_fixed_cycles,-298
+kokopo_pdcch_1_7,die_area_um2,27210.8
+kokopo_pdcch_1_7,excepted_endpoints,0
+kokopo_pdcch_1_7,exceptions,2
+kokopo_pdcch_1_7,hold_slack_ns,0.005234
+kokopo_pdcch_1_7,period_ns,0.943
+kokopo_pdcch_1_7,power_mw,59.1994
+kokopo_pdcch_1_7,setup_slack_ns,0.018451
+kokopo_pdcch_1_7,synth_cells,65514
+kokopo_pdcch_1_7,timed_endpoints,61612
+kokopo_pdcch_1_7,wire_length_um,538002
 kokopo_pdcch_compact,bench_demod_cycles,1430
 kokopo_pdcch_compact,bench_demod_lanes,1
 kokopo_pdcch_compact,bench_turnaround_cycles,3
@@ -95,6 +127,22 @@ kokopo_pdcch_compact_1_6,setup_slack_ns,0.020339
 kokopo_pdcch_compact_1_6,synth_cells,67053
 kokopo_pdcch_compact_1_6,timed_endpoints,61578
 kokopo_pdcch_compact_1_6,wire_length_um,505740
+kokopo_pdcch_compact_1_7,bench_demod_cycles,1430
+kokopo_pdcch_compact_1_7,bench_demod_lanes,1
+kokopo_pdcch_compact_1_7,bench_turnaround_cycles,3
+kokopo_pdcch_compact_1_7,cell_area_um2,11832.2
+kokopo_pdcch_compact_1_7,core_area_um2,23802
+kokopo_pdcch_compact_1_7,demod_fixed_cycles,-298
+kokopo_pdcch_compact_1_7,die_area_um2,24466.9
+kokopo_pdcch_compact_1_7,excepted_endpoints,0
+kokopo_pdcch_compact_1_7,exceptions,2
+kokopo_pdcch_compact_1_7,hold_slack_ns,0.007232
+kokopo_pdcch_compact_1_7,period_ns,0.943
+kokopo_pdcch_compact_1_7,power_mw,59.1955
+kokopo_pdcch_compact_1_7,setup_slack_ns,0.017356
+kokopo_pdcch_compact_1_7,synth_cells,65514
+kokopo_pdcch_compact_1_7,timed_endpoints,61612
+kokopo_pdcch_compact_1_7,wire_length_um,506399
 kokopo_pdcch_eco,bench_demod_cycles,1430
 kokopo_pdcch_eco,bench_demod_lanes,1
 kokopo_pdcch_eco,bench_turnaround_cycles,3
