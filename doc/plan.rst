@@ -165,6 +165,16 @@ candidate is scored as soon as its last CCE has been demodulated. When every CCE
 has been demodulated the ranker's list for the bank is final and the bank
 becomes ready to issue.
 
+A CORESET without CCEs (fewer than six REGs) ends its demodulation two cycles
+after ``go``. The next start can then be accepted while the ranker is still
+scoring the CORESET before it, or while the estimators are still working on
+this one's last REGs. So each unit keeps apart what belongs to which CORESET.
+The ranker holds a ``go`` that comes during scoring, together with the
+``demod_done`` that follows it, until the scoring ends. The interference
+estimator keeps the CCE count that it took at ``go``, and the channel
+estimator opens the input only on a REG map result that follows the
+CORESET's own ``go``.
+
 Issue serves one bank at a time, in CORESET order, and one candidate at a
 time. The ranker picks the best unissued entry of the bank's sorted list whose
 CCEs miss the bank's occupied mask, sends its header on ``dec_req`` and its LLR
@@ -625,7 +635,7 @@ one cycle per record unless a ready is named.
    * - ``pdcch_lane_ctrl``
      - ``pdcch_ranker``, ``pdcch_ctrl``
      - ``metric_valid``, ``metric`` (``cce_metric_t``); ``demod_done``
-     - ``demod_done`` pulses after the CORESET's last CCE metric
+     - ``demod_done`` pulses after the CORESET's last CCE metric, or two cycles after ``go`` for a CORESET without CCEs
    * - ``pdcch_ranker``
      - ``pdcch_llr_mem``
      - ``rd_valid``, ``rd_bank``, ``rd_addr[7:0]``; ``rd_data_valid``, ``rd_data[127:0]``
@@ -1264,8 +1274,8 @@ price power at 3% of area for 1% of power, as for the grade. On the
 derivative's first layout the base's settings left 2,011 hold buffers
 against the target of 1,640, and these left 1,052 (run r27).
 
-Release 1.6 layouts
-===================
+Release 1.6 and 1.7 layouts
+===========================
 
 Release 1.6 mends release 1.3's function as the Operation, Frequency
 allocation and REG to CCE map sections now state, and every implementation
@@ -1294,3 +1304,10 @@ logic around it. It also keeps two sites beside each spare flop and XOR free
 of logic with placement blockages until routing is done, because on that
 layout a repair after the tree put a cell against a spare flop, and that
 cell's pin could then only be reached within 0.1 um of the flop's own M2.
+
+Release 1.7 changes the ranker's scoring, the interference estimator and the
+channel estimator so that a CORESET without CCEs completes among others
+(Operation), as a patch over release 1.6's (``release17/rtl_1_7.patch``,
+with ``release17/bench_1_7.patch``). Each implementation is laid out again
+with release 1.6's settings and stage scripts in a build of its own
+(``release17/release17.mk``), and release 1.6's builds are unchanged.

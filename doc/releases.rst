@@ -17,6 +17,7 @@ has them, are a convenience only, since a clone holds none.
    1.4 (1.2 GHz grade), 41a7310, 2026-12-24, ``runs/r25_release_1_4.rst``, "SIGNOFF PASS of ``kokopo_pdcch_1200`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the grade passed"
    1.5 (compact derivative), c3eb7ac, 2026-12-25, ``runs/r28_release_1_5.rst``, "SIGNOFF PASS of ``kokopo_pdcch_compact`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the derivative passed"
    1.6 (base, grade and compact derivative), c553741, 2026-12-26, ``runs/r29_release_1_6.rst``, "SIGNOFF PASS of the base, the grade and the derivative (28 checks each, record written); ``--release`` of each SIGNOFF PASS (29 checks)"
+   1.7 (base, grade and compact derivative), 2888186, 2026-12-26, ``runs/r30_release_1_7.rst``, "SIGNOFF PASS of the base, the grade and the derivative (28 checks each, record written); ``--release`` of each SIGNOFF PASS (29 checks)"
 
 
 Releases 1.0 and 1.1
@@ -383,6 +384,46 @@ Targets of release 1.6, from r29:
    "DRC windows of sign-off's draw", "59 of 294", "59 of 294", "52 of 260"
    "sign-off", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks"
 
+Release 1.7, CORESETs without CCEs among others
+===============================================
+
+Release 1.7 mends a fault of release 1.6's function in every implementation.
+The lanes end a CORESET without CCEs two cycles after its ``go``, so the next
+start can be accepted while the units still hold work of the CORESET before.
+The ranker's scoring lost such a CORESET's ``demod_done`` when its start was
+queued behind the previous CORESET's scoring, and the block hung; the
+interference estimator's flush of such a CORESET read the next CORESET's
+sizes and sent a false CCE into it; and the channel estimator took an empty
+CORESET's REG map result as the next one's. The mend is an RTL patch and a
+bench patch over release 1.6's (``release17/``), with the bench test
+``queued_empty`` that fails on release 1.6's RTL. The three implementations
+are laid out afresh with release 1.6's settings, and the derivative's port
+buffers are held through its tree stage (``runs/r30_release_1_7.rst``).
+Release 1.6's layouts still rebuild unchanged and sign off with ``make
+signoff-1.6``; they carry the fault and are not offered for hand-off.
+
+Targets of release 1.7, from r30:
+
+.. csv-table::
+   :header: figure, base, grade, compact
+
+   "setup at SS", "+18.5 ps", "+16.9 ps", "+17.4 ps"
+   "hold at FF, function / shift", "+6.3 / +5.2 ps", "+5.9 / +5.1 ps", "+7.2 / +7.2 ps"
+   "scan shift setup at SS", "+2,538 ps", "+2,560 ps", "+2,515 ps"
+   "register clock skew at SS, project's table (sign-off)", "47.4 ps (43.5 ps)", "38.3 ps (37.2 ps)", "41.0 ps (36.9 ps), target 40 ps unmet"
+   "hold buffers (scan link, SRAM input, functional)", "703 (171, 0, 532)", "805 (153, 5, 647)", "783 (228, 0, 555)"
+   "standard-cell power at TT (ceiling)", "12.27 mW (12.43)", "14.16 mW (14.07), unmet", "12.26 mW (12.43)"
+   "whole block at TT, SRAMs by estimate", "59.20 mW, 46.93 mW", "67.17 mW, 53.01 mW", "59.20 mW, 46.94 mW"
+   "static IR drop", "2.19%", "2.48%", "2.39%"
+   "SLVT share", "1.33% of 73,412", "2.42% of 74,760", "1.28% of 73,648"
+   "utilization, spares apart", "57.57%", "57.63%", "66.36%"
+   "spare clusters, farthest logic cell from each kind, unreachable open outputs", "70, 18.3 um, 0 of 1,050", "76, 17.3 um, 0 of 1,140", "69, 18.1 um, 0 of 1,035"
+   "coverage lines / branches, mutants / control", "99.6 / 99.5%, 100 / 95%", "99.6 / 99.5%, 100 / 95%", "99.6 / 99.5%, 100 / 95%"
+   "own equivalence check of the routed netlist", "15,759 points proved", "15,759 proved", "15,759 proved"
+   "hand-off models against flat timing", "within 8.3 ps", "within 4.9 ps", "within 7.7 ps"
+   "DRC windows of sign-off's draw", "59 of 294", "59 of 294", "52 of 260"
+   "sign-off", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks"
+
 Open items
 ==========
 
@@ -390,15 +431,23 @@ The items that the README lists as open, in full. Unmet targets are also in
 ``signoff/pending``.
 
 
-Release 1.6:
+Release 1.7:
 
-- The grade's register clock skew is 51.5 ps by the project's clock table
-  against its 40 ps target, where release 1.4 gave 34.5 ps with the same tree
-  settings; no balancing step has been tried (r29).
+- The grade's standard-cell power is 14.16 mW against its 14.07 mW ceiling.
+  Its clock tree took 925 buffers (2.84 mW) where release 1.6's took 715
+  (2.62 mW). The routed ECO's power recovery left the layout unchanged,
+  setup slack spent on power before routing gave 14.09 mW with 1,846 hold
+  buffers, and a power price of 4% of area gave 14.31 mW with 2,278 hold
+  buffers, both over the 1,640 hold-buffer target (r30).
+- The derivative's register clock skew is 41.0 ps by the project's clock
+  table against its 40 ps target (36.9 ps by sign-off), where release 1.6's
+  derivative gave 37.1 ps with the same tree settings. The earliest
+  registers are ungated ones, whose branch spreads 37.8 ps; no balancing step
+  has been tried (r30).
 - DRC on every window (``make drc-windows``) has not run on the three
-  release 1.6 GDS files; sign-off's own draws checked 59, 59 and 52 windows
-  with no judged marker. Of release 1.5's 260 windows, full draws of 10 seeds
-  checked 198 (r28).
+  release 1.6 or release 1.7 GDS files; sign-off's own draws checked 59, 59
+  and 52 windows of each with no judged marker. Of release 1.5's 260
+  windows, full draws of 10 seeds checked 198 (r28).
 - The bench's settings written before a test's first wait race with its
   models at time 0, so that in the event simulator ``start_rules`` runs with
   a decoder delay of 8 instead of 400 and ``backpressure`` with no FFT gaps or
@@ -406,15 +455,17 @@ Release 1.6:
   ``backpressure`` never holds the decoder off in either simulator (r29).
 - For an illegal setting above 192 REGs or with no CCE, ``coreset_done`` may
   come before the CORESET's last RE; the specification allows it.
-- No clean-clone ``make signoff`` of release 1.6 was run; a clean clone
-  rebuilt the three layouts to the same sums, and the ``--release`` runs
-  judged the working build's (r29).
+- No clean-clone ``make signoff`` of release 1.7 was run, and the
+  ``--release`` runs judged the working build's layouts (r30).
+
+Release 1.6's grade missed its 40 ps register clock skew target with
+51.5 ps (r29); release 1.7's grade meets it.
 
 Items of the earlier releases, kept as recorded, and items that carry over to
-release 1.6:
+release 1.7:
 
 - Release 1.4's grade met its 14.07 mW power ceiling by 0.01 mW only (r24);
-  release 1.6's grade draws 13.97 mW.
+  release 1.6's grade drew 13.97 mW and release 1.7's draws 14.16 mW.
 - By release 1.3's placement rule, 102 of the grade's 1,125 open spare
   outputs cannot be reached on M2 (93 of them on the scan flops and XORs,
   most by their own-M2 clearance), and 36 of release 1.3's only through

@@ -1,4 +1,4 @@
-# Released layouts that make must rebuild exactly, releases 1.1 to 1.6:
+# Released layouts that make must rebuild exactly, releases 1.1 to 1.7:
 # sha256 of the DEF and the netlist, and of the GDS with its write times set
 # to zero (scripts/gds_digest.py), since a GDS carries the time it was written
 release-1.1 build/flow/final.def 0ce8adc91981451d7820b0f8a187af0513207975bbf9160ed83779b95751a595
@@ -28,3 +28,12 @@ release-1.6-grade build/grade16/final.gds e9104145a6d6978713597d53f453f3ffd5a5f0
 release-1.6-compact build/compact16/final.def 45fbd644612220dc55026ac89ad25e9be74eaa3597ca320af7ed3f6f33ceaba0
 release-1.6-compact build/compact16/final.v b4bfbc37bfe355013130ca98393ef65413be428f609a4ddaa46791aa1eacf19f
 release-1.6-compact build/compact16/final.gds a9f873d2792ccfeb2eec09ed840e7f18c84bee87dd82b14fb9fbb2378a42a4a5
+release-1.7-base build/base17/final.def b9309ee3217781cd7bdc061009685332c47aea3021ad59c9d5dc300f91c30b72
+release-1.7-base build/base17/final.v ecad60e505de1287afdbef0388691842177f02f392e61331ac838f725df40a77
+release-1.7-base build/base17/final.gds 8983fc8dc00ca98b43a27796d1f1e0ddd74053c3b5c9cc7dacde870a674a188f
+release-1.7-grade build/grade17/final.def 83570690607670a5bbdf60d7fc1e77a56ea64c8a5d697d6532db780054dcc031
+release-1.7-grade build/grade17/final.v e19f041830566f11ef2390a68b39e0fcb5056aca06393b35a354e292ace12e48
+release-1.7-grade build/grade17/final.gds eb9d66a636b7dd17cdbc701ff19a30bb5be26255e5bd4f2cfdbdb7d691780173
+release-1.7-compact build/compact17/final.def 34869eef77cc9aef29f338f883701685b1a5a77c5b71aa653a1f5407949515ac
+release-1.7-compact build/compact17/final.v 21a4daa6a623705027354182d29165e223a016615d8275e0bd1b5e0d34294f52
+release-1.7-compact build/compact17/final.gds 70ec288e558bf7909472e2a3f90745f0417790182d08898d1ea04e9b582aa827

@@ -84,3 +84,6 @@ release17-pictures: base17 grade17 compact17
 	$(MAKE) picture PICTURE_DEF=$(BASE17_BUILD)/final.def PICTURE_FILE=doc/images/r30_base.png
 	$(MAKE) picture PICTURE_DEF=$(GRADE17_BUILD)/final.def PICTURE_FILE=doc/images/r30_grade.png
 	$(MAKE) picture PICTURE_DEF=$(COMPACT17_BUILD)/final.def PICTURE_FILE=doc/images/r30_compact.png
+
+# Release 1.7's layouts join the released sums (eco/released_layouts.txt)
+released-layouts-check: base17 grade17 compact17

@@ -420,3 +420,53 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,732, 20,465, 20,679
      - r29_release_1_6.rst
+   * - release 1.7, tape-out base laid out afresh with the mend
+     - 5d3cd96 RTL (release 1.7), layout at 69a0616
+     - SIGNOFF PASS (28 checks, record written), every own check, equivalence and hand-off
+     - +18.5
+     - 0
+     - +5.2
+     - 0 (386 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,708
+     - r30_release_1_7.rst
+   * - release 1.7, 1.2 GHz grade laid out afresh with the mend
+     - 5d3cd96 RTL (release 1.7) and the grade's patch, layout at 69a0616
+     - SIGNOFF PASS (28 checks, record written), every own check, equivalence and hand-off; standard-cell power 14.16 mW against 14.07 mW
+     - +16.9
+     - 0
+     - +5.1
+     - 0 (262 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,737
+     - r30_release_1_7.rst
+   * - release 1.7, grade power trials: routed ECO recovery, slack spent on power, power price 4%
+     - 5d3cd96, settings on the command line
+     - layout; recovery gave the same layout, slack spending 14.09 mW with 1,846 hold buffers, price 4% 14.31 mW with 2,278 hold buffers (sign-off ``power`` runs)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r30_release_1_7.rst
+   * - release 1.7, compact derivative, first layout
+     - 5d3cd96 RTL (release 1.7), layout at 69a0616
+     - routed; hand-off check failed, model 12.4 ps above flat at ``s_axi_rdata[23]``, whose output buffer the tree stage had moved 28.9 um from its pin; sign-off stopped
+     - +22.4 (flow)
+     - 0
+     - not run
+     - not run
+     - 0
+     - not kept
+     - r30_release_1_7.rst
+   * - release 1.7, compact derivative with its port buffers held through the tree stage
+     - 5d3cd96 RTL (release 1.7), layout at 2bb420d
+     - SIGNOFF PASS (28 checks, record written), every own check, equivalence and hand-off; register skew 41.0 ps against 40 ps
+     - +17.4
+     - 0
+     - +7.2
+     - 0 (193 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,728
+     - r30_release_1_7.rst
