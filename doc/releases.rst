@@ -455,8 +455,9 @@ Release 1.7:
   ``backpressure`` never holds the decoder off in either simulator (r29).
 - For an illegal setting above 192 REGs or with no CCE, ``coreset_done`` may
   come before the CORESET's last RE; the specification allows it.
-- No clean-clone ``make signoff`` of release 1.7 was run, and the
-  ``--release`` runs judged the working build's layouts (r30).
+- No clean-clone ``make signoff`` of release 1.7 was run; a clean clone
+  rebuilt the three layouts to the same sums, and the ``--release`` runs
+  judged the working build's (r30).
 
 Release 1.6's grade missed its 40 ps register clock skew target with
 51.5 ps (r29); release 1.7's grade meets it.

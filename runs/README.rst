@@ -470,3 +470,13 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,728
      - r30_release_1_7.rst
+   * - release 1.7, ``--release`` of the three implementations
+     - 2888186
+     - SIGNOFF PASS of each (29 checks, record within 2%); clean-clone rebuilds equal the sums
+     - +18.5, +16.9, +17.4
+     - 0
+     - +5.2, +5.1, +7.2
+     - 0
+     - 0
+     - 20,708, 20,737, 20,728
+     - r30_release_1_7.rst

@@ -365,4 +365,28 @@ Release runs
 ============
 
 After the records were committed (2888186), ``signoff run CONFIG --release``
-ran on each layout, one after the other, at 8 threads.
+ran on each layout, one after the other, at 8 threads, with the CI run and
+the clean-clone rebuild below beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - record
+   * - ``signoff/kokopo_pdcch_1_7.toml``
+     - SIGNOFF PASS, 29 checks
+     - 18 of 18 figures within 2%
+   * - ``signoff/kokopo_pdcch_1200_1_7.toml``
+     - SIGNOFF PASS, 29 checks
+     - 18 of 18
+   * - ``signoff/kokopo_pdcch_compact_1_7.toml``
+     - SIGNOFF PASS, 29 checks
+     - 18 of 18
+
+A clean clone of 65e908b passed ``.ci/run`` with an empty HOME in 2,109 s,
+beside the grade's release run. In the same clone ``make base17 grade17
+compact17`` then rebuilt the three layouts, and ``scripts/check_released.py``
+found all nine sums of release 1.7 in ``eco/released_layouts.txt`` equal
+(DEF, netlist and GDS of each). The release runs judged the working build,
+whose layouts are those sums.
