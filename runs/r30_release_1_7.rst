@@ -357,9 +357,8 @@ Not run
 
 DRC on every window of the three GDS files (``make drc-windows``); sign-off's
 own draws checked 59, 59 and 52 windows with no judged marker. A clean-clone
-``make signoff`` and ``make released-layouts-check`` in full; the layouts'
-sums are in ``eco/released_layouts.txt``, and the release runs below judged
-the working build.
+``make signoff``; the layouts' sums are in ``eco/released_layouts.txt``, and
+the release runs below judged the working build.
 
 Release runs
 ============
@@ -389,4 +388,6 @@ beside the grade's release run. In the same clone ``make base17 grade17
 compact17`` then rebuilt the three layouts, and ``scripts/check_released.py``
 found all nine sums of release 1.7 in ``eco/released_layouts.txt`` equal
 (DEF, netlist and GDS of each). The release runs judged the working build,
-whose layouts are those sums.
+whose layouts are those sums. After that, ``make -j2 released-layouts-check``
+in a clean clone of 358a1ee rebuilt every released layout, releases 1.1 to
+1.7, and passed all 36 sums in 1,210 s.

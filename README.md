@@ -94,8 +94,7 @@ Open, each with its figure in `signoff/pending` where a target is unmet;
   time 0, and `backpressure` never holds the decoder off.
 - No clean-clone `make signoff` of release 1.7 has run; the release runs
   judged the working build, whose layouts a clean clone rebuilt to the same
-  sums. `make released-layouts-check` was not run in full for release 1.7
-  (r30).
+  sums (r30).
 - Sign-off's `rtl` check rests about 275 of 44,983 points on random cycles.
 - Control mutant 104 (the metric-CCE load enable stuck at 1) changes no
   output by reasoning and is not proved; mutant 106 (`sum_valid`) is proved
