@@ -18,21 +18,23 @@ JOBS ?= 8
 -include compact/compact.mk
 -include release16/release16.mk
 -include release17/release17.mk
+-include release18/release18.mk
 -include tools/eco_equiv.mk
 -include tools/netlist_equiv.mk
 
 .PHONY: check doc-paths model-test cases cases-check signoff-function signoff-mutants signoff-early signoff clean-signoff
 
 # everything CI runs: the model and bench cases, and for each implementation
-# of release 1.7 its lock and design, its flow through global placement with
+# of release 1.8 its lock and design, its flow through global placement with
 # the constraint, macro and supply checks, the placed netlist against the RTL
 # and the early sign-off; the bench, mutants, coverage and reset x-check of
-# the release 1.7 RTL on the base, the bench of the grade's RTL, each run of
-# release 1.6 failing on release 1.3's RTL and the run of release 1.7 failing
-# on release 1.6's. The derivative's RTL and bench are the base's. The builds
-# of releases 1.1 to 1.6 are left to their own targets.
+# the release 1.7 RTL, which release 1.8 keeps, on the base, the bench of the
+# grade's RTL, each run of release 1.6 failing on release 1.3's RTL and the
+# run of release 1.7 failing on release 1.6's. The derivative's RTL and bench
+# are the base's, and the base's layout is release 1.7's. The builds of
+# releases 1.1 to 1.7 are left to their own targets.
 check: doc-paths model-test cases-check base17-function base17-mutants base17-reset-xcheck base17-check \
-    grade17-function grade17-check compact17-check release16-before release17-before
+    grade18-function grade18-check compact18-check release16-before release17-before
 
 # every repository file that the README, doc/ and runs/ name exists
 doc-paths:
@@ -78,18 +80,19 @@ check-final-floorplan: build/flow/final.def $(SYNTH_NETLIST)
 own-checks: reset-xcheck check-floorplan check-final-floorplan check-vt scan-shift scan-shift-faults
 
 # Everything from a clean checkout to GDS for the three implementations of
-# release 1.7, each with the whole sign-off (one after the other, since each
+# release 1.8, each with the whole sign-off (one after the other, since each
 # takes about 30 GB), its own checks, the own equivalence check of its routed
 # netlist and its hand-off views (LEF, Liberty at SS and FF, netlist, SPEF,
-# SDC of both modes) written and timed against flat timing. The earlier
-# releases are built and judged apart: released-layouts-check rebuilds every
-# released layout, 1.1 to 1.7, against its sums, and signoff-1.1 to
-# signoff-1.6 and signoff-spares sign the earlier ones off.
-signoff: base17-signoff-run base17-own-checks compact17-signoff-run compact17-own-checks grade17-signoff-run \
-    grade17-own-checks base17-equiv compact17-equiv grade17-equiv base17-handoff base17-handoff-check \
-    compact17-handoff compact17-handoff-check grade17-handoff grade17-handoff-check
+# SDC of both modes) written and timed against flat timing. The base is
+# release 1.7's layout. The earlier releases are built and judged apart:
+# released-layouts-check rebuilds every released layout, 1.1 to 1.8, against
+# its sums, and signoff-1.1 to signoff-1.7 and signoff-spares sign the
+# earlier ones off.
+signoff: base17-signoff-run base17-own-checks compact18-signoff-run compact18-own-checks grade18-signoff-run \
+    grade18-own-checks base17-equiv compact18-equiv grade18-equiv base17-handoff base17-handoff-check \
+    compact18-handoff compact18-handoff-check grade18-handoff grade18-handoff-check
 
-.PHONY: signoff-1.1 signoff-1.2 signoff-spares signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
+.PHONY: signoff-1.1 signoff-1.2 signoff-spares signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7
 signoff-1.1: signoff-run own-checks
 signoff-1.2: eco-signoff-run eco-own-checks
 signoff-spares: spares-signoff-run spares-own-checks
@@ -99,6 +102,9 @@ signoff-1.5: compact-signoff-run compact-own-checks compact-equiv compact-handof
 signoff-1.6: base16-signoff-run base16-own-checks compact16-signoff-run compact16-own-checks grade16-signoff-run \
     grade16-own-checks base16-equiv compact16-equiv grade16-equiv base16-handoff base16-handoff-check \
     compact16-handoff compact16-handoff-check grade16-handoff grade16-handoff-check
+signoff-1.7: base17-signoff-run base17-own-checks compact17-signoff-run compact17-own-checks grade17-signoff-run \
+    grade17-own-checks base17-equiv compact17-equiv grade17-equiv base17-handoff base17-handoff-check \
+    compact17-handoff compact17-handoff-check grade17-handoff grade17-handoff-check
 
 # The two control mutants that the bench leaves change no output by the
 # reasoning of runs/r06_mutants.rst. These targets try to prove it, with the
