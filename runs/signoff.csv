@@ -143,6 +143,22 @@ kokopo_pdcch_compact_1_7,setup_slack_ns,0.017356
 kokopo_pdcch_compact_1_7,synth_cells,65514
 kokopo_pdcch_compact_1_7,timed_endpoints,61612
 kokopo_pdcch_compact_1_7,wire_length_um,506399
+kokopo_pdcch_compact_1_8,bench_demod_cycles,1430
+kokopo_pdcch_compact_1_8,bench_demod_lanes,1
+kokopo_pdcch_compact_1_8,bench_turnaround_cycles,3
+kokopo_pdcch_compact_1_8,cell_area_um2,11832.2
+kokopo_pdcch_compact_1_8,core_area_um2,23802
+kokopo_pdcch_compact_1_8,demod_fixed_cycles,-298
+kokopo_pdcch_compact_1_8,die_area_um2,24466.9
+kokopo_pdcch_compact_1_8,excepted_endpoints,0
+kokopo_pdcch_compact_1_8,exceptions,2
+kokopo_pdcch_compact_1_8,hold_slack_ns,0.007232
+kokopo_pdcch_compact_1_8,period_ns,0.943
+kokopo_pdcch_compact_1_8,power_mw,59.1947
+kokopo_pdcch_compact_1_8,setup_slack_ns,0.017356
+kokopo_pdcch_compact_1_8,synth_cells,65514
+kokopo_pdcch_compact_1_8,timed_endpoints,61612
+kokopo_pdcch_compact_1_8,wire_length_um,506399
 kokopo_pdcch_eco,bench_demod_cycles,1430
 kokopo_pdcch_eco,bench_demod_lanes,1
 kokopo_pdcch_eco,bench_turnaround_cycles,3
