@@ -2,11 +2,12 @@
 # derivative laid out again for their power and clock skew targets
 #
 # The RTL and bench patches are release 1.7's. The speed grade gives setup
-# slack beyond its aim to power in placement and repair and builds its clock
-# tree from fuller leaf clusters (release18/grade_cts.tcl). Both balance the
-# ends of their clock trees in the routed ECO (release18/clock_balance.tcl),
-# and the derivative is release 1.7's layout up to that step. The tape-out
-# base is release 1.7's layout, unchanged.
+# slack beyond its aim to power in placement and repair, builds its clock
+# tree from fuller leaf clusters (release18/grade_cts.tcl) and restores the
+# spare pin access that its router took (release18/spare_reroute.tcl). Both
+# balance the ends of their clock trees in the routed ECO
+# (release18/clock_balance.tcl), and the derivative is release 1.7's layout up
+# to that step. The tape-out base is release 1.7's layout, unchanged.
 
 RELEASE18_PATCHES = $(RELEASE17_PATCHES)
 
@@ -20,8 +21,9 @@ GRADE18_SETTINGS = $(GRADE17_SETTINGS) SPEND_SLACK=1 STAGE_SCRIPT_cts=release18/
     STAGE_SOURCES_cts="compact/cts.tcl grade/cts.tcl compact/spare_access.tcl flow/cts.tcl grade/spares.tcl \
         eco/spare_plan.py flow/scan_restitch.tcl flow/hold_buffers.tcl flow/power.tcl $(POWER_VCD)" \
     STAGE_SCRIPT_route_eco=release18/grade_route_eco.tcl \
-    STAGE_SOURCES_route_eco="release18/balanced_route_eco.tcl release18/clock_balance.tcl compact/route_eco.tcl \
-        flow/route_eco.tcl compact/spare_access_release.tcl flow/power.tcl $(POWER_VCD)"
+    STAGE_SOURCES_route_eco="release18/spare_reroute.tcl scripts/check_spare_access.py compact/spare_access.tcl \
+        release18/balanced_route_eco.tcl release18/clock_balance.tcl compact/route_eco.tcl flow/route_eco.tcl \
+        compact/spare_access_release.tcl flow/power.tcl $(POWER_VCD)"
 GRADE18_FLOORPLAN = $(GRADE17_FLOORPLAN)
 $(eval $(call implementation,grade18,GRADE18))
 
