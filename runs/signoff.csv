@@ -63,6 +63,22 @@ kokopo_pdcch_1200_1_7,setup_slack_ns,0.016914
 kokopo_pdcch_1200_1_7,synth_cells,66286
 kokopo_pdcch_1200_1_7,timed_endpoints,61612
 kokopo_pdcch_1200_1_7,wire_length_um,530609
+kokopo_pdcch_1200_1_8,bench_demod_cycles,1430
+kokopo_pdcch_1200_1_8,bench_demod_lanes,1
+kokopo_pdcch_1200_1_8,bench_turnaround_cycles,3
+kokopo_pdcch_1200_1_8,cell_area_um2,11879.5
+kokopo_pdcch_1200_1_8,core_area_um2,26095.8
+kokopo_pdcch_1200_1_8,demod_fixed_cycles,-298
+kokopo_pdcch_1200_1_8,die_area_um2,27210.8
+kokopo_pdcch_1200_1_8,excepted_endpoints,0
+kokopo_pdcch_1200_1_8,exceptions,2
+kokopo_pdcch_1200_1_8,hold_slack_ns,0.007445
+kokopo_pdcch_1200_1_8,period_ns,0.833
+kokopo_pdcch_1200_1_8,power_mw,67.0701
+kokopo_pdcch_1200_1_8,setup_slack_ns,0.018002
+kokopo_pdcch_1200_1_8,synth_cells,66286
+kokopo_pdcch_1200_1_8,timed_endpoints,61612
+kokopo_pdcch_1200_1_8,wire_length_um,535404
 kokopo_pdcch_1_6,bench_demod_cycles,1430
 kokopo_pdcch_1_6,bench_demod_lanes,1
 kokopo_pdcch_1_6,bench_turnaround_cycles,3
