@@ -11,22 +11,23 @@ the block, and its supply mesh takes M8 and M9. This note gives what the chip
 top must provide and marks the figures that rest on assumed SRAM models or
 assumed bumps.
 
-Release 1.7 is the one offered for hand-off, as three implementations: the
-tape-out base, the 1.2 GHz grade and the compact derivative, each laid out
-afresh with the mended function. A top takes their views from
-``build/base17/handoff/``, ``build/grade17/handoff/`` and
-``build/compact17/handoff/`` (``make base17-handoff`` and so on, each checked
-by its ``-check`` target). Ports, pin places, outlines, macros, supply pins
-and mesh, constraints and the clock and reset schemes are those of releases
-1.3 to 1.6, so a top that holds one of them takes release 1.7 with new
-views and no change of its floorplan. What a top sees differently from
-releases 1.3 to 1.5: the first RE of a CORESET may be taken sooner after
-acceptance (Gapped CORESETs), an illegal setting no longer hangs the block,
-a CORESET without CCEs completes wherever it stands among others, and the
-spare clusters lie where each layout placed them. The sections below keep
-the figures of the layouts that they name; release 1.7's own figures (slack,
-clock arrival and skew, hold buffers, power, IR drop, hand-off model errors)
-are in ``runs/r30_release_1_7.rst``.
+Release 1.8 is the one offered for hand-off, as three implementations: the
+tape-out base (release 1.7's layout, which release 1.8 keeps), the 1.2 GHz
+grade and the compact derivative, each with release 1.7's mended function. A
+top takes their views from ``build/base17/handoff/``,
+``build/grade18/handoff/`` and ``build/compact18/handoff/`` (``make
+base17-handoff`` and so on, each checked by its ``-check`` target). Ports,
+pin places, outlines, macros, supply pins and mesh, constraints and the clock
+and reset schemes are those of releases 1.3 to 1.7, so a top that holds one
+of them takes release 1.8 with new views and no change of its floorplan.
+What a top sees differently from releases 1.3 to 1.5: the first RE of a
+CORESET may be taken sooner after acceptance (Gapped CORESETs), an illegal
+setting no longer hangs the block, a CORESET without CCEs completes wherever
+it stands among others, and the spare clusters lie where each layout placed
+them. The sections below keep the figures of the layouts that they name; the
+base's own figures (slack, clock arrival and skew, hold buffers, power, IR
+drop, hand-off model errors) are in ``runs/r30_release_1_7.rst``, and those
+of the grade and the derivative in ``runs/r31_release_1_8.rst``.
 
 Figures name the run that made them. Most come from the whole sign-off run of
 the closure layout at commit ccc0054 (``runs/r10_release.rst``, Closure

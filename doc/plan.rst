@@ -1274,8 +1274,8 @@ price power at 3% of area for 1% of power, as for the grade. On the
 derivative's first layout the base's settings left 2,011 hold buffers
 against the target of 1,640, and these left 1,052 (run r27).
 
-Release 1.6 and 1.7 layouts
-===========================
+Release 1.6 to 1.8 layouts
+==========================
 
 Release 1.6 mends release 1.3's function as the Operation, Frequency
 allocation and REG to CCE map sections now state, and every implementation
@@ -1311,3 +1311,32 @@ channel estimator so that a CORESET without CCEs completes among others
 with ``release17/bench_1_7.patch``). Each implementation is laid out again
 with release 1.6's settings and stage scripts in a build of its own
 (``release17/release17.mk``), and release 1.6's builds are unchanged.
+
+Release 1.8 keeps release 1.7's RTL and lays out the grade and the
+derivative again (``release18/release18.mk``), for the grade's power ceiling
+and the derivative's clock skew target. The grade's tree builder fills its
+leaf clusters to 28 registers (``release18/grade_cts.tcl``), since on a
+placement where register groups spread it otherwise chose clusters of 9 to
+11 and the always-on part of the tree grew with them, and its placement and
+repairs give setup slack beyond their aim to power (``SPEND_SLACK=1``).
+
+Both end their routed ECO with a balancing step
+(``release18/clock_balance.tcl``). It times every register clock pin at the
+slow corner on the flow's extraction and groups the pins by the cell that
+drives them. The cell of the earliest group then takes the next slower
+threshold voltage (SLVT, LVT, RVT), or the cell of the latest group the next
+faster, one cell a step and the two ends in turn, until the arrivals lie
+within 38 ps. This window sits 2 ps inside the 40 ps target because the
+flow's extraction put release 1.7's registers 2.0 ps (grade) and 2.9 ps
+(derivative) further apart than the project's clock table on sign-off's
+did. The variants share footprint and pins, so no cell moves and no wire
+changes. The routed ECO runs once more if the step takes a worst slack below
+its margins (``release18/balanced_route_eco.tcl``).
+
+The grade keeps no placement blockages beside its spares, so a full row can
+leave a logic cell against a spare flop or XOR, and the router can then land
+that cell's pin within 0.1 um of the spare's own M2. Its routed ECO therefore
+runs the spare access check first (``release18/spare_reroute.tcl``), moves
+the cell of each net that it names to the nearest free place two sites clear
+of every spare flop and XOR, and routes that cell's nets again under the
+tree stage's obstructions, which are then taken off again.

@@ -18,6 +18,7 @@ has them, are a convenience only, since a clone holds none.
    1.5 (compact derivative), c3eb7ac, 2026-12-25, ``runs/r28_release_1_5.rst``, "SIGNOFF PASS of ``kokopo_pdcch_compact`` (29 checks, record included) and of the metal ECO (30 checks) in a clean-clone ``make signoff``, ``--release`` of the derivative passed"
    1.6 (base, grade and compact derivative), c553741, 2026-12-26, ``runs/r29_release_1_6.rst``, "SIGNOFF PASS of the base, the grade and the derivative (28 checks each, record written); ``--release`` of each SIGNOFF PASS (29 checks)"
    1.7 (base, grade and compact derivative), 2888186, 2026-12-26, ``runs/r30_release_1_7.rst``, "SIGNOFF PASS of the base, the grade and the derivative (28 checks each, record written); ``--release`` of each SIGNOFF PASS (29 checks)"
+   1.8 (grade and compact derivative; the base is 1.7's), db618a2, 2026-12-26, ``runs/r31_release_1_8.rst``, "SIGNOFF PASS of the grade and the derivative (28 checks each, record written); ``--release`` of each SIGNOFF PASS (29 checks)"
 
 
 Releases 1.0 and 1.1
@@ -424,6 +425,46 @@ Targets of release 1.7, from r30:
    "DRC windows of sign-off's draw", "59 of 294", "59 of 294", "52 of 260"
    "sign-off", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks"
 
+Release 1.8, grade power and derivative skew
+============================================
+
+Release 1.8 keeps release 1.7's function, RTL and bench and lays out the
+1.2 GHz grade and the compact derivative again, so that each meets the
+target that release 1.7's layout missed (``runs/r31_release_1_8.rst``). The
+grade builds its clock tree from leaf clusters of 28 registers and gives
+setup slack beyond its aim to power in placement and repair. Both end their
+routed ECO with a balancing step that steps the threshold voltage of the
+clock cells that drive the earliest and the latest registers until the
+arrivals lie within 38 ps on the flow's extraction, with no cell moved and
+no wire changed. The derivative is release 1.7's layout up to that step. The
+grade's routed ECO also moves a logic cell that its router had left within
+reach of a spare flop's own M2 and routes its nets again. The tape-out base
+is release 1.7's layout. Release 1.7's grade and derivative still rebuild
+unchanged and sign off with ``make signoff-1.7``.
+
+Targets of release 1.8, from r31 (the base is release 1.7's, above):
+
+.. csv-table::
+   :header: figure, grade, compact
+
+   "setup at SS", "+18.0 ps", "+17.4 ps"
+   "hold at FF, function / shift", "+7.8 / +7.4 ps", "+7.2 / +7.2 ps"
+   "scan shift setup at SS", "+2,512 ps", "+2,516 ps"
+   "port skew (sign-off)", "20.5 ps", "15.1 ps"
+   "register clock skew at SS, project's table (sign-off)", "38.0 ps (36.8 ps)", "37.7 ps (36.9 ps)"
+   "hold buffers (scan link, SRAM input, functional)", "1,089 (224, 7, 858)", "783 (228, 0, 555)"
+   "standard-cell power at TT (ceiling)", "14.06 mW (14.07)", "12.26 mW (12.43)"
+   "whole block at TT, SRAMs by estimate", "67.07 mW, 53.01 mW", "59.19 mW, 46.94 mW"
+   "static IR drop", "2.48%", "2.39%"
+   "SLVT share", "3.70% of 75,395", "1.29% of 73,648"
+   "utilization, spares apart", "57.63%", "66.36%"
+   "spare clusters, farthest logic cell from each kind, unreachable open outputs", "76, 17.5 um, 0 of 1,140", "69, 18.1 um, 0 of 1,035"
+   "coverage lines / branches, mutants / control", "99.6 / 99.5%, 100 / 95%", "99.6 / 99.5%, 100 / 95%"
+   "own equivalence check of the routed netlist", "15,759 of 15,835 points proved, 76 unread", "15,759 of 15,828, 69 unread"
+   "hand-off models against flat timing", "within 8.2 ps", "within 7.7 ps"
+   "DRC windows of sign-off's draw", "59 of 294", "52 of 260"
+   "sign-off", "SIGNOFF PASS, 28 checks", "SIGNOFF PASS, 28 checks"
+
 Open items
 ==========
 
@@ -431,23 +472,15 @@ The items that the README lists as open, in full. Unmet targets are also in
 ``signoff/pending``.
 
 
-Release 1.7:
+Release 1.8:
 
-- The grade's standard-cell power is 14.16 mW against its 14.07 mW ceiling.
-  Its clock tree took 925 buffers (2.84 mW) where release 1.6's took 715
-  (2.62 mW). The routed ECO's power recovery left the layout unchanged,
-  setup slack spent on power before routing gave 14.09 mW with 1,846 hold
-  buffers, and a power price of 4% of area gave 14.31 mW with 2,278 hold
-  buffers, both over the 1,640 hold-buffer target (r30).
-- The derivative's register clock skew is 41.0 ps by the project's clock
-  table against its 40 ps target (36.9 ps by sign-off), where release 1.6's
-  derivative gave 37.1 ps with the same tree settings. The earliest
-  registers are ungated ones, whose branch spreads 37.8 ps; no balancing step
-  has been tried (r30).
-- DRC on every window (``make drc-windows``) has not run on the three
-  release 1.6 or release 1.7 GDS files; sign-off's own draws checked 59, 59
-  and 52 windows of each with no judged marker. Of release 1.5's 260
-  windows, full draws of 10 seeds checked 198 (r28).
+- The grade's standard-cell power, 14.06 mW, is within 0.01 mW of its
+  14.07 mW ceiling, so any change of its layout must be judged against it
+  again (r31).
+- DRC on every window (``make drc-windows``) has not run on the GDS files of
+  releases 1.6, 1.7 and 1.8; sign-off's own draws checked 59 and 52 windows
+  of release 1.8's with no judged marker. Of release 1.5's 260 windows, full
+  draws of 10 seeds checked 198 (r28).
 - The bench's settings written before a test's first wait race with its
   models at time 0, so that in the event simulator ``start_rules`` runs with
   a decoder delay of 8 instead of 400 and ``backpressure`` with no FFT gaps or
@@ -455,18 +488,20 @@ Release 1.7:
   ``backpressure`` never holds the decoder off in either simulator (r29).
 - For an illegal setting above 192 REGs or with no CCE, ``coreset_done`` may
   come before the CORESET's last RE; the specification allows it.
-- No clean-clone ``make signoff`` of release 1.7 was run; a clean clone
-  rebuilt the three layouts to the same sums, and the ``--release`` runs
-  judged the working build's (r30).
+- No clean-clone ``make signoff`` of release 1.8 was run; a clean clone
+  rebuilt the two layouts to the same sums, and the ``--release`` runs judged
+  the working build's (r31).
 
-Release 1.6's grade missed its 40 ps register clock skew target with
-51.5 ps (r29); release 1.7's grade meets it.
+Release 1.7's grade missed its 14.07 mW power ceiling with 14.16 mW and its
+derivative its 40 ps register clock skew target with 41.0 ps (r30); release
+1.8's meet both. Release 1.6's grade missed its 40 ps register clock skew
+target with 51.5 ps (r29).
 
 Items of the earlier releases, kept as recorded, and items that carry over to
-release 1.7:
+release 1.8:
 
 - Release 1.4's grade met its 14.07 mW power ceiling by 0.01 mW only (r24);
-  release 1.6's grade drew 13.97 mW and release 1.7's draws 14.16 mW.
+  release 1.6's grade drew 13.97 mW and release 1.7's 14.16 mW.
 - By release 1.3's placement rule, 102 of the grade's 1,125 open spare
   outputs cannot be reached on M2 (93 of them on the scan flops and XORs,
   most by their own-M2 clearance), and 36 of release 1.3's only through

@@ -1,4 +1,4 @@
-# Released layouts that make must rebuild exactly, releases 1.1 to 1.7:
+# Released layouts that make must rebuild exactly, releases 1.1 to 1.8:
 # sha256 of the DEF and the netlist, and of the GDS with its write times set
 # to zero (scripts/gds_digest.py), since a GDS carries the time it was written
 release-1.1 build/flow/final.def 0ce8adc91981451d7820b0f8a187af0513207975bbf9160ed83779b95751a595
@@ -37,3 +37,9 @@ release-1.7-grade build/grade17/final.gds eb9d66a636b7dd17cdbc701ff19a30bb5be262
 release-1.7-compact build/compact17/final.def 34869eef77cc9aef29f338f883701685b1a5a77c5b71aa653a1f5407949515ac
 release-1.7-compact build/compact17/final.v 21a4daa6a623705027354182d29165e223a016615d8275e0bd1b5e0d34294f52
 release-1.7-compact build/compact17/final.gds 70ec288e558bf7909472e2a3f90745f0417790182d08898d1ea04e9b582aa827
+release-1.8-grade build/grade18/final.def 24298a90798fc7ffbc9ee6fb77165ca9a9806e134174f4c7f797e9dd69e63d2e
+release-1.8-grade build/grade18/final.v bd7b2502261327d819f9552f555248e8103425ae7f33e534aa33b9d0e3ad7773
+release-1.8-grade build/grade18/final.gds 6cb796c870514872133a6893f6172e3f426aecf36e0c56a0c6a282a0681e8f43
+release-1.8-compact build/compact18/final.def ce687a8d41b25813b9b8fe1c9c7e5ee69e0d7c5851efd9db8139f7791c0f5df7
+release-1.8-compact build/compact18/final.v 548e104bc1fe36d91c123a24394b20102c5c1857ebeba4c1657f38521337b6af
+release-1.8-compact build/compact18/final.gds f7e4ef1500f2b40570b9c057e85fa67071057ceb51f86067a166aa1dca7915e9

@@ -480,3 +480,63 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 20,708, 20,737, 20,728
      - r30_release_1_7.rst
+   * - release 1.8, grade trial: leaf clusters of 28 registers
+     - 5d3cd96 RTL (release 1.7), tree stage of e9ad32b
+     - layout; standard cells 14.16 mW (sign-off ``power`` run), tree 883 buffers, 1,536 hold buffers
+     - +12.2 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0 (228 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,803
+     - r31_release_1_8.rst
+   * - release 1.8, grade trial: leaf clusters of 40 and the clock balancing step
+     - 5d3cd96, cluster size in a copy of the tree stage
+     - layout; tree skew 43.2 ps, 2,638 hold buffers against 1,640; stopped
+     - +6.7 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0 (267 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,918
+     - r31_release_1_8.rst
+   * - release 1.8, grade trial: clusters of 28 and setup slack spent on power
+     - 5d3cd96, settings on the command line
+     - layout; standard cells 14.06 mW (sign-off ``power`` run), 1,089 hold buffers; one spare output unreachable
+     - +12.3 (flow)
+     - 0
+     - +7.2 (flow)
+     - 0 (235 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,782
+     - r31_release_1_8.rst
+   * - release 1.8, 1.2 GHz grade with the clock balancing step and the spare reroute
+     - 5d3cd96 RTL (release 1.7) and the grade's patch, layout at 5dc0554
+     - SIGNOFF PASS (28 checks, record written), every own check, equivalence and hand-off
+     - +18.0
+     - 0
+     - +7.4
+     - 0 (235 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,782
+     - r31_release_1_8.rst
+   * - release 1.8, compact derivative with the clock balancing step
+     - 5d3cd96 RTL (release 1.7), layout at e9ad32b
+     - SIGNOFF PASS (28 checks, record written), every own check, equivalence and hand-off; register skew 37.7 ps
+     - +17.4
+     - 0
+     - +7.2
+     - 0 (193 edges over the kept-back share, all with free tracks)
+     - 0
+     - 20,728
+     - r31_release_1_8.rst
+   * - release 1.8, ``--release`` of the grade and the derivative
+     - db618a2
+     - SIGNOFF PASS of each (29 checks, record within 2%); clean-clone rebuilds equal the sums
+     - +18.0, +17.4
+     - 0
+     - +7.4, +7.2
+     - 0
+     - 0
+     - 20,782, 20,728
+     - r31_release_1_8.rst
